@@ -31,7 +31,7 @@ verdict meaning
 3       uncorrectable: more errors detected than can be located
 ======= =====================================================
 
-The verdict is 3 when the syndromes fit neither one nor two errors, or when the Chien search finds fewer roots among the 36 positions than the locator's degree. Three or more symbol errors can also be miscorrected into verdict 1 or 2, as with any code of this distance. The project's reference model gives the exact outcome for every codeword.
+The verdict is 3 when the syndromes fit neither one nor two errors, or when the Chien search finds fewer roots among the 36 positions than the errors expected. Two roots are expected whenever the determinant S1^2 + S0*S2 is nonzero, even if the locator's second coefficient comes out zero. Three or more symbol errors can also be miscorrected into verdict 1 or 2, as with any code of this distance. The project's reference model gives the exact outcome for every codeword.
 
 Severity and mode
 ~~~~~~~~~~~~~~~~~

@@ -1,112 +1,116 @@
-// Chien search over the 36 symbol positions (decoder cycle 5).
-// Symbol j is a root when x2*X^2 + x1*X + x0 = 0 at X = alpha^(35-j); each
-// test is a constant matrix over the 24 coefficient bits and an 8-bit zero
-// check. The lowest and highest roots are encoded, and the root count
-// saturates at 2 because neither polynomial can have more roots. The Forney
-// factors U = S0/Lambda1 and V = S1/Lambda1 + S0 are formed here in parallel.
+// Chien search over the 36 symbol positions (decoder cycles 4 and 5).
+// For two errors symbol j is a root when det*X^2 + det*Lambda1*X +
+// det*Lambda2 = 0 at X = alpha^(35-j), and for one error when S0*X + S1 = 0.
+// Each test is a constant matrix over the 24 coefficient bits and an 8-bit
+// zero check, registered as the root mask in cycle 4. Cycle 5 encodes the
+// lowest and highest root, looks up the locator of the lowest one and counts
+// the roots, saturating at 2 because neither polynomial can have more.
 module rs_chien_search
   import gf256_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         in_valid,
-  input  logic [7:0]   in_locator_x2,
-  input  logic [7:0]   in_locator_x1,
-  input  logic [7:0]   in_locator_x0,
-  input  logic [7:0]   in_lambda1_inverse,
-  input  logic [7:0]   in_scaled_s0,
-  input  logic [7:0]   in_scaled_s1,
-  input  logic [7:0]   in_s0,
-  input  logic [1:0]   in_expected,
-  input  logic [255:0] in_data,
-  input  logic [1:0]   in_severity,
-  input  logic [7:0]   in_tag,
-  input  logic [1:0]   in_mode,
-  output logic         out_valid,
-  output logic [1:0]   out_root_count,
-  output logic [5:0]   out_position_low,
-  output logic [5:0]   out_position_high,
-  output logic [7:0]   out_forney_slope,
-  output logic [7:0]   out_forney_offset,
-  output logic [7:0]   out_s0,
-  output logic [1:0]   out_expected,
-  output logic [255:0] out_data,
-  output logic [1:0]   out_severity,
-  output logic [7:0]   out_tag,
-  output logic [1:0]   out_mode
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       in_valid,
+  input  logic [7:0] in_determinant,
+  input  logic [7:0] in_lambda1_scaled,
+  input  logic [7:0] in_lambda2_scaled,
+  input  logic [7:0] in_s0,
+  input  logic [7:0] in_s1,
+  input  logic       in_determinant_zero,
+  output logic [1:0] out_root_count,
+  output logic [5:0] out_position_low,
+  output logic [5:0] out_position_high,
+  output logic [7:0] out_locator_low
 );
 
-  // Root test
+  // Cycle 4: root test
 
   logic [23:0] coefficients;
   logic [CODE_SYMBOLS-1:0] root;
 
-  assign coefficients = {in_locator_x2, in_locator_x1, in_locator_x0};
+  // With det = 0 the X^2 coefficient is already zero, so only the lower two
+  // coefficients switch to the single-error polynomial.
+  assign coefficients[23:16] = in_determinant;
+  assign coefficients[15:8] = in_determinant_zero ? in_s0 : in_lambda1_scaled;
+  assign coefficients[7:0] = in_determinant_zero ? in_s1 : in_lambda2_scaled;
 
   always_comb begin
     logic [7:0] value;
-    for (int symbol = 0; symbol < CODE_SYMBOLS; symbol++) begin
-      for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        value[bit_index] = ^(coefficients & ROOT_TEST_ROWS[symbol][bit_index]);
+    for (int j = 0; j < CODE_SYMBOLS; j++) begin
+      for (int r = 0; r < 8; r++) begin
+        value[r] = ^(coefficients & ROOT_TEST_ROWS[24*(8*j + r) +: 24]);
       end
-      root[symbol] = ~|value;
+      root[j] = value == 8'h00;
     end
   end
 
-  // Lowest and highest root
-
-  logic [CODE_SYMBOLS-1:0] first_root;
-  logic [CODE_SYMBOLS-1:0] last_root;
-  logic [5:0] position_low;
-  logic [5:0] position_high;
-  logic [1:0] root_count;
-
-  always_comb begin
-    logic [CODE_SYMBOLS-1:0] below;
-    logic [CODE_SYMBOLS-1:0] above;
-    for (int symbol = 0; symbol < CODE_SYMBOLS; symbol++) begin
-      below = (CODE_SYMBOLS'(1) << symbol) - CODE_SYMBOLS'(1);
-      above = ~below & ~(CODE_SYMBOLS'(1) << symbol);
-      first_root[symbol] = root[symbol] & ~|(root & below);
-      last_root[symbol] = root[symbol] & ~|(root & above);
-    end
-  end
-
-  always_comb begin
-    logic [CODE_SYMBOLS-1:0] index_bit;
-    for (int bit_index = 0; bit_index < 6; bit_index++) begin
-      for (int symbol = 0; symbol < CODE_SYMBOLS; symbol++) begin
-        index_bit[symbol] = symbol[bit_index];
-      end
-      position_low[bit_index] = |(first_root & index_bit);
-      position_high[bit_index] = |(last_root & index_bit);
-    end
-  end
-
-  assign root_count[1] = |(root & ~first_root);
-  assign root_count[0] = |root & ~root_count[1];
+  logic                    mask_valid;
+  logic [CODE_SYMBOLS-1:0] root_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      mask_valid <= 1'b0;
     end else begin
-      out_valid <= in_valid;
+      mask_valid <= in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
+      root_mask <= root;
+    end
+  end
+
+  // Cycle 5: lowest and highest root, root count
+
+  logic [CODE_SYMBOLS-1:0] first_root;
+  logic [CODE_SYMBOLS-1:0] last_root;
+  logic [5:0] position_low;
+  logic [5:0] position_high;
+  logic [7:0] locator_low;
+  logic [1:0] root_count;
+
+  always_comb begin
+    logic [CODE_SYMBOLS-1:0] below;
+    logic [CODE_SYMBOLS-1:0] above;
+    for (int j = 0; j < CODE_SYMBOLS; j++) begin
+      below = (CODE_SYMBOLS'(1) << j) - CODE_SYMBOLS'(1);
+      above = ~below & ~(CODE_SYMBOLS'(1) << j);
+      first_root[j] = root_mask[j] & ~|(root_mask & below);
+      last_root[j] = root_mask[j] & ~|(root_mask & above);
+    end
+  end
+
+  always_comb begin
+    logic [CODE_SYMBOLS-1:0] index_bit;
+    for (int b = 0; b < 6; b++) begin
+      for (int j = 0; j < CODE_SYMBOLS; j++) begin
+        index_bit[j] = j[b];
+      end
+      position_low[b] = |(first_root & index_bit);
+      position_high[b] = |(last_root & index_bit);
+    end
+  end
+
+  always_comb begin
+    logic [CODE_SYMBOLS-1:0] locator_bit;
+    for (int r = 0; r < 8; r++) begin
+      for (int j = 0; j < CODE_SYMBOLS; j++) begin
+        locator_bit[j] = GF_LOCATOR_TABLE[8*j + r];
+      end
+      locator_low[r] = |(first_root & locator_bit);
+    end
+  end
+
+  assign root_count[1] = |(root_mask & ~first_root);
+  assign root_count[0] = |root_mask & ~root_count[1];
+
+  always_ff @(posedge clk) begin
+    if (mask_valid) begin
       out_root_count <= root_count;
       out_position_low <= position_low;
       out_position_high <= position_high;
-      out_forney_slope <= gf_mul(in_scaled_s0, in_lambda1_inverse);
-      out_forney_offset <= gf_mul(in_scaled_s1, in_lambda1_inverse) ^ in_s0;
-      out_s0 <= in_s0;
-      out_expected <= in_expected;
-      out_data <= in_data;
-      out_severity <= in_severity;
-      out_tag <= in_tag;
-      out_mode <= in_mode;
+      out_locator_low <= locator_low;
     end
   end
 

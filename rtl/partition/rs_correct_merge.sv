@@ -1,7 +1,8 @@
 // Data correction and severity merge (decoder cycle 7, output register).
-// In the correcting modes (0 and 3) each data symbol at position0 or
-// position1 takes its error value; a check symbol position changes nothing.
-// The granule status merges the verdict with the on-die severity by mode.
+// In the correcting modes (0 and 3) the data symbols at position0 and
+// position1 take their error values, and a check symbol position changes no
+// data. The granule status merges the verdict with the on-die severity by
+// mode.
 module rs_correct_merge
   import gf256_pkg::*;
 (
@@ -52,11 +53,15 @@ module rs_correct_merge
 
   // Correction
 
+  // The two positions are equal only where a value is zero (verdict 1 at
+  // symbol 0, verdicts 0 and 3), so an AND-OR select of the values is enough.
   always_comb begin
-    for (int symbol = 0; symbol < DATA_SYMBOLS; symbol++) begin
-      corrected_data[8*symbol +: 8] = in_data[8*symbol +: 8]
-          ^ ((correcting_mode && in_position0 == 6'(symbol)) ? in_value0 : 8'h00)
-          ^ ((correcting_mode && in_position1 == 6'(symbol)) ? in_value1 : 8'h00);
+    logic hit0;
+    logic hit1;
+    for (int j = 0; j < DATA_SYMBOLS; j++) begin
+      hit0 = correcting_mode && in_position0 == 6'(j);
+      hit1 = correcting_mode && in_position1 == 6'(j);
+      corrected_data[8*j +: 8] = in_data[8*j +: 8] ^ (({8{hit0}} & in_value0) | ({8{hit1}} & in_value1));
     end
   end
 

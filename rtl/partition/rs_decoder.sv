@@ -51,10 +51,14 @@ module rs_decoder
 
   // Cycles 3 and 4
 
+  logic         locator_valid;
+  logic [7:0]   locator_determinant;
+  logic [7:0]   locator_lambda1_scaled;
+  logic [7:0]   locator_lambda2_scaled;
+  logic [7:0]   locator_s0;
+  logic [7:0]   locator_s1;
+  logic         locator_determinant_zero;
   logic         key_valid;
-  logic [7:0]   key_locator_x2;
-  logic [7:0]   key_locator_x1;
-  logic [7:0]   key_locator_x0;
   logic [7:0]   key_lambda1_inverse;
   logic [7:0]   key_scaled_s0;
   logic [7:0]   key_scaled_s1;
@@ -66,75 +70,57 @@ module rs_decoder
   logic [1:0]   key_mode;
 
   rs_key_equation u_key_equation (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .in_valid            (syndrome_valid),
-    .in_syndrome         (syndrome),
-    .in_data             (syndrome_data),
-    .in_severity         (syndrome_severity),
-    .in_tag              (syndrome_tag),
-    .in_mode             (syndrome_mode),
-    .out_valid           (key_valid),
-    .out_locator_x2      (key_locator_x2),
-    .out_locator_x1      (key_locator_x1),
-    .out_locator_x0      (key_locator_x0),
-    .out_lambda1_inverse (key_lambda1_inverse),
-    .out_scaled_s0       (key_scaled_s0),
-    .out_scaled_s1       (key_scaled_s1),
-    .out_s0              (key_s0),
-    .out_expected        (key_expected),
-    .out_data            (key_data),
-    .out_severity        (key_severity),
-    .out_tag             (key_tag),
-    .out_mode            (key_mode)
+    .clk                      (clk),
+    .rst_n                    (rst_n),
+    .in_valid                 (syndrome_valid),
+    .in_syndrome              (syndrome),
+    .in_data                  (syndrome_data),
+    .in_severity              (syndrome_severity),
+    .in_tag                   (syndrome_tag),
+    .in_mode                  (syndrome_mode),
+    .locator_valid            (locator_valid),
+    .locator_determinant      (locator_determinant),
+    .locator_lambda1_scaled   (locator_lambda1_scaled),
+    .locator_lambda2_scaled   (locator_lambda2_scaled),
+    .locator_s0               (locator_s0),
+    .locator_s1               (locator_s1),
+    .locator_determinant_zero (locator_determinant_zero),
+    .out_valid                (key_valid),
+    .out_lambda1_inverse      (key_lambda1_inverse),
+    .out_scaled_s0            (key_scaled_s0),
+    .out_scaled_s1            (key_scaled_s1),
+    .out_s0                   (key_s0),
+    .out_expected             (key_expected),
+    .out_data                 (key_data),
+    .out_severity             (key_severity),
+    .out_tag                  (key_tag),
+    .out_mode                 (key_mode)
   );
 
-  // Cycle 5
+  // Cycles 4 and 5
 
-  logic         chien_valid;
-  logic [1:0]   chien_root_count;
-  logic [5:0]   chien_position_low;
-  logic [5:0]   chien_position_high;
-  logic [7:0]   chien_forney_slope;
-  logic [7:0]   chien_forney_offset;
-  logic [7:0]   chien_s0;
-  logic [1:0]   chien_expected;
-  logic [255:0] chien_data;
-  logic [1:0]   chien_severity;
-  logic [7:0]   chien_tag;
-  logic [1:0]   chien_mode;
+  logic [1:0] root_count;
+  logic [5:0] root_position_low;
+  logic [5:0] root_position_high;
+  logic [7:0] root_locator_low;
 
   rs_chien_search u_chien_search (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .in_valid            (key_valid),
-    .in_locator_x2       (key_locator_x2),
-    .in_locator_x1       (key_locator_x1),
-    .in_locator_x0       (key_locator_x0),
-    .in_lambda1_inverse  (key_lambda1_inverse),
-    .in_scaled_s0        (key_scaled_s0),
-    .in_scaled_s1        (key_scaled_s1),
-    .in_s0               (key_s0),
-    .in_expected         (key_expected),
-    .in_data             (key_data),
-    .in_severity         (key_severity),
-    .in_tag              (key_tag),
-    .in_mode             (key_mode),
-    .out_valid           (chien_valid),
-    .out_root_count      (chien_root_count),
-    .out_position_low    (chien_position_low),
-    .out_position_high   (chien_position_high),
-    .out_forney_slope    (chien_forney_slope),
-    .out_forney_offset   (chien_forney_offset),
-    .out_s0              (chien_s0),
-    .out_expected        (chien_expected),
-    .out_data            (chien_data),
-    .out_severity        (chien_severity),
-    .out_tag             (chien_tag),
-    .out_mode            (chien_mode)
+    .in_valid            (locator_valid),
+    .in_determinant      (locator_determinant),
+    .in_lambda1_scaled   (locator_lambda1_scaled),
+    .in_lambda2_scaled   (locator_lambda2_scaled),
+    .in_s0               (locator_s0),
+    .in_s1               (locator_s1),
+    .in_determinant_zero (locator_determinant_zero),
+    .out_root_count      (root_count),
+    .out_position_low    (root_position_low),
+    .out_position_high   (root_position_high),
+    .out_locator_low     (root_locator_low)
   );
 
-  // Cycle 6
+  // Cycles 5 and 6
 
   logic         forney_valid;
   logic [1:0]   forney_verdict;
@@ -148,30 +134,32 @@ module rs_decoder
   logic [1:0]   forney_mode;
 
   rs_forney u_forney (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .in_valid          (chien_valid),
-    .in_root_count     (chien_root_count),
-    .in_position_low   (chien_position_low),
-    .in_position_high  (chien_position_high),
-    .in_forney_slope   (chien_forney_slope),
-    .in_forney_offset  (chien_forney_offset),
-    .in_s0             (chien_s0),
-    .in_expected       (chien_expected),
-    .in_data           (chien_data),
-    .in_severity       (chien_severity),
-    .in_tag            (chien_tag),
-    .in_mode           (chien_mode),
-    .out_valid         (forney_valid),
-    .out_verdict       (forney_verdict),
-    .out_position0     (forney_position0),
-    .out_position1     (forney_position1),
-    .out_value0        (forney_value0),
-    .out_value1        (forney_value1),
-    .out_data          (forney_data),
-    .out_severity      (forney_severity),
-    .out_tag           (forney_tag),
-    .out_mode          (forney_mode)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .in_valid           (key_valid),
+    .in_lambda1_inverse (key_lambda1_inverse),
+    .in_scaled_s0       (key_scaled_s0),
+    .in_scaled_s1       (key_scaled_s1),
+    .in_s0              (key_s0),
+    .in_expected        (key_expected),
+    .in_data            (key_data),
+    .in_severity        (key_severity),
+    .in_tag             (key_tag),
+    .in_mode            (key_mode),
+    .root_count         (root_count),
+    .root_position_low  (root_position_low),
+    .root_position_high (root_position_high),
+    .root_locator_low   (root_locator_low),
+    .out_valid          (forney_valid),
+    .out_verdict        (forney_verdict),
+    .out_position0      (forney_position0),
+    .out_position1      (forney_position1),
+    .out_value0         (forney_value0),
+    .out_value1         (forney_value1),
+    .out_data           (forney_data),
+    .out_severity       (forney_severity),
+    .out_tag            (forney_tag),
+    .out_mode           (forney_mode)
   );
 
   // Cycle 7

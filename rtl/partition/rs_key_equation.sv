@@ -1,10 +1,9 @@
 // Peterson's solution of the key equation for t = 2 (decoder cycles 3 and 4).
-// We never normalize the locator. Cycle 3 forms the determinant
-// det = S1^2 + S0*S2 and the scaled coefficients det*Lambda1 = S1*S2 + S0*S3
-// and det*Lambda2 = S2^2 + S1*S3. Cycle 4 picks the polynomial that the Chien
-// search tests (det*X^2 + det*Lambda1*X + det*Lambda2 for two errors,
-// S0*X + S1 for one) and inverts det*Lambda1, the only division that the
-// error values need.
+// We never normalize the locator. Cycle 3 forms det = S1^2 + S0*S2 and the
+// scaled coefficients det*Lambda1 = S1*S2 + S0*S3 and det*Lambda2 =
+// S2^2 + S1*S3, which the Chien search takes straight from the cycle 3
+// register, and decides how many errors to expect. Cycle 4 inverts
+// det*Lambda1, the only division that the error values need.
 module rs_key_equation
   import gf256_pkg::*;
 (
@@ -16,10 +15,14 @@ module rs_key_equation
   input  logic [1:0]                in_severity,
   input  logic [7:0]                in_tag,
   input  logic [1:0]                in_mode,
+  output logic                      locator_valid,
+  output logic [7:0]                locator_determinant,
+  output logic [7:0]                locator_lambda1_scaled,
+  output logic [7:0]                locator_lambda2_scaled,
+  output logic [7:0]                locator_s0,
+  output logic [7:0]                locator_s1,
+  output logic                      locator_determinant_zero,
   output logic                      out_valid,
-  output logic [7:0]                out_locator_x2,
-  output logic [7:0]                out_locator_x1,
-  output logic [7:0]                out_locator_x0,
   output logic [7:0]                out_lambda1_inverse,
   output logic [7:0]                out_scaled_s0,
   output logic [7:0]                out_scaled_s1,
@@ -31,7 +34,7 @@ module rs_key_equation
   output logic [1:0]                out_mode
 );
 
-  // Cycle 3: determinant and scaled coefficients
+  // Cycle 3: determinant, scaled coefficients, expected error count
 
   logic [7:0] s0;
   logic [7:0] s1;
@@ -40,6 +43,7 @@ module rs_key_equation
   logic [7:0] determinant;
   logic [7:0] lambda1_scaled;
   logic [7:0] lambda2_scaled;
+  logic [1:0] expected;
 
   assign s0 = in_syndrome[0];
   assign s1 = in_syndrome[1];
@@ -50,87 +54,70 @@ module rs_key_equation
   assign lambda1_scaled = gf_mul(s1, s2) ^ gf_mul(s0, s3);
   assign lambda2_scaled = gf_square(s2) ^ gf_mul(s1, s3);
 
-  logic       p_valid;
-  logic [7:0] p_determinant;
-  logic [7:0] p_lambda1_scaled;
-  logic [7:0] p_lambda2_scaled;
-  logic [7:0] p_s0;
-  logic [7:0] p_s1;
-  logic       p_syndrome_zero;
-  logic       p_determinant_zero;
-  logic       p_s0_zero;
-  logic       p_s1_zero;
-  logic [255:0] p_data;
-  logic [1:0] p_severity;
-  logic [7:0] p_tag;
-  logic [1:0] p_mode;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p_valid <= 1'b0;
-    end else begin
-      p_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      p_determinant <= determinant;
-      p_lambda1_scaled <= lambda1_scaled;
-      p_lambda2_scaled <= lambda2_scaled;
-      p_s0 <= s0;
-      p_s1 <= s1;
-      p_syndrome_zero <= ~|in_syndrome;
-      p_determinant_zero <= ~|determinant;
-      p_s0_zero <= ~|s0;
-      p_s1_zero <= ~|s1;
-      p_data <= in_data;
-      p_severity <= in_severity;
-      p_tag <= in_tag;
-      p_mode <= in_mode;
-    end
-  end
-
-  // Cycle 4: error count expected, Chien polynomial, inverse
-
-  logic [1:0] expected;
-
+  // The single-error test S2^2 = S1*S3 is det*Lambda2 = 0
   always_comb begin
-    if (p_syndrome_zero) begin
+    if (in_syndrome == '0) begin
       expected = 2'd0;
-    end else if (!p_determinant_zero) begin
+    end else if (determinant != 8'h00) begin
       expected = 2'd2;
-    end else if (!p_s0_zero && !p_s1_zero && p_lambda2_scaled == 8'h00) begin
+    end else if (s0 != 8'h00 && s1 != 8'h00 && lambda2_scaled == 8'h00) begin
       expected = 2'd1;
     end else begin
       expected = 2'd3;
     end
   end
 
+  logic [1:0]   cycle3_expected;
+  logic [255:0] cycle3_data;
+  logic [1:0]   cycle3_severity;
+  logic [7:0]   cycle3_tag;
+  logic [1:0]   cycle3_mode;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locator_valid <= 1'b0;
+    end else begin
+      locator_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      locator_determinant <= determinant;
+      locator_lambda1_scaled <= lambda1_scaled;
+      locator_lambda2_scaled <= lambda2_scaled;
+      locator_s0 <= s0;
+      locator_s1 <= s1;
+      locator_determinant_zero <= determinant == 8'h00;
+      cycle3_expected <= expected;
+      cycle3_data <= in_data;
+      cycle3_severity <= in_severity;
+      cycle3_tag <= in_tag;
+      cycle3_mode <= in_mode;
+    end
+  end
+
+  // Cycle 4: inverse and det-scaled syndromes for the error values
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= p_valid;
+      out_valid <= locator_valid;
     end
   end
 
-  // With det = 0 the X^2 coefficient is already zero, so only the lower two
-  // coefficients switch to the single-error polynomial.
   always_ff @(posedge clk) begin
-    if (p_valid) begin
-      out_locator_x2 <= p_determinant;
-      out_locator_x1 <= p_determinant_zero ? p_s0 : p_lambda1_scaled;
-      out_locator_x0 <= p_determinant_zero ? p_s1 : p_lambda2_scaled;
-      out_lambda1_inverse <= gf_inv(p_lambda1_scaled);
-      out_scaled_s0 <= gf_mul(p_s0, p_determinant);
-      out_scaled_s1 <= gf_mul(p_s1, p_determinant);
-      out_s0 <= p_s0;
-      out_expected <= expected;
-      out_data <= p_data;
-      out_severity <= p_severity;
-      out_tag <= p_tag;
-      out_mode <= p_mode;
+    if (locator_valid) begin
+      out_lambda1_inverse <= gf_inv(locator_lambda1_scaled);
+      out_scaled_s0 <= gf_mul(locator_s0, locator_determinant);
+      out_scaled_s1 <= gf_mul(locator_s1, locator_determinant);
+      out_s0 <= locator_s0;
+      out_expected <= cycle3_expected;
+      out_data <= cycle3_data;
+      out_severity <= cycle3_severity;
+      out_tag <= cycle3_tag;
+      out_mode <= cycle3_mode;
     end
   end
 

@@ -5,26 +5,26 @@
 module rs_syndrome
   import gf256_pkg::*;
 (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic                     in_valid,
-  input  logic [287:0]             in_codeword,
-  input  logic [1:0]               in_severity,
-  input  logic [7:0]               in_tag,
-  input  logic [1:0]               in_mode,
-  output logic                     out_valid,
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      in_valid,
+  input  logic [287:0]              in_codeword,
+  input  logic [1:0]                in_severity,
+  input  logic [7:0]                in_tag,
+  input  logic [1:0]                in_mode,
+  output logic                      out_valid,
   output logic [SYNDROMES-1:0][7:0] out_syndrome,
-  output logic [255:0]             out_data,
-  output logic [1:0]               out_severity,
-  output logic [7:0]               out_tag,
-  output logic [1:0]               out_mode
+  output logic [255:0]              out_data,
+  output logic [1:0]                out_severity,
+  output logic [7:0]                out_tag,
+  output logic [1:0]                out_mode
 );
 
   logic [8*SYNDROMES-1:0] syndrome_bits;
 
   always_comb begin
     for (int row = 0; row < 8 * SYNDROMES; row++) begin
-      syndrome_bits[row] = ^(in_codeword & SYNDROME_ROWS[row]);
+      syndrome_bits[row] = ^(in_codeword & SYNDROME_ROWS[8*CODE_SYMBOLS*row +: 8*CODE_SYMBOLS]);
     end
   end
 

@@ -1,0 +1,216 @@
+Brockville-ECC design plan
+==========================
+
+Brockville-ECC sits on the return path of an HBM4 stack, between four memory controllers along the PHY and the accelerator's fabric. Each controller hands it the raw codewords of one channel's two pseudo-channels on the south edge. The block corrects them with a Reed-Solomon decoder, merges the memory's on-die severity code into a status, puts the granules back in tag order and passes them to the fabric on the north edge. Software controls and observes it through an AXI4-Lite port on the west edge. Together with :doc:`interface`, which gives everything that is seen at the ports and registers, this plan is the specification of the block.
+
+The clock rate follows from the memory. A pseudo-channel returns a 288-bit codeword on 36 pins at 8 Gb/s, which is one codeword per cycle at 1.0 GHz. A channel therefore delivers two granules per cycle, and 2 granules x 32 bytes x 1 GHz gives 64 GB/s per channel. The four channels of one block carry 256 GB/s, an eighth of a stack, so the chip's eight stacks need 64 instances.
+
+The block is built in ASAP7 and runs at 1.0 GHz at the SS corner (0.63 V, 100 C). Four identical partitions each serve one channel. The top holds the pin registers, the register file, the counters, the error log and memory BIST.
+
+Levels and names
+----------------
+
+=========== ================== ===========================================
+level       module             instances
+=========== ================== ===========================================
+partition   ``ecc_channel``    ``u_channel0`` to ``u_channel3``, west to east
+top         ``brockville_ecc`` one
+=========== ================== ===========================================
+
+The partition is hardened once and placed four times. Both levels are signed off under their module names, in the modes ``func``, ``scan_shift`` and ``scan_capture``, at the kit's SS, TT and FF corners. The clocks are ``clk`` and ``axi_clk``, and the partition uses ``clk`` only. Setup is met at SS, and hold is checked at FF as well.
+
+Partition pipeline
+------------------
+
+Each pseudo-channel has its own decoder, and each decoder writes one bank of the completion buffer. Cycles are counted from the cycle in which a granule is presented at the ingress pins.
+
+===== ================= ===========================================================================================
+cycle stage             work
+===== ================= ===========================================================================================
+0     ingress register  The top's register in the south strip captures the pins. Its valid flop is clocked in every cycle and reset, and only the payload is clock gated.
+1     partition input   The input register takes the codeword, severity, tag and the channel's correction mode.
+2     syndrome          S0 to S3, each bit an XOR of about half the codeword. The tag checks run alongside and reserve the entry.
+3, 4  key equation      Peterson's direct solution for t = 2 (determinant, GF inverse, locator coefficients, error count).
+5     Chien search      Root test at all 36 positions.
+6     Forney            Error values and the verdict.
+7     correct and merge Data bytes corrected and the severity merged into the status, into the register that drives the bank's write pins.
+8     write             The bank samples the write at the end of the cycle, and the entry's valid bit is set on the same edge.
+9     release           Release check and pointer advance. The read address is sampled at the end of the cycle, one edge after the write.
+10    read              Macro data (218 ps clock to output, an estimate from the typical-only model), lane swap, into the output FIFO.
+11    FIFO head         The registered head of the output FIFO is at the partition outputs and is popped by ``out_ready``.
+12    egress pins       The top's egress slice drives the pins.
+===== ================= ===========================================================================================
+
+The data bytes ride along the decoder in flops, since the correction needs them only in cycle 7. Cycles 0 to 8 never stall, because flow control is left to the credits. A granule that is the oldest outstanding one in its channel reaches the egress pins 12 cycles after it was presented, against the specification's 16. The four spare cycles leave room for another stage should a path need one.
+
+The code
+--------
+
+The code is RS(36,32) over GF(2^8), so 32 data bytes carry four check bytes and any two symbol errors are corrected. The exact code, the verdicts, the severity merge and the modes are given in Code and correction in :doc:`interface`. The symbol order is stated there with a worked example, because the two natural readings (symbol j as the coefficient of x^j or of x^(35-j)) give different codes, and a reference model and RTL that agreed with each other could still reject the controller's data.
+
+For t = 2 the key equation has a closed form, so we solve it directly in two cycles instead of iterating Berlekamp-Massey. The correction mode is sampled with each granule and travels with it, so a write to ``MODE`` never splits a granule. Mode 1 (detect) reports errors without touching the data, which is what we want when characterizing a stack. Mode 2 (bypass) takes the decoder out of both the data and the status, so during bring-up a fault in the decoder, or a controller that encodes with the other symbol order, can be told apart from a memory fault. Mode 3 behaves as mode 0 to avoid an undefined setting.
+
+Completion buffer, scoreboard and credits
+-----------------------------------------
+
+The completion buffer of a channel holds ``ENTRIES`` granules (256 planned) in two banks. Tag t lies in bank t[0] at row t[7:1]. The controller sends even tags on pseudo-channel 0 and odd tags on pseudo-channel 1, so each bank has one writer, its pseudo-channel's decoder, and one reader, the release logic. A bank is four ``fakeregfile_128x64`` macros side by side, which gives the 256 data bits of a granule.
+
+The scoreboard keeps three things per entry in flops: a reserved bit, a valid bit and the two status bits. The reserved bit is set when the granule passes the input check in cycle 2 and cleared at its release. The valid bit is set in cycle 8 together with the write and is also cleared at release. The duplicate check tests the reserved bit, which covers the six cycles that a granule spends in the decoder. A check on the valid bit alone would pass a second copy of a tag whose first copy is still in the decoder, and the stale copy would then be released a lap later.
+
+The release pointer ``head`` is the next tag to release. In cycle 9 the release check reads the valid bits of ``head`` and ``head + 1``, which always lie in different banks, releases zero, one or two granules and advances ``head`` in the same cycle. It releases only while the output FIFO has a free place. Lane 0 carries the older granule, so the read data is swapped when ``head`` is odd.
+
+Every entry is one of the controller's credits. A release count passes through two registers, the partition's ``in_release`` and the top's ``ing_chN_release``, so the controller sees it two cycles after the read is issued and may reuse the tag in the following cycle. Counted from its first presentation in cycle 0, a tag is released in cycle 9 at the earliest, its count is at the pins in cycle 11, and it can be presented again in cycle 12. The new copy reaches its input check two cycles later and its bank eight cycles later, long after the old copy was read. A credit therefore goes round in 12 cycles, and 24 credits would carry the full rate. The rest of the buffer absorbs egress stalls and one pseudo-channel running late against the other. A late pseudo-channel holds 2 x (delay + 12) tags outstanding, so 256 entries cover a delay of about 115 cycles, and 128 entries about 50.
+
+Output FIFO
+~~~~~~~~~~~
+
+The partition's output FIFO has three places, and each place holds one pair (one or two granules). The top's egress slice is a two-entry skid buffer whose ready is a flop, and that flop drives ``out_ready``, which pops the FIFO head directly. The release counts free places, including the pair that is in the read stage.
+
+The size follows from the loop. A place taken by a release holds its pair for two cycles, one in the read stage and one at the FIFO head, where a high ready pops it. The release sees the freed place one cycle later, so each place serves one pair every three cycles, and three places sustain one pair per cycle.
+
+When the fabric lowers ready, the FIFO fills and the release stops. Valid entries then collect in the buffer until the controller runs out of credits and stops sending. Ingress flow control is thus carried entirely by the credits, and ``ing_chN_ready`` is low only in reset and during memory BIST.
+
+The credit protocol and the release pipeline were model-checked before the RTL was written, and :doc:`protocol` describes the models and what they leave out.
+
+Top units
+---------
+
+=============================== ========================= ==============================================================================
+unit                            clock                     contents
+=============================== ========================= ==============================================================================
+ingress registers               ``clk``                   8 x 299 bits in the south strip, each under the partition that it feeds, and the registers of ``ing_chN_ready`` and ``ing_chN_release``
+egress slices                   ``clk``                   one two-entry skid buffer of two lanes per channel, with a registered ready, in the north strip
+AXI slave and register file     ``axi_clk`` and ``clk``   AXI4-Lite slave on ``axi_clk``, registers in the core domain
+counters                        ``clk``                   six 32-bit saturating counters per channel, fed by per-cycle counts, with a snapshot per channel
+error log                       ``clk``                   256 records of 128 bits in two ``fakeram_256x64`` macros, one record per cycle, in round-robin over the four channels
+MBIST controller                ``clk``                   starts the four partition engines and its own engine on the log macros
+clocks and resets               both                      reset synchronizers, test-mode bypasses, the test-mode clock mux of the AXI domain
+=============================== ========================= ==============================================================================
+
+A partition sends a 45-bit record for each granule that is not clean, and the top adds the channel and a timestamp. The handshake is credit based, with a one-cycle ``log_valid`` and a one-cycle ``log_ready``, so it works at any delay and the records can be pipelined across the channels to the far partitions. The two pseudo-channels of a partition take turns on each credit, so all eight pseudo-channels are served under steady errors.
+
+Each partition reports its counts per cycle (0 to 2 granules, 0 to 4 symbols), because two granules and four corrected symbols can arrive in one cycle. A read of ``GRANULES`` copies the six counters of its channel into the snapshot and clears them in one core cycle, and the other five registers read the snapshot, so software can read them one at a time without losing counts.
+
+Clocks, resets and modes
+------------------------
+
+============== ============= =========== ============================ ====================================================
+mode           ``test_mode`` ``scan_en`` ``clk`` period               notes
+============== ============= =========== ============================ ====================================================
+func           0             0           1.0 ns                       ``axi_clk`` 2.0 ns
+scan_shift     1             1           10 ns                        AXI domain on ``clk`` through the test mux, synchronizers bypassed
+scan_capture   1             free        10 ns                        stuck-at capture, ``scan_en`` timed as an input
+============== ============= =========== ============================ ====================================================
+
+``clk`` enters at the middle of the south edge. ``axi_clk`` is a 500 MHz input on the west edge, divided from the core clock outside the block, with its rising edges aligned to those of ``clk`` at the pins. The constraints time the two clocks together and the crossings between them as synchronous paths, and the top's clock tree balances the ``axi_clk`` branch to the core tree at the crossing registers.
+
+Every AXI access becomes one request in the core domain, a pulse one core cycle long, at whichever phase of ``axi_clk`` it arrives. The core's answer stays in a register until the next request. A signal that lasts one ``axi_clk`` cycle spans two core cycles, and without this handshake a counter snapshot or a log read would act twice and a one-cycle result could be missed.
+
+Both resets are asynchronous at the pins and pass through a two-flop synchronizer in their own clock domain. Every register behind them is reset synchronously, because the kit's scan flops have no asynchronous reset, and a clock gate in front of registers that must reset is forced open while the reset is asserted. The partitions receive the synchronized core reset and register it once more locally. ``rst_core_n`` must be held low for at least 32 core cycles and ``rst_axi_n`` for at least 16 ``axi_clk`` cycles. In the core domain the reset takes two cycles through the synchronizer and one through the partition's local flop, the registers need one edge with reset asserted, and ``ing_chN_ready`` then falls through the partition's and the top's ready registers. That is about six cycles, so 32 leaves a wide margin for any pipeline register added on the way to the far partitions. The AXI domain needs about four of its cycles in the same way.
+
+A reset of the core domain alone clears the buffers, the pipelines, the counters, the log and the register map, and sends the release pointers back to tag 0, so the controllers must be reset with it. A reset of the AXI domain alone clears only the slave, and traffic carries on, so the AXI master must be reset with it. The outcome at each port is given in Resets in :doc:`interface`.
+
+Timing budgets
+--------------
+
+The port budgets are locked, and each is taken against the mean clock arrival at the port registers. The clocks carry an uncertainty of 30 ps for setup and 8 ps for hold. On-chip variation is 5%, and the macros, which have a typical Liberty view only, carry a 10% derate.
+
+=========== =========== ========== =========== ========================
+interface   clock       input      output      left inside the block
+=========== =========== ========== =========== ========================
+ingress     ``clk``     450 ps     450 ps      1,000 - 30 - 450 = 520 ps
+egress      ``clk``     500 ps     500 ps      1,000 - 30 - 500 = 470 ps
+AXI4-Lite   ``axi_clk`` 1,100 ps   1,100 ps    2,000 - 30 - 1,100 = 870 ps
+=========== =========== ========== =========== ========================
+
+The outputs to the controller, ``ing_chN_ready`` and ``ing_chN_release``, are registered in the top's south strip. Driven straight from the partition, they would have 520 ps at the pin for a path that can already use 500 ps inside the partition, which leaves nothing for the route across the strip. The extra register lengthens the credit loop by one cycle, which the buffer easily absorbs.
+
+Every partition output comes from a register and every input lands on one, so the partition's boundary is budgeted at 500 ps outside each way. The one exception is ``out_ready``, which runs from the top's slice flop straight to the FIFO pop and gets 300 ps inside the partition.
+
+=================== ============================ ==========================
+path                outside the partition        inside the partition
+=================== ============================ ==========================
+registered input    500 ps                       470 ps
+registered output   500 ps                       470 ps
+``out_ready``       670 ps                       300 ps
+=================== ============================ ==========================
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's outline is set from the first synthesis so that its utilization ends at 48%:
+
+    core area = (cell area + tap area + macro area) / 0.48
+
+The macro area is 8 x 8.36 x 33.6 um = 2,247 um2. The cell area comes from the first synthesis and is recorded in ``runs/synthesis.rst``. We plan for about 120 um square, which holds about 6,900 um2 at 48% and leaves about 4,660 um2 for cells and taps.
+
+The eight macros stand in one row north of the middle, with the row's lower edge at about 55% of the height. Bank 0 takes the west half and bank 1 the east half. The macros have their pins on the west edge in M4, and they are mirrored in pairs so that two macros share one pin channel. The decoders are about 60% of the logic and draw the densest current, so they get the larger area south of the row, pseudo-channel 0 in the south-west and pseudo-channel 1 in the south-east. The release logic, the scoreboard and the output FIFO lie north of the row, next to the egress pins. The exact split follows the density map of the first placement.
+
+================================== ==========
+pins                               edge
+================================== ==========
+ingress (``in_*``)                 south, in the order of the top's pins
+configuration, counts, BIST, scan  south
+egress (``out_*``)                 north, in the order of the top's pins
+log (``log_*``)                    west, at the M6 bands
+================================== ==========
+
+The partition routes M1 to M6 and keeps M6 free in three horizontal bands that add up to a third of its height, for the top's buses. That is about 40 um, or some 600 tracks at the 64 nm M6 pitch. The log records to the far partitions need about 150 wires over ``u_channel0``, a quarter of the bands. Configuration, counts, BIST and scan run along the south strip instead.
+
+Top
+~~~
+
+The top is about 566 x 162 um, close to 7:2 along the PHY. The west region comes first, then the four partitions in a row with a 12 um channel between neighbours. The south and north strips run along the whole width and hold the ingress registers and the egress slices.
+
+====================== ========== ================= ==========
+east-west              um         south-north       um
+====================== ========== ================= ==========
+west region            45         south strip       20
+4 partitions           480        partition         120
+3 channels             36         north strip       20
+margins                about 5    margins           about 2
+total                  566        total             162
+====================== ========== ================= ==========
+
+The west region holds the AXI slave, the register file, the counters, the log macros and the MBIST controller. The channels hold the repeaters and pipeline registers of the buses on the M6 bands. The top routes signals up to M7, and M8 and M9 carry power.
+
+Power grid and IR drop
+----------------------
+
+The specification allows a static drop of 3% per rail at 1.25 times the power-virus current. We share it as 0.75% in the partition and 2.25% at the top. Static drop scales with current, so at the workload's own current the bars are 0.6% in the partition and 1.8% at the top.
+
+The power figures below rest on the specification's estimates for the macros at the power-virus load (3 mW per ``fakeregfile_128x64`` and 2.5 mW per ``fakeram_256x64``), because the models are typical-only. They are estimates.
+
+=========================================== ===================================================
+item                                        estimate
+=========================================== ===================================================
+completion macros of a partition            8 x 3 mW = 24 mW, 40% of the partition
+partition                                   about 60 mW, 4.2 W/mm2 over 120 x 120 um
+over a completion macro                     3 mW / 281 um2 = 10.7 W/mm2
+error-log macros                            2 x 2.5 mW
+block                                       about 300 mW
+=========================================== ===================================================
+
+The bumps are at 50 um pitch in a VDD and VSS checkerboard, so each VDD bump feeds about 5,000 um2. Over a partition that is about 21 mW, or some 30 mA at 0.7 V. Each bump is taken as a 16 um pad, and the M9 straps under each pad are the feed points for sign-off. This pad size is the specification's assumption. To hold the top's share, each rail's M8 and M9 mesh must stay under about 1.5 ohms a square. That is a 2 um strap (the widest that the LEF allows) of each rail every 8 um or closer on both layers, with at least two straps of each rail under every pad. As a rough check, 30 mA spreading from a 16 um pad over 5,000 um2 of such a mesh drops about 8 mV, which leaves the rest of the 12.6 mV that 1.8% of 0.7 V allows for M7 and the via stacks.
+
+The partition's grid has M1 and M2 followpin rails, M5 vertical straps, also over every macro (whose supply pins are M4 rails), and M6 horizontal straps outside the bands. The M6 straps are the partition's supply pins. The bands have no M6 straps, so the M5 straps carry the current across them. The top repeats the lower grid in its own rows and adds M7 vertical straps over the whole die, which drop onto the partitions' M6 straps, then M8 horizontal and M9 vertical straps. Hot spots are cleared with added straps and vias and by spreading clock buffers, with timing held.
+
+Test
+----
+
+The design has full scan, with 8 chains per partition and 8 at the top, each on its own top pins. The flops are swapped to ``SDFHx*`` after synthesis and stitched in placement order. These scan flops have only an inverting output, so each chain inverts along its length and the shift test allows for it. The clock gates are ``ICGx*`` cells with SE tied to ``scan_en``.
+
+Memory BIST runs March C- at speed on every completion macro and both log macros, and is started by an AXI write. It may only run with the channel idle, and the interlock is given in Memory BIST in :doc:`interface`. A channel lowers its ready and waits 16 cycles, several times what a granule sent in the last cycle of a high ready needs to reach the input check. It runs only if nothing arrived in that window, no entry is reserved, and the read stage and output FIFO are empty, and it refuses otherwise. At the end it clears the reserved and valid bits but keeps ``head``, because the controller's tag sequence carries on from the last tag released.
+
+Workload and figures
+--------------------
+
+The power virus is the top testbench's workload: random data with two random symbol errors in every codeword, on all eight pseudo-channels in every cycle, and egress ready held high, so that every completion macro is written and read in every cycle. The testbench prints ``egress_gbps`` (released granules x 32 bytes over the measured time) and ``latency_cycles`` (the largest head-of-line latency, pin to pin). The goals are at least 254 GB/s, which leaves under 1% of the 256 GB/s for the ends of the measured window, and at most 16 cycles.
+
+Sizes
+-----
+
+We plan about 26,000 cells per partition and 15,000 of the top's own, about 119,000 in all, and 34 macros (32 completion macros and 2 log macros). The number of completion entries moves the size most. ``ENTRIES`` is planned at 256, and anything from 128 to 256 is accepted. The choice is recorded in ``runs/synthesis.rst`` after the first synthesis.

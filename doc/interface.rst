@@ -100,7 +100,7 @@ duplicate   its entry is already reserved: it has passed the input check and has
 not ready   ``ing_chN_ready`` was low in the cycle it was presented
 =========== ======================================================================================================
 
-An entry is reserved from the cycle its granule passes the input check until the cycle it is released. A second copy of a tag is therefore dropped as a duplicate whether the first copy is still in the decoder or already in the buffer, and the first copy is released normally. When a granule fails more than one check, each failed check sets its own bit, and the granule counts once.
+An entry is reserved from the cycle its granule passes the input check until the cycle it is released. A second copy of a tag is therefore dropped as a duplicate whether the first copy is still in the decoder or already in the buffer, and the first copy is released normally. A copy that arrives after the first copy has been released cannot be told from the tag's next use, so it is taken as that use: it is released a lap early, and the real next use is dropped as a duplicate. The controller must therefore never send a tag twice in one lap. When a granule fails more than one check, each failed check sets its own bit, and the granule counts once.
 
 A tag that never arrives stops the release at that tag, because granules leave in order. The channel then stalls until the controller and the core domain are reset together (`Resets`_).
 
@@ -204,7 +204,7 @@ Memory BIST
 
 Writing 1 to ``BIST_CONTROL`` bit 0 starts memory BIST on every completion macro and both log macros. A start while ``BIST_STATUS.busy`` is high has no effect. Each channel and the log decide on their own whether they can run.
 
-A channel first holds ``ing_chN_ready`` low and waits 16 cycles, so that every granule sent before the controller saw ready fall has arrived. It then runs only if no granule arrived in that window, no entry is reserved, and nothing is in the read stage or the output FIFO. Otherwise it refuses: ``BIST_STATUS`` sets the channel's refused bit, ``ing_chN_ready`` rises again, and traffic continues unchanged. A running channel holds ``ing_chN_ready`` low for the whole test, and a granule that arrives anyway is dropped as not ready. At the end it clears every entry's reserved and valid bits and raises ``ing_chN_ready``. The release pointer is kept, so the controller continues with the tag that follows the last one released.
+A channel first holds ``ing_chN_ready`` low and waits 16 cycles, so that every granule sent before the controller saw ready fall has arrived. It then runs only if no granule passed the input checks in that window, no entry is reserved, and nothing is in the read stage or the output FIFO. Otherwise it refuses: ``BIST_STATUS`` sets the channel's refused bit, ``ing_chN_ready`` rises again, and traffic continues unchanged. A running channel holds ``ing_chN_ready`` low for the whole test, and a granule that arrives anyway is dropped as not ready. At the end it clears every entry's reserved and valid bits and raises ``ing_chN_ready``. The release pointer is kept, so the controller continues with the tag that follows the last one released.
 
 The log runs only when it holds no record, else it refuses and sets ``BIST_STATUS`` bit 6. While it runs, records are dropped and counted.
 

@@ -70,7 +70,7 @@ The size follows from the loop. A place taken by a release holds its pair for tw
 
 When the fabric lowers ready, the FIFO fills and the release stops. Valid entries then collect in the buffer until the controller runs out of credits and stops sending. Ingress flow control is thus carried entirely by the credits, and ``ing_chN_ready`` is low only in reset and during memory BIST.
 
-The credit protocol and the release pipeline were model-checked before the RTL was written, and :doc:`protocol` describes the models and what they leave out.
+The credit protocol and the release pipeline are model-checked, and :doc:`protocol` describes the models and what they leave out.
 
 Top units
 ---------

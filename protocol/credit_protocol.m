@@ -19,6 +19,9 @@ const
   REFUSAL_KEEPS_READY_LOW: false;
   ONE_CREDIT_PER_RELEASE: false;
 
+  -- copies that arrive after their entry was released, which no input check can see
+  LATE_DUPLICATES: false;
+
 type
   tag_t: 0..ENTRIES-1;
   wire_tag_t: 0..2*ENTRIES-1;
@@ -59,7 +62,6 @@ var
   protocol_error: boolean;
   bist: bist_t;
   arrived_in_drain: boolean;
-  bist_refused: boolean;
 
   -- checker
   owner: array[tag_t] of owner_t;
@@ -144,11 +146,13 @@ end;
 
 -- Start condition, evaluated when the drain window ends
 procedure bist_decide();
+var drained: boolean;
 begin
-  if scoreboard_empty() & decoders_empty() & fifo_used = 0 & !arrived_in_drain then
+  drained := !arrived_in_drain;
+  arrived_in_drain := false;
+  if scoreboard_empty() & decoders_empty() & fifo_used = 0 & drained then
     bist := TEST;
   else
-    bist_refused := true;
     bist := IDLE;
     if !REFUSAL_KEEPS_READY_LOW then
       ready := true;
@@ -167,6 +171,11 @@ begin
     valid[t] := false;
     owner[t] := CREDIT;
   end;
+  for p: pc_t do
+    for r: row_t do
+      undefine bank[p][r];
+    end;
+  end;
   head := 0;
   clear_decoders();
   fifo_used := 0;
@@ -180,13 +189,7 @@ begin
   for t: tag_t do
     lap[t] := 0;
   end;
-  for p: pc_t do
-    for r: row_t do
-      undefine bank[p][r];
-    end;
-  end;
   protocol_error := false;
-  bist_refused := false;
   faults_left := FAULTS;
   quiet := false;
   reset_all();
@@ -238,6 +241,14 @@ end;
 ruleset t: tag_t; data: lap_t do
   rule "duplicate of a held tag"
     faults_left > 0 & !quiet & ready_seen & (owner[t] = DECODING | owner[t] = VALID)
+  ==>
+  begin
+    faults_left := faults_left - 1;
+    arrive(t, t % 2, data, false, ready_seen);
+  end;
+
+  rule "duplicate after release"
+    LATE_DUPLICATES & faults_left > 0 & !quiet & ready_seen & owner[t] = RETURNING
   ==>
   begin
     faults_left := faults_left - 1;
@@ -322,6 +333,7 @@ begin
       assert bank[t % 2][t / 2] = lap[t] "released data is not from this lap";
       valid[t] := false;
       reserved[t] := false;
+      undefine bank[t % 2][t / 2];
       owner[t] := RETURNING;
     end;
   end;
@@ -373,6 +385,11 @@ begin
   for t: tag_t do
     valid[t] := false;
     reserved[t] := false;
+  end;
+  for p: pc_t do
+    for r: row_t do
+      undefine bank[p][r];
+    end;
   end;
   if BIST_RESETS_HEAD then
     head := 0;

@@ -131,7 +131,7 @@ AXI4-Lite port
 
 The register file is an AXI4-Lite slave with a 16-bit address and 32-bit data, on ``axi_clk`` (500 MHz, divided from ``clk`` outside the block, with rising edges aligned to rising edges of ``clk``). It has the ports ``axi_awaddr``, ``axi_awvalid``, ``axi_awready``, ``axi_wdata``, ``axi_wstrb``, ``axi_wvalid``, ``axi_wready``, ``axi_bresp``, ``axi_bvalid``, ``axi_bready``, ``axi_araddr``, ``axi_arvalid``, ``axi_arready``, ``axi_rdata``, ``axi_rresp``, ``axi_rvalid`` and ``axi_rready``, with the widths of AXI4-Lite. The protection signals are not used and have no ports.
 
-The slave serves one transaction at a time. It takes a write's address and data together, when both ``axi_awvalid`` and ``axi_wvalid`` are high. When a read and a write are both waiting, the write is served first, so a read issued in the same cycle as a write to the same register returns the new value. Byte strobes select the bytes that a write changes. An access to an address that is not in the map, and a write to a read-only register, return SLVERR and change nothing. Reads of such addresses return 0.
+The slave serves one transaction at a time. It takes a write's address and data together, when both ``axi_awvalid`` and ``axi_wvalid`` are high. When a read and a write are both waiting, the write is served first, so a read issued in the same cycle as a write to the same register returns the new value. Byte strobes select the bytes that a write changes, and address bits [1:0] are ignored. An access to an address that is not in the map, and a write to a read-only register, return SLVERR and change nothing. Reads of such addresses return 0.
 
 Every access becomes exactly one request in the core domain, one core cycle long, at either phase of ``axi_clk``. The core's answer stays in a register until the next request, and the response follows once the core has acted. An access therefore takes a few ``axi_clk`` cycles, and its effect in the core domain happens exactly once.
 
@@ -164,7 +164,7 @@ offset      name                    access contents
 0x0114+32N  ``PROTOCOL_ERRORS``     RO     channel N: granules dropped by the input checks, from the snapshot
 =========== ======================= ====== ===========================================================================
 
-RC means that a read has an effect, described below. A granule is counted when it leaves the decoder, except that ``PROTOCOL_ERRORS`` counts at the input check.
+RC means that a read has an effect, described below. In ``PROTOCOL_STATUS`` a flag that is raised in the same core cycle as a write that clears it stays set. A granule is counted when it leaves the decoder, except that ``PROTOCOL_ERRORS`` counts at the input check.
 
 Counters
 ~~~~~~~~
@@ -222,7 +222,7 @@ core reset             ``ing_chN_ready`` low, ``ing_chN_release`` zero, every ``
 AXI reset              the AXI slave accepts nothing, and ``axi_bvalid`` and ``axi_rvalid`` are low
 ====================== ==========================================================================================================
 
-A core reset alone clears every completion buffer and pipeline, the release pointers (back to tag 0), the egress and ingress registers, the counters, the log and every register in the map. The controllers must be reset with it, since they restart at tag 0 with all credits. An AXI transaction that is waiting for the core when the core reset arrives completes with SLVERR (read data 0) and has no effect. ``ing_chN_ready`` rises within 8 cycles after ``rst_core_n`` rises, and a granule can be presented in the first cycle in which it is high.
+A core reset alone clears every completion buffer and pipeline, the release pointers (back to tag 0), the egress and ingress registers, the counters, the log and every register in the map. The controllers must be reset with it, since they restart at tag 0 with all credits. An AXI transaction that is waiting for the core when the core reset arrives completes with SLVERR (read data 0) and has no effect. The slave's ready signals are registered, so an address handshake can still complete in the first ``axi_clk`` cycle after the synchronized core reset asserts, and that transaction also ends with SLVERR. ``ing_chN_ready`` rises within 8 cycles after ``rst_core_n`` rises, and a granule can be presented in the first cycle in which it is high.
 
 An AXI reset alone clears the slave's state, and a transaction in progress is abandoned without a response, as the master is reset with it. A request that has already reached the core domain takes effect. Traffic and the core registers are not affected. The slave accepts a new transaction within 4 ``axi_clk`` cycles after ``rst_axi_n`` rises.
 

@@ -1,0 +1,11 @@
+// Static 2:1 clock select, switched only with both clocks quiet.
+module clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  assign clk_out = select ? clk1 : clk0;
+
+endmodule

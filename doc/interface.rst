@@ -100,7 +100,7 @@ duplicate   its entry is already reserved: it has passed the input check and has
 not ready   ``ing_chN_ready`` was low in the cycle it was presented
 =========== ======================================================================================================
 
-An entry is reserved from the cycle its granule passes the input check until the cycle it is released. A second copy of a tag is therefore dropped as a duplicate whether the first copy is still in the decoder or already in the buffer, and the first copy is released normally. A copy that arrives after the first copy has been released cannot be told from the tag's next use, so it is taken as that use: it is released a lap early, and the real next use is dropped as a duplicate. The controller must therefore never send a tag twice in one lap. When a granule fails more than one check, each failed check sets its own bit, and the granule counts once.
+An entry is reserved from the cycle its granule passes the input check until the cycle it is released. A second copy of a tag is therefore dropped as a duplicate whether the first copy is still in the decoder or already in the buffer, and the first copy is released normally. A copy that arrives after the first copy has been released cannot be told from the tag's next use, so it is taken as that use: it is released a lap early, and the real next use is dropped as a duplicate. The controller must therefore never send a tag twice in one lap. Every check is made on every granule. When a granule fails more than one check, each failed check sets its own bit (a granule with the wrong parity whose tag is reserved sets both parity and duplicate), and the granule counts once.
 
 A tag that never arrives stops the release at that tag, because granules leave in order. The channel then stalls until the controller and the core domain are reset together (`Resets`_).
 
@@ -287,7 +287,7 @@ port                                    dir   width description
 ``scan_out``                            out   8
 ======================================= ===== ===== ==================================================================
 
-Every output comes from a register. Every input lands on a register, except ``out_ready``, which pops the output FIFO directly. The log handshake works at any delay between the partition and the top: the partition sends a record with a one-cycle ``log_valid`` only while it holds a send credit, which it spends on the send and gets back with each one-cycle ``log_ready``. It has one credit after reset. The top returns ``log_ready`` when it has moved the record out of the channel's place. Both pseudo-channels' waiting records are offered in turn, starting with pseudo-channel 0 after reset.
+Every output comes from a register. Every input lands on a register, except ``out_ready``, which pops the output FIFO directly. The log handshake works at any delay between the partition and the top: the partition sends a record with a one-cycle ``log_valid`` only while it holds a send credit, which it spends on the send and gets back with each one-cycle ``log_ready``. It has one credit after reset. The top returns ``log_ready`` when it has moved the record out of the channel's place. When both pseudo-channels have a record waiting, the one that did not send last goes first, starting with pseudo-channel 0 after reset. A single waiting record is sent as soon as the partition holds a credit.
 
 Memories
 --------

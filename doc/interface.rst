@@ -82,7 +82,7 @@ There is no per-transfer handshake. The controller may present a granule in any 
 Tags and credits
 ~~~~~~~~~~~~~~~~
 
-Each channel has a completion buffer of ``ENTRIES`` = 256 entries, and each entry is one credit. After a core reset the controller holds all 256 credits and issues tags in order 0, 1, 2 and so on, wrapping from 255 to 0, and it may issue a tag only while it holds a credit for it. Even tags must be sent on pseudo-channel 0 and odd tags on pseudo-channel 1. Within these rules the two pseudo-channels may return their granules in any order and at any rate up to one per cycle each. Granules leave the block in tag order, which is the order in which the controller issued them.
+Each channel has a completion buffer of ``ENTRIES`` = 128 entries, and each entry is one credit. After a core reset the controller holds all 128 credits and issues tags in order 0, 1, 2 and so on, wrapping from 127 to 0, and it may issue a tag only while it holds a credit for it. Even tags must be sent on pseudo-channel 0 and odd tags on pseudo-channel 1. Within these rules the two pseudo-channels may return their granules in any order and at any rate up to one per cycle each. Granules leave the block in tag order, which is the order in which the controller issued them.
 
 Each release of a granule returns its credit on ``ing_chN_release``. The count appears at the pins 2 cycles after the entry is read out of the buffer, and the controller may reuse the tag in the cycle after it sees the count. Credits are returned in tag order, so the controller always knows which tags it may issue next.
 
@@ -95,7 +95,7 @@ The partition checks every granule that arrives and drops one that fails. A drop
 check       the granule is dropped when
 =========== ======================================================================================================
 parity      the tag's bit 0 differs from the pseudo-channel number
-range       the tag is ``ENTRIES`` or more (never for ``ENTRIES`` = 256)
+range       the tag is ``ENTRIES`` (128) or more
 duplicate   its entry is already reserved: it has passed the input check and has not yet been released
 not ready   ``ing_chN_ready`` was low in the cycle it was presented
 =========== ======================================================================================================
@@ -292,7 +292,7 @@ Every output comes from a register. Every input lands on a register, except ``ou
 Memories
 --------
 
-Each channel's buffer has two banks of four ``fakeregfile_128x64`` macros (128 words of 64 bits, one read port and one write port). Tag t lies in bank t[0], row t[7:1], and the four macros of a bank hold data bits [63:0], [127:64], [191:128] and [255:192]. The status bits are in flops. The error log uses two ``fakeram_256x64`` macros (256 words of 64 bits, one port), holding record bits [63:0] and [127:64] at the same address.
+Each channel's buffer has two banks of four ``fakeregfile_128x64`` macros (128 words of 64 bits, one read port and one write port). Tag t lies in bank t[0], row t[6:1], so rows 64 to 127 of each macro are not used by traffic, and the four macros of a bank hold data bits [63:0], [127:64], [191:128] and [255:192]. The status bits are in flops. The error log uses two ``fakeram_256x64`` macros (256 words of 64 bits, one port), holding record bits [63:0] and [127:64] at the same address.
 
 The project's models of these macros have the kit's pin names. ``fakeregfile_128x64`` writes ``wdata_in`` to row ``waddr_in`` at a rising edge of ``wclk`` when ``wen_in`` is 1, bit by bit under ``wmask_in`` (1 writes). At a rising edge of ``rclk`` with ``ren_in`` at 1, ``rdata_out`` takes row ``raddr_in``, and it holds otherwise. A read sampled at the same edge as a write to the same row returns the old word, and a read one edge later returns the new one. The buffer never reads a row at the edge that writes it. ``fakeram_256x64`` acts at a rising edge of ``clk`` with ``ce_in`` at 1: it writes ``wd_in`` to ``addr_in`` when ``we_in`` is 1, and otherwise reads that word to ``rd_out``, which holds during writes and while ``ce_in`` is 0.
 

@@ -53,13 +53,13 @@ For t = 2 the key equation has a closed form, so we solve it directly in two cyc
 Completion buffer, scoreboard and credits
 -----------------------------------------
 
-The completion buffer of a channel holds ``ENTRIES`` granules (256 planned) in two banks. Tag t lies in bank t[0] at row t[7:1]. The controller sends even tags on pseudo-channel 0 and odd tags on pseudo-channel 1, so each bank has one writer, its pseudo-channel's decoder, and one reader, the release logic. A bank is four ``fakeregfile_128x64`` macros side by side, which gives the 256 data bits of a granule.
+The completion buffer of a channel holds ``ENTRIES`` granules in two banks. ``ENTRIES`` is 128, chosen at the first synthesis (see Sizes below). Tag t lies in bank t[0] at row t[6:1]. The controller sends even tags on pseudo-channel 0 and odd tags on pseudo-channel 1, so each bank has one writer, its pseudo-channel's decoder, and one reader, the release logic. A bank is four ``fakeregfile_128x64`` macros side by side, which gives the 256 data bits of a granule.
 
 The scoreboard keeps three things per entry in flops: a reserved bit, a valid bit and the two status bits. The reserved bit is set when the granule passes the input check in cycle 2 and cleared at its release. The valid bit is set in cycle 8 together with the write and is also cleared at release. The duplicate check tests the reserved bit, which covers the six cycles that a granule spends in the decoder. A check on the valid bit alone would pass a second copy of a tag whose first copy is still in the decoder, and the stale copy would then be released a lap later.
 
 The release pointer ``head`` is the next tag to release. In cycle 9 the release check reads the valid bits of ``head`` and ``head + 1``, which always lie in different banks, releases zero, one or two granules and advances ``head`` in the same cycle. It releases only while the output FIFO has a free place. Lane 0 carries the older granule, so the read data is swapped when ``head`` is odd.
 
-Every entry is one of the controller's credits. A release count passes through two registers, the partition's ``in_release`` and the top's ``ing_chN_release``, so the controller sees it two cycles after the read is issued and may reuse the tag in the following cycle. Counted from its first presentation in cycle 0, a tag is released in cycle 9 at the earliest, its count is at the pins in cycle 11, and it can be presented again in cycle 12. The new copy reaches its input check two cycles later and its bank eight cycles later, long after the old copy was read. A credit therefore goes round in 12 cycles, and 24 credits would carry the full rate. The rest of the buffer absorbs egress stalls and one pseudo-channel running late against the other. A late pseudo-channel holds 2 x (delay + 12) tags outstanding, so 256 entries cover a delay of about 115 cycles, and 128 entries about 50.
+Every entry is one of the controller's credits. A release count passes through two registers, the partition's ``in_release`` and the top's ``ing_chN_release``, so the controller sees it two cycles after the read is issued and may reuse the tag in the following cycle. Counted from its first presentation in cycle 0, a tag is released in cycle 9 at the earliest, its count is at the pins in cycle 11, and it can be presented again in cycle 12. The new copy reaches its input check two cycles later and its bank eight cycles later, long after the old copy was read. A credit therefore goes round in 12 cycles, and 24 credits would carry the full rate. The rest of the buffer absorbs egress stalls and one pseudo-channel running late against the other. A late pseudo-channel holds 2 x (delay + 12) tags outstanding, so 128 entries cover a delay of about 50 cycles, and 256 entries would cover about 115.
 
 Output FIFO
 ~~~~~~~~~~~
@@ -213,4 +213,4 @@ The power virus is the top testbench's workload: random data with two random sym
 Sizes
 -----
 
-We plan about 26,000 cells per partition and 15,000 of the top's own, about 119,000 in all, and 34 macros (32 completion macros and 2 log macros). The number of completion entries moves the size most. ``ENTRIES`` is planned at 256, and anything from 128 to 256 is accepted. The choice is recorded in ``runs/synthesis.rst`` after the first synthesis.
+We plan about 26,000 cells per partition and 15,000 of the top's own, about 119,000 in all, and 34 macros (32 completion macros and 2 log macros). The number of completion entries moves the size most. ``ENTRIES`` was planned at 256, and anything from 128 to 256 is accepted. The first synthesis gave about 38,000 cells per partition at 256 entries and 33,900 at 128, both above the plan because the two decoders alone take about 16,000, so we chose 128, which comes nearest. ``runs/synthesis.rst`` records both runs.

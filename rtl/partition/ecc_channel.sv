@@ -4,7 +4,7 @@
 // Granules are checked in cycle 2, decoded in cycles 2 to 7, written in cycle 8,
 // released in cycle 9, read in cycle 10 and shown at the outputs in cycle 11.
 module ecc_channel #(
-  parameter int ENTRIES = 256
+  parameter int ENTRIES = 128
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -4,7 +4,7 @@
 // granule that passes every check goes to its decoder and reserves its entry,
 // one that fails is dropped, flagged and counted.
 module ecc_input_stage #(
-  parameter int ENTRIES = 256
+  parameter int ENTRIES = 128
 ) (
   input  logic               clk,
   input  logic               rst_n,

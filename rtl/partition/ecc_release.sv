@@ -5,7 +5,7 @@
 // granules while the output FIFO has room, reads them from both banks and
 // advances the head. Released entries return their credits on in_release.
 module ecc_release #(
-  parameter int ENTRIES = 256
+  parameter int ENTRIES = 128
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

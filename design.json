@@ -17,6 +17,8 @@
     "rtl/partition/rs_key_equation.sv",
     "rtl/partition/rs_syndrome.sv",
     "rtl/common/clock_mux.sv",
+    "rtl/common/pipeline_stage.sv",
+    "rtl/common/reset_pipeline.sv",
     "rtl/common/reset_sync.sv",
     "rtl/top/axi_lite_slave.sv",
     "rtl/top/brockville_ecc.sv",

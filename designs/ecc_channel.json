@@ -35,6 +35,8 @@
     "top": "brockville_ecc_tb",
     "files": [
       "rtl/common/clock_mux.sv",
+      "rtl/common/pipeline_stage.sv",
+      "rtl/common/reset_pipeline.sv",
       "rtl/common/reset_sync.sv",
       "rtl/top/axi_lite_slave.sv",
       "rtl/top/brockville_ecc.sv",

@@ -52,11 +52,15 @@ module axi_lite_slave (
   logic can_accept;
   logic answer;
   logic response_error;
+  logic write_taken;
+  logic read_taken;
 
   assign idle = !write_ready && !axi_arready && !request && !axi_bvalid && !axi_rvalid;
   assign can_accept = idle && core_rst_n && !core_ack && !core_busy;
   assign answer = request && (!core_rst_n || core_ack);
   assign response_error = !core_rst_n || core_error;
+  assign write_taken = write_ready && axi_awvalid && axi_wvalid;
+  assign read_taken = axi_arready && axi_arvalid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,9 +77,11 @@ module axi_lite_slave (
       // of a read that waits with it.
       write_ready <= can_accept && axi_awvalid && axi_wvalid;
       axi_arready <= can_accept && !(axi_awvalid && axi_wvalid) && axi_arvalid;
-      if (write_ready || axi_arready) begin
+      // The master's reset can drop valid before ours arrives through the
+      // synchronizer, so a transfer counts only if valid is still high.
+      if (write_taken || read_taken) begin
         request <= 1'b1;
-        request_write <= write_ready;
+        request_write <= write_taken;
       end
 
       // Core answer
@@ -101,13 +107,13 @@ module axi_lite_slave (
   end
 
   always_ff @(posedge clk) begin
-    if (write_ready || axi_arready) begin
-      request_address <= write_ready ? axi_awaddr[15:2] : axi_araddr[15:2];
+    if (write_taken || read_taken) begin
+      request_address <= write_taken ? axi_awaddr[15:2] : axi_araddr[15:2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_ready) begin
+    if (write_taken) begin
       request_data <= axi_wdata[15:0];
       request_strobe <= axi_wstrb[1:0];
     end

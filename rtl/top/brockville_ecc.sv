@@ -1,6 +1,8 @@
 // Brockville-ECC top level: the four ecc_channel partitions, every
 // register between them and the pins, the AXI4-Lite register file with its
-// counters, error log and memory BIST, and the clock and reset entry.
+// counters, error log and memory BIST in the west region, the pipeline
+// stages between that region and the partitions, and the clock and reset
+// entry with a reset pipeline register for each region.
 module brockville_ecc (
   input  logic         clk,
   input  logic         axi_clk,
@@ -131,6 +133,7 @@ module brockville_ecc (
 
   // Clocks and resets
   logic axi_domain_clk;
+  logic core_sync_rst_n;
   logic core_rst_n;
   logic axi_rst_n;
 
@@ -145,7 +148,7 @@ module brockville_ecc (
     .clk       (clk),
     .test_mode (test_mode),
     .rst_in_n  (rst_core_n),
-    .rst_out_n (core_rst_n)
+    .rst_out_n (core_sync_rst_n)
   );
 
   reset_sync u_axi_reset_sync (
@@ -153,6 +156,15 @@ module brockville_ecc (
     .test_mode (test_mode),
     .rst_in_n  (rst_axi_n),
     .rst_out_n (axi_rst_n)
+  );
+
+  // The synchronized core reset feeds only reset pipeline registers: one for
+  // the west region's units and the AXI side, one per channel for its strips
+  // and partition, and one per pipeline stage on the runs between them.
+  reset_pipeline u_west_reset (
+    .clk       (clk),
+    .rst_in_n  (core_sync_rst_n),
+    .rst_out_n (core_rst_n)
   );
 
   // Pins
@@ -281,13 +293,13 @@ module brockville_ecc (
   logic [3:0]              part_mbist_busy;
   logic [3:0]              part_mbist_refused;
   logic [3:0][7:0]         part_mbist_fail;
-  logic [3:0][1:0]         cfg_mode;
+  logic [3:0][1:0]         part_cfg_mode;
+  logic [3:0]              part_rst_n;
 
-  // Channel port registers, on the core side
+  // Channel ports at the west end of the pipelines
   logic [3:0]              log_valid;
   logic [3:0][44:0]        log_record;
-  logic [3:0]              log_ready;
-  logic [3:0][5:0][2:0]    count_increment;
+  logic [3:0]              channel_log_ready;
   logic [3:0][1:0]         log_dropped;
   logic [3:0][3:0]         protocol_flags;
   logic [3:0]              mbist_busy;
@@ -295,18 +307,61 @@ module brockville_ecc (
   logic [3:0][7:0]         mbist_fail;
 
   // Core units
-  logic [7:0]              mode;
-  logic                    mbist_start;
+  logic [7:0]              channel_mode;
+  logic                    bist_start;
   logic [3:0]              counter_snapshot;
   logic [3:0][31:0]        counter_granules;
   logic [3:0][5:1][31:0]   counter_held;
   logic [3:0]              counter_held_valid;
 
+  // Pipelines between the west region and the partitions. Channel 0, whose
+  // ports lie within 90 um of the west region, gets one stage each way, and
+  // the others two: one in the west region, whose counters, error log and
+  // register file leave little of the cycle for wire, and one within 220 um
+  // of the partition's ports, since the partition keeps half the cycle there.
+  // No hop is then longer than about 300 um, which a buffered wire covers in
+  // well under a cycle at SS. More stages would slow the log: a channel sends
+  // its next record only once the last one's credit is back, which takes
+  // 2 S + 4 cycles with S stages. MODE writes wait for the deepest pipeline.
+  localparam int STAGES_FAR = 2;
+
+  typedef struct packed {
+    logic [1:0] mode;
+    logic       mbist_start;
+    logic       log_ready;
+  } east_signals_t;
+
+  typedef struct packed {
+    logic [1:0] granules;
+    logic [1:0] ondie_corrected;
+    logic [1:0] corrected;
+    logic [1:0] poisoned;
+    logic [2:0] symbols;
+    logic [1:0] protocol;
+    logic [1:0] log_dropped;
+    logic [3:0] protocol_flags;
+    logic       mbist_busy;
+    logic       mbist_refused;
+    logic [7:0] mbist_fail;
+  } west_signals_t;
+
   for (genvar n = 0; n < 4; n++) begin : gen_channel
+    localparam int STAGES = n == 0 ? 1 : 2;
+
+    logic channel_reset_n;
+
+    reset_pipeline u_reset (
+      .clk       (clk),
+      .rst_in_n  (core_sync_rst_n),
+      .rst_out_n (channel_reset_n)
+    );
+
+    assign part_rst_n[n] = channel_reset_n;
+
     for (genvar m = 0; m < 2; m++) begin : gen_pc
       ingress_register u_ingress (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (channel_reset_n),
         .pin_valid    (ing_valid[n][m]),
         .pin_codeword (ing_codeword[n][m]),
         .pin_severity (ing_severity[n][m]),
@@ -320,7 +375,7 @@ module brockville_ecc (
 
     egress_slice u_egress (
       .clk              (clk),
-      .rst_n            (core_rst_n),
+      .rst_n            (channel_reset_n),
       .in_lane0_valid   (part_out_valid[n][0]),
       .in_lane0_data    (part_out_data[n][0]),
       .in_lane0_tag     (part_out_tag[n][0]),
@@ -341,53 +396,143 @@ module brockville_ecc (
       .pin_ready        (egr_ready[n])
     );
 
-    // Every signal between a partition and the core units is registered once
-    // here, so the flops can sit part way along the run to the far channels.
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+      if (!channel_reset_n) begin
         ing_ready[n] <= 1'b0;
         ing_release[n] <= '0;
-        cfg_mode[n] <= '0;
-        part_mbist_start[n] <= 1'b0;
-        part_log_ready[n] <= 1'b0;
-        log_valid[n] <= 1'b0;
-        count_increment[n] <= '0;
-        log_dropped[n] <= '0;
-        protocol_flags[n] <= '0;
-        mbist_busy[n] <= 1'b0;
-        mbist_refused[n] <= 1'b0;
-        mbist_fail[n] <= '0;
       end else begin
         ing_ready[n] <= part_in_ready[n];
         ing_release[n] <= part_in_release[n];
-        cfg_mode[n] <= mode[2*n+1:2*n];
-        part_mbist_start[n] <= mbist_start;
-        part_log_ready[n] <= log_ready[n];
-        log_valid[n] <= part_log_valid[n];
-        count_increment[n][0] <= {1'b0, part_cnt_granules[n]};
-        count_increment[n][1] <= {1'b0, part_cnt_ondie_corrected[n]};
-        count_increment[n][2] <= {1'b0, part_cnt_corrected[n]};
-        count_increment[n][3] <= {1'b0, part_cnt_poisoned[n]};
-        count_increment[n][4] <= part_cnt_symbols[n];
-        count_increment[n][5] <= {1'b0, part_cnt_protocol[n]};
-        log_dropped[n] <= part_cnt_log_dropped[n];
-        protocol_flags[n] <= part_protocol_flags[n];
-        mbist_busy[n] <= part_mbist_busy[n];
-        mbist_refused[n] <= part_mbist_refused[n];
-        mbist_fail[n] <= part_mbist_fail[n];
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (part_log_valid[n]) begin
-        log_record[n] <= part_log_record[n];
-      end
+    // Pipeline stages, counted in the direction of travel: east stage k
+    // takes to_partition[k], and west stage k takes to_west[k] with the log
+    // record's valid and payload. A west stage shares the reset register of
+    // the east stage at its place. Synthesis names a flop after the least of
+    // the nets it drives, so the stage outputs are declared in their own
+    // generate blocks and the record's valid has a stage of its own; each
+    // flop then carries its channel, direction and stage, as the placement
+    // guides expect.
+    east_signals_t [STAGES:0] to_partition;
+    logic [STAGES:0]          valid_to_west;
+    west_signals_t [STAGES:0] to_west;
+    logic [STAGES:0][44:0]    record_to_west;
+
+    assign to_partition[0] = '{
+      mode:        channel_mode[2*n+1:2*n],
+      mbist_start: bist_start,
+      log_ready:   channel_log_ready[n]
+    };
+    assign part_cfg_mode[n] = to_partition[STAGES].mode;
+    assign part_mbist_start[n] = to_partition[STAGES].mbist_start;
+    assign part_log_ready[n] = to_partition[STAGES].log_ready;
+
+    assign valid_to_west[0] = part_log_valid[n];
+    assign to_west[0] = '{
+      granules:        part_cnt_granules[n],
+      ondie_corrected: part_cnt_ondie_corrected[n],
+      corrected:       part_cnt_corrected[n],
+      poisoned:        part_cnt_poisoned[n],
+      symbols:         part_cnt_symbols[n],
+      protocol:        part_cnt_protocol[n],
+      log_dropped:     part_cnt_log_dropped[n],
+      protocol_flags:  part_protocol_flags[n],
+      mbist_busy:      part_mbist_busy[n],
+      mbist_refused:   part_mbist_refused[n],
+      mbist_fail:      part_mbist_fail[n]
+    };
+    assign record_to_west[0] = part_log_record[n];
+
+    for (genvar k = 0; k < STAGES; k++) begin : gen_east
+      logic          stage_reset_n;
+      east_signals_t east;
+
+      reset_pipeline u_reset (
+        .clk       (clk),
+        .rst_in_n  (core_sync_rst_n),
+        .rst_out_n (stage_reset_n)
+      );
+
+      pipeline_stage #(
+        .WIDTH ($bits(east_signals_t)),
+        .RESET (1'b1)
+      ) u_east (
+        .clk      (clk),
+        .rst_n    (stage_reset_n),
+        .enable   (1'b1),
+        .in_data  (to_partition[k]),
+        .out_data (east)
+      );
+
+      assign to_partition[k+1] = east;
     end
+
+    for (genvar k = 0; k < STAGES; k++) begin : gen_west
+      logic          valid;
+      west_signals_t west;
+      logic [44:0]   record;
+
+      pipeline_stage #(
+        .WIDTH (1),
+        .RESET (1'b1)
+      ) u_valid (
+        .clk      (clk),
+        .rst_n    (gen_east[STAGES-1-k].stage_reset_n),
+        .enable   (1'b1),
+        .in_data  (valid_to_west[k]),
+        .out_data (valid)
+      );
+
+      pipeline_stage #(
+        .WIDTH ($bits(west_signals_t)),
+        .RESET (1'b1)
+      ) u_west (
+        .clk      (clk),
+        .rst_n    (gen_east[STAGES-1-k].stage_reset_n),
+        .enable   (1'b1),
+        .in_data  (to_west[k]),
+        .out_data (west)
+      );
+
+      pipeline_stage #(
+        .WIDTH (45),
+        .RESET (1'b0)
+      ) u_record (
+        .clk      (clk),
+        .rst_n    (gen_east[STAGES-1-k].stage_reset_n),
+        .enable   (valid_to_west[k]),
+        .in_data  (record_to_west[k]),
+        .out_data (record)
+      );
+
+      assign valid_to_west[k+1] = valid;
+      assign to_west[k+1] = west;
+      assign record_to_west[k+1] = record;
+    end
+
+    assign log_valid[n] = valid_to_west[STAGES];
+    assign log_record[n] = record_to_west[STAGES];
+    assign log_dropped[n] = to_west[STAGES].log_dropped;
+    assign protocol_flags[n] = to_west[STAGES].protocol_flags;
+    assign mbist_busy[n] = to_west[STAGES].mbist_busy;
+    assign mbist_refused[n] = to_west[STAGES].mbist_refused;
+    assign mbist_fail[n] = to_west[STAGES].mbist_fail;
+
+    // Counters, fed from the pipeline
+    logic [5:0][2:0] increment;
+
+    assign increment[0] = {1'b0, to_west[STAGES].granules};
+    assign increment[1] = {1'b0, to_west[STAGES].ondie_corrected};
+    assign increment[2] = {1'b0, to_west[STAGES].corrected};
+    assign increment[3] = {1'b0, to_west[STAGES].poisoned};
+    assign increment[4] = to_west[STAGES].symbols;
+    assign increment[5] = {1'b0, to_west[STAGES].protocol};
 
     channel_counters u_counters (
       .clk        (clk),
       .rst_n      (core_rst_n),
-      .increment  (count_increment[n]),
+      .increment  (increment),
       .snapshot   (counter_snapshot[n]),
       .granules   (counter_granules[n]),
       .held       (counter_held[n]),
@@ -398,8 +543,8 @@ module brockville_ecc (
   // Partitions
   ecc_channel u_channel0 (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .cfg_mode            (cfg_mode[0]),
+    .rst_n               (part_rst_n[0]),
+    .cfg_mode            (part_cfg_mode[0]),
     .in_pc0_valid        (part_in_valid[0][0]),
     .in_pc0_codeword     (part_in_codeword[0][0]),
     .in_pc0_severity     (part_in_severity[0][0]),
@@ -441,8 +586,8 @@ module brockville_ecc (
 
   ecc_channel u_channel1 (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .cfg_mode            (cfg_mode[1]),
+    .rst_n               (part_rst_n[1]),
+    .cfg_mode            (part_cfg_mode[1]),
     .in_pc0_valid        (part_in_valid[1][0]),
     .in_pc0_codeword     (part_in_codeword[1][0]),
     .in_pc0_severity     (part_in_severity[1][0]),
@@ -484,8 +629,8 @@ module brockville_ecc (
 
   ecc_channel u_channel2 (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .cfg_mode            (cfg_mode[2]),
+    .rst_n               (part_rst_n[2]),
+    .cfg_mode            (part_cfg_mode[2]),
     .in_pc0_valid        (part_in_valid[2][0]),
     .in_pc0_codeword     (part_in_codeword[2][0]),
     .in_pc0_severity     (part_in_severity[2][0]),
@@ -527,8 +672,8 @@ module brockville_ecc (
 
   ecc_channel u_channel3 (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .cfg_mode            (cfg_mode[3]),
+    .rst_n               (part_rst_n[3]),
+    .cfg_mode            (part_cfg_mode[3]),
     .in_pc0_valid        (part_in_valid[3][0]),
     .in_pc0_codeword     (part_in_codeword[3][0]),
     .in_pc0_severity     (part_in_severity[3][0]),
@@ -627,7 +772,9 @@ module brockville_ecc (
   logic [31:0] bist_fail;
   logic [1:0]  bist_log_fail;
 
-  register_file u_register_file (
+  register_file #(
+    .MODE_STAGES (STAGES_FAR)
+  ) u_register_file (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .request            (request),
@@ -639,7 +786,7 @@ module brockville_ecc (
     .busy               (core_busy),
     .read_data          (core_read_data),
     .error              (core_error),
-    .mode               (mode),
+    .mode               (channel_mode),
     .protocol_flags     (protocol_flags),
     .counter_snapshot   (counter_snapshot),
     .counter_granules   (counter_granules),
@@ -679,7 +826,7 @@ module brockville_ecc (
     .rst_n             (core_rst_n),
     .record_valid      (log_valid),
     .record_data       (log_record),
-    .record_ready      (log_ready),
+    .record_ready      (channel_log_ready),
     .channel_dropped   (log_dropped),
     .take              (log_take),
     .taken             (log_taken),
@@ -688,7 +835,7 @@ module brockville_ecc (
     .count             (log_count),
     .dropped_clear     (log_dropped_clear),
     .dropped           (log_dropped_count),
-    .bist_start        (mbist_start),
+    .bist_start        (bist_start),
     .bist_owns         (log_bist_owns),
     .bist_finish       (log_bist_finish),
     .memory_enable     (log_memory_enable),
@@ -717,7 +864,7 @@ module brockville_ecc (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .start_request      (bist_start_request),
-    .partition_start    (mbist_start),
+    .partition_start    (bist_start),
     .partition_busy     (mbist_busy),
     .partition_refused  (mbist_refused),
     .partition_fail     (mbist_fail),

@@ -2,8 +2,9 @@
 // into a 256-record FIFO in the log memory. A granted record is written with
 // its channel and timestamp, or dropped and counted when the log is full or
 // BIST owns the memory, and either way its place is freed and log_ready sent.
-// In the cycle after a LOG_DATA0 take the memory port belongs to the read and
-// no place is granted.
+// A written record goes through a write register, so the macro is written in
+// the cycle after the grant. In the cycle after a LOG_DATA0 take the memory
+// port belongs to the read, so no place is granted in the cycle of the take.
 module error_log (
   input  logic             clk,
   input  logic             rst_n,
@@ -48,6 +49,10 @@ module error_log (
   logic             drop;
 
   logic [7:0]       write_pointer;
+  logic             write_pending;
+  logic [7:0]       write_address;
+  logic [47:0]      write_timestamp;
+  logic [46:0]      write_record;
   logic [7:0]       read_pointer;
   logic [47:0]      timestamp;
 
@@ -79,10 +84,10 @@ module error_log (
     end
   end
 
-  // Round robin. Nothing is granted while the read owns the port, nor in the
-  // start cycle of the BIST engine, so that its check for an empty log cannot
-  // race a write.
-  assign grant_enable = !read_stage && !bist_start;
+  // Round robin. Nothing is granted in the cycle before the read owns the
+  // port, nor in the start cycle of the BIST engine, so that its check for an
+  // empty log cannot race a write.
+  assign grant_enable = !take && !bist_start;
 
   always_comb begin
     logic [1:0] candidate;
@@ -137,13 +142,12 @@ module error_log (
     end
   end
 
+  // A grant may meet the read in the read stage.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-    end else if (write) begin
-      count <= count + 9'd1;
-    end else if (read_now) begin
-      count <= count - 9'd1;
+    end else if (write != read_now) begin
+      count <= write ? count + 9'd1 : count - 9'd1;
     end
   end
 
@@ -155,11 +159,28 @@ module error_log (
     end
   end
 
+  // Write register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      write_address <= write_pointer;
+      write_timestamp <= timestamp;
+      write_record <= {granted_channel, granted_record};
+    end
+  end
+
   // Memory port
-  assign memory_enable = write || read_now;
-  assign memory_write = write;
-  assign memory_address = read_stage ? read_pointer : write_pointer;
-  assign memory_write_data = {32'd0, timestamp, 1'b1, granted_channel, granted_record};
+  assign memory_enable = write_pending || read_now;
+  assign memory_write = write_pending;
+  assign memory_address = read_stage ? read_pointer : write_address;
+  assign memory_write_data = {32'd0, write_timestamp, 1'b1, write_record};
 
   // Read into the holding register
   always_ff @(posedge clk) begin

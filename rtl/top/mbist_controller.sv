@@ -8,7 +8,7 @@ module mbist_controller (
   input  logic            rst_n,
   input  logic            start_request,
 
-  // partitions, through the channel port registers
+  // partitions, through the pipeline stages
   output logic            partition_start,
   input  logic [3:0]      partition_busy,
   input  logic [3:0]      partition_refused,

@@ -4,8 +4,12 @@
 // decoded selects, act in the next cycle (the one-cycle pulse) and then raise
 // ack, with the read data and response held in registers until the next
 // access. Ack falls once request has fallen. A LOG_DATA0 read completes only
-// when the error log has loaded the record into its holding register.
-module register_file (
+// when the error log has loaded the record into its holding register, and a
+// MODE write only when the new mode has passed the MODE_STAGES pipeline stages
+// to the partitions, so that its response is ordered against the ingress pins.
+module register_file #(
+  parameter int MODE_STAGES = 1
+) (
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -93,20 +97,25 @@ module register_file (
   logic [23:0][31:0]    counter_read;
   logic [31:0]          read_value;
   logic                 log_data0_read;
+  logic                 mode_write;
+  logic [MODE_STAGES-1:0] mode_travel;
   logic [2:0][31:0]     log_word;
 
   // Handshake
   assign start = request && !ack && !busy;
   assign log_data0_read = select_log_data[0] && !access_write;
-  assign complete = pulse ? !log_data0_read : log_taken;
+  assign mode_write = select_mode && access_write;
+  assign complete = pulse ? !log_data0_read && !mode_write : log_taken || mode_travel[MODE_STAGES-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pulse <= 1'b0;
+      mode_travel <= '0;
       busy <= 1'b0;
       ack <= 1'b0;
     end else begin
       pulse <= start;
+      mode_travel <= MODE_STAGES'({mode_travel, pulse && mode_write});
       if (start) begin
         busy <= 1'b1;
       end else if (complete) begin

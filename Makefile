@@ -1,0 +1,148 @@
+# Brockville-ECC implementation flow
+#
+#   make                      both levels through placement, and the partition's views
+#   make ecc_channel-place    one level up to one stage
+#   make ci                   the partition through placement, with the checks CI runs
+#
+# Clock tree, routing, finishing and the hand-off views come from
+# flow/backend.mk, which shares these stamps, logs and settings.
+#
+# Stages rerun when the content of their inputs changes, never on file dates
+# alone: each stage depends on a stamp that flow/stamp.sh rewrites only when
+# the sha256 of its scripts, RTL, constraints and settings differs.
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+CLOCK_PERIOD_PS := 1000
+
+LEVELS := ecc_channel brockville_ecc
+STAGES := synth scan floorplan pdn place
+
+export FLOW_HOME THREADS
+export FLOW_DIR := flow
+
+.PHONY: all ci early check images congestion abstract bumps clean-stamps FORCE
+all: $(foreach level,$(LEVELS),$(level)-place) abstract
+
+FORCE:
+
+# Inputs every OpenROAD stage reads
+COMMON := flow/common.tcl flow/platform.tcl
+
+# Partition views for the top, written from the placed partition for now
+ABSTRACT_SOURCE ?= 5_place
+ABSTRACT_CORNERS := SS TT FF
+PARTITION_LEF := build/ecc_channel/views/ecc_channel.lef
+PARTITION_LIB := build/ecc_channel/views/ecc_channel_CORNER.lib
+PARTITION_VIEWS := $(PARTITION_LEF) $(foreach corner,$(ABSTRACT_CORNERS),build/ecc_channel/views/ecc_channel_$(corner).lib)
+
+brockville_ecc_BLOCK_LEFS := $(PARTITION_LEF)
+brockville_ecc_BLOCK_LIBS := $(PARTITION_LIB)
+brockville_ecc_BLOCK_VIEWS := $(PARTITION_VIEWS)
+
+# One OpenROAD stage of a level: $(1) level, $(2) stage, $(3) database, $(4)
+# script, $(5) the stage before
+define openroad_stage
+build/$(1)/$(3).odb: build/$(1)/stamps/$(2).sha build/$(1)/$(5)
+	$$(call run,$(1),$(3),$$($(1)_ENV) openroad -no_init -no_splash -exit flow/$(4).tcl)
+$(1)-$(2): build/$(1)/$(3).odb
+endef
+
+# One level's stages. $(1) is the level.
+define level_rules
+$(1)_RTL = $$(shell python3 flow/rtl_files.py $(1))
+$(1)_ENV = DESIGN=$(1) LEVEL_DIR=flow/$(1) OUT_DIR=build/$(1) \
+  SDC=constraints/$(1).func.sdc CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+  BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$$($(1)_BLOCK_LIBS)"
+
+$(1)_synth_INPUTS = flow/synth.tcl flow/platform.tcl flow/abc_delay.script flow/rtl_files.py flow/$(1)/synth.tcl $$($(1)_RTL)
+$(1)_scan_INPUTS = flow/scan_swap.tcl $(COMMON) $$($(1)_BLOCK_VIEWS)
+$(1)_floorplan_INPUTS = flow/floorplan.tcl flow/$(1)/floorplan.tcl $(COMMON)
+$(1)_pdn_INPUTS = flow/pdn.tcl flow/$(1)/pdn.tcl flow/$(1)/floorplan.tcl $(COMMON)
+$(1)_place_INPUTS = flow/place.tcl flow/scan_stitch.tcl flow/$(1)/place.tcl flow/$(1)/floorplan.tcl $(COMMON) constraints/$(1).func.sdc
+
+build/$(1)/stamps/%.sha: FORCE
+	@flow/stamp.sh $$@ "THREADS=$(THREADS)" $$($(1)_$$*_INPUTS)
+
+build/$(1)/1_synth.v: build/$(1)/stamps/synth.sha
+	$$(call run,$(1),1_synth,$$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" yosys -c flow/synth.tcl)
+$(1)-synth: build/$(1)/1_synth.v
+
+$$(eval $$(call openroad_stage,$(1),scan,2_scan,scan_swap,1_synth.v))
+$$(eval $$(call openroad_stage,$(1),floorplan,3_floorplan,floorplan,2_scan.odb))
+$$(eval $$(call openroad_stage,$(1),pdn,4_pdn,pdn,3_floorplan.odb))
+$$(eval $$(call openroad_stage,$(1),place,5_place,place,4_pdn.odb))
+
+$(1)-congestion: build/$(1)/5_place.odb
+	$$(call run,$(1),congestion,$$($(1)_ENV) openroad -no_init -no_splash -exit flow/congestion.tcl)
+
+$(1)-check: build/$(1)/5_place.odb
+	$$($(1)_ENV) openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+$(1)-ci-checks: build/$(1)/5_place.odb
+	@for mode in func scan_shift scan_capture; do \
+	  echo "$(1): CI checks, $$$$mode"; \
+	  $$($(1)_ENV) CHECK_SDC=constraints/$(1).$$$$mode.sdc openroad -no_init -no_splash -exit flow/ci_checks.tcl \
+	    > build/$(1)/logs/ci_$$$$mode.log 2>&1; status=$$$$?; \
+	  grep -E '^(PASS|FAIL|PASSED|FAILED)' build/$(1)/logs/ci_$$$$mode.log; \
+	  if [ $$$$status -ne 0 ]; then tail -5 build/$(1)/logs/ci_$$$$mode.log; exit 1; fi; \
+	done
+
+$(1)-image: build/$(1)/5_place.odb
+	$$(call run,$(1),image,$$($(1)_ENV) flow/image.sh 5_place)
+
+.PHONY: $(foreach stage,$(STAGES) congestion check ci-checks image,$(1)-$(stage))
+endef
+
+# A stage's log and its run time in build/LEVEL/logs
+define run
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	if ! $(3) > build/$(1)/logs/$(2).log 2>&1; then \
+	  tail -25 build/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see build/$(1)/logs/$(2).log"; exit 1; \
+	fi; \
+	echo "$(2) $$(( $$(date +%s) - start )) s, $(THREADS) threads" > build/$(1)/logs/$(2).time; \
+	cat build/$(1)/logs/$(2).time
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Clock tree, routing, finishing and hand-off views
+-include flow/backend.mk
+
+# The top links against the partition's abstract and timing views
+build/brockville_ecc/stamps/scan.sha: $(PARTITION_VIEWS)
+
+# Partition views: the abstract LEF with the bands open, and one timing model
+# for each corner, each written in a session of its own
+abstract: $(PARTITION_VIEWS)
+ecc_channel_views_INPUTS = flow/abstract.tcl flow/ecc_channel/floorplan.tcl flow/ecc_channel/place.tcl $(COMMON) constraints/ecc_channel.func.sdc
+build/ecc_channel/stamps/views.sha: FORCE
+	@flow/stamp.sh $@ "SOURCE=$(ABSTRACT_SOURCE)" $(ecc_channel_views_INPUTS)
+$(PARTITION_LEF): build/ecc_channel/stamps/views.sha build/ecc_channel/$(ABSTRACT_SOURCE).odb
+	$(call run,ecc_channel,views_lef,$(ecc_channel_ENV) VIEW=lef SOURCE=$(ABSTRACT_SOURCE) openroad -no_init -no_splash -exit flow/abstract.tcl)
+build/ecc_channel/views/ecc_channel_%.lib: build/ecc_channel/stamps/views.sha build/ecc_channel/$(ABSTRACT_SOURCE).odb
+	$(call run,ecc_channel,views_$*,$(ecc_channel_ENV) VIEW=$* SOURCE=$(ABSTRACT_SOURCE) openroad -no_init -no_splash -exit flow/abstract.tcl)
+
+# Sign-off's feed points at the top, from its grid
+bumps: signoff/brockville_ecc.bumps.toml
+signoff/brockville_ecc.bumps.toml: build/brockville_ecc/4_pdn.odb flow/bumps.tcl
+	$(brockville_ecc_ENV) BUMPS_FILE=$@ openroad -no_init -no_splash -exit flow/bumps.tcl
+
+# Checks
+ci:
+	flow/ci_place.sh
+
+early: build/ecc_channel/5_place.odb build/brockville_ecc/1_synth.v
+	signoff run signoff/ecc_channel.toml --early build/ecc_channel/5_place.odb
+	signoff run signoff/brockville_ecc.toml --early build/brockville_ecc/1_synth.v
+
+check: $(foreach level,$(LEVELS),$(level)-check)
+congestion: $(foreach level,$(LEVELS),$(level)-congestion)
+images: $(foreach level,$(LEVELS),$(level)-image)
+
+# Forget the stamps, so that every stage reruns
+clean-stamps:
+	rm -rf $(foreach level,$(LEVELS),build/$(level)/stamps)

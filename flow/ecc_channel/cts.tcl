@@ -1,0 +1,47 @@
+# ecc_channel clock tree and post-tree repair settings
+
+# LVT clock buffers, BUFx12 at the root
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 30
+set clock_root_nets {clk}
+
+# The register files are taken off the tree builder and hung on the register
+# tree afterwards, on the clock net nearest their pins
+set macro_clock_pins {wclk rclk}
+
+# Output buffers further from their pin move next to it (um)
+set port_buffer_distance 50
+
+# Repair margins after the tree
+set cts_setup_margin 10
+set cts_hold_margin 6
+
+# Clock gate clones, one for each cluster of nearby registers
+set gate_cluster_size 24
+set gate_clone_master ICGx5_ASAP7_75t_L
+
+# A gate's enable reaches its clones through a buffer for each group
+set enable_group_size 8
+set enable_buffer BUFx6f_ASAP7_75t_L
+
+# out_ready pops the output FIFO within 300 ps: its logic, the FIFO's
+# control registers and the clock gates gather north of the macro row
+set gate_enable_ports {out_ready}
+set port_cone_depth 10
+
+# Its logic is rebuilt so that out_ready comes last, through these cells
+set late_select_ports {out_ready}
+array set late_cells {
+  inverter INVx3_ASAP7_75t_L select AO22x2_ASAP7_75t_L
+  and AND2x2_ASAP7_75t_L or OR2x2_ASAP7_75t_L
+}
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+
+# Useful skew for the output FIFO. Its gates take out_ready, so each place is
+# clocked later by a chain of this many buffers. Place 0 holds the output
+# registers, which must stay within 50 ps of the mean arrival; places 1 and 2
+# feed only place 0, which has time to spare.
+set gate_delay_buffer BUFx2_ASAP7_75t_R
+set gate_delays {u_output_fifo.load[0] 1 u_output_fifo.load[1] 2 u_output_fifo.load[2] 2}

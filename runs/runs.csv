@@ -1,0 +1,11 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
+p01,0fbae67,ecc_channel,place,-920.6,-2188159,,,,,ENTRIES 256; die 138.24; repair_design only; scan_en buffered as a chain (-59.2 without it)
+p02,0fbae67,ecc_channel,place,9.7,0,,0,,,fanout bound 24 and repair_timing; wire length 439453 um
+p03,0fbae67,ecc_channel,place,-9.7,-9.7,,75653,,,FIFO release and scoreboard held north; wire length 802020 um; dropped
+p04,0fbae67,ecc_channel,place,1.4,0,-8.9,0,,,only the FIFO head held north; wire length 416113 um
+p05,7d7c0a2,ecc_channel,place,-6.9,-6.9,-7.8,0,,5435.1,ENTRIES 128; die 133.92; 36019 cells; utilization 44.8%; wire length 374548 um
+t01,7d7c0a2,brockville_ecc,place,-253.1,-25266,,,,,partitions 138.24; core reset fanout across the die
+t02,7d7c0a2,brockville_ecc,place,-430.9,-27928,28.0,,,5143.3,partitions 133.92; core reset fanout across the die
+t03,7d7c0a2,brockville_ecc,place,-42.2,-321.6,27.7,0,,5195.2,RTL with reset and east-west pipelines (uncommitted); 32492 cells; wire length 455929 um
+p06,7d7c0a2,ecc_channel,place,10.3,0,-7.8,,,5434.7,SLVT released for repair_timing; 26 SLVT cells (0.07%)
+t04,7d7c0a2,brockville_ecc,place,-39.0,-163.2,27.7,,,5192.9,SLVT released for repair_timing; 70 SLVT cells (0.22%); 32487 cells

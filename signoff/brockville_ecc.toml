@@ -1,0 +1,60 @@
+# Brockville-ECC top level: four ecc_channel partitions and the top's own logic
+include = ["signoff/brockville_ecc.limits.toml", "signoff/brockville_ecc.bumps.toml"]
+design = "design.json"
+
+# clk and axi_clk come from one source, with axi_clk's rising edges on clk's
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/brockville_ecc/1_synth.v"
+odb = "build/brockville_ecc/8_final.odb"
+gds = "build/brockville_ecc/8_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/brockville_ecc.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/brockville_ecc.scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/brockville_ecc.scan_capture.sdc"]
+
+# The partition, hardened once and placed four times
+[[macro]]
+name = "ecc_channel"
+lef = "build/ecc_channel/views/ecc_channel.lef"
+gds = "build/ecc_channel/8_final.gds"
+lib = { slow = "build/ecc_channel/views/ecc_channel_SS.lib", typical = "build/ecc_channel/views/ecc_channel_TT.lib", fast = "build/ecc_channel/views/ecc_channel_FF.lib" }
+
+# The kit's models of both memories have the wrong ports
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chains are stitched after placement; the RTL ties scan_out[39:32] low"
+
+# Resets: both pins are asynchronous and each enters a two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through a two-flop synchronizer in its own clock domain"
+
+# In test mode the synchronizers are bypassed and the tester drives the
+# resets in step with clk
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["scan_shift", "scan_capture"]
+reason = "test_mode bypasses the reset synchronizers; the tester holds the resets steady around each clk edge"

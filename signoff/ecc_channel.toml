@@ -1,0 +1,56 @@
+# Brockville-ECC partition: one HBM4 channel
+include = "signoff/ecc_channel.limits.toml"
+design = "designs/ecc_channel.json"
+
+[files]
+synth = "build/ecc_channel/1_synth.v"
+odb = "build/ecc_channel/8_final.odb"
+gds = "build/ecc_channel/8_final.gds"
+
+# Port budgets, against the mean clock arrival at the port registers. The
+# partition keeps half of the cycle each way, as a share of the period so
+# that one entry serves the test modes too.
+# out_ready pops the output FIFO straight from the top's slice flop, and the
+# log ports face the top's channel registers: 30% of the cycle inside.
+[[timing.port]]
+name = ["out_ready", "log_ready"]
+input_pct = [0.0, 70.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["log_valid", "log_record*"]
+output_pct = [0.0, 70.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Every other port, from and to the top's registers
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ecc_channel.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/ecc_channel.scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/ecc_channel.scan_capture.sdc"]
+
+# The kit's register-file model has the wrong ports
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis, by placement; the RTL ties scan_out low"

@@ -146,3 +146,22 @@ images: $(foreach level,$(LEVELS),$(level)-image)
 # Forget the stamps, so that every stage reruns
 clean-stamps:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/stamps)
+
+# The project's own sign-off scripts
+include checks/checks.mk
+
+# Protocol models, outside CI
+model:
+	protocol/run_models.sh
+
+# Landing checks, as CI runs them
+test:
+	python3 -m unittest discover -s model
+	python3 model/gen_vectors.py --check
+	tests/run_rs_decoder_tb.sh
+	tests/run_ecc_channel_smoke.sh
+	signoff run signoff/ecc_channel.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/test_ecc_channel
+	signoff run signoff/brockville_ecc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/test_brockville_ecc
+	flow/ci_place.sh
+
+.PHONY: model test

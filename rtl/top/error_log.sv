@@ -40,6 +40,7 @@ module error_log (
   logic [3:0]       place_valid;
   logic [3:0][44:0] place_record;
   logic [1:0]       last_channel;
+  logic [3:0]       choice;
   logic [3:0]       grant;
   logic [1:0]       granted_channel;
   logic [44:0]      granted_record;
@@ -48,6 +49,8 @@ module error_log (
   logic             write;
   logic             drop;
 
+  logic [8:0]       count_up;
+  logic [8:0]       count_down;
   logic [7:0]       write_pointer;
   logic             write_pending;
   logic [7:0]       write_address;
@@ -89,23 +92,27 @@ module error_log (
   // empty log cannot race a write.
   assign grant_enable = !take && !bist_start;
 
+  // The record is chosen from registered state alone, and the late take and
+  // BIST terms only gate the grant, so they stay off the write data path.
   always_comb begin
     logic [1:0] candidate;
-    grant = '0;
+    choice = '0;
     for (int step = 1; step <= 4; step++) begin
       candidate = last_channel + 2'(step);
-      if (place_valid[candidate] && grant == '0) begin
-        grant[candidate] = grant_enable;
+      if (place_valid[candidate] && choice == '0) begin
+        choice[candidate] = 1'b1;
       end
     end
   end
+
+  assign grant = grant_enable ? choice : 4'd0;
 
   always_comb begin
     granted_channel = '0;
     granted_record = '0;
     for (int n = 0; n < 4; n++) begin
-      granted_channel = granted_channel | ({2{grant[n]}} & 2'(n));
-      granted_record = granted_record | ({45{grant[n]}} & place_record[n]);
+      granted_channel = granted_channel | ({2{choice[n]}} & 2'(n));
+      granted_record = granted_record | ({45{choice[n]}} & place_record[n]);
     end
   end
 
@@ -142,12 +149,17 @@ module error_log (
     end
   end
 
-  // A grant may meet the read in the read stage.
+  // A grant may meet the read in the read stage. The count's neighbours are
+  // kept in registers, so the late grant only selects among them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      count_up <= 9'd1;
+      count_down <= 9'h1ff;
     end else if (write != read_now) begin
-      count <= write ? count + 9'd1 : count - 9'd1;
+      count <= write ? count_up : count_down;
+      count_up <= write ? count_up + 9'd1 : count;
+      count_down <= write ? count : count_down - 9'd1;
     end
   end
 
@@ -168,8 +180,9 @@ module error_log (
     end
   end
 
+  // Loaded whenever a record waits; only a granted write is used
   always_ff @(posedge clk) begin
-    if (write) begin
+    if (|place_valid) begin
       write_address <= write_pointer;
       write_timestamp <= timestamp;
       write_record <= {granted_channel, granted_record};

@@ -7,5 +7,7 @@ p05,7d7c0a2,ecc_channel,place,-6.9,-6.9,-7.8,0,,5435.1,ENTRIES 128; die 133.92; 
 t01,7d7c0a2,brockville_ecc,place,-253.1,-25266,,,,,partitions 138.24; core reset fanout across the die
 t02,7d7c0a2,brockville_ecc,place,-430.9,-27928,28.0,,,5143.3,partitions 133.92; core reset fanout across the die
 t03,7d7c0a2,brockville_ecc,place,-42.2,-321.6,27.7,0,,5195.2,RTL with reset and east-west pipelines (uncommitted); 32492 cells; wire length 455929 um
-p06,7d7c0a2,ecc_channel,place,10.3,0,-7.8,,,5434.7,SLVT released for repair_timing; 26 SLVT cells (0.07%)
+p06,7d7c0a2,ecc_channel,place,10.3,0,-7.8,0,,5434.7,SLVT released for repair_timing; 26 SLVT cells (0.07%); wire length 375817 um
 t04,7d7c0a2,brockville_ecc,place,-39.0,-163.2,27.7,,,5192.9,SLVT released for repair_timing; 70 SLVT cells (0.22%); 32487 cells
+t05,7d7c0a2,brockville_ecc,place,-70.7,-752.5,3.0,0,,5249.4,top RTL with registered log write data (uncommitted); 32913 cells; wire length 450113 um
+t06,d8099d8,brockville_ecc,place,-17.0,-37.3,-0.8,,,,error log record chosen from registered state and count neighbours registered; 33045 cells; 0% SLVT

@@ -419,29 +419,25 @@ module brockville_ecc (
     west_signals_t [STAGES:0] to_west;
     logic [STAGES:0][44:0]    record_to_west;
 
-    assign to_partition[0] = '{
-      mode:        channel_mode[2*n+1:2*n],
-      mbist_start: bist_start,
-      log_ready:   channel_log_ready[n]
-    };
+    assign to_partition[0].mode = channel_mode[2*n+1:2*n];
+    assign to_partition[0].mbist_start = bist_start;
+    assign to_partition[0].log_ready = channel_log_ready[n];
     assign part_cfg_mode[n] = to_partition[STAGES].mode;
     assign part_mbist_start[n] = to_partition[STAGES].mbist_start;
     assign part_log_ready[n] = to_partition[STAGES].log_ready;
 
     assign valid_to_west[0] = part_log_valid[n];
-    assign to_west[0] = '{
-      granules:        part_cnt_granules[n],
-      ondie_corrected: part_cnt_ondie_corrected[n],
-      corrected:       part_cnt_corrected[n],
-      poisoned:        part_cnt_poisoned[n],
-      symbols:         part_cnt_symbols[n],
-      protocol:        part_cnt_protocol[n],
-      log_dropped:     part_cnt_log_dropped[n],
-      protocol_flags:  part_protocol_flags[n],
-      mbist_busy:      part_mbist_busy[n],
-      mbist_refused:   part_mbist_refused[n],
-      mbist_fail:      part_mbist_fail[n]
-    };
+    assign to_west[0].granules = part_cnt_granules[n];
+    assign to_west[0].ondie_corrected = part_cnt_ondie_corrected[n];
+    assign to_west[0].corrected = part_cnt_corrected[n];
+    assign to_west[0].poisoned = part_cnt_poisoned[n];
+    assign to_west[0].symbols = part_cnt_symbols[n];
+    assign to_west[0].protocol = part_cnt_protocol[n];
+    assign to_west[0].log_dropped = part_cnt_log_dropped[n];
+    assign to_west[0].protocol_flags = part_protocol_flags[n];
+    assign to_west[0].mbist_busy = part_mbist_busy[n];
+    assign to_west[0].mbist_refused = part_mbist_refused[n];
+    assign to_west[0].mbist_fail = part_mbist_fail[n];
     assign record_to_west[0] = part_log_record[n];
 
     for (genvar k = 0; k < STAGES; k++) begin : gen_east

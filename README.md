@@ -2,13 +2,36 @@
 
 Brockville-ECC is the HBM4 return-path error correction and reorder engine of an AI accelerator, in ASAP7 at 1.0 GHz. It takes raw RS(36,32) codewords from four memory controllers on its south edge, corrects up to two symbol errors in each, merges the memory's on-die severity code into a status, and hands the corrected 32-byte granules to the fabric on its north edge in tag order, two per cycle per channel (256 GB/s for the block). Four identical hardened partitions (`ecc_channel`, one per HBM4 channel of two pseudo-channels) sit in a row under the top (`brockville_ecc`), which holds the pin registers, a 32-bit AXI4-Lite register file, counters, a 256-record error log and memory BIST.
 
-PICTURE
+![Placed partition ecc_channel: the eight completion macros in a row north of the middle, the two decoders south of it](runs/ecc_channel_place.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst) (ports, registers and every outcome that verification checks). The review of the plan is [doc/design_review.rst](doc/design_review.rst), the protocol models are in [doc/protocol.rst](doc/protocol.rst), the test plan in [doc/verification.rst](doc/verification.rst), and the notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-TABLE
+The design is **not signed off**. Both levels are placed at full size and meet the placement target at SS, and the partition's clock tree and global route are built; detailed routing, GDS and whole `signoff` runs of either level have not been completed. Each figure below names the run that made it (see `runs/runs.csv`) and the commit it was made at.
+
+| target (specification) | measured | run, commit |
+|---|---|---|
+| sustained egress, power-virus workload: at least 254 GB/s | 256 GB/s | `signoff --only bench`, top bench run `workload`, d8099d8 |
+| head-of-line latency: at most 16 cycles | 12 cycles | same run |
+| bench, every run passes on RTL | 16 of 16 items (12 runs) at both levels | `signoff --only bench`, d8099d8 |
+| mutants: 85% of 30 and 70% of 20 in control | passed at both levels, 4 survivors each (listed below) | `signoff --only mutants`, a140a84 |
+| coverage: 90% of lines and branches | passed at the top | `signoff --only coverage`, a140a84 |
+| partition cells: about 26,000 (bar 52,000) | 33,872 after synthesis, 36,016 placed | `runs/synthesis.rst`, p06 |
+| top's own cells: about 15,000 (bar 30,000) | 26,510 after synthesis, 33,045 placed | t06, d8099d8 |
+| placed WNS at SS within 5% of the period (-50 ps) | partition +10.3 ps, top -17.0 ps | p06 at 7d7c0a2 RTL, t06 at d8099d8 |
+| partition after clock tree and global route, SS | setup +0.3 ps, hold +2.9 ps (estimated parasitics) | partition back end, d8099d8 RTL |
+| SLVT at most 28% of cells | partition 0.07%, top 0% (placed) | p06, t06 |
+| partition utilization 48% | 44.8% placed (cells, taps and macros over the core) | p06 |
+| channels at the top at most 12 um | 11.664 um | t06 |
+| clock uncertainty 30 ps setup, 8 ps hold; port budgets | in every SDC; `signoff --early` passes lock, sdc, constrained and exceptions at both levels | `flow/ci_place.sh` |
+| static IR drop: 0.6% in the partition, 1.8% at the top (3% at 1.25 times the power-virus current) | not measured yet | open |
+| scan shift and memory BIST in simulation on the final netlists | pass on the placed netlists of both levels (not yet final) | `make own-checks`, a140a84 |
+| setup, hold, DRC, LVS, IR and the rest of a whole sign-off run | not run | open |
+
+The four-state check in Icarus finds no control output unknown after reset at either level (`make four-state`, this commit). The flat timing script across the hierarchy has not run, because it needs the final netlists and parasitics of both levels.
+
+Open items are listed in `signoff/pending` with their figures. The mutant survivors are a missed BIST refusal term in each of two forms (a granule passed on pseudo-channel 0 in the drain window, and the read stage or output FIFO still holding a pair), the log's pseudo-channel turn, a regional reset register stuck inactive, the AXI reset bypass in test mode, and two terms of the register file's response path; each needs a better test.
 
 ## Building and testing
 

@@ -87,6 +87,7 @@
   "spec": "doc/plan.rst",
   "model": "model/rs36.py",
   "macros": [
+    "ecc_channel",
     "fakeregfile_128x64",
     "fakeram_256x64"
   ],

@@ -213,7 +213,7 @@ The test is March C- with solid backgrounds of all zeros and all ones, at speed,
 Resets
 ------
 
-``rst_core_n`` resets the core domain and ``rst_axi_n`` the AXI domain. Both are asynchronous and active low at the pins, and each passes through a two-flop synchronizer in its own clock domain. Every register behind them is reset synchronously. Each must be held low for at least 32 core cycles (16 ``axi_clk`` cycles for ``rst_axi_n``), which covers the synchronizers and the partitions' reset pipelines. The two may be asserted in any order and may overlap.
+``rst_core_n`` resets the core domain and ``rst_axi_n`` the AXI domain. Both are asynchronous and active low at the pins, and each passes through a two-flop synchronizer in its own clock domain. Every register behind them is reset synchronously. Each must be held low for at least 32 core cycles (16 ``axi_clk`` cycles for ``rst_axi_n``), which covers the synchronizers and the reset pipeline registers of the top and the partitions. The two may be asserted in any order and may overlap.
 
 ====================== ==========================================================================================================
 while                  the ports do this
@@ -222,14 +222,14 @@ core reset             ``ing_chN_ready`` low, ``ing_chN_release`` zero, every ``
 AXI reset              the AXI slave accepts nothing, and ``axi_bvalid`` and ``axi_rvalid`` are low
 ====================== ==========================================================================================================
 
-A core reset alone clears every completion buffer and pipeline, the release pointers (back to tag 0), the egress and ingress registers, the counters, the log and every register in the map. The controllers must be reset with it, since they restart at tag 0 with all credits. An AXI transaction that is waiting for the core when the core reset arrives completes with SLVERR (read data 0) and has no effect. The slave's ready signals are registered, so an address handshake can still complete in the first ``axi_clk`` cycle after the synchronized core reset asserts, and that transaction also ends with SLVERR. ``ing_chN_ready`` rises within 8 cycles after ``rst_core_n`` rises, and a granule can be presented in the first cycle in which it is high.
+A core reset alone clears every completion buffer and pipeline, the release pointers (back to tag 0), the egress and ingress registers, the counters, the log and every register in the map. The controllers must be reset with it, since they restart at tag 0 with all credits. An AXI transaction that is waiting for the core when the core reset arrives completes with SLVERR (read data 0) and has no effect. The slave's ready signals are registered, so an address handshake can still complete in the first ``axi_clk`` cycle after the core reset reaches the west region's reset pipeline register, one core cycle after the synchronizer, and that transaction also ends with SLVERR. ``ing_chN_ready`` rises within 8 cycles after ``rst_core_n`` rises, and a granule can be presented in the first cycle in which it is high.
 
 An AXI reset alone clears the slave's state, and a transaction in progress is abandoned without a response, as the master is reset with it. A request that has already reached the core domain takes effect. Traffic and the core registers are not affected. The slave accepts a new transaction within 4 ``axi_clk`` cycles after ``rst_axi_n`` rises.
 
 Mode changes
 ------------
 
-A write to ``MODE`` takes effect in the partition within 4 cycles after its request reaches the core domain. Every granule presented at the ingress pins before the write's address handshake uses the old mode, and every granule presented after the write response uses the new one. A granule presented in between uses one of the two, which one is free, and never a mixture.
+A write to ``MODE`` takes effect in the partition within 5 cycles after its request reaches the core domain. Every granule presented at the ingress pins before the write's address handshake uses the old mode, and every granule presented after the write response uses the new one. A granule presented in between uses one of the two, which one is free, and never a mixture.
 
 Test ports
 ----------
@@ -254,7 +254,7 @@ The partition ``ecc_channel`` serves one channel. The top instantiates it four t
 port                                    dir   width description
 ======================================= ===== ===== ==================================================================
 ``clk``                                 in    1     core clock
-``rst_n``                               in    1     synchronous reset, active low, from the top's synchronizer
+``rst_n``                               in    1     synchronous reset, active low, from the channel's reset register
 ``cfg_mode``                            in    2     correction mode, sampled with each granule at the input stage
 ``in_pcM_valid``                        in    1     granule from the top's ingress register, pseudo-channel M
 ``in_pcM_codeword``                     in    288
@@ -287,7 +287,7 @@ port                                    dir   width description
 ``scan_out``                            out   8
 ======================================= ===== ===== ==================================================================
 
-Every output comes from a register. Every input lands on a register, except ``out_ready``, which pops the output FIFO directly. The log handshake works at any delay between the partition and the top: the partition sends a record with a one-cycle ``log_valid`` only while it holds a send credit, which it spends on the send and gets back with each one-cycle ``log_ready``. It has one credit after reset. The top returns ``log_ready`` when it has moved the record out of the channel's place. When both pseudo-channels have a record waiting, the one that did not send last goes first, starting with pseudo-channel 0 after reset. A single waiting record is sent as soon as the partition holds a credit.
+Every output comes from a register. Every input lands on a register, except ``out_ready``, which pops the output FIFO directly. Between a partition and the register file, counters, error log and BIST controller, every signal passes one register stage each way for channel 0 and two for channels 1 to 3. The log handshake works at any delay between the partition and the top: the partition sends a record with a one-cycle ``log_valid`` only while it holds a send credit, which it spends on the send and gets back with each one-cycle ``log_ready``. It has one credit after reset. The top returns ``log_ready`` when it has moved the record out of the channel's place. A channel therefore sends at most one record every 6 cycles (channel 0) or 8 cycles (channels 1 to 3). When both pseudo-channels have a record waiting, the one that did not send last goes first, starting with pseudo-channel 0 after reset. A single waiting record is sent as soon as the partition holds a credit.
 
 Memories
 --------

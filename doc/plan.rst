@@ -106,7 +106,7 @@ scan_capture   1             free        10 ns                        stuck-at c
 
 Every AXI access becomes one request in the core domain, a pulse one core cycle long, at whichever phase of ``axi_clk`` it arrives. The core's answer stays in a register until the next request. A signal that lasts one ``axi_clk`` cycle spans two core cycles, and without this handshake a counter snapshot or a log read would act twice and a one-cycle result could be missed.
 
-Both resets are asynchronous at the pins and pass through a two-flop synchronizer in their own clock domain. Every register behind them is reset synchronously, because the kit's scan flops have no asynchronous reset, and a clock gate in front of registers that must reset is forced open while the reset is asserted. The partitions receive the synchronized core reset and register it once more locally. ``rst_core_n`` must be held low for at least 32 core cycles and ``rst_axi_n`` for at least 16 ``axi_clk`` cycles. In the core domain the reset takes two cycles through the synchronizer and one through the partition's local flop, the registers need one edge with reset asserted, and ``ing_chN_ready`` then falls through the partition's and the top's ready registers. That is about six cycles, so 32 leaves a wide margin for any pipeline register added on the way to the far partitions. The AXI domain needs about four of its cycles in the same way.
+Both resets are asynchronous at the pins and pass through a two-flop synchronizer in their own clock domain. Every register behind them is reset synchronously, because the kit's scan flops have no asynchronous reset, and a clock gate in front of registers that must reset is forced open while the reset is asserted. The synchronizer drives only reset registers, one for the west region and one for each channel and pipeline stage position, so no reset net crosses the die in one cycle, and each partition registers its channel's reset once more locally. ``rst_core_n`` must be held low for at least 32 core cycles and ``rst_axi_n`` for at least 16 ``axi_clk`` cycles. In the core domain the reset takes two cycles through the synchronizer, one through the channel's reset register and one through the partition's local flop, the registers need one edge with reset asserted, and ``ing_chN_ready`` then falls through the partition's and the top's ready registers. That is about seven cycles, so 32 leaves a wide margin. The AXI domain needs about four of its cycles in the same way.
 
 A reset of the core domain alone clears the buffers, the pipelines, the counters, the log and the register map, and sends the release pointers back to tag 0, so the controllers must be reset with it. A reset of the AXI domain alone clears only the slave, and traffic carries on, so the AXI master must be reset with it. The outcome at each port is given in Resets in :doc:`interface`.
 

@@ -1,7 +1,13 @@
 # brockville_ecc placement and scan settings
 
 set place_density 0.60
-set placement_regions {}
+# The error log's places, arbiter state and credit flops next to the log
+# macros; left free they drift east towards the channels and the write path
+# to the macros misses. The pipeline stages get no guide: a fence around them
+# strands their reset logic outside it.
+set placement_regions {
+  {error_log_places {{^u_error_log\.place_} {^u_error_log\.last_channel} {^channel_log_ready}} {20.16 63.72 28.08 86.4}}
+}
 
 set free_test_ports {scan_en}
 

@@ -11,4 +11,5 @@ Brockville-ECC is the HBM4 return-path error correction and reorder engine of an
    design_review
    protocol
    verification
+   signoff_checks
    integration

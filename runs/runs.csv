@@ -11,4 +11,4 @@ p06,7d7c0a2,ecc_channel,place,10.3,0,-7.8,0,,5434.7,SLVT released for repair_tim
 t04,7d7c0a2,brockville_ecc,place,-39.0,-163.2,27.7,,,5192.9,SLVT released for repair_timing; 70 SLVT cells (0.22%); 32487 cells
 t05,7d7c0a2,brockville_ecc,place,-70.7,-752.5,3.0,0,,5249.4,top RTL with registered log write data (uncommitted); 32913 cells; wire length 450113 um
 t06,d8099d8,brockville_ecc,place,-17.0,-37.3,-0.8,,,,error log record chosen from registered state and count neighbours registered; 33045 cells; 0% SLVT
-t07,a610ce1,brockville_ecc,place,-12.3,-16.1,-1.7,,,,error log places guided next to the log macros; only scan_in[24..25] to u_channel3 fails
+t07,b4d0fc7,brockville_ecc,place,-12.3,-16.1,-1.7,,,,error log places guided next to the log macros; only scan_in[24..25] to u_channel3 fails

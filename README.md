@@ -15,15 +15,15 @@ The design is **not signed off**. Both levels are placed at full size and meet t
 | sustained egress, power-virus workload: at least 254 GB/s | 256 GB/s | `signoff --only bench`, top bench run `workload`, d8099d8 |
 | head-of-line latency: at most 16 cycles | 12 cycles | same run |
 | bench, every run passes on RTL | 16 of 16 items (12 runs) at both levels | `signoff --only bench`, d8099d8 |
-| mutants: 85% of 30 and 70% of 20 in control | passed at both levels, 4 survivors each (listed below) | `signoff --only mutants`, a140a84 |
-| coverage: 90% of lines and branches | passed at the top | `signoff --only coverage`, a140a84 |
+| mutants: 85% of 30 and 70% of 20 in control | passed at both levels, 4 survivors each (listed below) | `make test`, a46e897 |
+| coverage: 90% of lines and branches | passed at the top | `make test`, a46e897 |
 | partition cells: about 26,000 (bar 52,000) | 33,872 after synthesis, 36,016 placed | `runs/synthesis.rst`, p06 |
-| top's own cells: about 15,000 (bar 30,000) | 26,510 after synthesis, 33,045 placed | t06, d8099d8 |
-| placed WNS at SS within 5% of the period (-50 ps) | partition +10.3 ps, top -17.0 ps | p06 at 7d7c0a2 RTL, t06 at d8099d8 |
+| top's own cells: about 15,000 (bar 30,000) | 26,510 after synthesis, 33,045 placed | t06 at d8099d8 |
+| placed WNS at SS within 5% of the period (-50 ps) | partition +10.3 ps, top -12.3 ps | p06 at 7d7c0a2 RTL, t07 at b4d0fc7 |
 | partition after clock tree and global route, SS | setup +0.3 ps, hold +2.9 ps (estimated parasitics) | partition back end, d8099d8 RTL |
 | SLVT at most 28% of cells | partition 0.07%, top 0% (placed) | p06, t06 |
 | partition utilization 48% | 44.8% placed (cells, taps and macros over the core) | p06 |
-| channels at the top at most 12 um | 11.664 um | t06 |
+| channels at the top at most 12 um | 11.664 um | t07 |
 | clock uncertainty 30 ps setup, 8 ps hold; port budgets | in every SDC; `signoff --early` passes lock, sdc, constrained and exceptions at both levels | `flow/ci_place.sh` |
 | static IR drop: 0.6% in the partition, 1.8% at the top (3% at 1.25 times the power-virus current) | not measured yet | open |
 | scan shift and memory BIST in simulation on the final netlists | pass on the placed netlists of both levels (not yet final) | `make own-checks`, a140a84 |

@@ -1,45 +1,123 @@
 Verification
 ============
 
-The top-level testbench ``tb/brockville_ecc_tb.sv`` checks the block at its ports against :doc:`interface` and nothing else. It never looks inside the design, so the same bench runs on the RTL and on the netlists. A model controller per channel issues tags in order against its credits, the bench keeps its own Reed-Solomon encoder and decoder reference (``tb/rs36_reference_pkg.sv``), and it also reads the reference model's vectors from ``tests/cases/decoder_vectors.hex``. Every run ends with ``BENCH PASS`` or reports each fault with its cycle, and a watchdog stops a run whose traffic stops.
+The top-level testbench ``brockville_ecc_tb`` checks ``brockville_ecc`` from its ports alone, against :doc:`interface`. It was written from that document and the reference model's vectors, without reference to the RTL's internals, and it runs unchanged on the RTL and on the synthesized and final netlists (scan ports held at 0, ``test_mode`` at 0).
 
-Runs
-----
+How the testbench works
+-----------------------
 
-================ ===================================================================================================== ===========================================
-run              what it checks                                                                                        interface rules and review rows
-================ ===================================================================================================== ===========================================
-``workload``     the power virus: two random symbol errors in every codeword on all eight pseudo-channels, egress      Egress, Latency; DR-1
-                 ready high; every granule corrected and in order; prints ``egress_gbps`` and ``latency_cycles``
-``backpressure`` the same traffic with egress ready toggling at random: no loss, no duplicate, order kept              Egress; DR-1
-``ordering``     pseudo-channels returning out of order and one far behind the other, random gaps and egress ready,   Tags and credits; DR-1, DR-2
-                 credits returned
-``errors``       the reference model's 1,024 vectors (channel N in mode N), random codewords with up to eight errors  Code and correction, Mode changes; SR-4
-                 under every severity and mode, MODE writes in mid-traffic
-``protocol``     parity, range, duplicate in the decoder and in the buffer, several checks at once, not ready,        Input checks; DR-6, SR-2
-                 credits exhausted with egress blocked, sticky flags and their clear
-``reset_core``   core reset alone at its minimum length in traffic, a granule in the first ready cycle, an AXI access Resets; DR-2
-                 caught by the reset
-``reset_axi``    AXI reset alone in each phase of a transfer while traffic runs, the first access after it             Resets
-``reset_both``   both resets together from a random state, then every register at its reset value                    Resets
-``axi_regs``     every register, byte strobes, SLVERR, write ahead of a simultaneous read                              AXI4-Lite port, Register map
-``counters``     snapshots against the bench's own tally, with events on both phases of ``axi_clk``, ``LOG_DROPPED``  Counters; DR-7, DR-9, SR-5
-``log``          records of every pseudo-channel of every channel, every field, reads while records arrive, empty log  Error log; DR-8, SR-6
-``bist``         a start refused with traffic, a stalled tag, records in the log or a granule in the decoder; a run on  Memory BIST; DR-5, SR-1, SR-3
-                 an idle block after tags were released, and traffic going on at the next tag
-================ ===================================================================================================== ===========================================
+Each channel has a controller model that issues tags in order against its 128 credits, sends even tags on pseudo-channel 0 and odd tags on pseudo-channel 1, and returns each granule after a random delay, in or out of order within its pseudo-channel. Codewords are encoded by the testbench's own RS(36,32) encoder (``tb/rs36_reference_pkg.sv``) and get up to eight symbol errors and a random severity code. The same package decodes them with the Peterson and Chien method of :doc:`interface` (Decoder verdict) and merges the severity under the channel's mode, so every granule has an exact expected data, status, counter increment and log record. At the start of the ``errors`` run the package is checked against all 1,024 vectors of ``tests/cases/decoder_vectors.hex``, and a share of the injected patterns is decoded again as a cross-check.
 
-``tests/run_bench.sh`` builds the bench with Verilator and runs all twelve. The sign-off command runs them too (``signoff run signoff/brockville_ecc.toml --only bench``), at both levels, since the partition is tested where it stands in the top. All twelve runs take about 2 seconds of simulation together.
+A scoreboard per channel holds the granules by issue number rather than by tag, because a credit comes back when an entry is read into the output FIFO and the controller may present the tag's next use while the previous one still waits at the egress pins. Every transfer is checked for tag order, lane rules, data and status, and the egress outputs must hold while ``egr_chN_ready`` is low. Credits must never exceed the entries in use or arrive for an entry that has not been filled, and all 128 must be back after the final drain.
 
-Smaller benches serve bring-up: ``tb/rs_decoder_tb.sv`` checks the decoder alone against random errors and the model's vectors (``tests/run_rs_decoder_tb.sh``), and ``tb/ecc_channel_smoke_tb.sv`` checks the partition alone at both accepted sizes of ``ENTRIES`` (``tests/run_ecc_channel_smoke.sh``). The project's own checks on the netlists are described in :doc:`signoff_checks`.
+An AXI4-Lite master on ``axi_clk`` reads and writes the registers. It changes its inputs at the falling edge of ``clk`` in the first half of an ``axi_clk`` cycle and judges handshakes at the falling edge just before the next rising edge, so nothing depends on delta-cycle order. A monitor checks that write address and data are taken together, that responses hold until taken, that no response comes without a request, and the reset rules of :doc:`interface` (Resets).
+
+The bench steps once per core cycle at the falling edge of ``clk``: it samples the outputs and drives the inputs for the next rising edge. A granule driven in a cycle counts as presented in that cycle, which is how the latency, the mode window and the not-ready check are judged.
+
+Three rules need more than a scoreboard:
+
+* Mode changes. A granule presented between a ``MODE`` write's address handshake and its response may use either mode, so the bench keeps both outcomes and accepts either for data, status, counters and record, but never a mixture.
+* Counters. Each snapshot must lie between the events already released at egress when the ``GRANULES`` read was accepted and the events presented when it was answered. After the final drain the sum of all snapshots must equal the bench's own tally exactly.
+* Error log. Records are matched to granules by channel, pseudo-channel, tag, timestamp and contents, because a tag returns on a pseudo-channel every 64 uses. Timestamps must increase. After the drain, the records read, the ``LOG_DROPPED`` total and ``LOG_STATUS`` must add up to the number of granules that left with a status other than clean.
+
+No check runs before the first reset has acted, and the bench stops with ``BENCH FAIL`` when a run exceeds its cycle budget, when a channel holds a releasable granule for 1,500 cycles, or when an AXI access is not taken or answered within 400 ``axi_clk`` cycles.
+
+Running it
+----------
+
+``tests/run_bench.sh`` builds the testbench with Verilator (``--binary --timing``, sources from ``design.json``) in ``build/bench/`` and runs every test with ``+period_ns=1``. It prints one line per run and ends with ``N passed, N failed``, with a non-zero exit status when a run fails. Names given on the command line run only those tests, for example ``tests/run_bench.sh errors log``. Each log is kept as ``build/bench/test_NAME.log``.
+
+A run is selected with ``+test=NAME``. ``+period_ns=N`` sets the core clock period, and ``axi_clk`` is twice that period with its rising edges on rising edges of ``clk``. ``+seed=N`` reseeds the bench's random numbers, and every run must pass for any seed. ``+verbose`` prints the delay range seen between a granule's presentation and its log record.
+
+Test plan
+---------
+
+=============== ====================================================================================== =========================================================
+run             what it checks                                                                         rules of :doc:`interface`
+=============== ====================================================================================== =========================================================
+workload        Power virus: random data with two symbol errors in every codeword on all eight         Codeword, Severity and mode, Tags and credits, Egress,
+                pseudo-channels in every cycle, egress ready high, every completion macro written and  Latency, Error log
+                read in every cycle, log records and counters read throughout. Every granule is
+                checked, and the run prints ``FIGURE egress_gbps`` and ``FIGURE latency_cycles``.
+ordering        Random return delays and reordering within each pseudo-channel (one phase keeps a      Tags and credits, Egress, Input checks (none may fire)
+                pseudo-channel 150 cycles behind), valid gaps and random egress ready: no loss, no
+                duplicate, strict tag order, data, status and credits.
+errors          The 1,024 reference vectors with channel N in mode N, paced so that no record may be   Codeword, Decoder verdict, Severity and mode, Error log,
+                dropped and every record is compared. Then random codewords with up to eight errors,   Mode changes
+                every severity and random modes, and ten ``MODE`` writes in mid-traffic.
+protocol        Parity, range (alone and with parity), duplicate with the first copy in the decoder   Input checks, Tags and credits, Register map
+                and in the buffer, parity with duplicate, not ready (alone and with parity) during a  (``PROTOCOL_STATUS``), Counters
+                refused BIST, credits exhausted with egress blocked and the resume, the sticky flags,
+                their clear by writing ones under byte strobes, and ``PROTOCOL_ERRORS``.
+reset_core      Core reset alone at 32 cycles in mid-traffic, ready within 8 cycles and a granule in   Resets, Latency, AXI4-Lite port
+                the first ready cycle (released after exactly 12 cycles), registers after it, an ID
+                read swept across the reset's start (SLVERR with data 0 or OKAY), and a write held
+                off during the reset that takes effect after it.
+reset_axi       AXI reset alone at 16 ``axi_clk`` cycles starting in each core cycle of a write and    Resets, Mode changes
+                a read (address phase, waiting, response held by a slow ready) while traffic runs; the
+                first access after it must be taken within 4 ``axi_clk`` cycles, and ``MODE`` must
+                hold the old or new value as the rules allow.
+reset_both      Both resets from a random state of traffic and AXI activity, in random order and       Resets, Register map
+                overlap, then every register at its reset value and traffic from tag 0.
+axi_regs        ID, ``MODE`` with byte strobes, address bits [1:0] ignored, SLVERR with data 0 for     AXI4-Lite port, Register map
+                unmapped addresses and read-only registers, ``BIST_CONTROL`` reading 0, a write and a
+                read issued together, address and data offered in different cycles, slow response
+                ready.
+counters        Snapshots of all six counters under random errors, severities and modes, with          Counters, Error log (``LOG_DROPPED``)
+                traffic in every cycle, even cycles only and odd cycles only so that counted events
+                meet both phases of ``axi_clk``; snapshots of the four channels in consecutive
+                accesses, re-reads of one snapshot, and ``LOG_DROPPED``.
+log             Steady errors on all eight pseudo-channels: records from every pseudo-channel of       Error log
+                every channel, every field, increasing timestamps, reads while records arrive, the
+                log emptied, and a read of the empty log returning zeros.
+bist            BIST refused by a busy channel, a stalled channel and a log holding records while the  Memory BIST, Input checks (not ready)
+                idle channels run; BIST on the idle block with a second start while busy; traffic
+                resuming at the next tag; a start with a granule in the decoder of one channel.
+backpressure    The workload with egress ready at random between 25% and 95% per phase: no loss and   Egress, Tags and credits
+                the outputs held while ready is low.
+=============== ====================================================================================== =========================================================
+
+Every run ends the same way: traffic is drained, all 128 credits of each channel must be back, the counter snapshots must add up to the tally, the error log must balance, and ``PROTOCOL_STATUS`` must hold exactly the flags the run raised and did not clear.
+
+Readings of the specification
+-----------------------------
+
+Where :doc:`interface` leaves a choice open, the bench takes the reading below.
+
+* A granule dropped by the input checks is not counted in ``GRANULES`` and makes no log record. The dropped granules of the bench are clean, so only ``GRANULES`` depends on this.
+* A write to ``MODE`` leaves bits [31:8] at 0.
+* The slave's ready is registered, so it can rise for a write that an AXI reset then withdraws before the handshake completes. The bench accepts the new ``MODE`` value after such a reset only if the slave had raised its ready while the write was offered, under the rule that a request that has reached the core domain takes effect.
+* The port conditions of a reset are checked from 16 core cycles after the pin falls, and ``ing_chN_ready`` must be seen high no later than the ninth rising edge after ``rst_core_n`` rises, which allows for the pin changing at the falling edge of ``clk``.
+* A record is expected within 100 cycles of its granule's presentation, which covers the wait in the pseudo-channel's place and the log's round-robin.
+
+Not covered
+-----------
+
+Counter and ``LOG_DROPPED`` saturation would take more than 4 x 10^9 events and is not simulated. Writes to the read-clear registers, a ``PROTOCOL_STATUS`` flag raised in the cycle of its clear, and a BIST failure (which needs a faulty memory model) are not exercised. The scan chains and the BIST on the final netlist are checked by their own testbenches.
+
+Results
+-------
+
+On the RTL with ``+period_ns=1``, all twelve runs pass in about 3.6 s of simulation together, with these figures from the workload:
+
+======================= ========== =====================
+figure                  measured   specification
+======================= ========== =====================
+``bench_egress_gbps``   256.0      at least 254
+``bench_latency_cycles`` 12        at most 16
+======================= ========== =====================
+
+The runs also pass for every seed tried (1 to 8 and 100 to 107 with ``+seed`` and Verilator's own seed).
+
+The checks were seen to fail on faulty copies of the design, in which the top was wrapped by a shell that changes only its outputs. A status bit flipped for tag 5 on channel 2 lane 1 failed all twelve runs with a status mismatch. Two other faulty copies, which swap the two lanes of channel 1 once and return one extra credit on channel 3, were also run, but their results are not recorded in the repository.
 
 Mutants and coverage
 --------------------
 
-Both levels pass the mutant bars and the top passes the coverage bar. Each level leaves four survivors, and each is a missing test, not a design change:
+Both levels pass the mutant bars and the top passes the coverage bar (``make test``). Each level leaves four survivors, and each is a missing test, not a design change:
 
 * the BIST refusal when a granule passes the input check on pseudo-channel 0 in the drain window, or when only the read stage or the output FIFO holds a pair;
-* the order in which the log takes the two pseudo-channels' waiting records when both wait;
+* the order in which a partition offers its two pseudo-channels' waiting log records when both wait;
 * a regional reset register stuck inactive on channel 0, the AXI reset synchronizer's test-mode bypass, and two terms of the register file's response path.
 
-These survivors stay listed here until the bench has a run that catches each of them.
+These survivors stay listed here until the testbench has a run that catches each of them.

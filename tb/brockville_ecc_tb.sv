@@ -333,8 +333,8 @@ module brockville_ecc_tb;
   logic [1:0]   previous_status [4][2];
   int           last_transfer [4];
 
-  // Counter tallies: lo and hi bound what the design may count for the
-  // granules already released, accepted_hi everything presented so far
+  // Counter tallies: lo and hi bound the counts of the granules already
+  // released, tally_accepted holds everything presented so far
   longint tally_lo [4][6];
   longint tally_hi [4][6];
   longint tally_accepted [4][6];
@@ -1009,6 +1009,11 @@ module brockville_ecc_tb;
     axi_rready = 1'b0;
   endfunction
 
+  // Address bits [1:0] are ignored by the slave
+  function automatic logic [15:0] word_address(input logic [15:0] address);
+    return {address[15:2], 2'b00};
+  endfunction
+
   function automatic int counter_channel(input logic [15:0] address);
     if (address < ADDR_COUNTERS || address >= ADDR_COUNTERS + 16'h0080) return -1;
     if (address[4:0] != 5'h00) return -1;
@@ -1074,7 +1079,7 @@ module brockville_ecc_tb;
     axi_awvalid = 1'b1;
     axi_wvalid = 1'b1;
     axi_bready = delay == 0;
-    write_id = note_write_start(address, data, strobe);
+    write_id = note_write_start(word_address(address), data, strobe);
 
     // The slave's ready is registered, so it can rise for an offer that a
     // reset then withdraws; the AXI reset run needs to know whether it did.
@@ -1130,7 +1135,7 @@ module brockville_ecc_tb;
       axi_drive_point();
     end
     response = axi_bresp;
-    note_write_response(write_id, address, data, strobe, response);
+    note_write_response(write_id, word_address(address), data, strobe, response);
   endtask
 
   task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response, output bit aborted);
@@ -1168,7 +1173,7 @@ module brockville_ecc_tb;
     end
     last_handshake_cycle = cycle;
     last_handshake_time = $realtime;
-    note_read_handshake(address);
+    note_read_handshake(word_address(address));
 
     axi_drive_point();
     axi_arvalid = 1'b0;
@@ -1198,7 +1203,7 @@ module brockville_ecc_tb;
     end
     response = axi_rresp;
     data = axi_rdata;
-    note_read_response(address);
+    note_read_response(word_address(address));
   endtask
 
   // Registers
@@ -2151,6 +2156,12 @@ module brockville_ecc_tb;
     expect_register(ADDR_MODE, 32'h0000_001B);
     write_register(ADDR_MODE, 32'hFFFF_FFFF);
     expect_register(ADDR_MODE, 32'h0000_00FF);
+
+    // address bits [1:0] are ignored
+    expect_register(ADDR_ID | 16'h0003, ID_VALUE);
+    write_register(ADDR_MODE | 16'h0002, 32'h0000_0036);
+    expect_register(ADDR_MODE | 16'h0001, 32'h0000_0036);
+    write_register(ADDR_MODE, 32'h0000_00FF);
 
     // unmapped addresses and read-only registers
     for (int i = 0; i < 14 + 6; i++) begin

@@ -26,11 +26,13 @@ if [ $# -gt 0 ]; then
   for name in "$@"; do runs+=("+test=$name"); done
 fi
 
-# The package goes first; the macro models are the project's own
-rtl=(rtl/partition/gf256_pkg.sv)
-for file in rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv macros/*.v; do
-  [ "$file" = rtl/partition/gf256_pkg.sv ] || rtl+=("$file")
-done
+# Design sources as design.json lists them, so that this script and sign-off
+# build the same thing
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+if [ ${#rtl[@]} -eq 0 ]; then
+  echo "no design sources found in design.json"
+  exit 1
+fi
 
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
        --top-module brockville_ecc_tb -Mdir "$build/obj" \

@@ -12,3 +12,4 @@ t04,7d7c0a2,brockville_ecc,place,-39.0,-163.2,27.7,,,5192.9,SLVT released for re
 t05,7d7c0a2,brockville_ecc,place,-70.7,-752.5,3.0,0,,5249.4,top RTL with registered log write data (uncommitted); 32913 cells; wire length 450113 um
 t06,d8099d8,brockville_ecc,place,-17.0,-37.3,-0.8,,,,error log record chosen from registered state and count neighbours registered; 33045 cells; 0% SLVT
 t07,b4d0fc7,brockville_ecc,place,-12.3,-16.1,-1.7,,,,error log places guided next to the log macros; only scan_in[24..25] to u_channel3 fails
+b01,d8099d8,ecc_channel,global_route,0.3,0.0,2.9,0,,,clock tree with the macro clock pins on the register tree; setup and hold repaired at global route with estimated parasitics; detailed route at 5 violations when this row was written

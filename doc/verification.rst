@@ -98,18 +98,47 @@ Counter and ``LOG_DROPPED`` saturation would take more than 4 x 10^9 events and 
 Results
 -------
 
-On the RTL with ``+period_ns=1``, all twelve runs pass in about 3.6 s of simulation together, with these figures from the workload:
+On the RTL with ``+period_ns=1``, all twelve runs pass in about 3.5 s of simulation together.
 
-======================= ========== =====================
-figure                  measured   specification
-======================= ========== =====================
-``bench_egress_gbps``   256.0      at least 254
-``bench_latency_cycles`` 12        at most 16
-======================= ========== =====================
+============== ======= ============ ================ ===================
+run            result  core cycles  granules checked log records checked
+============== ======= ============ ================ ===================
+workload       pass    3,556        24,024           52
+ordering       pass    6,242        23,407           109
+errors         pass    35,460       10,451           1,247
+protocol       pass    2,618        9,492            0
+reset_core     pass    2,862        4,808            0
+reset_axi      pass    3,690        14,065           0
+reset_both     pass    3,802        6,945            0
+axi_regs       pass    2,360        6,342            0
+counters       pass    5,146        18,436           0
+log            pass    7,894        12,280           291
+bist           pass    8,392        10,180           11
+backpressure   pass    3,606        15,538           52
+============== ======= ============ ================ ===================
 
-The runs also pass for every seed tried (1 to 8 and 100 to 107 with ``+seed`` and Verilator's own seed).
+The workload gives these figures:
 
-The checks were seen to fail on faulty copies of the design, in which the top was wrapped by a shell that changes only its outputs. A status bit flipped for tag 5 on channel 2 lane 1 failed all twelve runs with a status mismatch. Two other faulty copies, which swap the two lanes of channel 1 once and return one extra credit on channel 3, were also run, but their results are not recorded in the repository.
+======================== ========== =====================
+figure                   measured   specification
+======================== ========== =====================
+``bench_egress_gbps``    256.0      at least 254
+``bench_latency_cycles`` 12         at most 16
+======================== ========== =====================
+
+The runs also pass for seeds 1 to 8, 100 to 107, 200 to 205 and 300 to 305, each given both as ``+seed`` and as Verilator's own seed, and with a 2.5 ns period.
+
+The checks were seen to fail on three faulty copies of the design, in which the top was wrapped by a shell that changes only its outputs:
+
+==================================================== ============================================================
+fault                                                runs that failed
+==================================================== ============================================================
+status bit 0 inverted for tag 5 on channel 2 lane 1  all twelve, with a status mismatch
+lanes of channel 1 swapped when lane 0 holds tag 40  all twelve, with a tag out of order
+a count of 1 on ``ing_ch3_release`` raised to 2      nine, with a credit returned for an entry not yet filled; the
+                                                     workload, log and backpressure runs release in pairs only, so
+                                                     the fault never acts there
+==================================================== ============================================================
 
 Mutants and coverage
 --------------------

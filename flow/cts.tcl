@@ -515,6 +515,7 @@ if {$pass eq "tree"} {
   }
   puts "output buffers moved next to their pins: $moved"
 
+  # Late ports last in their logic
   set cell_function [cell_functions]
   set late_ties {}
   set late_index 0
@@ -595,12 +596,12 @@ if {$pass eq "tree"} {
   # Register files: one buffer for each, next to its clock pins, fed from
   # the nearest leaf net. On a net above the leaves it lengthened the trunk
   # across the macro row, which routed 60% longer than estimated.
-  set upper_nets {}
+  set leaf_nets {}
   foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net ne "NULL"} {
-      lappend upper_nets [list $net [$inst getLocation]]
+      lappend leaf_nets [list $net [$inst getLocation]]
     }
   }
   set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
@@ -619,7 +620,7 @@ if {$pass eq "tree"} {
     set y [expr {$sum_y / [llength $pins]}]
     set best ""
     set best_distance 1e12
-    foreach entry $upper_nets {
+    foreach entry $leaf_nets {
       lassign $entry net location
       lassign $location driver_x driver_y
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]

@@ -4,9 +4,15 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_stage 7_route SS
 set block [ord::get_db_block]
+report_vt_share $out/reports/8_final_vt.txt
 
-# Filler in every gap of every row, so that each n-well reaches a tap
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Filler in every gap of every row, so that each n-well reaches a tap. The
+# placer takes the filler of the Vt flavour around each gap.
+set fill_cells {}
+foreach vt $flow_vts {
+  set tag [dict get $vt_lef_tag $vt]
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
@@ -44,7 +50,6 @@ write_verilog -remove_cells $physical $out/8_final.v
 
 report_design_area
 report_cell_usage -file $out/reports/8_final_cells.txt
-report_vt_share $out/reports/8_final_vt.txt
 
 # GDS. KLayout reads the DEF with a copy of the platform's technology whose
 # LEF files are absolute paths: relative ones count from the DEF's folder,

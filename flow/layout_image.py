@@ -42,7 +42,8 @@ def main():
         node.source = f"{METALS[name]}/0"
         node.frame_color = COLOURS[name]
         node.fill_color = COLOURS[name]
-        node.dither_pattern = 1
+        node.dither_pattern = 0
+        node.width = 0
         node.transparent = True
         view.insert_layer(view.end_layers(), node)
 

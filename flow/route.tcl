@@ -13,9 +13,9 @@ set ::clock_tree_built 1
 # Rounds of rip-up for overflow
 set congestion_iterations 15
 
-# The detailed router came down to 5 violations by its 18th round and then
-# spent two hours in stubborn-tile rounds without removing them: stop at 24
-# and leave the rest to the routing check.
+# The detailed router came down to 5 violations by its 31st round and then
+# spent half an hour in stubborn-tile rounds, to round 43, without removing
+# them: stop at 24 and leave the rest to the routing check.
 set detail_route_iterations 24
 
 # The two highest signal layers keep all their tracks. With the level's

@@ -74,7 +74,15 @@ if {$view eq "lef"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $views/$design.spef
-  write_verilog $views/$design.v
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $views/$design.v
 } else {
   # The model carries no derate, driver or test case: the level above applies
   # its own, and scan_en keeps its arcs for the test modes. The SDC is read

@@ -54,9 +54,25 @@ The router takes clock nets from the timer, so the constraints must be read befo
 Detailed route
 --------------
 
-The first detailed route (end iteration 64) went from 16,852 violations to 5 by the 31st round and then spent about half an hour in stubborn-tile rounds without removing them, so the flow stops at round 24.
+The first detailed route (end iteration 64) went from 16,852 violations to 5 by its 31st round and then spent half an hour in stubborn-tile rounds, to round 43, without removing them. It was stopped, and the flow now ends detailed routing at round 24, which left 14 (all at the mouths of the pin channels, see ``runs/ecc_channel_signoff.rst``).
 
 Stage figures
 -------------
 
-See the table in ``runs/runs.csv`` (rows b01 onwards). The partition has no whole sign-off run yet.
+The last pass, from the current placement (slack at the corner named, with placement or global-route parasitics; cells without taps and filler):
+
+=============================== ======== ======== ========= ======== ========== ====== ============
+stage                           WNS (ps) TNS (ps) hold (ps) overflow violations cells  run time (s)
+=============================== ======== ======== ========= ======== ========== ====== ============
+tree, before repair, SS         -126.2   -5,091   -64.3
+tree, repaired, SS              +9.3     0        -64.3                         38,181 61
+hold pass, FF                   +99.8    0        +5.6                                 30
+global route, before repair, SS -51.2    -1,689   +2.9      0
+global route, repaired, SS      +0.3     0        +2.9      0                   38,233 129
+hold pass, FF                   +104.5   0        +5.3      0                          44
+before detailed route, SS       +0.3     0        +18.1
+detailed route                                                       14                4,320
+fill, DEF, netlist, GDS                                                         38,775 25
+=============================== ======== ======== ========= ======== ========== ====== ============
+
+The tree pass added 1,415 hold buffers at FF and the global-route pass 542 more. SLVT stayed at 116 cells (0.3%), and utilization with taps and macros ends at 47%. Every pass ran on 8 threads. The hand-off views took 16 (LEF), 25 (SPEF and netlist), 33, 30 and 29 s (SS, TT, FF Liberty).

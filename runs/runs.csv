@@ -12,4 +12,13 @@ t04,7d7c0a2,brockville_ecc,place,-39.0,-163.2,27.7,,,5192.9,SLVT released for re
 t05,7d7c0a2,brockville_ecc,place,-70.7,-752.5,3.0,0,,5249.4,top RTL with registered log write data (uncommitted); 32913 cells; wire length 450113 um
 t06,d8099d8,brockville_ecc,place,-17.0,-37.3,-0.8,,,,error log record chosen from registered state and count neighbours registered; 33045 cells; 0% SLVT
 t07,b4d0fc7,brockville_ecc,place,-12.3,-16.1,-1.7,,,,error log places guided next to the log macros; only scan_in[24..25] to u_channel3 fails
-b01,d8099d8,ecc_channel,global_route,0.3,0.0,2.9,0,,,clock tree with the macro clock pins on the register tree; setup and hold repaired at global route with estimated parasitics; detailed route at 5 violations when this row was written
+b01,7d7c0a2,ecc_channel,cts,-155.8,,,,,,stock tree; FIFO gates at the top of their subtrees; out_ready to gate enable
+b02,7d7c0a2,ecc_channel,cts,-26.6,,,,,,gates split into clones at the leaves; out_ready logic next to the gates and rebuilt as the last select
+b03,7d7c0a2,ecc_channel,cts,9.3,0,5.6,,,,useful skew on the FIFO gates (1/2/2 BUFx2); hold at FF after 1415 hold buffers; SLVT 0.3%
+b04,7d7c0a2,ecc_channel,grt,-301.7,,,42,,,routed before the SDC was read: clock nets routed as signals; dropped
+b05,7d7c0a2,ecc_channel,grt,,,,62,,,SDC first; channel mouths at the top of the macro row; 37 after 60 rounds
+b06,7d7c0a2,ecc_channel,grt,-41.5,,,0,,,M5 and M6 adjustment 0; one BUFx16f drove 24 gate enables
+b07,7d7c0a2,ecc_channel,grt,0.3,0,5.3,0,,,enable buffer for every 8 gate clones; hold at FF after 542 more hold buffers
+b08,7d7c0a2,ecc_channel,route,,,,0,14,,detailed route stopped at round 24 (first run: 5 left at round 31 and none removed to round 43); 4320 s
+b09,7d7c0a2,ecc_channel,finish,,,,0,14,5748.7,38775 cells; utilization 47%; SLVT 0.3% (116 cells); see ecc_channel_signoff.rst
+b10,7d7c0a2,ecc_channel,signoff,-13.0,-35.4,0.1,0,14,5748.7,whole run FAIL; output setup at SS (5 log_record outputs); 16 slew misses; port skew 72.8 ps SS and 54.6 TT; clock pin slew 62.0 ps TT; 3 shorts; IR 0.756% VDD and 0.754% VSS

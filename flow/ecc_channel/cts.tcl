@@ -8,8 +8,9 @@ set cts_cluster_diameter 30
 set clock_root_nets {clk}
 
 # The register files are taken off the tree builder and hung on the register
-# tree afterwards, on the clock net nearest their pins
+# tree afterwards, through a buffer of their own on the nearest leaf net
 set macro_clock_pins {wclk rclk}
+set macro_clock_buffer BUFx12_ASAP7_75t_L
 
 # Output buffers further from their pin move next to it (um)
 set port_buffer_distance 50
@@ -37,11 +38,11 @@ array set late_cells {
   inverter INVx3_ASAP7_75t_L select AO22x2_ASAP7_75t_L
   and AND2x2_ASAP7_75t_L or OR2x2_ASAP7_75t_L
 }
-set macro_clock_buffer BUFx12_ASAP7_75t_L
 
 # Useful skew for the output FIFO. Its gates take out_ready, so each place is
-# clocked later by a chain of this many buffers. Place 0 holds the output
-# registers, which must stay within 50 ps of the mean arrival; places 1 and 2
-# feed only place 0, which has time to spare.
+# clocked later by a chain of this many buffers. Places 1 and 2 feed only
+# place 0, which has time to spare. Place 0 holds the egress registers, which
+# must stay within 50 ps of the mean arrival: with its one buffer they stood
+# 73 ps after it at SS, and without it its enable missed by 18 ps.
 set gate_delay_buffer BUFx2_ASAP7_75t_R
 set gate_delays {u_output_fifo.load[0] 1 u_output_fifo.load[1] 2 u_output_fifo.load[2] 2}

@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size and meet the placement target at SS, and the partition's clock tree and global route are built; detailed routing, GDS and whole `signoff` runs of either level have not been completed. Each figure below names the run that made it (see `runs/runs.csv`) and the commit it was made at.
+The design is **not signed off**. Both levels are placed at full size and meet the placement target at SS. The partition is routed, filled and streamed to GDS with its hand-off views, and its first whole `signoff` run ends SIGNOFF FAIL on output setup (-13.0 ps at SS), slew, port skew, clock-pin slew, 14 router violations and IR drop (0.756% against 0.6%); hold is met everywhere ([runs/ecc_channel_signoff.rst](runs/ecc_channel_signoff.rst)). The top has not been routed. Each figure below names the run that made it (see `runs/runs.csv`) and the commit it was made at.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
@@ -25,9 +25,9 @@ The design is **not signed off**. Both levels are placed at full size and meet t
 | partition utilization 48% | 44.8% placed (cells, taps and macros over the core) | p06 |
 | channels at the top at most 12 um | 11.664 um | t07 |
 | clock uncertainty 30 ps setup, 8 ps hold; port budgets | in every SDC; `signoff --early` passes lock, sdc, constrained and exceptions at both levels | `flow/ci_place.sh` |
-| static IR drop: 0.6% in the partition, 1.8% at the top (3% at 1.25 times the power-virus current) | not measured yet | open |
+| static IR drop: 0.6% in the partition, 1.8% at the top (3% at 1.25 times the power-virus current) | partition 0.756% VDD, 0.754% VSS (maps in runs/); top not measured | partition sign-off run b10 |
 | scan shift and memory BIST in simulation on the final netlists | pass on the placed netlists of both levels (not yet final) | `make own-checks`, a140a84 |
-| setup, hold, DRC, LVS, IR and the rest of a whole sign-off run | not run | open |
+| setup, hold, DRC, LVS, IR and the rest of a whole sign-off run | partition: SIGNOFF FAIL, items in `signoff/pending`; top: not run | b10 |
 
 The four-state check in Icarus finds no control output unknown after reset at either level (`make four-state`, this commit). The flat timing script across the hierarchy has not run, because it needs the final netlists and parasitics of both levels.
 

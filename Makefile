@@ -22,20 +22,19 @@ STAGES := synth scan floorplan pdn place
 export FLOW_HOME THREADS
 export FLOW_DIR := flow
 
-.PHONY: all ci early check images congestion abstract bumps clean-stamps FORCE
-all: $(foreach level,$(LEVELS),$(level)-place) abstract
+.PHONY: all ci early early-views check images congestion bumps clean-stamps FORCE
+all: $(foreach level,$(LEVELS),$(level)-place)
 
 FORCE:
 
 # Inputs every OpenROAD stage reads
 COMMON := flow/common.tcl flow/platform.tcl
 
-# Partition views for the top, written from the placed partition for now
-ABSTRACT_SOURCE ?= 5_place
+# The top is built from the routed partition's hand-off views
 ABSTRACT_CORNERS := SS TT FF
-PARTITION_LEF := build/ecc_channel/views/ecc_channel.lef
-PARTITION_LIB := build/ecc_channel/views/ecc_channel_CORNER.lib
-PARTITION_VIEWS := $(PARTITION_LEF) $(foreach corner,$(ABSTRACT_CORNERS),build/ecc_channel/views/ecc_channel_$(corner).lib)
+PARTITION_LEF := build/ecc_channel/handoff/ecc_channel.lef
+PARTITION_LIB := build/ecc_channel/handoff/ecc_channel_CORNER.lib
+PARTITION_VIEWS := $(PARTITION_LEF) $(foreach corner,$(ABSTRACT_CORNERS),build/ecc_channel/handoff/ecc_channel_$(corner).lib)
 
 brockville_ecc_BLOCK_LEFS := $(PARTITION_LEF)
 brockville_ecc_BLOCK_LIBS := $(PARTITION_LIB)
@@ -115,16 +114,16 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # The top links against the partition's abstract and timing views
 build/brockville_ecc/stamps/scan.sha: $(PARTITION_VIEWS)
 
-# Partition views: the abstract LEF with the bands open, and one timing model
-# for each corner, each written in a session of its own
-abstract: $(PARTITION_VIEWS)
-ecc_channel_views_INPUTS = flow/abstract.tcl flow/ecc_channel/floorplan.tcl flow/ecc_channel/place.tcl $(COMMON) constraints/ecc_channel.func.sdc
-build/ecc_channel/stamps/views.sha: FORCE
-	@flow/stamp.sh $@ "SOURCE=$(ABSTRACT_SOURCE)" $(ecc_channel_views_INPUTS)
-$(PARTITION_LEF): build/ecc_channel/stamps/views.sha build/ecc_channel/$(ABSTRACT_SOURCE).odb
-	$(call run,ecc_channel,views_lef,$(ecc_channel_ENV) VIEW=lef SOURCE=$(ABSTRACT_SOURCE) openroad -no_init -no_splash -exit flow/abstract.tcl)
-build/ecc_channel/views/ecc_channel_%.lib: build/ecc_channel/stamps/views.sha build/ecc_channel/$(ABSTRACT_SOURCE).odb
-	$(call run,ecc_channel,views_$*,$(ecc_channel_ENV) VIEW=$* SOURCE=$(ABSTRACT_SOURCE) openroad -no_init -no_splash -exit flow/abstract.tcl)
+# Views of the placed partition, for the top's early check in CI
+EARLY_VIEWS := build/ecc_channel/views/ecc_channel.lef $(foreach corner,$(ABSTRACT_CORNERS),build/ecc_channel/views/ecc_channel_$(corner).lib)
+early-views: $(EARLY_VIEWS)
+ecc_channel_early_views_INPUTS = flow/views.tcl flow/ecc_channel/floorplan.tcl flow/ecc_channel/place.tcl $(COMMON) constraints/ecc_channel.func.sdc
+build/ecc_channel/stamps/early_views.sha: FORCE
+	@flow/stamp.sh $@ $(ecc_channel_early_views_INPUTS)
+build/ecc_channel/views/ecc_channel.lef: build/ecc_channel/stamps/early_views.sha build/ecc_channel/5_place.odb
+	$(call run,ecc_channel,early_views_lef,$(ecc_channel_ENV) VIEW=lef SOURCE=5_place VIEWS=views openroad -no_init -no_splash -exit flow/views.tcl)
+build/ecc_channel/views/ecc_channel_%.lib: build/ecc_channel/stamps/early_views.sha build/ecc_channel/5_place.odb
+	$(call run,ecc_channel,early_views_$*,$(ecc_channel_ENV) VIEW=$* SOURCE=5_place VIEWS=views openroad -no_init -no_splash -exit flow/views.tcl)
 
 # Sign-off's feed points at the top, from its grid
 bumps: signoff/brockville_ecc.bumps.toml
@@ -135,9 +134,9 @@ signoff/brockville_ecc.bumps.toml: build/brockville_ecc/4_pdn.odb flow/bumps.tcl
 ci:
 	flow/ci_place.sh
 
-early: build/ecc_channel/5_place.odb build/brockville_ecc/1_synth.v
+early: build/ecc_channel/5_place.odb build/brockville_ecc/1_synth.v $(EARLY_VIEWS)
 	signoff run signoff/ecc_channel.toml --early build/ecc_channel/5_place.odb
-	signoff run signoff/brockville_ecc.toml --early build/brockville_ecc/1_synth.v
+	signoff run signoff/brockville_ecc.toml --early build/brockville_ecc/1_synth.v -D partition_views=build/ecc_channel/views
 
 check: $(foreach level,$(LEVELS),$(level)-check)
 congestion: $(foreach level,$(LEVELS),$(level)-congestion)

@@ -8,7 +8,7 @@ threads=${THREADS:-8}
 start=$(date +%s)
 elapsed() { echo "$(( $(date +%s) - start )) s"; }
 
-make THREADS="$threads" ecc_channel-place abstract brockville_ecc-synth
+make THREADS="$threads" ecc_channel-place early-views brockville_ecc-synth
 echo "ci_place: partition placed after $(elapsed)"
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
@@ -19,6 +19,6 @@ make THREADS="$threads" ecc_channel-ci-checks
 make THREADS="$threads" ecc_channel-check
 
 signoff run signoff/ecc_channel.toml --early build/ecc_channel/5_place.odb
-signoff run signoff/brockville_ecc.toml --early build/brockville_ecc/1_synth.v
+signoff run signoff/brockville_ecc.toml --early build/brockville_ecc/1_synth.v -D partition_views=build/ecc_channel/views
 
 echo "ci_place: passed in $(elapsed) on $threads threads"

@@ -1,15 +1,17 @@
 # Hand-off views of a routed level, one per session: VIEW=lef (abstract),
-# VIEW=spef (parasitics and netlist), or VIEW=SS, TT, FF (timing model)
+# VIEW=spef (parasitics and netlist), or VIEW=SS, TT, FF (timing model).
+# SOURCE=5_place VIEWS=views gives the early views that CI's top check reads.
 
 source $::env(FLOW_DIR)/common.tcl
 source $level_dir/floorplan.tcl
 source $level_dir/place.tcl
 
 set view $::env(VIEW)
-set views $out/handoff
+set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "8_final"}]
+set views $out/[expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "handoff"}]
 file mkdir $views
 set corner [expr {$view in {SS TT FF} ? $view : "SS"}]
-load_stage 8_final $corner
+load_stage $source $corner
 set block [ord::get_db_block]
 
 if {$view eq "lef"} {
@@ -99,8 +101,13 @@ if {$view eq "lef"} {
   }
   close $stream
 
-  read_spef $views/$design.spef
-  set ::clock_tree_built 1
+  if {$source eq "8_final"} {
+    read_spef $views/$design.spef
+    set ::clock_tree_built 1
+  } else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+  }
   read_sdc $views/${design}_$corner.sdc
   set_propagated_clock [all_clocks]
   foreach port $free_test_ports {

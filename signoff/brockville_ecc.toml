@@ -2,6 +2,11 @@
 include = ["signoff/brockville_ecc.limits.toml", "signoff/brockville_ecc.bumps.toml"]
 design = "design.json"
 
+# The routed partition's hand-off views; CI's early check reads the placed
+# partition's from build/ecc_channel/views
+[vars]
+partition_views = "build/ecc_channel/handoff"
+
 # clk and axi_clk come from one source, with axi_clk's rising edges on clk's
 related_clocks = [["clk", "axi_clk"]]
 
@@ -25,9 +30,9 @@ sdc = ["constraints/brockville_ecc.scan_capture.sdc"]
 # The partition, hardened once and placed four times
 [[macro]]
 name = "ecc_channel"
-lef = "build/ecc_channel/views/ecc_channel.lef"
+lef = "$partition_views/ecc_channel.lef"
 gds = "build/ecc_channel/8_final.gds"
-lib = { slow = "build/ecc_channel/views/ecc_channel_SS.lib", typical = "build/ecc_channel/views/ecc_channel_TT.lib", fast = "build/ecc_channel/views/ecc_channel_FF.lib" }
+lib = { slow = "$partition_views/ecc_channel_SS.lib", typical = "$partition_views/ecc_channel_TT.lib", fast = "$partition_views/ecc_channel_FF.lib" }
 
 # The kit's models of both memories have the wrong ports
 [[macro]]

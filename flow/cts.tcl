@@ -40,23 +40,24 @@ proc report_stage {stage corner} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
 
-# Sinks in groups of at most size, split at the median of the longer side
-proc cluster_sinks {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+# Sinks in groups of at most size and at most diameter across (database
+# units), split at the median of the longer side
+proc cluster_sinks {sinks size {diameter 0}} {
   set xs [lmap sink $sinks { lindex $sink 0 }]
   set ys [lmap sink $sinks { lindex $sink 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && ($diameter <= 0 || $width + $height <= $diameter)} {
+    return [list $sinks]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  concat [cluster_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [cluster_sinks [lrange $sorted $half end] $size]
+  concat [cluster_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $diameter] \
+    [cluster_sinks [lrange $sorted $half end] $size $diameter]
 }
 
 proc split_clock_gate {gate} {
-  global gate_cluster_size gate_clone_master
+  global gate_cluster_size gate_cluster_diameter gate_clone_master
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $gate_clone_master]
   set gated [[$gate findITerm GCLK] getNet]
@@ -66,7 +67,8 @@ proc split_clock_gate {gate} {
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $x $y $iterm]
   }
-  set clusters [cluster_sinks $sinks $gate_cluster_size]
+  set diameter [expr {$gate_cluster_diameter * [$block getDbUnitsPerMicron]}]
+  set clusters [cluster_sinks $sinks $gate_cluster_size $diameter]
   set name [$gate getName]
   set index 0
   foreach cluster $clusters {
@@ -656,7 +658,7 @@ if {$pass eq "tree"} {
   estimate_parasitics -placement
   report_stage 6_1_tree SS
 
-  repair_design
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   set_flow_dont_use 1
   repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -verbose
   set_flow_dont_use

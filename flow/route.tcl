@@ -105,11 +105,11 @@ if {$pass eq "global"} {
   constrain
   report_stage 7_1_grt_before SS
 
-  repair_design
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   reroute_changed
   estimate_parasitics -global_routing
   set_flow_dont_use 1
-  repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -verbose
   set_flow_dont_use
   reroute_changed
   estimate_parasitics -global_routing

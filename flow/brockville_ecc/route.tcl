@@ -3,3 +3,5 @@
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
+
+set route_setup_margin 20

@@ -12,15 +12,21 @@ set clock_root_nets {clk}
 set macro_clock_pins {wclk rclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 
-# Output buffers further from their pin move next to it (um)
-set port_buffer_distance 50
+# Output buffers further from their pin move next to it (um). At 50 um the
+# egress buffers stayed at the mouths of the macro pin channels, the worst
+# spot for IR drop and routing.
+set port_buffer_distance 10
 
-# Repair margins after the tree
+# Repair margins after the tree. Extraction gave the output buffers' nets more
+# load than the estimates, and 16 pins missed the slew limit at SS.
 set cts_setup_margin 10
 set cts_hold_margin 6
+set repair_slew_margin 20
+set repair_cap_margin 20
 
 # Clock gate clones, one for each cluster of nearby registers
 set gate_cluster_size 24
+set gate_cluster_diameter 20
 set gate_clone_master ICGx5_ASAP7_75t_L
 
 # A gate's enable reaches its clones through a buffer for each group
@@ -39,10 +45,10 @@ array set late_cells {
   and AND2x2_ASAP7_75t_L or OR2x2_ASAP7_75t_L
 }
 
-# Useful skew for the output FIFO. Its gates take out_ready, so each place is
-# clocked later by a chain of this many buffers. Places 1 and 2 feed only
-# place 0, which has time to spare. Place 0 holds the egress registers, which
-# must stay within 50 ps of the mean arrival: with its one buffer they stood
-# 73 ps after it at SS, and without it its enable missed by 18 ps.
+# Useful skew for the output FIFO. Its gates take out_ready, so places 1 and
+# 2, which feed only place 0, are clocked later by a chain of this many
+# buffers. Place 0 holds the egress registers, which must stay within 50 ps
+# of the mean arrival: with one buffer they stood 73 ps after it at SS. It
+# gets its time from out_ready's budget instead (40% of the cycle inside).
 set gate_delay_buffer BUFx2_ASAP7_75t_R
-set gate_delays {u_output_fifo.load[0] 1 u_output_fifo.load[1] 2 u_output_fifo.load[2] 2}
+set gate_delays {u_output_fifo.load[1] 2 u_output_fifo.load[2] 2}

@@ -4,8 +4,10 @@
 set rail_pitch 0.54
 
 # M5 alone carries the current across a band, 14.9 um without M6, so its
-# straps stand twice as dense as the kit's example.
-set m5_width 0.12
+# straps stand twice as dense as the kit's example, and at 0.216 um nearly
+# twice as wide. At 0.12 um the drop rose linearly over the upper band to
+# 2.7 mV at the macro row's top edge (run b10).
+set m5_width 0.216
 set m5_spacing 0.072
 set m5_pitch 2.7
 set m5_offset 0.3

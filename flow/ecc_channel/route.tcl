@@ -3,3 +3,7 @@
 set signal_layers M2-M6
 set clock_layers M4-M6
 set layer_adjustment 0.25
+
+# Setup margin at global route. Extraction read 13 ps less than the estimate
+# on the log record outputs (run b10).
+set route_setup_margin 20

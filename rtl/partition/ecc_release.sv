@@ -51,7 +51,7 @@ module ecc_release #(
   endfunction
 
   logic [ENTRIES-1:0] valid;
-  logic [1:0]         status [ENTRIES];
+  logic [ENTRIES-1:0][1:0] status;
 
   // Head pointer
   // The head is kept as its row and bank, with the row of head+1 in a

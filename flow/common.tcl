@@ -57,10 +57,32 @@ proc load_stage {stage {corner SS}} {
   read_db $out/$stage.odb
 }
 
+# A hardened block's registers are clocked its own latency after its clock
+# pin (from its hand-off views, in ps)
+proc block_latency {lib corner} {
+  set stream [open [string map [list CORNER $corner .lib .latency] $lib]]
+  set latency [string trim [read $stream]]
+  close $stream
+  return $latency
+}
+
+# Before the tree, each block's clock pin is ideally that latency early, so
+# that the paths into and out of the block are placed against the schedule
+# that the tree will build
 proc read_constraints {} {
-  global platform_dir
+  global platform_dir block_libs
   read_sdc $::env(SDC)
   source $platform_dir/setRC.tcl
+  foreach lib $block_libs {
+    set master [regsub {_CORNER\.lib$} [file tail $lib] {}]
+    set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $master" *] -filter "name == clk"]
+    if {![llength $pins]} continue
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      unset_clock_latency $pins
+    } else {
+      set_clock_latency [expr {-[block_latency $lib SS]}] $pins
+    }
+  }
 }
 
 proc save_stage {stage} {

@@ -549,7 +549,13 @@ if {$pass eq "tree"} {
   }
   detailed_placement
 
-  # Only the root net gets a tree: each clone drives its cluster directly
+  # Only the root nets get a tree: each clone drives its cluster directly.
+  # A clock that enters through a mux gets its tree behind the mux.
+  foreach port $clock_mux_ports {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      lappend clock_root_nets [[[output_of [$iterm getInst]] getNet] getName]
+    }
+  }
   clock_tree_synthesis -clk_nets $clock_root_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
@@ -609,7 +615,7 @@ if {$pass eq "tree"} {
   set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
   set index 0
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $partition_masters} continue
     set pins [lmap pin $macro_clock_pins { $inst findITerm $pin }]
     set sum_x 0
     set sum_y 0
@@ -656,6 +662,10 @@ if {$pass eq "tree"} {
   free_test_inputs
   set_clock_wire_rc
   estimate_parasitics -placement
+  if {[llength $partition_masters]} {
+    feed_partitions
+    report_stage 6_1_balanced SS
+  }
   report_stage 6_1_tree SS
 
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

@@ -116,5 +116,11 @@ if {$view eq "lef"} {
   unset_timing_derate
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+  # The registers' mean clock latency behind the clock pin, which the level
+  # above allows for when it balances its tree
+  set stream [open $views/${design}_$corner.latency w]
+  puts $stream [format %.1f [mean_clock_arrival clk]]
+  close $stream
   file delete $views/${design}_$corner.sdc
 }

@@ -6,6 +6,8 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 30
 set clock_root_nets {clk}
+set clock_mux_ports {}
+set partition_masters {}
 
 # The register files are taken off the tree builder and hung on the register
 # tree afterwards, through a buffer of their own on the nearest leaf net

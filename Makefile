@@ -39,6 +39,7 @@ PARTITION_VIEWS := $(PARTITION_LEF) $(foreach corner,$(ABSTRACT_CORNERS),build/e
 brockville_ecc_BLOCK_LEFS := $(PARTITION_LEF)
 brockville_ecc_BLOCK_LIBS := $(PARTITION_LIB)
 brockville_ecc_BLOCK_VIEWS := $(PARTITION_VIEWS)
+brockville_ecc_BLOCK_GDS := build/ecc_channel/8_final.gds
 
 # One OpenROAD stage of a level: $(1) level, $(2) stage, $(3) database, $(4)
 # script, $(5) the stage before
@@ -53,7 +54,7 @@ define level_rules
 $(1)_RTL = $$(shell python3 flow/rtl_files.py $(1))
 $(1)_ENV = DESIGN=$(1) LEVEL_DIR=flow/$(1) OUT_DIR=build/$(1) \
   SDC=constraints/$(1).func.sdc CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
-  BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$$($(1)_BLOCK_LIBS)"
+  BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$$($(1)_BLOCK_LIBS)" BLOCK_GDS="$$($(1)_BLOCK_GDS)"
 
 $(1)_synth_INPUTS = flow/synth.tcl flow/platform.tcl flow/abc_delay.script flow/rtl_files.py flow/$(1)/synth.tcl $$($(1)_RTL)
 $(1)_scan_INPUTS = flow/scan_swap.tcl $(COMMON) $$($(1)_BLOCK_VIEWS)

@@ -14,7 +14,7 @@ VIEW_CORNERS := SS TT FF
 define backend_rules
 $(1)_cts_INPUTS = flow/cts.tcl flow/$(1)/cts.tcl flow/$(1)/floorplan.tcl flow/$(1)/place.tcl $(COMMON) constraints/$(1).func.sdc
 $(1)_route_INPUTS = flow/route.tcl flow/$(1)/route.tcl flow/$(1)/cts.tcl flow/$(1)/floorplan.tcl flow/$(1)/place.tcl $(COMMON) constraints/$(1).func.sdc
-$(1)_finish_INPUTS = flow/finish.tcl $(COMMON)
+$(1)_finish_INPUTS = flow/finish.tcl $(COMMON) $$($(1)_BLOCK_GDS)
 $(1)_handoff_INPUTS = flow/views.tcl flow/$(1)/floorplan.tcl flow/$(1)/place.tcl $(COMMON) constraints/$(1).func.sdc
 
 build/$(1)/6_cts.odb: build/$(1)/stamps/cts.sha build/$(1)/5_place.odb

@@ -67,6 +67,9 @@ close $stream
 # The register files have no layout: they stay empty cells, and signoff takes
 # them as black boxes by their LEF pins
 set gds_files [lmap vt $flow_vts { string cat $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_lef_tag $vt]_220121a.gds }]
+if {[info exists ::env(BLOCK_GDS)]} {
+  lappend gds_files {*}$::env(BLOCK_GDS)
+}
 set ::env(GDS_ALLOW_EMPTY) {fakeregfile.*|fakeram.*}
 exec klayout -zz -rd design_name=$design -rd in_def=[file normalize $out/8_final.def] \
   -rd in_files=[join [lmap file $gds_files { file normalize $file }] " "] -rd seal_file= \

@@ -61,3 +61,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, by placement; the RTL ties scan_out low"
+
+# With ENTRIES = 128 every tag is below 128, so bit 7 of both egress tags is
+# tied low; the ports keep the interface's 8-bit tags
+[[allow]]
+what = "constant_output"
+names = ["out_lane0_tag[7]", "out_lane1_tag[7]"]
+reason = "ENTRIES = 128 leaves bit 7 of every released tag at 0; the egress tags keep the interface's 8 bits"

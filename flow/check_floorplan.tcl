@@ -147,7 +147,7 @@ foreach bterm [$block getBTerms] {
   }
   if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
     set along [expr {$edge in {south north} ? ([lindex $box 0] + [lindex $box 2]) / 2 : ([lindex $box 1] + [lindex $box 3]) / 2}]
-    dict lappend buses $base [list $bit $along]
+    dict lappend buses "$base $edge" [list $bit $along]
   }
 }
 set spacing_faults 0

@@ -4,9 +4,12 @@
 set utilization_target 90.0
 set utilization_allowance 90.0
 
+# The partitions' chains (scan_in and scan_out 0 to 31) come in under their
+# partition, the top's own (32 to 39) on the west edge
 set pin_sides {
   {ing_* south} {egr_* north} {axi_* west} {rst_axi_n west} {test_mode west}
-  {scan_* west} {clk south} {rst_core_n south}
+  {scan_en west} {scan_in\[3\[2-9\]\] west} {scan_out\[3\[2-9\]\] west} {scan_* south}
+  {clk south} {rst_core_n south}
 }
 set band_ports {}
 

@@ -25,6 +25,7 @@ set repair_cap_margin 20
 
 set gate_cluster_size 24
 set gate_cluster_diameter 20
+set gate_clone_master ICGx5_ASAP7_75t_L
 set enable_group_size 8
 set enable_buffer BUFx6f_ASAP7_75t_L
 

@@ -55,9 +55,12 @@ set channel_pin_map {
   {out_ready egr_chN_ready}
 }
 
-# West edge, south to north between the log macros
+# West edge, south to north between the log macros. The partitions' own scan
+# chains come in under each partition instead: from the west edge, the far
+# partitions' chains missed the 30% port budgets of the functional mode by
+# up to 243 ps at placement.
 set west_pins {
-  {0.5 {scan_out scan_in scan_en test_mode rst_axi_n axi_clk
+  {0.5 {scan_out[32:39] scan_in[32:39] scan_en test_mode rst_axi_n axi_clk
         axi_awaddr axi_awvalid axi_awready axi_wdata axi_wstrb axi_wvalid axi_wready
         axi_bresp axi_bvalid axi_bready axi_araddr axi_arvalid axi_arready
         axi_rdata axi_rresp axi_rvalid axi_rready}}
@@ -79,6 +82,13 @@ proc place_level_pins {report} {
     set count 0
     foreach iterm [$inst getITerms] {
       set port [[$iterm getMTerm] getName]
+      if {[regexp {^(scan_in|scan_out)\[(\d)\]$} $port -> scan_port bit]} {
+        set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        set x [expr {($origin_x + ([$box xMin] + [$box xMax]) / 2) / double($dbu)}]
+        place_edge_pin "$scan_port\[[expr {8 * $channel + $bit}]\]" south $x
+        incr count
+        continue
+      }
       foreach entry $channel_pin_map {
         lassign $entry prefix top_prefix
         if {![string match $prefix* $port]} continue

@@ -691,7 +691,7 @@ if {$pass eq "tree"} {
   estimate_parasitics -placement
   report_stage 6_2_before_hold FF
 
-  repair_timing -hold -hold_margin $cts_hold_margin -verbose
+  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement

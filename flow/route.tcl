@@ -124,7 +124,7 @@ if {$pass eq "global"} {
   constrain
   set_flow_dont_use
   report_stage 7_2_before_hold FF
-  repair_timing -hold -hold_margin $cts_hold_margin -verbose
+  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
   reroute_changed
   estimate_parasitics -global_routing
   report_stage 7_2_grt FF

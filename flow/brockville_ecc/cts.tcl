@@ -20,6 +20,7 @@ set port_buffer_distance 50
 
 set cts_setup_margin 10
 set cts_hold_margin 6
+set hold_buffer_percent 60
 set repair_slew_margin 20
 set repair_cap_margin 20
 
@@ -49,6 +50,9 @@ set feed_buffer BUFx12_ASAP7_75t_L
 set feed_height 8.64
 set delay_stage BUFx4_ASAP7_75t_L
 set delay_stage_limit 24
+set leaf_target_quantile 0.9
+set leaf_tolerance 15
+set leaf_stage_delay 24
 
 proc new_clock_cell {master name input location} {
   set block [ord::get_db_block]
@@ -71,6 +75,7 @@ proc pin_arrival {pin} {
 proc measure_clocks {} {
   global partition_pins
   estimate_parasitics -placement
+  sta::worst_slack_cmd max
   set sum 0.0
   foreach pin $partition_pins {
     set sum [expr {$sum + [pin_arrival $pin]}]
@@ -78,12 +83,15 @@ proc measure_clocks {} {
   list [expr {$sum / [llength $partition_pins]}] [mean_clock_arrival clk] [mean_clock_arrival axi_clk]
 }
 
-# Moves the loads of net, except those in keep, behind one more delay stage
-proc add_delay_stage {net keep location index} {
+# Moves the loads of net behind one more delay stage: those named in only,
+# or else all but those named in keep
+proc add_delay_stage {net keep only location index} {
   global delay_stage
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $keep} {
+    set name [[$iterm getInst] getName]
+    if {![$iterm isInputSignal]} continue
+    if {[llength $only] ? $name in $only : $name ni $keep} {
       lappend loads $iterm
     }
   }
@@ -97,8 +105,72 @@ proc add_delay_stage {net keep location index} {
   return $output
 }
 
+# Leaf balance. Across the 620 um die the tree builder left the registers
+# between 323 and 668 ps at SS, the west region latest. The registers of each
+# clock driver (leaf buffer or gate clone) that are early on average move
+# behind a chain of delay stages on that driver's net, up to the late
+# registers' mean. Other loads of the net stay where they are, so no chain
+# adds to another.
+proc balance_leaves {} {
+  global delay_stage leaf_target_quantile leaf_tolerance leaf_stage_delay
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set groups {}
+  dict for {pin corners} $latencies {
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq ""} continue
+    dict lappend groups [$driver getName] [list [sta::time_sta_ui [lindex $corners 1]] $iterm]
+  }
+  set means {}
+  dict for {name members} $groups {
+    set times [lmap member $members { lindex $member 0 }]
+    dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set sorted [lsort -real [dict values $means]]
+  set target [lindex $sorted [expr {int($leaf_target_quantile * ([llength $sorted] - 1))}]]
+  set added 0
+  set padded 0
+  dict for {name mean} $means {
+    set stages [expr {round(($target - $mean) / $leaf_stage_delay)}]
+    if {$target - $mean < $leaf_tolerance || $stages < 1} continue
+    set members [dict get $groups $name]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [[[lindex $member 1] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    # A gate clone takes the chain at its own clock pin, so that its enable
+    # is timed against the later edge too
+    set driver [$block findInst $name]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set pins [list [$driver findITerm CLK]]
+      set location [$driver getLocation]
+    } else {
+      set pins [lmap member $members { lindex $member 1 }]
+    }
+    set net [[lindex $pins 0] getNet]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set net [new_clock_cell $delay_stage clkleaf_${padded}_$stage $net $location]
+      incr added
+    }
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr padded
+  }
+  detailed_placement
+  puts [format "leaf balance: target %.1f ps, %d of %d drivers padded with %d stages" $target $padded [dict size $means] $added]
+}
+
 proc feed_partitions {} {
   global feed_buffer feed_height delay_stage delay_stage_limit partition_pins
+  balance_leaves
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set clock_net [[$block findBTerm clk] getNet]
@@ -141,15 +213,25 @@ proc feed_partitions {} {
   lassign [measure_clocks] pins top axi
   puts [format "clock balance: partition pins %.1f ps + %.1f, top %.1f, axi %.1f" $pins $latency $top $axi]
   set stage_delay 0.0
-  while {$index < $delay_stage_limit} {
+  set feed_net $clock_net
+  set feed_stages 0
+  while {$index + $feed_stages < $delay_stage_limit} {
     set late [expr {$pins + $latency - $top}]
-    if {$late < max($stage_delay, 10.0) / 2} break
-    set top_net [add_delay_stage $top_net {clkfeed_root} $location $index]
-    incr index
-    set before $top
-    lassign [measure_clocks] pins top axi
-    set stage_delay [expr {$top - $before}]
-    puts [format "clock balance: stage %d, top %.1f ps (+%.1f)" $index $top $stage_delay]
+    if {abs($late) < max($stage_delay, 10.0) / 2} break
+    if {$late > 0} {
+      set top_net [add_delay_stage $top_net {clkfeed_root clkdelay_feed0} {} $location $index]
+      incr index
+      set before $top
+      lassign [measure_clocks] pins top axi
+      set stage_delay [expr {$top - $before}]
+    } else {
+      set feed_net [add_delay_stage $feed_net {} {clkfeed_root} $location feed$feed_stages]
+      incr feed_stages
+      set before $pins
+      lassign [measure_clocks] pins top axi
+      set stage_delay [expr {$pins - $before}]
+    }
+    puts [format "clock balance: partition registers %.1f ps, top %.1f (stage +%.1f)" [expr {$pins + $latency}] $top $stage_delay]
   }
 
   # axi_clk behind the same number of stages and more until it meets clk
@@ -159,13 +241,13 @@ proc feed_partitions {} {
   set axi_stages 0
   while {$axi_stages < $delay_stage_limit} {
     if {$top - $axi < max($stage_delay, 10.0) / 2} break
-    set axi_net [add_delay_stage $axi_net {} $location axi$axi_stages]
+    set axi_net [add_delay_stage $axi_net {} {} $location axi$axi_stages]
     incr axi_stages
     lassign [measure_clocks] pins top axi
     puts [format "clock balance: axi stage %d, axi %.1f ps" $axi_stages $axi]
   }
   detailed_placement
   lassign [measure_clocks] pins top axi
-  puts [format "clock balance: %d top stages, %d axi stages; partition registers %.1f ps, top %.1f, axi %.1f" \
-    $index $axi_stages [expr {$pins + $latency}] $top $axi]
+  puts [format "clock balance: %d top, %d partition and %d axi stages; partition registers %.1f ps, top %.1f, axi %.1f" \
+    $index $feed_stages $axi_stages [expr {$pins + $latency}] $top $axi]
 }

@@ -23,6 +23,7 @@ set port_buffer_distance 10
 # load than the estimates, and 16 pins missed the slew limit at SS.
 set cts_setup_margin 10
 set cts_hold_margin 6
+set hold_buffer_percent 20
 set repair_slew_margin 20
 set repair_cap_margin 20
 

@@ -101,6 +101,9 @@ if {$pass eq "global"} {
   estimate_parasitics -placement
   read_constraints
   set_propagated_clock [all_clocks]
+  if {[info procs level_route_obstructions] ne ""} {
+    level_route_obstructions
+  }
   set overflow [route_globally 7_1_grt]
   constrain
   report_stage 7_1_grt_before SS

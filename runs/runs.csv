@@ -22,3 +22,10 @@ b07,7d7c0a2,ecc_channel,grt,0.3,0,5.3,0,,,enable buffer for every 8 gate clones;
 b08,7d7c0a2,ecc_channel,route,,,,0,14,,detailed route stopped at round 24 (first run: 5 left at round 31 and none removed to round 43); 4320 s
 b09,7d7c0a2,ecc_channel,finish,,,,0,14,5748.7,38775 cells; utilization 47%; SLVT 0.3% (116 cells); see ecc_channel_signoff.rst
 b10,7d7c0a2,ecc_channel,signoff,-13.0,-35.4,0.1,0,14,5748.7,whole run FAIL; output setup at SS (5 log_record outputs); 16 slew misses; port skew 72.8 ps SS and 54.6 TT; clock pin slew 62.0 ps TT; 3 shorts; IR 0.756% VDD and 0.754% VSS
+b11,d113033,ecc_channel,cts,12.4,0,,,,,out_ready 40% inside without place 0 delay buffer; clone clusters within 20 um; output buffers within 10 um of their pins; repair slew and cap margins 20%; M5 straps 0.216 um
+b12,d113033,ecc_channel,grt,,,,61,,,M5 straps 0.216 um: horizontal overflow at the macro pin channels' mouths (y 106 to 108 um); 20 left with adjustment 0.15 on M2 to M4 (M3 7 and M5 10 vertical); M5 back to 0.12 um
+t08,fcfa8e2,brockville_ecc,place,-243.3,-2453.4,-11.5,,,5297.8,routed partition views with the partition clock pins ideally 207 ps early; partitions' scan_out and scan_in on the west edge miss the 30% budgets by up to 243 ps
+t09,73a22ff,brockville_ecc,place,17.7,0,-11.6,,,5273.3,partitions' scan pins under each partition on the south edge
+t10,2d17315,brockville_ecc,grt,9.9,0,5.1,942,,,tree with leaf balance (2693 delay stages to 645 ps at SS) and partition and axi_clk feeds; 19927 hold buffers at FF; M7 straps 0.544 um fill whole global-route cells: 942 overflow on M7 over the partitions
+t11,2d17315,brockville_ecc,cts,,,,,,,clock region tree for the west region behind a 6-buffer trunk: leaf target rose to 878 ps at SS; dropped
+t12,2d17315,brockville_ecc,grt,,,5.1,942,,,ingress registers a stage ahead of the mean (17559 hold buffers); M7 straps 0.288 um change nothing: global routing sees no M7 capacity over a partition outside its bands and six strip-to-strip nets overflow there; M7 back to 0.544 um

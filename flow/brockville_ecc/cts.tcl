@@ -54,6 +54,13 @@ set leaf_target_quantile 0.9
 set leaf_tolerance 15
 set leaf_stage_delay 24
 
+# The ingress registers take their inputs 0 ps after the mean arrival at the
+# earliest, and with 5% derates on a 650 ps tree they must be clocked about
+# 40 ps ahead of the mean to hold them. Level with it, every input bit needed
+# a chain of hold buffers (2,304 endpoints at FF, run t12).
+set leaf_early_registers {u_ingress\.}
+set leaf_early_advance 45
+
 proc new_clock_cell {master name input location} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -112,7 +119,7 @@ proc add_delay_stage {net keep only location index} {
 # registers' mean. Other loads of the net stay where they are, so no chain
 # adds to another.
 proc balance_leaves {} {
-  global delay_stage leaf_target_quantile leaf_tolerance leaf_stage_delay
+  global delay_stage leaf_target_quantile leaf_tolerance leaf_stage_delay leaf_early_registers leaf_early_advance
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
@@ -133,9 +140,13 @@ proc balance_leaves {} {
   set added 0
   set padded 0
   dict for {name mean} $means {
-    set stages [expr {round(($target - $mean) / $leaf_stage_delay)}]
-    if {$target - $mean < $leaf_tolerance || $stages < 1} continue
     set members [dict get $groups $name]
+    set goal $target
+    if {[regexp $leaf_early_registers [[[lindex $members 0 1] getInst] getName]]} {
+      set goal [expr {$target - $leaf_early_advance}]
+    }
+    set stages [expr {round(($goal - $mean) / $leaf_stage_delay)}]
+    if {$goal - $mean < $leaf_tolerance || $stages < 1} continue
     set sum_x 0
     set sum_y 0
     foreach member $members {

@@ -4,10 +4,10 @@
 set rail_pitch 0.54
 
 # M5 alone carries the current across a band, 14.9 um without M6, so its
-# straps stand twice as dense as the kit's example, and at 0.216 um nearly
-# twice as wide. At 0.12 um the drop rose linearly over the upper band to
-# 2.7 mV at the macro row's top edge (run b10).
-set m5_width 0.216
+# straps stand twice as dense as the kit's example. At 0.216 um wide they
+# took enough vertical tracks from the macro pin channels that global routing
+# overflowed at their mouths (20 after rip-up, run b11).
+set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 2.7
 set m5_offset 0.3

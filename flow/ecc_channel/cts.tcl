@@ -22,7 +22,9 @@ set port_buffer_distance 10
 # Repair margins after the tree. Extraction gave the output buffers' nets more
 # load than the estimates, and 16 pins missed the slew limit at SS.
 set cts_setup_margin 10
-set cts_hold_margin 6
+# Five hold paths missed by up to 1.6 ps at FF on extracted parasitics with
+# a margin of 6 ps (run b15)
+set cts_hold_margin 10
 set hold_buffer_percent 20
 set repair_slew_margin 20
 set repair_cap_margin 20

@@ -25,7 +25,11 @@ foreach centre {0.16667 0.5 0.83333} {
 # pairs stand back to back.
 set macro_master fakeregfile_128x64
 set macro_path {g_bank\\?\[(\d)\\?\]\.u_bank\.g_macro\\?\[(\d)\\?\]\.u_macro}
-set macro_row_y 73.44
+# The row's top edge stays below the upper M6 band. At 73.44 um the strip
+# north of it was full, the legalizer pushed the egress buffers down into
+# the mouths of the pin channels inside the band, and the drop there was
+# 0.71% (run b15).
+set macro_row_y 69.12
 set macro_height 33.6
 set pin_channel 10.8
 set back_gap 0.54

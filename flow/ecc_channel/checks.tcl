@@ -14,9 +14,11 @@ set pin_sides {
 # Ports whose pins must lie inside a reserved band
 set band_ports {log_*}
 
-# Macro row: lower edge at 55% of the height, bank 0 west and bank 1 east,
-# mirrored pairs facing a shared pin channel
-set macro_row_fraction 0.55
+# Macro row: lower edge at 52% of the height, bank 0 west and bank 1 east,
+# mirrored pairs facing a shared pin channel. The plan's 55% put the row's
+# top edge inside the upper M6 band and left the strip north of it too
+# small (run b15).
+set macro_row_fraction 0.52
 set macro_row_tolerance 0.02
 set macro_orientations {0 MY 1 R0 2 MY 3 R0}
 set minimum_pin_channel 8.0

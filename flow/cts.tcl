@@ -652,6 +652,34 @@ if {$pass eq "tree"} {
     puts "[$inst getName]: clock from [$best getName], driver [expr {$best_distance / 1000.0}] um away"
     incr index
   }
+
+  # A register that the tree builder hung on a net above the leaves gets
+  # the nearest leaf net: mbist_fail[5] sat on a second-level net, 51 ps
+  # early and at 67 ps of slew (run b15)
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set driver [driver_of [$clock_pin getNet]]
+    if {$driver eq "" || ![regexp {^clkbuf_\d} [$driver getName]]} continue
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e12
+    foreach entry $leaf_nets {
+      lassign $entry net location
+      lassign $location driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+  }
+  puts "registers moved onto leaf nets: $moved"
   detailed_placement
 
   # Timing against the built tree

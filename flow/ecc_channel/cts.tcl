@@ -14,10 +14,10 @@ set partition_masters {}
 set macro_clock_pins {wclk rclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 
-# Output buffers further from their pin move next to it (um). At 50 um the
-# egress buffers stayed at the mouths of the macro pin channels, the worst
-# spot for IR drop and routing.
-set port_buffer_distance 10
+# Output buffers further from their pin move next to it (um). At 10 um the
+# 620 egress buffers piled up along the north edge and 536 found no legal
+# site (run b16).
+set port_buffer_distance 50
 
 # Repair margins after the tree. Extraction gave the output buffers' nets more
 # load than the estimates, and 16 pins missed the slew limit at SS.

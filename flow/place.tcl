@@ -24,7 +24,9 @@ repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 buffer_ports -inputs -outputs
 
 # Region guides: the named registers stay inside their box, and their logic
-# follows them
+# follows them. A port buffer joins when the port's name matches: the
+# legalizer keeps every other cell out of a region, and pushed the egress
+# buffers into the macro pin channels' mouths just below it (run b15).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach guide $placement_regions {
@@ -36,8 +38,14 @@ foreach guide $placement_regions {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
+    set names [list [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
     foreach pattern $patterns {
-      if {[regexp $pattern [$inst getName]]} {
+      if {[lsearch -regexp $names $pattern] >= 0} {
         $group addInst $inst
         incr members
         break

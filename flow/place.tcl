@@ -40,6 +40,7 @@ foreach guide $placement_regions {
   foreach inst [$block getInsts] {
     set names [list [$inst getName]]
     foreach iterm [$inst getITerms] {
+      if {![string match BUF* [[$inst getMaster] getName]]} break
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
         lappend names [[$iterm getNet] getName]
       }

@@ -29,6 +29,15 @@ buffer_ports -inputs -outputs
 # buffers into the macro pin channels' mouths just below it (run b15).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+proc tied_input {inst} {
+  set net [[$inst findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach guide $placement_regions {
   lassign $guide name patterns box
   set region [odb::dbRegion_create $block $name]
@@ -40,7 +49,7 @@ foreach guide $placement_regions {
   foreach inst [$block getInsts] {
     set names [list [$inst getName]]
     foreach iterm [$inst getITerms] {
-      if {![string match BUF* [[$inst getMaster] getName]]} break
+      if {![string match BUF* [[$inst getMaster] getName]] || [tied_input $inst]} break
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
         lappend names [[$iterm getNet] getName]
       }

@@ -85,6 +85,17 @@ proc read_constraints {} {
   }
 }
 
+# A buffer whose input comes from a tie cell
+proc tied_input {inst} {
+  set net [[$inst findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc save_stage {stage} {
   global out
   write_db $out/$stage.odb

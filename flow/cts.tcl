@@ -506,7 +506,7 @@ if {$pass eq "tree"} {
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [tied_input $inst]} continue
       lassign [$inst getLocation] x y
       if {abs($x - $pin_x) + abs($y - $pin_y) <= $port_buffer_distance * $dbu} continue
       set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]

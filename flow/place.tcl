@@ -29,15 +29,6 @@ buffer_ports -inputs -outputs
 # buffers into the macro pin channels' mouths just below it (run b15).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc tied_input {inst} {
-  set net [[$inst findITerm A] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
 foreach guide $placement_regions {
   lassign $guide name patterns box
   set region [odb::dbRegion_create $block $name]

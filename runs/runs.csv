@@ -29,3 +29,5 @@ t09,73a22ff,brockville_ecc,place,17.7,0,-11.6,,,5273.3,partitions' scan pins und
 t10,2d17315,brockville_ecc,grt,9.9,0,5.1,942,,,tree with leaf balance (2693 delay stages to 645 ps at SS) and partition and axi_clk feeds; 19927 hold buffers at FF; M7 straps 0.544 um fill whole global-route cells: 942 overflow on M7 over the partitions
 t11,2d17315,brockville_ecc,cts,,,,,,,clock region tree for the west region behind a 6-buffer trunk: leaf target rose to 878 ps at SS; dropped
 t12,2d17315,brockville_ecc,grt,,,5.1,942,,,ingress registers a stage ahead of the mean (17559 hold buffers); M7 straps 0.288 um change nothing: global routing sees no M7 capacity over a partition outside its bands and six strip-to-strip nets overflow there; M7 back to 0.544 um
+b13,1918521,ecc_channel,grt,18.9,0,6.0,0,,,packed release status; M5 straps 0.12 um; out_ready 40% inside; output buffers at their pins; 1577 and 196 hold buffers
+b14,1918521,ecc_channel,finish,,,,0,0,,detailed route clean in 2438 s (8 threads); 47% utilization; SLVT 0.19% (76 cells)

@@ -19,8 +19,9 @@ need() {
   done
 }
 
-# Stage read by the checks: CHECK_STAGE if set, else the final database when
-# it exists, which is the one the level's sign-off configuration names
+# Stage read by the checks: CHECK_STAGE_LEVEL or CHECK_STAGE if set, else
+# the final database that the level's sign-off configuration names. There is
+# no fallback to an earlier stage, so a missing final database fails.
 final_stage() {
   python3 - "$1" <<'END'
 import os, sys, tomllib
@@ -34,23 +35,29 @@ END
 }
 
 stage_of() {
-  local final
-  final=$(final_stage "$1")
-  if [ -n "${CHECK_STAGE:-}" ]; then
+  local own=CHECK_STAGE_$1
+  if [ -n "${!own:-}" ]; then
+    echo "${!own}"
+  elif [ -n "${CHECK_STAGE:-}" ]; then
     echo "$CHECK_STAGE"
-  elif [ -f "build/$1/$final.odb" ]; then
-    echo "$final"
   else
-    echo 5_place
+    final_stage "$1"
   fi
 }
 
-# Netlist written from a level's database, rewritten when the database is newer
+# A level's netlist: the flow's own 8_final.v for the final stage, else one
+# written from the database and rewritten when the database is newer
 netlist_of() {
   local level=$1
   local stage
   stage=$(stage_of "$level")
   local odb=build/$level/$stage.odb
+  if [ "$stage" = 8_final ]; then
+    need "build/$level/8_final.v"
+    [ ! "$odb" -nt "build/$level/8_final.v" ] || fail "build/$level/8_final.v is older than $odb"
+    echo "build/$level/8_final.v"
+    return
+  fi
   local netlist=$checks_dir/netlists/$level.$stage.v
   need "$odb"
   mkdir -p "$checks_dir/netlists"

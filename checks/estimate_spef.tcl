@@ -2,7 +2,12 @@
 source $::env(FLOW_DIR)/platform.tcl
 set_thread_count 4
 
-foreach lib [concat [cell_libs SS {RVT LVT SLVT}] [macro_libs] [glob -nocomplain build/ecc_channel/views/ecc_channel_SS.lib]] {
+# The top reads the partition's hand-off Liberty, as its flow does
+set libs [concat [cell_libs SS {RVT LVT SLVT}] [macro_libs]]
+if {[info exists ::env(CHECK_BLOCK_LIB)]} {
+  lappend libs $::env(CHECK_BLOCK_LIB)
+}
+foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(CHECK_ODB)

@@ -16,11 +16,17 @@ mkdir -p "$work"
 levels=(ecc_channel)
 [ "$design" = ecc_channel ] || levels=(ecc_channel brockville_ecc)
 for level in "${levels[@]}"; do
+  [ -f "build/$level/$(stage_of "$level").odb" ] || export "CHECK_STAGE_$level=5_place"
   stage=$(stage_of "$level")
   netlist=$(netlist_of "$level")
   spef=$work/$level.$stage.spef
+  block_lib=()
+  if [ "$level" = brockville_ecc ]; then
+    need build/ecc_channel/handoff/ecc_channel_SS.lib
+    block_lib=(CHECK_BLOCK_LIB=build/ecc_channel/handoff/ecc_channel_SS.lib)
+  fi
   if [ ! -s "$spef" ] || [ "build/$level/$stage.odb" -nt "$spef" ]; then
-    FLOW_DIR=flow CHECK_ODB=build/$level/$stage.odb CHECK_SPEF=$spef \
+    env "${block_lib[@]}" FLOW_DIR=flow CHECK_ODB=build/$level/$stage.odb CHECK_SPEF=$spef \
       openroad -no_init -no_splash -exit checks/estimate_spef.tcl > "$work/$level.spef.log" 2>&1 \
       || fail "estimate_parasitics failed, see $work/$level.spef.log"
   fi

@@ -38,11 +38,18 @@ proc refuse {message} {
   exit 1
 }
 
+proc sdc_of {level mode} {
+  return [setting FLAT_SDC_DIR constraints]/$level.$mode.sdc
+}
+
 # A dry run reads whatever parasitics it is given and keeps the clocks ideal
 proc load_flat {mode corner} {
   global design levels partitions dry_run parasitics_read
 
-  set inputs [list constraints/$design.$mode.sdc]
+  set inputs [list [sdc_of $design $mode]]
+  if {[llength $partitions]} {
+    lappend inputs [sdc_of ecc_channel $mode]
+  }
   foreach level $levels {
     lappend inputs [netlist_of $level]
   }
@@ -85,9 +92,22 @@ proc load_flat {mode corner} {
   if {!$dry_run} {
     set ::clock_tree_built 1
   }
-  read_sdc constraints/$design.$mode.sdc
+  read_sdc [sdc_of $design $mode]
   if {!$dry_run} {
     set_propagated_clock [all_clocks]
+  }
+
+  # The top's SDC cannot see the partitions' register files, so their derate
+  # for a typical-only view comes from the partition's own SDC
+  if {[llength $partitions]} {
+    set stream [open [sdc_of ecc_channel $mode]]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^\s*set_timing_derate\s.*get_lib_cells} $line]} {
+        puts "partition derate: $line"
+        eval $line
+      }
+    }
+    close $stream
   }
 }
 
@@ -111,4 +131,106 @@ proc unannotated_drivers {} {
     incr count
   }
   return $count
+}
+
+# Nominal arrivals: with no derate and no uncertainty, a path's clock skew is
+# the launching register's latency less the capturing one's. This changes the
+# session, so it runs after every slack has been reported.
+proc port_skew {corner} {
+  global partitions
+  unset_timing_derate
+  set_clock_uncertainty 0 [all_clocks]
+
+  set inputs {in_pc* cfg_mode* rst_n out_ready log_ready mbist_start}
+  set outputs {in_ready in_release* out_lane* log_valid log_record* cnt_* protocol_flags* mbist_busy mbist_refused mbist_fail*}
+  set arrivals [dict create]
+  foreach instance $partitions {
+    foreach {direction patterns} [list in $inputs out $outputs] {
+      set pins [get_pins [lmap pattern $patterns { string cat $instance/ $pattern }]]
+      set ends [find_timing_paths -through $pins -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+      set count 0
+      set worst 0.0
+      set worst_pair "-"
+      foreach end $ends {
+        set from [[[[$end path] start_path] pin] instance]
+        if {![llength [get_pins -quiet -of_objects $from -filter "is_register_clock == 1"]]} continue
+        set to [[$end pin] instance]
+        set capture [sta::time_sta_ui [$end target_clk_delay]]
+        set launch [expr {$capture + [sta::time_sta_ui [$end clk_skew]]}]
+        dict set arrivals [get_full_name $from] $launch
+        dict set arrivals [get_full_name $to] $capture
+        incr count
+        set skew [expr {$capture - $launch}]
+        if {abs($skew) >= abs($worst)} {
+          set worst $skew
+          set worst_pair "[get_full_name $from] -> [get_full_name $to]"
+        }
+      }
+      puts [format "SKEW PATHS %s %s %s %d %.1f %s" $corner $instance $direction $count $worst $worst_pair]
+    }
+  }
+
+  # Every register on these paths against their mean, as sign-off judges the
+  # port registers of one level
+  set count [dict size $arrivals]
+  if {!$count} {
+    puts "SKEW REGISTERS $corner 0 - - - -"
+    return
+  }
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathfunc::sum {*}$values] / $count}]
+  set worst 0.0
+  set worst_register "-"
+  dict for {register arrival} $arrivals {
+    if {abs($arrival - $mean) >= abs($worst)} {
+      set worst [expr {$arrival - $mean}]
+      set worst_register $register
+    }
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  puts [format "SKEW REGISTERS %s %d %.1f %.1f %.1f %s" $corner $count $mean $worst $spread $worst_register]
+}
+
+proc tcl::mathfunc::sum {args} {
+  set total 0.0
+  foreach value $args {
+    set total [expr {$total + $value}]
+  }
+  return $total
+}
+
+# The tightest set_max_transition -clock_path of an SDC, or "" where it sets none
+proc clock_path_slew_limit {sdc} {
+  set limit ""
+  set stream [open $sdc]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*set_max_transition\s} $line] || ![regexp -- {-clock_path} $line]} continue
+    if {![regexp {\s(\d+(?:\.\d*)?)\s} "$line " -> value]} {
+      refuse "cannot read the limit in $sdc: $line"
+    }
+    if {$limit eq "" || $value < $limit} {
+      set limit $value
+    }
+  }
+  close $stream
+  return $limit
+}
+
+# Worst slew over every leaf pin that the clocks reach: tree buffers and
+# inverters, clock gates, muxes and the registers' clock pins
+proc worst_clock_slew {} {
+  set worst 0.0
+  set worst_pin -
+  set count 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin is_hierarchical] || ![sta::is_clock $pin]} continue
+    set slew [get_property $pin slew_max]
+    incr count
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $worst $worst_pin $count]
 }

@@ -2,14 +2,16 @@
 set script [file normalize [info script]]
 source [file join [file dirname $script] flat_load.tcl]
 
-set modes {func scan_shift scan_capture}
-set corners {SS FF}
+set modes [setting FLAT_MODES {func scan_shift scan_capture}]
+set corners [setting FLAT_CORNERS {SS FF}]
 
 # One session per mode and corner, so that no constraint or load carries over
 if {![info exists ::env(FLAT_MODE)]} {
   file mkdir $work
   set failed 0
   set rows {}
+  set skews {}
+  set unannotated_names {}
   foreach mode $modes {
     foreach corner $corners {
       set log $work/$design.$mode.$corner.log
@@ -21,6 +23,10 @@ if {![info exists ::env(FLAT_MODE)]} {
       foreach line [split [read $handle] "\n"] {
         if {[string match "FLAT RESULT *" $line] || [string match "FLAT FAIL*" $line]} {
           set result $line
+        } elseif {[string match "SKEW REGISTERS *" $line]} {
+          lappend skews $line
+        } elseif {[string match "unannotated: *" $line] && [llength $unannotated_names] < 20} {
+          lappend unannotated_names "$line ($mode $corner)"
         }
       }
       close $handle
@@ -40,6 +46,19 @@ if {![info exists ::env(FLAT_MODE)]} {
   puts [format "%-13s %-6s %12s %12s %12s  %s" mode corner "setup (ps)" "hold (ps)" unannotated verdict]
   foreach row $rows {
     puts [format "%-13s %-6s %12s %12s %12s  %s" {*}$row]
+  }
+
+  foreach line $unannotated_names {
+    puts $line
+  }
+
+  # Reported here, judged by checks/targets.py
+  if {[llength $skews]} {
+    puts ""
+    puts [format "%-6s %9s %9s %14s %10s  %s" corner registers "mean (ps)" "from mean (ps)" "spread" register]
+    foreach line $skews {
+      puts [format "%-6s %9s %9s %14s %10s  %s" {*}[lrange $line 2 end]]
+    }
   }
   if {$dry_run} {
     puts "FLAT TIMING DRY RUN: inputs that are not final, ideal clocks; these are not sign-off figures"
@@ -78,3 +97,7 @@ if {$unannotated ne "-" && $unannotated > 0} {
 }
 set verdict [expr {[llength $problems] ? [join $problems ,] : "met"}]
 puts [format "FLAT RESULT %s %s %.1f %.1f %s %s" $mode $corner $setup $hold $unannotated $verdict]
+
+if {$mode eq "func" && [llength $partitions] && !$dry_run} {
+  port_skew $corner
+}

@@ -19,6 +19,15 @@ switch $::env(PLANT) {
     }
     puts "plant: $swapped cells made SLVT"
   }
+  utilization {
+    # The core 10% smaller each way, which raises utilization by a quarter
+    set core [$block getCoreArea]
+    set dx [expr {[$core dx] / 20}]
+    set dy [expr {[$core dy] / 20}]
+    $block setCoreArea [odb::new_Rect [expr {[$core xMin] + $dx}] [expr {[$core yMin] + $dy}] \
+      [expr {[$core xMax] - $dx}] [expr {[$core yMax] - $dy}]]
+    puts "plant: core area now [expr {[[$block getCoreArea] dx] / 1000.0}] um wide"
+  }
   channel {
     # The east partition 2 um further east, which widens the last channel
     set inst [$block findInst u_channel3]

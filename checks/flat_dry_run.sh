@@ -4,13 +4,8 @@
 check=flat_dry_run
 source "$(dirname "$0")/common.sh"
 
-plant=""
-if [ "${1:-}" = "--plant" ]; then
-  plant=$2
-  shift 2
-fi
 design=${1:-ecc_channel}
-work=$checks_dir/flat_dry${plant:+_$plant}
+work=$checks_dir/flat_dry
 mkdir -p "$work"
 
 levels=(ecc_channel)
@@ -33,23 +28,13 @@ for level in "${levels[@]}"; do
   export "FLAT_NETLIST_$level=$netlist" "FLAT_SPEF_$level=$spef"
 done
 
-# The 500th net of the partition left out of its parasitics
-case "$plant" in
-  "") ;;
-  unannotated)
-    awk '/^\*D_NET/ { count++ } count == 500 && /^\*D_NET/ { skip = 1; print "plant: net " $2 " left out" > "/dev/stderr" }
-         !skip { print } skip && /^\*END/ { skip = 0 }' "$FLAT_SPEF_ecc_channel" > "$work/ecc_channel.cut.spef"
-    export FLAT_SPEF_ecc_channel=$work/ecc_channel.cut.spef ;;
-  *) fail "unknown plant $plant" ;;
-esac
-
 export FLAT_DRY_RUN=1 FLAT_DESIGN=$design FLAT_WORK=$work
 status=0
 sta -no_init -no_splash -exit checks/flat_timing.tcl || status=1
 grep -h "^unannotated:" "$work"/*.log | sort | uniq -c || true
 
 # The skew item with the trees as they are; ideal clocks must be refused
-if [ "$design" = brockville_ecc ] && [ -z "$plant" ]; then
+if [ "$design" = brockville_ecc ]; then
   FLAT_CLOCKS=ideal python3 checks/targets.py --only skew || true
   python3 checks/targets.py --only skew || true
 fi

@@ -153,6 +153,7 @@ proc port_skew {corner} {
       set worst 0.0
       set worst_pair "-"
       foreach end $ends {
+        if {![$end is_check] || [$end is_gated_clock]} continue
         set from [[[[$end path] start_path] pin] instance]
         if {![llength [get_pins -quiet -of_objects $from -filter "is_register_clock == 1"]]} continue
         set to [[$end pin] instance]

@@ -17,9 +17,10 @@ if {[setting FLAT_CLOCKS propagated] eq "ideal"} {
 # Planted: 150 ps on the clock buffers at one partition's clock pin
 set planted [setting PORT_SKEW_PLANT ""]
 if {$planted ne ""} {
-  foreach pin [get_pins -quiet -of_objects [get_nets $planted/clk] -leaf -filter "direction == input"] {
+  foreach pin [get_pins -of_objects [get_nets $planted/clk] -filter "direction == input"] {
+    if {[get_property $pin is_hierarchical]} continue
     set driven [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-    set_annotated_delay -cell -from $pin -to $driven 150
+    set_assigned_delay -cell -from $pin -to $driven 150
     puts "plant: 150 ps from [get_full_name $pin] to [get_full_name $driven]"
   }
 }

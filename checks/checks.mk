@@ -56,7 +56,7 @@ own-checks-planted:
 	$(call planted,four-state-reset,checks/four_state.sh --plant reset,: mbist_refused is unknown,^mbist_refused +[1-9])
 	$(call planted,flat-slack,checks/flat_plant.sh slack,^scan_shift +SS +-[0-9.]+ .* negative_slack$$,FLAT TIMING FAIL)
 	$(call planted,flat-unannotated,checks/flat_plant.sh unannotated,^unannotated: [^ ]+,^func +FF .* unannotated_nets$$)
-	$(call planted,flat-missing,checks/flat_plant.sh missing,^FLAT FAIL: missing build/checks/flat_plant_missing/final.v,FLAT TIMING FAIL)
+	$(call planted,flat-missing,checks/flat_plant.sh missing,^func +FF .* FLAT FAIL: missing build/checks/flat_plant_missing/final.v$$,FLAT TIMING FAIL)
 	$(call planted,targets-slvt,python3 checks/targets.py --plant slvt,^FAIL +slvt share +ecc_channel planted_slvt)
 	$(call planted,targets-utilization,python3 checks/targets.py --plant utilization,^FAIL +utilization +ecc_channel planted_utilization\.odb +5[0-9]\.)
 	$(call planted,targets-channel,python3 checks/targets.py --plant channel,^FAIL +channels +brockville_ecc planted_channel\.odb .*13\.664)

@@ -129,6 +129,8 @@ def flat_session(script, log, settings):
                                 stdout=handle, stderr=subprocess.STDOUT, env=env, timeout=3600).returncode
     with open(log) as handle:
         text = handle.read()
+    for line in re.findall(r"^plant: .*$", text, re.M):
+        print(line)
     refused = re.search(r"^FLAT FAIL: (.*)$", text, re.M)
     if refused:
         raise RuntimeError(refused.group(1))

@@ -1,41 +1,45 @@
 Checks beside sign-off
 ======================
 
-The ``signoff`` command judges both levels, but some of what :doc:`plan` and :doc:`interface` ask for lies outside its checks: the scan chains and memory BIST on the final netlists, unknown outputs after reset, the SLVT share, the partition's utilization, the channel width at the top, the clock skew that the hierarchy hides, and timing across the hierarchy. Short scripts under ``checks/`` cover these. None of them repeats a check of ``signoff``.
+The ``signoff`` command judges both levels, but some of what :doc:`plan` and :doc:`interface` ask for lies outside its checks: the scan chains and memory BIST on the final netlists, unknown outputs after reset, the SLVT share, the partition's utilization, the channel width at the top, the port-register skew that the hierarchy hides, the clock-path slew where an SDC limits it, and timing across the hierarchy. Short scripts under ``checks/`` cover these. None of them repeats a check of ``signoff``.
 
-``checks/checks.mk`` has one target for each check, ``own-checks`` for all of them, and ``own-checks-planted``, which runs each check on a bad input and passes only if every one of them fails for the planted reason. Build output goes to ``build/checks/``. Every tool runs with at most four threads.
+``checks/checks.mk`` has one target for each check, ``own-checks`` for all of them, ``own-checks-planted``, which runs each check on a bad input and passes only if every one of them fails for the planted reason, and ``signoff``, the whole run described below. Build output goes to ``build/checks/``. Every tool runs with at most four threads.
 
 Checks
 ------
 
-============== ============================ ===================================================== ===========
+============== ============================ ===================================================== ==================
 target         script                       checks                                                run time
-============== ============================ ===================================================== ===========
-scan-shift     ``checks/scan_shift.sh``     every chain of both levels shifts a pattern in        5 min
-                                            exactly its length, with its inversion
-mbist-netlist  ``checks/mbist_netlist.sh``  memory BIST passes on the netlists of both levels     1 min
-four-state     ``checks/four_state.sh``     no control output of the RTL is X or Z after reset    10 s
-own-targets    ``checks/targets.py``        SLVT share, utilization, channel width, port skew     under 1 min
-flat-timing    ``checks/flat_timing.tcl``   setup and hold of the top and its four partitions,    not run yet
-                                            flat, per mode at SS and FF
-============== ============================ ===================================================== ===========
+============== ============================ ===================================================== ==================
+four-state     ``checks/four_state.sh``     no control output of the RTL is X or Z after reset    5 s
+scan-shift     ``checks/scan_shift.sh``     every chain of both levels shifts a pattern in        25 s partition,
+                                            exactly its length, with its inversion                5 min top
+mbist-netlist  ``checks/mbist_netlist.sh``  memory BIST passes on the netlists of both levels     5 s partition,
+                                                                                                  1 min top
+flat-timing    ``checks/flat_timing.tcl``   setup and hold of the top and its four partitions,    30 s per session
+                                            flat, per mode at SS and FF                           (dry run)
+own-targets    ``checks/targets.py``        SLVT share, utilization, channel width, port-register under 1 min without
+                                            skew across the hierarchy, clock-path slew            the flat items
+============== ============================ ===================================================== ==================
+
+``own-checks`` runs them in this order, each even when one before it failed, writes the run time and outcome of each to ``build/checks/own_checks.tsv``, and fails at the end if any failed.
 
 Inputs
 ------
 
-Each check reads the final database of a level, which is the ``odb`` named under ``[files]`` in ``signoff/LEVEL.toml`` (now ``6_final.odb``). Until it exists the checks read ``5_place.odb``, and ``CHECK_STAGE=6_cts`` or any other stage name overrides both. The netlists are written from the database with ``write_verilog`` into ``build/checks/netlists``, and the top's netlist is simulated together with the partition's.
+Each check reads the final data of a level. The database is the ``odb`` named under ``[files]`` in ``signoff/LEVEL.toml`` (``build/LEVEL/8_final.odb``), and the netlist is the flow's own ``build/LEVEL/8_final.v``, which ``flow/finish.tcl`` writes from that database without taps and fill. There is no fallback to an earlier stage, so a check fails while its level has no final database. ``CHECK_STAGE=5_place`` (or ``6_cts`` and so on) points every level at another stage, and ``CHECK_STAGE_LEVEL`` one level only. Netlists of those stages are written with ``write_verilog`` into ``build/checks/netlists``. The top's netlist is always simulated together with the partition's, which it instantiates four times.
 
-The flat timing and the port skew read what a sign-off run leaves for each level, ``build/signoff/LEVEL/layout/final.v`` and ``build/signoff/LEVEL/parasitics/SS.spef`` and ``FF.spef``. ``FLAT_NETLIST_LEVEL`` and ``FLAT_SPEF_LEVEL`` (with ``CORNER`` in the name) point elsewhere. A missing database, report, netlist or SPEF fails the check that needs it.
+The flat timing, the port-register skew and the clock-path slew read what a whole sign-off run leaves for each level: ``build/signoff/LEVEL/layout/final.v`` and ``build/signoff/LEVEL/parasitics/CORNER.spef``. We take the parasitics from there, not from the flow's hand-off SPEF, for two reasons. They are the very files on which sign-off judged each level, and the flow writes a hand-off SPEF only for the partition (``make signoff`` builds the top through ``brockville_ecc-finish``). ASAP7 has one set of RC rules, so the three corner files of a level are the same extraction. ``FLAT_NETLIST_LEVEL`` and ``FLAT_SPEF_LEVEL`` (with ``CORNER`` in the name) point elsewhere, and ``FLAT_SDC_DIR`` replaces ``constraints/``. A missing database, report, netlist, SDC or SPEF fails the check that needs it.
 
 Netlist simulation
 ------------------
 
-The scan and BIST benches run in Icarus on the gate-level netlist. The cells are the kit's combinational RVT models, with copies renamed to the LVT and SLVT suffixes made under ``build/checks/models``, and the flops and clock gates of ``checks/seq_cells.v``. We use our own sequential models because the kit's flops update in the active region, so in a zero-delay run a flop behind a clock gate or a tree buffer samples data that has already moved. Ours update with nonblocking assignments, and the clock gate is a latch that is open while ``CLK`` is low. Both benches have been run on the clock-tree database of the partition as well as on the placed ones.
+The scan and BIST benches run in Icarus on the gate-level netlist. The cells are the kit's combinational RVT models, with copies renamed to the LVT and SLVT suffixes made under ``build/checks/models``, and the flops and clock gates of ``checks/seq_cells.v``. We use our own sequential models because the kit's flops update in the active region, so in a zero-delay run a flop behind a clock gate or a tree buffer samples data that has already moved. Ours update with nonblocking assignments, and the clock gate is a latch that is open while ``CLK`` is low.
 
 Scan shift
 ~~~~~~~~~~
 
-``checks/scan_chains.py`` follows each chain from ``scan_in[k]`` to ``scan_out[k]`` through the scan input of each ``SDFH`` flop, through buffers and inverters, and at the top through the partitions' scan ports. It fails on a chain that forks, loops or ends elsewhere, and on any difference in length or flop order from ``build/LEVEL/reports/scan_chains.txt``. The length and the inversion parity (one inversion per flop and per inverter) go to the bench.
+``checks/scan_chains.py`` follows each chain from ``scan_in[k]`` to ``scan_out[k]`` through the scan input of each ``SDFH`` flop, through buffers and inverters, and at the top through the partitions' scan ports. It fails on a chain that forks, loops or ends elsewhere, and on any difference in length or flop order from ``build/LEVEL/reports/scan_chains.txt``. The length and the inversion parity (one inversion per flop and per inverter) go to the bench. The top has 40 chains: ``scan_in[31:0]`` run through the partitions (eight each) and ``scan_in[39:32]`` through the top's own flops.
 
 ``tb/scan_shift_tb.sv`` holds ``scan_en`` and, at the top, ``test_mode`` at 1 and leaves every functional input open, so an X that reaches a chain shows at its output. It shifts random data into all chains for the longest chain's length plus 256 cycles, and compares every bit at ``scan_out`` with the bit sent exactly one chain length earlier, inverted by the chain's parity.
 
@@ -61,68 +65,113 @@ brockville_ecc ``ing_chN_ready ing_chN_release egr_chN_laneL_valid egr_chN_laneL
 
 The data buses ``out_laneL_data``, ``egr_chN_laneL_data`` and ``log_record`` are not checked. A file that Icarus cannot compile fails the check with its file and line, and the RTL is not changed to suit Icarus. Icarus reports ``sorry: constant selects in always_* processes are not fully supported`` at ``rtl/partition/rs_correct_merge.sv`` lines 73 and 82, which only makes those processes sensitive to the whole of ``in_severity``.
 
-Targets
-~~~~~~~
-
-``checks/targets.py`` reads each database in OpenROAD (``checks/layout_figures.tcl``). Taps, fill, decap cells and macros are left out of the cell counts.
-
-=============== ============== ================================================================================ ==================
-item            level          measure                                                                          bar
-=============== ============== ================================================================================ ==================
-SLVT share      both           SLVT cells over all standard cells of the level                                  at most 28%
-utilization     ecc_channel    cells, taps and macros over the core area                                        48% +/- 3 points
-channels        brockville_ecc gap between the boxes of neighbouring partitions, which must stand in one row    at most 12 um
-port skew       flat           clock arrival at the capturing register less that at the launching register,     at most 30 ps
-                               on every path through a partition's functional ports, at SS and FF
-=============== ============== ================================================================================ ==================
-
-The 3 points of the utilization allow for the tree, hold and repair cells, whose area the outline estimate in :doc:`plan` can only guess. The port skew runs in ``sta`` on the flat design (``checks/port_skew.tcl``), in the functional mode with derates and uncertainty removed so that it compares nominal arrivals. Its bar is the tighter of the two figures in sign-off's rule for registers on port paths in ASAP7 (5% of the period or 30 ps). It fails when every register has the same arrival, which is what ideal clocks give.
-
 Flat timing
 ~~~~~~~~~~~
 
-``checks/flat_timing.tcl`` runs one ``sta`` session for each mode (``func``, ``scan_shift``, ``scan_capture``) and corner (SS, FF). Each session reads the kit's Liberty for all three Vt flavours and the macros' typical Liberty, both netlists, links ``brockville_ecc``, reads the top's SPEF and the partition's SPEF four times with ``-path u_channelN``, and then the top's SDC for the mode with the tree propagated. It reports the worst setup and hold slack and counts the drivers of loaded nets that have no parasitics or only part of them. A negative slack, an unannotated net or a missing input fails it.
+``checks/flat_timing.tcl`` runs one ``sta`` session for each mode (``func``, ``scan_shift``, ``scan_capture``) and corner (SS, FF). Each session reads the kit's Liberty for all three Vt flavours and the macros' typical Liberty, both final netlists, links ``brockville_ecc``, reads the top's SPEF and the partition's SPEF four times with ``-path u_channelN``, and then the top's SDC for the mode with the tree propagated. The top's SDC cannot name the partitions' register files, so the session also applies the 10% derate on ``fakeregfile_128x64`` from the partition's SDC for the same mode. The other derates (5% on cells and nets, 10% on ``fakeram_256x64``) are the top's own.
 
-``checks/flat_dry_run.sh`` runs it, and the port-skew item, on the databases that exist, with parasitics estimated from placement and ideal clocks. It says so in its output, and its figures are not results.
+OpenSTA joins the two parts of a net that crosses a partition's pin. On the dry-run data, ``u_channel1/out_lane0_valid`` shows 14.9 fF of wire at its driver inside the partition, which is the partition's 5.07 fF to its pin and the top's 9.81 fF beyond it.
+
+Each session reports its worst setup and hold slack, with recovery and removal among them, and counts the drivers of loaded nets that have no parasitics or only part of them. A negative slack, an unannotated net or a missing input fails the check, and so does a session that ends without its result line. The functional sessions also print the port-register skew below, which ``own-targets`` judges. ``FLAT_DESIGN=ecc_channel`` runs the same script on the partition alone, which is how its plants run.
+
+``checks/flat_dry_run.sh`` runs the flat scripts on whatever databases exist, with parasitics estimated from placement (``checks/estimate_spef.tcl``, which reads the partition's hand-off Liberty for the top) and ideal clocks. It says so in its output, and its figures are not results.
+
+Targets
+~~~~~~~
+
+``checks/targets.py`` reads each final database in OpenROAD (``checks/layout_figures.tcl``). Taps, fill and decap cells and macros are left out of the cell counts.
+
+================ ============== ============================================================================= ====================
+item             level          measure                                                                       bar
+================ ============== ============================================================================= ====================
+SLVT share       both           SLVT cells over all standard cells of the level                               at most 28%
+utilization      ecc_channel    cells, taps and macros over the core area                                     48% +/- 3 points
+channels         brockville_ecc gap between the boxes of neighbouring partitions, which must stand in one row at most 12 um
+port skew        flat           clock arrival at every register and clock gate at either end of a path        within 50 ps of
+                                between the top and a partition, in ``func`` at SS, TT and FF                 their mean
+clock-path slew  each level     slew at every pin that a clock reaches, in every mode at SS, TT and FF        the SDC's
+                                                                                                              ``-clock_path`` limit
+================ ============== ============================================================================= ====================
+
+The 3 points of the utilization allow for the tree, hold and repair cells, whose area the outline estimate in :doc:`plan` can only guess. The specification gives 48% and no band.
+
+Sign-off holds the registers on each level's port paths within 50 ps of their mean clock arrival (5% of the period, the larger of its two ASAP7 figures). Across the boundary, the top's registers and the partition's registers at the two ends of one path are timed by different trees, and neither level's run sees the pair. The port skew item applies the same rule to them, flat (``checks/port_skew.tcl``). It uses the worst path to every endpoint through a partition's functional ports (``in_pc*``, ``cfg_mode``, ``rst_n``, ``out_ready``, ``log_ready`` and ``mbist_start`` in, the rest out), with derates and uncertainty removed so that it compares nominal arrivals. It also reports the worst launch-to-capture skew of a single path. It fails when every register has the same arrival, which is what ideal clocks give.
+
+No SDC of either level sets ``set_max_transition -clock_path`` now, so the clock-path slew item reports N/A and names the reason. Once one does, ``checks/clock_slew.tcl`` reads that level flat (the top with its partitions), in each mode whose SDC sets the limit and at each corner, and takes the worst slew over every leaf pin of the clock network (tree buffers and inverters, clock gates, muxes and registers' clock pins).
+
+Whole sign-off
+--------------
+
+``make signoff`` removes ``build/ecc_channel``, ``build/brockville_ecc``, their sign-off folders and ``build/checks``, and then runs these steps in order:
+
+====================== ============================================================= ================
+step                   command                                                       passes on
+====================== ============================================================= ================
+ecc_channel-views      ``make ecc_channel-views``: the partition to GDS, and its     exit 0
+                       hand-off LEF, Liberty, netlist and SPEF
+brockville_ecc-finish  ``make brockville_ecc-finish``: the top to GDS                 exit 0
+signoff-ecc_channel    ``signoff run signoff/ecc_channel.toml``                      SIGNOFF PASS
+signoff-brockville_ecc ``signoff run signoff/brockville_ecc.toml``                   SIGNOFF PASS
+own-checks             ``make own-checks``                                           exit 0
+signoff-times          ``checks/signoff_times.py`` writes ``build/signoff_times.txt`` exit 0
+====================== ============================================================= ================
+
+Each step runs even when one before it failed, through ``checks/signoff_step.sh``, which keeps its log in ``build/signoff_run/STEP.log`` and appends its run time, threads and outcome to ``build/signoff_run/steps.tsv``. A sign-off run that ends OPEN or PARTIAL exits 0, but only PASS counts here. ``build/signoff_times.txt`` lists every flow stage that ran, with the seconds and threads from ``build/LEVEL/logs/STAGE.time``, then each step and each own check. The target fails at the end if any step did not pass. ``THREADS`` sets the flow's and sign-off's threads (8 by default), and ``SIGNOFF_KEEP=1`` skips the removal, so that only what changed is rebuilt.
 
 Seen failing
 ------------
 
-Each of these runs is in ``own-checks-planted``, which also checks that the failure names the planted fault.
+Each of these runs is in ``own-checks-planted``, which checks that the failure names the planted fault and runs every plant before it fails on any it missed. The flat plants run on the partition alone, in one session, and the two port-skew plants need the top's final data.
 
-================= ================================================================================ ========================================================================
-check             bad input                                                                        how it failed
-================= ================================================================================ ========================================================================
-scan-shift        scan enable of the 400th flop of partition chain 3 tied low                      chain 3 read X from the first bit on; 257 of 257 bits wrong
-scan-shift        the 300th flop of partition chain 5 fed from the 298th, skipping one             the trace found the chain forking into two flops
-mbist-netlist     row 37 bit 17 stuck at 1 in completion macro 6 (``u_channel2`` only at the top)  ``mbist_fail`` 0x40; ``BIST_FAIL`` 0x0040_0000, channel 2 macro 6
-mbist-netlist     row 200 bit 40 stuck at 1 in error-log macro 1                                    ``BIST_FAIL_LOG`` 0x2, log macro 1
-four-state        ``ecc_mbist.sv`` without the reset of ``mbist_refused``                           ``mbist_refused`` unknown in all 368 checked cycles
-own-targets       every third logic cell of the partition made SLVT                                 SLVT share 32.9%
-own-targets       ``u_channel3`` moved 2 um east                                                    last channel 13.664 um
-own-targets       no final netlist or SPEF                                                          port skew cannot be measured
-flat-timing       one net of the partition left out of its SPEF (dry run)                           the net's driver reported as unannotated in every session
-flat-timing       no final netlist or SPEF                                                          every session fails on the missing input
-================= ================================================================================ ========================================================================
+================== ================================================================= =============================================================
+check              bad input                                                         how it failed (data)
+================== ================================================================= =============================================================
+scan-shift         scan enable of the 400th flop of partition chain 3 tied low       chain 3 read X from bit 0 on, 257 mismatches (b09)
+scan-shift         the 300th flop of partition chain 5 fed from the 298th            the trace found the chain forking into two flops (b09)
+mbist-netlist      row 37 bit 17 stuck at 1 in completion macro 6 (``u_channel2``    ``mbist_fail`` 0x40 (b09); ``BIST_FAIL`` 0x0040_0000, channel 2
+                   only at the top)                                                  macro 6 (t06 around b09)
+mbist-netlist      row 200 bit 40 stuck at 1 in error-log macro 1                    ``BIST_FAIL_LOG`` 0x2, log macro 1 (t06 around b09)
+four-state         ``ecc_mbist.sv`` without the reset of ``mbist_refused``           ``mbist_refused`` unknown in all 368 checked cycles (RTL)
+flat-timing        setup uncertainty of 10 ns in a copy of the partition's           ``scan_shift SS -7256.4 ... negative_slack`` (b10)
+                   ``scan_shift`` SDC
+flat-timing        the 500th net left out of the partition's SPEF                    its driver reported unannotated, ``func FF ... 1
+                                                                                     unannotated_nets`` (b10)
+flat-timing        the partition's netlist missing                                   ``FLAT FAIL: missing ...`` (no data read)
+own-targets        every third logic cell of the partition made SLVT                 SLVT share 33.07% (b09)
+own-targets        the partition's core 10% smaller each way                         utilization 57.58% (b09)
+own-targets        ``u_channel3`` moved 2 um east                                    last channel 13.664 um (top placement t06)
+own-targets        a 20 ps clock-path limit in a copy of the partition's ``func``    105.4 ps at SS, 101.3 at TT, 102.1 at FF (b10)
+                   SDC
+own-targets        150 ps on the buffers at ``u_channel2``'s clock pin, flat         not run on final data: the top's final netlist is missing
+own-targets        ideal clocks, flat                                                not run on final data: the top's final netlist is missing
+================== ================================================================= =============================================================
 
-Results on the placed databases
--------------------------------
+The last two plants failed, as every top item does now, on the missing input rather than on the planted fault, so ``own-checks-planted`` lists them as missed. The mechanism of the first was tried on the dry-run data, where the plant put 150 ps on ``u_channel2/clkbuf_0_clk`` and ``u_channel2/delaybuf_0_``, the two buffers at the partition's clock pin. With ``CHECK_STAGE_brockville_ecc=5_place``, the other plants ran as listed in 25 minutes.
 
-============== ============================================================================================ ======
-check          result                                                                                       status
-============== ============================================================================================ ======
-scan-shift     8 partition chains (834 and 835 flops) and 40 top chains (32 through the partitions, 8 of
-               1,185 and 1,186 flops) shift with the length and parity of the netlist and the report        pass
-mbist-netlist  partition 1,297 cycles, nothing failed; top done within 2,580 cycles, 0x2, no fail bit        pass
-four-state     partition: ``out_laneL_tag`` and ``out_laneL_status`` are unknown from reset until the first
-               pair leaves, since the output FIFO places have no reset. Top: Icarus 13 does not parse the
-               named assignment patterns (``'{mode: ...}``) at ``rtl/top/brockville_ecc.sv`` lines 418 and
-               428, so the top does not compile                                                              fail
-own-targets    SLVT 0% at both levels; channels 11.664 um; utilization 44.83% (46.25% after the partition's
-               clock tree); port skew not measurable without final data                                      fail
-flat-timing    no final netlist or SPEF                                                                      fail
-============== ============================================================================================ ======
+Results on final data
+---------------------
 
-Before the top's RTL took its named assignment patterns, the top compiled, and its ``egr_chN_laneL_tag`` and ``egr_chN_laneL_status`` were unknown in the same way, since the egress slice's payload has no reset.
+The partition's final data is run b09 (``8_final.odb`` and ``8_final.v``) with the SPEF and netlist that its whole sign-off run b10 extracted and wrote. The top has not been routed yet, so every item that needs the top's final data failed for the missing input, which is the check's correct result. As a preview, the top's scan and BIST benches also ran on the top's placed netlist (t06) around the final partition, with ``CHECK_STAGE_brockville_ecc=5_place``. Those two rows are not final results.
 
-The flat timing and the port skew have not run on final data, because sign-off has not yet written the final netlists and parasitics. Their dry runs on the placed databases read the flat top with all four partitions and found every parasitic annotated, and the dry-run figures are not reported here.
+=================== ================================================================================== ======
+check               result                                                                             status
+=================== ================================================================================== ======
+four-state          RTL of both levels: no checked output unknown from cycle 32 to 400                 pass
+scan-shift          partition b09: 8 chains of 834 and 835 flops shift with the length and parity of   pass
+                    the netlist and the report. Top: no final netlist
+scan-shift (mixed)  top t06 with partition b09: 40 chains (32 through the partitions of 834 and 835     pass
+                    flops, 8 of 1,173 and 1,174 top flops) shift with the length and parity of the
+                    netlists and both reports, in 4 min 17 s
+mbist-netlist       partition b09: 1,297 cycles, nothing failed. Top: no final netlist                 pass
+mbist-netlist       top t06 with partition b09: done within 2,580 cycles, 0x2, no fail bit             pass
+(mixed)
+flat-timing         the partition alone (b10), as a trial of the script: setup -13.0 ps in ``func``    fail
+                    at SS (sign-off b10 gave -12.955 ps on the same ``log_record`` outputs), hold 0.1 ps
+                    at FF, every net annotated. The flat top: no final netlist or SPEF
+own-targets         SLVT 0.30% of 38,775 partition cells; utilization 46.64% (8,097 of 17,361 um2);    fail
+                    clock-path slew N/A. SLVT of the top, channels and port skew: no final database
+=================== ================================================================================== ======
+
+The partition's flat trial agrees with sign-off b10 in every functional figure. In the scan modes it gives +2,713.6 ps setup at SS and +1.6 ps hold at FF where sign-off b10 gave +2,687.0 and +0.1, since sign-off lists the same slack for both scan modes.
+
+A dry run of the flat top (top t06 placed, partition b09, estimated parasitics, ideal clocks) read all four partitions and annotated every net. Its worst setup path runs from a partition's last scan flop to a top ``scan_out`` pin over an unbuffered placed wire, which routing repairs, so its figures are not reported.

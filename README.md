@@ -21,15 +21,15 @@ The design is **not signed off**. Both levels are placed at full size and meet t
 | top's own cells: about 15,000 (bar 30,000) | 26,510 after synthesis, 33,045 placed | t06 at d8099d8 |
 | placed WNS at SS within 5% of the period (-50 ps) | partition +10.3 ps, top -12.3 ps | p06 at 7d7c0a2 RTL, t07 at b4d0fc7 |
 | partition after clock tree and global route, SS | setup +0.3 ps, hold +2.9 ps (estimated parasitics) | partition back end, d8099d8 RTL |
-| SLVT at most 28% of cells | partition 0.07%, top 0% (placed) | p06, t06 |
-| partition utilization 48% | 44.8% placed (cells, taps and macros over the core) | p06 |
+| SLVT at most 28% of cells | partition 0.30% (final), top 0% (placed) | `make own-targets` on b09, t06 |
+| partition utilization 48% | 46.64% final (cells, taps and macros over the core) | `make own-targets` on b09 |
 | channels at the top at most 12 um | 11.664 um | t07 |
 | clock uncertainty 30 ps setup, 8 ps hold; port budgets | in every SDC; `signoff --early` passes lock, sdc, constrained and exceptions at both levels | `flow/ci_place.sh` |
 | static IR drop: 0.6% in the partition, 1.8% at the top (3% at 1.25 times the power-virus current) | partition 0.756% VDD, 0.754% VSS (maps in runs/); top not measured | partition sign-off run b10 |
-| scan shift and memory BIST in simulation on the final netlists | pass on the placed netlists of both levels (not yet final) | `make own-checks`, a140a84 |
+| scan shift and memory BIST in simulation on the final netlists | partition final netlist: pass; top: not routed yet (its placed netlist around the final partition passes both) | `make scan-shift mbist-netlist` on b09 and t06 |
 | setup, hold, DRC, LVS, IR and the rest of a whole sign-off run | partition: SIGNOFF FAIL, items in `signoff/pending`; top: not run | b10 |
 
-The four-state check in Icarus finds no control output unknown after reset at either level (`make four-state`, this commit). The flat timing script across the hierarchy has not run, because it needs the final netlists and parasitics of both levels.
+The four-state check in Icarus finds no control output unknown after reset at either level (`make four-state`, this commit). The flat timing across the hierarchy has not run on the top, which is not routed yet. On the final partition alone it reproduces sign-off b10 (-13.0 ps setup in `func` at SS). "Checks beside sign-off" in the documentation lists what each own check ran on.
 
 Open items are listed in `signoff/pending` with their figures. The mutant survivors are a missed BIST refusal term in each of two forms (a granule passed on pseudo-channel 0 in the drain window, and the read stage or output FIFO still holding a pair), the log's pseudo-channel turn, a regional reset register stuck inactive, the AXI reset bypass in test mode, and two terms of the register file's response path; each needs a better test.
 
@@ -46,7 +46,7 @@ It runs the reference model's tests and the check that the committed vectors are
 | target | what it does |
 |---|---|
 | `make` | both levels through placement, and the partition's views |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the project's own checks, with the run times in `build/signoff_times.txt` (hours) |
 | `make model` | the Murphi models of the credit protocol and the release pipeline (outside CI, about 4 minutes) |
 | `make test` | the landing checks above |
 

@@ -146,7 +146,7 @@ own-targets        150 ps on the buffers at ``u_channel2``'s clock pin, flat    
 own-targets        ideal clocks, flat                                                not run on final data: the top's final netlist is missing
 ================== ================================================================= =============================================================
 
-The last two plants failed, as every top item does now, on the missing input rather than on the planted fault, so ``own-checks-planted`` lists them as missed. The mechanism of the first was tried on the dry-run data, where the plant put 150 ps on ``u_channel2/clkbuf_0_clk`` and ``u_channel2/delaybuf_0_``, the two buffers at the partition's clock pin. With ``CHECK_STAGE_brockville_ecc=5_place``, the other plants ran as listed in 25 minutes.
+The last two plants failed, as every top item does now, on the missing input rather than on the planted fault, so ``own-checks-planted`` lists them as missed. The mechanism of the first was tried on the dry-run data, where the plant put 150 ps on ``u_channel2/clkbuf_0_clk`` and ``u_channel2/delaybuf_0_``, the two buffers at the partition's clock pin. With ``CHECK_STAGE_brockville_ecc=5_place``, the other plants ran as listed in under 4 minutes.
 
 Results on final data
 ---------------------

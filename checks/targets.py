@@ -12,9 +12,9 @@ WORK = os.environ.get("TARGETS_WORK", "build/checks/targets")
 
 # Bars
 SLVT_SHARE_MAX = 28.0
-# doc/plan.rst, Floorplan: the outline is set so that utilization ends at 48%.
-# We allow 3 points either way for the tree, hold and repair cells, whose
-# area the outline estimate can only guess.
+# The plan sets the partition's outline so that utilization ends at 48%
+# (Floorplan, Partition). We allow 3 points either way for the tree, hold and
+# repair cells, whose area the outline estimate can only guess.
 UTILIZATION = 48.0
 UTILIZATION_TOLERANCE = 3.0
 CHANNEL_MAX_UM = 12.0

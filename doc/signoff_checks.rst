@@ -68,7 +68,7 @@ The data buses ``out_laneL_data``, ``egr_chN_laneL_data`` and ``log_record`` are
 Flat timing
 ~~~~~~~~~~~
 
-``checks/flat_timing.tcl`` runs one ``sta`` session for each mode (``func``, ``scan_shift``, ``scan_capture``) and corner (SS, FF). Each session reads the kit's Liberty for all three Vt flavours and the macros' typical Liberty, both final netlists, links ``brockville_ecc``, reads the top's SPEF and the partition's SPEF four times with ``-path u_channelN``, and then the top's SDC for the mode with the tree propagated. The top's SDC cannot name the partitions' register files, so the session also applies the 10% derate on ``fakeregfile_128x64`` from the partition's SDC for the same mode. The other derates (5% on cells and nets, 10% on ``fakeram_256x64``) are the top's own.
+``checks/flat_timing.tcl`` runs one ``sta`` session for each mode (``func``, ``scan_shift``, ``scan_capture``) and corner (SS, FF). Each session reads the kit's Liberty for all three Vt flavours and the macros' typical Liberty, both final netlists, links ``brockville_ecc``, reads the top's SPEF and the partition's SPEF four times with ``-path u_channelN``, and then the top's SDC for the mode with the tree propagated. The top's SDC cannot name the partitions' register files, so the session also applies the 10% derate on ``fakeregfile_128x64`` from the partition's SDC for the same mode. The other derates (5% on cells and nets, 10% on ``fakeram_256x64``) are the top's own. Note that the top's port budgets then count from the mean clock arrival over every register of the flat design, the partitions' included, where sign-off at the top counts only the top's own registers.
 
 OpenSTA joins the two parts of a net that crosses a partition's pin. On the dry-run data, ``u_channel1/out_lane0_valid`` shows 14.9 fF of wire at its driver inside the partition, which is the partition's 5.07 fF to its pin and the top's 9.81 fF beyond it.
 

@@ -17,7 +17,7 @@ if {![info exists ::env(FLAT_MODE)]} {
       set log $work/$design.$mode.$corner.log
       set ::env(FLAT_MODE) $mode
       set ::env(FLAT_CORNER) $corner
-      catch {exec sta -no_init -no_splash -threads 4 -exit $script > $log 2>@1}
+      catch {exec timeout 3600 sta -no_init -no_splash -threads 4 -exit $script > $log 2>@1}
       set result ""
       set handle [open $log]
       foreach line [split [read $handle] "\n"] {

@@ -175,3 +175,16 @@ own-targets         SLVT 0.30% of 38,775 partition cells; utilization 46.64% (8,
 The partition's flat trial agrees with sign-off b10 in every functional figure. In the scan modes it gives +2,713.6 ps setup at SS and +1.6 ps hold at FF where sign-off b10 gave +2,687.0 and +0.1, since sign-off lists the same slack for both scan modes.
 
 A dry run of the flat top (top t06 placed, partition b09, estimated parasitics, ideal clocks) read all four partitions and annotated every net. Its worst setup path runs from a partition's last scan flop to a top ``scan_out`` pin over an unbuffered placed wire, which routing repairs, so its figures are not reported.
+
+The port-register skew ran the same way on the top's first clock tree (``6_1_cts`` of the top run that follows t06, before its hold pass) around the final partition, with estimated parasitics. It is a preview, not a result, but it shows the skew that neither level's run sees:
+
+====== =============== ================ ========================== ===================================================================
+corner registers       mean (ps)        worst from the mean (ps)   worst register
+====== =============== ================ ========================== ===================================================================
+SS     12,694          752.3            +258.6                     ``gen_channel[2].gen_east[1].east[0]`` (top)
+TT     12,694          594.6            +166.7                     ``gen_channel[2].gen_east[1].east[0]`` (top)
+FF     12,694          503.5            +159.8                     ``gen_channel[0].gen_pc[0].u_ingress.out_codeword[139]`` (top)
+====== =============== ================ ========================== ===================================================================
+
+The worst single path at SS runs from the top's ingress register ``gen_channel[1].gen_pc[0].u_ingress.out_valid`` into a clock gate of ``u_channel1`` that is clocked 325.8 ps earlier. In every corner the top's registers come late against the partitions' registers, which the top's tree log also shows (partition registers at 521.7 ps, the top's at 652.1).
+

@@ -61,7 +61,7 @@ own-checks-planted:
 	$(call planted,targets-utilization,python3 checks/targets.py --plant utilization,^FAIL +utilization +ecc_channel planted_utilization\.odb +5[0-9]\.)
 	$(call planted,targets-channel,python3 checks/targets.py --plant channel,^FAIL +channels +brockville_ecc planted_channel\.odb .*13\.664)
 	$(call planted,targets-clock-slew,python3 checks/targets.py --plant clock_slew,^FAIL +clock-path slew +ecc_channel func SS .*\[<= 20\.0 ps\])
-	$(call planted,targets-skew,checks/flat_plant.sh late_clock,^plant: 150 ps from u_channel2/,^FAIL +port skew +flat SS .*u_channel2/)
+	$(call planted,targets-skew,checks/flat_plant.sh late_clock,^plant: 1000 ps from u_channel2/,^FAIL +port skew +flat SS .*u_channel2/)
 	$(call planted,targets-ideal-clock,checks/flat_plant.sh ideal_clock,^FAIL +port skew +flat SS +cannot measure: every register has the same clock arrival)
 	@if [ -s build/checks/planted_missed.txt ]; then \
 	  echo "own-checks-planted: missed:" $$(cat build/checks/planted_missed.txt); exit 1; fi

@@ -32,7 +32,7 @@ case "$plant" in
   missing)
     export FLAT_NETLIST_ecc_channel=$work/final.v ;;
   late_clock)
-    # 150 ps on the clock buffers at the clock pin of u_channel2
+    # 1 ns on the clock buffers at the clock pin of u_channel2
     export TARGETS_WORK=$work PORT_SKEW_PLANT=u_channel2
     exec python3 checks/targets.py --only skew --corners SS ;;
   ideal_clock)

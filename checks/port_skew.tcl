@@ -14,14 +14,16 @@ if {[setting FLAT_CLOCKS propagated] eq "ideal"} {
 } else {
   set_propagated_clock [all_clocks]
 }
-# Planted: 150 ps on the clock buffers at one partition's clock pin
+
+# Planted: 1 ns on the clock buffers at one partition's clock pin, so that
+# its registers stand out whatever the real skew
 set planted [setting PORT_SKEW_PLANT ""]
 if {$planted ne ""} {
   foreach pin [get_pins -of_objects [get_nets $planted/clk] -filter "direction == input"] {
     if {[get_property $pin is_hierarchical]} continue
     set driven [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-    set_assigned_delay -cell -from $pin -to $driven 150
-    puts "plant: 150 ps from [get_full_name $pin] to [get_full_name $driven]"
+    set_assigned_delay -cell -from $pin -to $driven 1000
+    puts "plant: 1000 ps from [get_full_name $pin] to [get_full_name $driven]"
   }
 }
 

@@ -142,11 +142,13 @@ own-targets        the partition's core 10% smaller each way                    
 own-targets        ``u_channel3`` moved 2 um east                                    last channel 13.664 um (top placement t06)
 own-targets        a 20 ps clock-path limit in a copy of the partition's ``func``    105.4 ps at SS, 101.3 at TT, 102.1 at FF (b10)
                    SDC
-own-targets        150 ps on the buffers at ``u_channel2``'s clock pin, flat         not run on final data: the top's final netlist is missing
-own-targets        ideal clocks, flat                                                not run on final data: the top's final netlist is missing
+own-targets        1 ns on the buffers at ``u_channel2``'s clock pin, flat           not run on final data. Dry run on the top's first tree:
+                                                                                     ``u_channel2/out_lane0_data[29]`` +889.5 ps from the mean
+own-targets        ideal clocks, flat                                                not run on final data. Dry run on the top's first tree:
+                                                                                     "every register has the same clock arrival" at SS, TT, FF
 ================== ================================================================= =============================================================
 
-The last two plants failed, as every top item does now, on the missing input rather than on the planted fault, so ``own-checks-planted`` lists them as missed. The mechanism of the first was tried on the dry-run data, where the plant put 150 ps on ``u_channel2/clkbuf_0_clk`` and ``u_channel2/delaybuf_0_``, the two buffers at the partition's clock pin. With ``CHECK_STAGE_brockville_ecc=5_place``, the other plants ran as listed in under 4 minutes.
+The last two plants failed, as every top item does now, on the missing input rather than on the planted fault, so ``own-checks-planted`` lists them as missed. Both were seen failing for their own reason on the dry-run data of the top's first clock tree (below), where the first put 1 ns on ``u_channel2/clkbuf_0_clk`` and ``u_channel2/delaybuf_0_``, the two buffers at the partition's clock pin. With ``CHECK_STAGE_brockville_ecc=5_place``, the other plants ran as listed in under 4 minutes.
 
 Results on final data
 ---------------------

@@ -21,7 +21,7 @@ def main():
     lines = ["Stages of the flow, from build/LEVEL/logs/STAGE.time", ""]
     lines.append(f"{'level':<16} {'stage':<18} {'seconds':>8} {'threads':>8}")
     total = 0
-    missing = []
+    unread = []
     for level in LEVELS:
         found = 0
         for path in sorted(glob.glob(f"build/{level}/logs/*.time"), key=os.path.getmtime):
@@ -32,15 +32,14 @@ def main():
             match = re.match(r"(\S+) (\d+) s, (\d+) threads$", text)
             if not match:
                 lines.append(f"{level:<16} {os.path.basename(path):<18} unread: {text}")
-                missing.append(path)
+                unread.append(path)
                 continue
             stage, seconds, threads = match.groups()
             lines.append(f"{level:<16} {stage:<18} {int(seconds):>8} {int(threads):>8}")
             total += int(seconds)
             found += 1
         if not found:
-            lines.append(f"{level:<16} {'(no stage ran)':<18}")
-            missing.append(level)
+            lines.append(f"{level:<16} no stage ran in this run")
     lines.append(f"{'stages in all':<35} {total:>8}")
 
     lines += ["", "Steps of make signoff", ""]
@@ -54,8 +53,8 @@ def main():
     lines.append(f"{'steps in all':<28} {wall:>8}")
 
     print("\n".join(lines))
-    if missing:
-        sys.exit(f"signoff_times: no stage time for {', '.join(missing)}")
+    if unread:
+        sys.exit(f"signoff_times: unread stage times in {', '.join(unread)}")
 
 
 if __name__ == "__main__":

@@ -142,13 +142,13 @@ own-targets        the partition's core 10% smaller each way                    
 own-targets        ``u_channel3`` moved 2 um east                                    last channel 13.664 um (top placement t06)
 own-targets        a 20 ps clock-path limit in a copy of the partition's ``func``    105.4 ps at SS, 101.3 at TT, 102.1 at FF (b10)
                    SDC
-own-targets        1 ns on the buffers at ``u_channel2``'s clock pin, flat           not run on final data. Dry run on the top's first tree:
+own-targets        1 ns on the buffers at ``u_channel2``'s clock pin, flat           not run on final data. Dry run on the top's tree:
                                                                                      ``u_channel2/out_lane0_data[29]`` +889.5 ps from the mean
-own-targets        ideal clocks, flat                                                not run on final data. Dry run on the top's first tree:
+own-targets        ideal clocks, flat                                                not run on final data. Dry run on the top's tree:
                                                                                      "every register has the same clock arrival" at SS, TT, FF
 ================== ================================================================= =============================================================
 
-The last two plants failed, as every top item does now, on the missing input rather than on the planted fault, so ``own-checks-planted`` lists them as missed. Both were seen failing for their own reason on the dry-run data of the top's first clock tree (below), where the first put 1 ns on ``u_channel2/clkbuf_0_clk`` and ``u_channel2/delaybuf_0_``, the two buffers at the partition's clock pin. With ``CHECK_STAGE_brockville_ecc=5_place``, the other plants ran as listed in under 4 minutes.
+The last two plants failed, as every top item does now, on the missing input rather than on the planted fault, so ``own-checks-planted`` lists them as missed. Both were seen failing for their own reason on the dry-run data of the top's clock tree before its hold pass, where the first put 1 ns on ``u_channel2/clkbuf_0_clk`` and ``u_channel2/delaybuf_0_``, the two buffers at the partition's clock pin. With ``CHECK_STAGE_brockville_ecc=5_place``, the other plants ran as listed in under 4 minutes.
 
 Results on final data
 ---------------------
@@ -178,15 +178,14 @@ The partition's flat trial agrees with sign-off b10 in every functional figure. 
 
 A dry run of the flat top (top t06 placed, partition b09, estimated parasitics, ideal clocks) read all four partitions and annotated every net. Its worst setup path runs from a partition's last scan flop to a top ``scan_out`` pin over an unbuffered placed wire, which routing repairs, so its figures are not reported.
 
-The port-register skew ran the same way on the top's first clock tree (``6_1_cts`` of the top run that follows t06, before its hold pass) around the final partition, with estimated parasitics. It is a preview, not a result, but it shows the skew that neither level's run sees:
+The port-register skew ran the same way on the top's clock tree (``6_cts`` of the top run after t06, with its hold buffers) around the final partition, with estimated parasitics. It is a preview, not a result, but it shows the skew that neither level's run sees:
 
 ====== =============== ================ ========================== ===================================================================
 corner registers       mean (ps)        worst from the mean (ps)   worst register
 ====== =============== ================ ========================== ===================================================================
-SS     12,694          752.3            +258.6                     ``gen_channel[2].gen_east[1].east[0]`` (top)
-TT     12,694          594.6            +166.7                     ``gen_channel[2].gen_east[1].east[0]`` (top)
-FF     12,694          503.5            +159.8                     ``gen_channel[0].gen_pc[0].u_ingress.out_codeword[139]`` (top)
+SS     12,694          751.9            +143.9                     ``gen_channel[0].gen_pc[0].u_ingress.out_codeword[139]`` (top)
+TT     12,694          594.3            +154.4                     the same
+FF     12,694          503.3            +160.1                     the same
 ====== =============== ================ ========================== ===================================================================
 
-The worst single path at SS runs from the top's ingress register ``gen_channel[1].gen_pc[0].u_ingress.out_valid`` into a clock gate of ``u_channel1`` that is clocked 325.8 ps earlier. In every corner the top's registers come late against the partitions' registers, which the top's tree log also shows (partition registers at 521.7 ps, the top's at 652.1).
-
+The registers spread over 246 ps at SS. The worst single path runs from the top's ingress register ``gen_channel[0].gen_pc[0].u_ingress.out_codeword[56]`` into ``u_channel0/decoder_codeword[56]``, which is clocked 195.7 ps earlier at SS and 211.2 ps earlier at FF. The top's ingress registers come late against the partitions' registers in every corner. On the tree before its hold pass the worst register was 258.6 ps from the mean at SS.

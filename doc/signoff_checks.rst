@@ -189,3 +189,18 @@ FF     12,694          503.3            +160.1                     the same
 ====== =============== ================ ========================== ===================================================================
 
 The registers spread over 246 ps at SS. The worst single path runs from the top's ingress register ``gen_channel[0].gen_pc[0].u_ingress.out_codeword[56]`` into ``u_channel0/decoder_codeword[56]``, which is clocked 195.7 ps earlier at SS and 211.2 ps earlier at FF. The top's ingress registers come late against the partitions' registers in every corner. On the tree before its hold pass the worst register was 258.6 ps from the mean at SS.
+
+The whole flat timing also ran as a preview on the same top tree, with the partition's extracted SPEF (b10), the top's parasitics estimated from placement and the clocks propagated. Every net was annotated. The misses it found lie inside the top and not across the boundary, so the top's own sign-off run will show them too:
+
+============ ====== ============ ========== ======================================================================================
+mode         corner setup (ps)   hold (ps)  worst path
+============ ====== ============ ========== ======================================================================================
+func         SS     -109.2       -77.3      setup: ``gen_channel[0].u_egress.skid_payload[7]`` to the ``scan_out[36]`` pin
+func         FF     +105.4       -198.8     hold: ``request_address[10]`` (``axi_clk``, 354 ps) to ``counter_held[192]/SI`` (``clk``,
+                                            705 ps)
+scan_shift   SS     +5,908.6     -455.2     hold: ``rst_axi_n`` to ``u_axi_reset_sync.stage[0]``, clocked at 1,183 ps through the
+                                            test-mode clock mux against an input delay at the 669 ps mean
+scan_shift   FF     +6,249.5     -338.0     as at SS
+scan_capture SS     +4,626.5     -446.4     as in ``scan_shift``
+scan_capture FF     +5,697.3     -338.9     as in ``scan_shift``
+============ ====== ============ ========== ======================================================================================

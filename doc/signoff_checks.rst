@@ -190,7 +190,7 @@ FF     12,694          503.3            +160.1                     the same
 
 The registers spread over 246 ps at SS. The worst single path runs from the top's ingress register ``gen_channel[0].gen_pc[0].u_ingress.out_codeword[56]`` into ``u_channel0/decoder_codeword[56]``, which is clocked 195.7 ps earlier at SS and 211.2 ps earlier at FF. The top's ingress registers come late against the partitions' registers in every corner. On the tree before its hold pass the worst register was 258.6 ps from the mean at SS.
 
-The whole flat timing also ran as a preview on the same top tree, with the partition's extracted SPEF (b10), the top's parasitics estimated from placement and the clocks propagated. Every net was annotated. The misses it found lie inside the top and not across the boundary, so the top's own sign-off run will show them too:
+The whole flat timing also ran as a preview on the same top tree, with the partition's extracted SPEF (b10), the top's parasitics estimated from placement and the clocks propagated. Every net was annotated. The misses it found lie inside the top and not across the boundary, so they are paths that the top's own sign-off run also times:
 
 ============ ====== ============ ========== ======================================================================================
 mode         corner setup (ps)   hold (ps)  worst path

@@ -104,17 +104,17 @@ Whole sign-off
 
 ``make signoff`` removes ``build/ecc_channel``, ``build/brockville_ecc``, their sign-off folders and ``build/checks``, and then runs these steps in order:
 
-====================== ============================================================= ================
-step                   command                                                       passes on
-====================== ============================================================= ================
-ecc_channel-views      ``make ecc_channel-views``: the partition to GDS, and its     exit 0
-                       hand-off LEF, Liberty, netlist and SPEF
-brockville_ecc-finish  ``make brockville_ecc-finish``: the top to GDS                 exit 0
-signoff-ecc_channel    ``signoff run signoff/ecc_channel.toml``                      SIGNOFF PASS
-signoff-brockville_ecc ``signoff run signoff/brockville_ecc.toml``                   SIGNOFF PASS
-own-checks             ``make own-checks``                                           exit 0
-signoff-times          ``checks/signoff_times.py`` writes ``build/signoff_times.txt`` exit 0
-====================== ============================================================= ================
+====================== ================================================================== ============
+step                   command                                                            passes on
+====================== ================================================================== ============
+ecc_channel-views      ``make ecc_channel-views``: the partition to GDS, and its hand-off exit 0
+                       LEF, Liberty, netlist and SPEF
+brockville_ecc-finish  ``make brockville_ecc-finish``: the top to GDS                     exit 0
+signoff-ecc_channel    ``signoff run signoff/ecc_channel.toml``                           SIGNOFF PASS
+signoff-brockville_ecc ``signoff run signoff/brockville_ecc.toml``                        SIGNOFF PASS
+own-checks             ``make own-checks``                                                exit 0
+signoff-times          ``checks/signoff_times.py`` writes ``build/signoff_times.txt``     exit 0
+====================== ================================================================== ============
 
 Each step runs even when one before it failed, through ``checks/signoff_step.sh``, which keeps its log in ``build/signoff_run/STEP.log`` and appends its run time, threads and outcome to ``build/signoff_run/steps.tsv``. A sign-off run that ends OPEN or PARTIAL exits 0, but only PASS counts here. ``build/signoff_times.txt`` lists every flow stage that ran, with the seconds and threads from ``build/LEVEL/logs/STAGE.time``, then each step and each own check. The target fails at the end if any step did not pass. ``THREADS`` sets the flow's and sign-off's threads (8 by default), and ``SIGNOFF_KEEP=1`` skips the removal, so that only what changed is rebuilt.
 
@@ -155,26 +155,25 @@ Results on final data
 
 The partition's final data is run b09 (``8_final.odb`` and ``8_final.v``) with the SPEF and netlist that its whole sign-off run b10 extracted and wrote. The top has not been routed yet, so every item that needs the top's final data failed for the missing input, which is the check's correct result. As a preview, the top's scan and BIST benches also ran on the top's placed netlist (t06) around the final partition, with ``CHECK_STAGE_brockville_ecc=5_place``. Those two rows are not final results.
 
-=================== ================================================================================== ======
-check               result                                                                             status
-=================== ================================================================================== ======
-four-state          RTL of both levels: no checked output unknown from cycle 32 to 400                 pass
-scan-shift          partition b09: 8 chains of 834 and 835 flops shift with the length and parity of   pass
-                    the netlist and the report. Top: no final netlist
-scan-shift (mixed)  top t06 with partition b09: 40 chains (32 through the partitions of 834 and 835     pass
-                    flops, 8 of 1,173 and 1,174 top flops) shift with the length and parity of the
-                    netlists and both reports, in 4 min 17 s
-mbist-netlist       partition b09: 1,297 cycles, nothing failed. Top: no final netlist                 pass
-mbist-netlist       top t06 with partition b09: done within 2,580 cycles, 0x2, no fail bit             pass
-(mixed)
-flat-timing         the partition alone (b10), as a trial of the script: setup -13.0 ps in ``func``    fail
-                    at SS (sign-off b10 gave -12.955 ps on the same ``log_record`` outputs), hold 0.1 ps
-                    at FF, every net annotated. The flat top: no final netlist or SPEF
-own-targets         SLVT 0.30% of 38,775 partition cells; utilization 46.64% (8,097 of 17,361 um2);    fail
-                    clock-path slew N/A. SLVT of the top, channels and port skew: no final database
-=================== ================================================================================== ======
+===================== ================================================================================== ======
+check                 result                                                                             status
+===================== ================================================================================== ======
+four-state            RTL of both levels: no checked output unknown from cycle 32 to 400                 pass
+scan-shift            partition b09: 8 chains of 834 and 835 flops shift with the length and parity of   pass
+                      the netlist and the report. Top: no final netlist
+scan-shift (mixed)    top t06 with partition b09: 40 chains (32 through the partitions of 834 and 835    pass
+                      flops, 8 of 1,173 and 1,174 top flops) shift with the length and parity of the
+                      netlists and both reports, in 4 min 17 s
+mbist-netlist         partition b09: 1,297 cycles, nothing failed. Top: no final netlist                 pass
+mbist-netlist (mixed) top t06 with partition b09: done within 2,580 cycles, 0x2, no fail bit             pass
+flat-timing           the partition alone (b10), as a trial of the script: setup -13.0 ps in ``func`` at fail
+                      SS (sign-off b10 gave -12.955 ps on the same ``log_record`` outputs), hold 0.1 ps
+                      at FF, every net annotated. The flat top: no final netlist or SPEF
+own-targets           SLVT 0.30% of 38,775 partition cells; utilization 46.64% (8,097 of 17,361 um2);    fail
+                      clock-path slew N/A. SLVT of the top, channels and port skew: no final database
+===================== ================================================================================== ======
 
-The partition's flat trial agrees with sign-off b10 in every functional figure. In the scan modes it gives +2,713.6 ps setup at SS and +1.6 ps hold at FF where sign-off b10 gave +2,687.0 and +0.1, since sign-off lists the same slack for both scan modes.
+The partition's flat trial agrees with sign-off b10 in every ``func`` and ``scan_capture`` figure. Sign-off b10 lists the same figures for ``scan_shift`` as for ``scan_capture``, where the flat script gives +2,713.6 ps setup at SS and +1.6 ps hold at FF in ``scan_shift`` (against +2,687.0 and +0.1). We have not traced that difference.
 
 A dry run of the flat top (top t06 placed, partition b09, estimated parasitics, ideal clocks) read all four partitions and annotated every net. Its worst setup path runs from a partition's last scan flop to a top ``scan_out`` pin over an unbuffered placed wire, which routing repairs, so its figures are not reported.
 

@@ -1,6 +1,7 @@
 # The project's own checks beside sign-off, included from the Makefile
 
-# Empty: each level's final database when it exists, else its placed one
+# Empty: each level's final database. A stage name (5_place, 6_cts) reads that
+# stage of every level instead, and CHECK_STAGE_LEVEL of one level.
 CHECK_STAGE ?=
 export CHECK_STAGE
 

@@ -62,6 +62,7 @@ module brockville_ecc_tb;
   localparam int DIRECT_DROP  = 1;
   localparam int WHEN_READY     = 0;
   localparam int WHEN_NOT_READY = 1;
+  localparam int WHEN_AT_CYCLE  = 2;
 
   typedef struct packed {
     logic [287:0] codeword;
@@ -292,6 +293,7 @@ module brockville_ecc_tb;
   bit         direct_request [4][2];
   int         direct_kind [4][2];
   int         direct_when [4][2];
+  int         direct_at [4][2];
   logic [7:0] direct_tag [4][2];
   int         direct_issue_number [4][2];
   stimulus_t  direct_stimulus [4][2];
@@ -353,6 +355,11 @@ module brockville_ecc_tb;
   logic [15:0] flags_expected = '0;
   bit     seen_pair [8];
 
+  // Pseudo-channel order of each channel's records while both places wait
+  bit     order_check = 1'b0;
+  int     order_until = 0;
+  int     order_last_pc [4];
+
   // Figures
   bit     measuring = 1'b0;
   int     max_latency = 0;
@@ -383,6 +390,8 @@ module brockville_ecc_tb;
   bit  bist_watch = 1'b0;
   int  ready_low_run [4];
   int  ready_low_longest [4];
+  int  ready_fall [4];
+  int  bist_ready_delay [4];
 
   // Reference vectors
   logic [611:0] vectors [1024];
@@ -785,7 +794,17 @@ module brockville_ecc_tb;
 
     for (int p = 0; p < 2; p++) begin
       used[p] = 1'b0;
-      if (direct_request[c][p] && ((direct_when[c][p] == WHEN_READY) == ready_now)) begin
+      if (direct_request[c][p] && direct_when[c][p] == WHEN_AT_CYCLE) begin
+        if (cycle < direct_at[c][p]) continue;
+        if (cycle > direct_at[c][p] || !ready_now) begin
+          fail($sformatf("testbench: channel %0d pseudo-channel %0d could not present in cycle %0d", c, p, direct_at[c][p]));
+          direct_request[c][p] = 1'b0;
+          continue;
+        end
+        present(c, p, direct_issue_number[c][p], direct_stimulus[c][p]);
+        direct_request[c][p] = 1'b0;
+        used[p] = 1'b1;
+      end else if (direct_request[c][p] && ((direct_when[c][p] == WHEN_READY) == ready_now)) begin
         if (direct_kind[c][p] == DIRECT_LEGAL) present(c, p, direct_issue_number[c][p], direct_stimulus[c][p]);
         else present_drop(c, p, direct_tag[c][p], direct_stimulus[c][p], direct_flags[c][p]);
         direct_request[c][p] = 1'b0;
@@ -909,7 +928,7 @@ module brockville_ecc_tb;
       commit_mode();
       if (checking) begin
         reset_port_checks();
-        if (!axi_clk) axi_monitor();
+        if (!axi_clk && !test_mode) axi_monitor();
       end
 
       for (int c = 0; c < 4; c++) begin
@@ -918,6 +937,7 @@ module brockville_ecc_tb;
         if (bist_watch) begin
           if (ing_ready[c] === 1'b0) ready_low_run[c]++;
           else ready_low_run[c] = 0;
+          if (ing_ready[c] === 1'b0 && ready_fall[c] < 0) ready_fall[c] = cycle;
           if (ready_low_run[c] > ready_low_longest[c]) ready_low_longest[c] = ready_low_run[c];
         end
         if (!core_reset && checking) begin
@@ -990,6 +1010,7 @@ module brockville_ecc_tb;
 
   int  response_delay_max = 0;
   int  last_handshake_cycle = 0;
+  int  handshakes = 0;
   bit  write_ready_seen = 1'b0;
   real last_handshake_time = 0.0;
 
@@ -1104,6 +1125,7 @@ module brockville_ecc_tb;
       end
     end
     last_handshake_cycle = cycle;
+    handshakes++;
     last_handshake_time = $realtime;
     note_write_handshake(write_id);
 
@@ -1172,6 +1194,7 @@ module brockville_ecc_tb;
       end
     end
     last_handshake_cycle = cycle;
+    handshakes++;
     last_handshake_time = $realtime;
     note_read_handshake(word_address(address));
 
@@ -1353,6 +1376,16 @@ module brockville_ecc_tb;
       return;
     end
     slot = record_queue[q][found] % RING;
+
+    // Until 256 records have been written to an empty log none can have been
+    // dropped at the top, so these are the channel's own sends in order.
+    if (order_check && records_read < 256 && ring_cycle[slot] < order_until) begin
+      if (order_last_pc[c] < 0 && pc != 0)
+        fail($sformatf("channel %0d: first log record after reset came from pseudo-channel 1 while both had one waiting", c));
+      if (order_last_pc[c] == pc)
+        fail($sformatf("channel %0d: two log records in a row from pseudo-channel %0d while both had one waiting", c, pc));
+      order_last_pc[c] = pc;
+    end
     if (written - ring_cycle[slot] > record_delay_max) record_delay_max = written - ring_cycle[slot];
     if (written - ring_cycle[slot] < record_delay_min) record_delay_min = written - ring_cycle[slot];
     for (int i = 0; i <= found; i++) void'(record_queue[q].pop_front());
@@ -2021,7 +2054,49 @@ module brockville_ecc_tb;
       wait_cycles($urandom_range(20, 0));
     end
     response_delay_max = 0;
+    test_mode_axi_reset();
     final_checks();
+  endtask
+
+  // With test_mode high the AXI domain runs on clk and rst_axi_n skips the
+  // synchronizer, so a read response held by the master must fall within
+  // two edges of clk after the pin falls (three or more through the two
+  // synchronizer flops). The clock select changes only while clk and axi_clk
+  // are both low, and test_mode returns to 0 under a full AXI reset.
+  task automatic test_mode_axi_reset();
+    int waited;
+    do @(negedge clk); while (axi_clk !== 1'b0);
+    test_mode = 1'b1;
+
+    axi_araddr = ADDR_ID;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (axi_arready !== 1'b1 && waited < 40);
+    @(negedge clk);
+    axi_arvalid = 1'b0;
+    waited = 0;
+    while (axi_rvalid !== 1'b1 && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (axi_rvalid !== 1'b1 || axi_rresp !== RESP_OKAY || axi_rdata !== ID_VALUE)
+      fail($sformatf("read of ID in test mode: rvalid %b, response %b, data %h", axi_rvalid, axi_rresp, axi_rdata));
+    wait_cycles(2);
+    if (axi_rvalid !== 1'b1) fail("test mode: axi_rvalid fell before the master took the response");
+
+    assert_axi_reset();
+    wait_cycles(2);
+    if (axi_rvalid !== 1'b0) fail("test mode: axi_rvalid still high two clk cycles after rst_axi_n fell");
+
+    do @(negedge clk); while (axi_clk !== 1'b0);
+    test_mode = 1'b0;
+    wait_cycles(RESET_CYCLES);
+    release_axi_reset();
+    wait_cycles(8);
   endtask
 
   task automatic test_reset_both();
@@ -2258,6 +2333,13 @@ module brockville_ecc_tb;
     cycle_budget = 30000;
     for (int c = 0; c < 4; c++) mode_value[2*c +: 2] = 2'(modes[$urandom_range(2, 0)]);
     write_register(ADDR_MODE, {24'h0, mode_value});
+
+    // Every granule has a record and both pseudo-channels present in every
+    // cycle from tags 0 and 1 on, so both places always wait and each
+    // channel's records must alternate, starting with pseudo-channel 0.
+    for (int c = 0; c < 4; c++) order_last_pc[c] = -1;
+    order_until = NEVER;
+    order_check = 1'b1;
     for (int c = 0; c < 4; c++) set_profile(c, 100, 0, 1'b0, 100, ERRORS_SOME, SEVERITY_ANY);
     for (int q = 0; q < 8; q++) seen_pair[q] = 1'b0;
 
@@ -2265,6 +2347,7 @@ module brockville_ecc_tb;
     fork
       begin
         wait_cycles(1500);
+        order_until = cycle - 20;
         stop = 1'b1;
       end
       begin
@@ -2284,6 +2367,9 @@ module brockville_ecc_tb;
     drain_all();
     wait_cycles(100);
     empty_log(1'b0);
+    order_check = 1'b0;
+    for (int c = 0; c < 4; c++)
+      if (order_last_pc[c] < 0) fail($sformatf("testbench: no log record of channel %0d in the order check", c));
     for (int q = 0; q < 8; q++)
       if (!seen_pair[q]) fail($sformatf("no log record from channel %0d pseudo-channel %0d under steady errors", q / 2, q % 2));
 
@@ -2294,12 +2380,98 @@ module brockville_ecc_tb;
     final_checks();
   endtask
 
+  // Two channels that must refuse BIST for one reason each, while channels
+  // 2 and 3 are idle and run. Channel late gets the even tag of a pair on
+  // pseudo-channel 0 in the last cycle its ready is high, after the odd tag
+  // waited in the buffer, so both leave before the decision and only the
+  // granule that passed in the drain window refuses. Channel blocked holds
+  // four released pairs behind its stopped egress, so only the output FIFO
+  // refuses.
+  task automatic bist_single_refusals(input int late, input int blocked);
+    int          even;
+    int          odd;
+    int          number;
+    int          seen;
+    int          presented;
+    int          waited;
+    logic [31:0] data;
+    for (int c = 0; c < 4; c++) quiesce(c);
+    for (int c = 0; c < 4; c++) manual[c] = 1'b1;
+    read_register(ADDR_LOG_STATUS, data);
+    if (data == 0) fail("testbench: the error log should hold records here");
+
+    for (int c = 0; c < 2; c++) begin
+      if (issued[c] % 2 == 1) begin
+        take_tag(c, number);
+        send_legal(c, number);
+      end
+    end
+    quiesce(late);
+    quiesce(blocked);
+    take_tag(late, even);
+    take_tag(late, odd);
+    send_legal(late, odd);
+
+    // pairs in one cycle each, so that every FIFO place holds two granules
+    ready_pct[blocked] = 0;
+    for (int i = 0; i < 4; i++) begin
+      take_tag(blocked, number);
+      post_direct(blocked, 0, DIRECT_LEGAL, WHEN_READY, number, tag_of(number), make_random_stimulus(ERRORS_UPTO_TWO, SEVERITY_ANY), 4'b0000);
+      take_tag(blocked, number);
+      post_direct(blocked, 1, DIRECT_LEGAL, WHEN_READY, number, tag_of(number), make_random_stimulus(ERRORS_UPTO_TWO, SEVERITY_ANY), 4'b0000);
+      wait_direct(blocked, 0);
+      wait_direct(blocked, 1);
+    end
+    waited = 0;
+    while (credits[blocked] != ENTRIES || credits[late] != ENTRIES - 2) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("testbench: channels %0d and %0d did not release before the BIST start", blocked, late));
+        break;
+      end
+    end
+
+    for (int c = 0; c < 4; c++) begin
+      ready_low_run[c] = 0;
+      ready_low_longest[c] = 0;
+      ready_fall[c] = -1;
+    end
+    bist_watch = 1'b1;
+    seen = handshakes;
+    fork
+      write_register(ADDR_BIST_CONTROL, 32'h1);
+      begin
+        while (handshakes == seen) @(negedge clk);
+        direct_at[late][0] = last_handshake_cycle + bist_ready_delay[late] - 1;
+        post_direct(late, 0, DIRECT_LEGAL, WHEN_AT_CYCLE, even, tag_of(even), make_random_stimulus(ERRORS_UPTO_TWO, SEVERITY_ANY), 4'b0000);
+        wait_direct(late, 0);
+      end
+    join
+    bist_check(32'h0000_0042 | (32'h4 << late) | (32'h4 << blocked), 1000, cycle);
+    bist_watch = 1'b0;
+
+    presented = board_cycle[late][even % 512];
+    if (ready_fall[late] - presented < 1 || ready_fall[late] - presented > 2)
+      fail($sformatf("testbench: channel %0d granule presented in cycle %0d, but ready fell in cycle %0d", late, presented, ready_fall[late]));
+    for (int c = 0; c < 4; c++) begin
+      if ((c == late || c == blocked) && ready_low_longest[c] > 40)
+        fail($sformatf("channel %0d: ready low for %0d cycles although BIST was refused", c, ready_low_longest[c]));
+      if (c != late && c != blocked && ready_low_longest[c] < 1000)
+        fail($sformatf("channel %0d: ready low for only %0d cycles during BIST", c, ready_low_longest[c]));
+    end
+    ready_pct[blocked] = 100;
+    for (int c = 0; c < 4; c++) manual[c] = 1'b0;
+    for (int c = 0; c < 4; c++) quiesce(c);
+  endtask
+
   task automatic test_bist();
     int          held;
     int          tag;
     logic [31:0] status;
     logic [31:0] data;
     int          start;
+    int          handshake;
     cycle_budget = 22000;
 
     // release pointers away from 0, a few records in the log
@@ -2323,16 +2495,25 @@ module brockville_ecc_tb;
     for (int c = 0; c < 4; c++) begin
       ready_low_run[c] = 0;
       ready_low_longest[c] = 0;
+      ready_fall[c] = -1;
     end
     bist_watch = 1'b1;
     write_register(ADDR_BIST_CONTROL, 32'h1);
     start = cycle;
+    handshake = last_handshake_cycle;
     read_register(ADDR_BIST_STATUS, status);
     if (status[0] !== 1'b1) fail($sformatf("BIST_STATUS reads %h just after the start, expected busy", status));
     wait_cycles(100);
     send_drop(3, 0, WHEN_NOT_READY, tag_of(issued[3]) & 8'hFE, FLAG_NOT_READY);
     bist_check(32'h0000_004E, 1000, start);
     bist_watch = 1'b0;
+
+    // Cycles from the write's handshake to the fall of each ready, which
+    // the drain-window check below aims at
+    for (int c = 0; c < 4; c++) begin
+      bist_ready_delay[c] = ready_fall[c] - handshake;
+      if (ready_fall[c] < 0 || bist_ready_delay[c] < 3) fail($sformatf("testbench: ing_ch%0d_ready fell %0d cycles after the BIST start", c, bist_ready_delay[c]));
+    end
     for (int c = 0; c < 2; c++)
       if (ready_low_longest[c] > 40) fail($sformatf("channel %0d: ready low for %0d cycles although BIST was refused", c, ready_low_longest[c]));
     for (int c = 2; c < 4; c++)
@@ -2398,6 +2579,12 @@ module brockville_ecc_tb;
     bist_check(32'h0000_0046, 1000, cycle);
     for (int c = 0; c < 4; c++) set_random_profile(c, ERRORS_UPTO_TWO, SEVERITY_ANY);
     wait_cycles(300);
+
+    // refusals that each rest on one condition, on channels 0 and 1 in turn
+    bist_single_refusals(0, 1);
+    bist_single_refusals(1, 0);
+    for (int c = 0; c < 4; c++) set_random_profile(c, ERRORS_UPTO_TWO, SEVERITY_ANY);
+    wait_cycles(200);
     final_checks();
   endtask
 

@@ -45,18 +45,20 @@ ordering        Random return delays and reordering within each pseudo-channel (
 errors          The 1,024 reference vectors with channel N in mode N, paced so that no record may be   Codeword, Decoder verdict, Severity and mode, Error log,
                 dropped and every record is compared. Then random codewords with up to eight errors,   Mode changes
                 every severity and random modes, and ten ``MODE`` writes in mid-traffic.
-protocol        Parity, range (alone and with parity), duplicate with the first copy in the decoder   Input checks, Tags and credits, Register map
-                and in the buffer, parity with duplicate, not ready (alone and with parity) during a  (``PROTOCOL_STATUS``), Counters
+protocol        Parity, range (alone and with parity), duplicate with the first copy in the decoder    Input checks, Tags and credits, Register map
+                and in the buffer, parity with duplicate, not ready (alone and with parity) during a   (``PROTOCOL_STATUS``), Counters
                 refused BIST, credits exhausted with egress blocked and the resume, the sticky flags,
                 their clear by writing ones under byte strobes, and ``PROTOCOL_ERRORS``.
 reset_core      Core reset alone at 32 cycles in mid-traffic, ready within 8 cycles and a granule in   Resets, Latency, AXI4-Lite port
                 the first ready cycle (released after exactly 12 cycles), registers after it, an ID
                 read swept across the reset's start (SLVERR with data 0 or OKAY), and a write held
                 off during the reset that takes effect after it.
-reset_axi       AXI reset alone at 16 ``axi_clk`` cycles starting in each core cycle of a write and    Resets, Mode changes
-                a read (address phase, waiting, response held by a slow ready) while traffic runs; the
+reset_axi       AXI reset alone at 16 ``axi_clk`` cycles starting in each core cycle of a write and a  Resets, Mode changes, Test ports
+                read (address phase, waiting, response held by a slow ready) while traffic runs; the
                 first access after it must be taken within 4 ``axi_clk`` cycles, and ``MODE`` must
-                hold the old or new value as the rules allow.
+                hold the old or new value as the rules allow. Then, with ``test_mode`` high, a read of
+                ``ID`` answered on ``clk`` whose held response must fall within two ``clk`` edges of
+                ``rst_axi_n`` falling.
 reset_both      Both resets from a random state of traffic and AXI activity, in random order and       Resets, Register map
                 overlap, then every register at its reset value and traffic from tag 0.
 axi_regs        ID, ``MODE`` with byte strobes, address bits [1:0] ignored, SLVERR with data 0 for     AXI4-Lite port, Register map
@@ -67,13 +69,18 @@ counters        Snapshots of all six counters under random errors, severities an
                 traffic in every cycle, even cycles only and odd cycles only so that counted events
                 meet both phases of ``axi_clk``; snapshots of the four channels in consecutive
                 accesses, re-reads of one snapshot, and ``LOG_DROPPED``.
-log             Steady errors on all eight pseudo-channels: records from every pseudo-channel of       Error log
-                every channel, every field, increasing timestamps, reads while records arrive, the
-                log emptied, and a read of the empty log returning zeros.
+log             Steady errors on all eight pseudo-channels: records from every pseudo-channel of every Error log, Partition ports (log order)
+                channel, every field, increasing timestamps, reads while records arrive, the log
+                emptied, and a read of the empty log returning zeros. Each channel's records must
+                alternate between its pseudo-channels, starting with pseudo-channel 0 after reset.
 bist            BIST refused by a busy channel, a stalled channel and a log holding records while the  Memory BIST, Input checks (not ready)
                 idle channels run; BIST on the idle block with a second start while busy; traffic
-                resuming at the next tag; a start with a granule in the decoder of one channel.
-backpressure    The workload with egress ready at random between 25% and 95% per phase: no loss and   Egress, Tags and credits
+                resuming at the next tag; a start with a granule in the decoder of one channel. Then
+                two starts in which channels 0 and 1 each refuse for one reason alone: a granule
+                presented on pseudo-channel 0 in the last cycle that ready is high, which leaves the
+                channel before the decision, or released pairs held in the output FIFO behind a
+                stopped egress.
+backpressure    The workload with egress ready at random between 25% and 95% per phase: no loss and    Egress, Tags and credits
                 the outputs held while ready is low.
 =============== ====================================================================================== =========================================================
 
@@ -89,32 +96,35 @@ Where :doc:`interface` leaves a choice open, the bench takes the reading below.
 * The slave's ready is registered, so it can rise for a write that an AXI reset then withdraws before the handshake completes. The bench accepts the new ``MODE`` value after such a reset only if the slave had raised its ready while the write was offered, under the rule that a request that has reached the core domain takes effect.
 * The port conditions of a reset are checked from 16 core cycles after the pin falls, and ``ing_chN_ready`` must be seen high no later than the ninth rising edge after ``rst_core_n`` rises, which allows for the pin changing at the falling edge of ``clk``.
 * A record is expected within 100 cycles of its granule's presentation, which covers the wait in the pseudo-channel's place and the log's round-robin.
+* A granule presented in the last cycle in which ``ing_chN_ready`` is high after a BIST start was sent before the controller saw ready fall, so it passes its input check inside the drain window and the channel must refuse. The bench aims at that cycle with the delay it measured at the run's first start, from the ``BIST_CONTROL`` write's address handshake to the fall of each channel's ready, and checks afterwards that ready fell one or two cycles after the granule.
+* With every granule making a record and both pseudo-channels presenting in every cycle, both places of a channel always hold a record, so the channel's records must alternate between its pseudo-channels. The log drops nothing at the top before it has taken 256 records since it was empty, so the check covers the first 256 records read in the ``log`` run.
+* With ``test_mode`` high and the synchronizers bypassed, a register behind ``rst_axi_n`` is reset at the first or second rising edge of ``clk`` after the pin falls. The second allows for a reset pipeline register, while the two synchronizer flops alone would take three edges.
 
 Not covered
 -----------
 
-Counter and ``LOG_DROPPED`` saturation would take more than 4 x 10^9 events and is not simulated. Writes to the read-clear registers, a ``PROTOCOL_STATUS`` flag raised in the cycle of its clear, and a BIST failure (which needs a faulty memory model) are not exercised. The scan chains and the BIST on the final netlist are checked by their own testbenches.
+Counter and ``LOG_DROPPED`` saturation would take more than 4 x 10^9 events and is not simulated. Writes to the read-clear registers, a ``PROTOCOL_STATUS`` flag raised in the cycle of its clear, and a BIST failure (which needs a faulty memory model) are not exercised. The scan chains and the BIST on the final netlist are checked by their own testbenches. Of functional behaviour in test mode, only the AXI clock select and the bypass of the AXI reset synchronizer are exercised. The bypass of the core reset synchronizer is not.
 
 Results
 -------
 
-On the RTL with ``+period_ns=1``, all twelve runs pass in about 3.5 s of simulation together.
+The sign-off run ``tests_top_bench`` (``--only design,bench,coverage``, commit f9ded57) built the testbench with Verilator and ran all twelve runs on the RTL with ``+period_ns=1``. Every run passes, and so do the same twelve runs in the partition's run ``tests_ch_bench`` (``--only design,bench``), which tests ``ecc_channel`` through the top in all four places:
 
 ============== ======= ============ ================ ===================
 run            result  core cycles  granules checked log records checked
 ============== ======= ============ ================ ===================
 workload       pass    3,556        24,024           52
-ordering       pass    6,242        23,407           109
-errors         pass    35,460       10,451           1,247
-protocol       pass    2,618        9,492            0
-reset_core     pass    2,862        4,808            0
-reset_axi      pass    3,690        14,065           0
-reset_both     pass    3,802        6,945            0
-axi_regs       pass    2,360        6,342            0
-counters       pass    5,146        18,436           0
+ordering       pass    6,258        22,601           105
+errors         pass    35,582       11,259           1,247
+protocol       pass    2,618        9,379            0
+reset_core     pass    3,002        4,739            0
+reset_axi      pass    3,768        8,794            0
+reset_both     pass    3,594        6,090            0
+axi_regs       pass    2,360        5,679            0
+counters       pass    4,716        16,306           0
 log            pass    7,894        12,280           291
-bist           pass    8,392        10,180           11
-backpressure   pass    3,606        15,538           52
+bist           pass    11,616       11,417           11
+backpressure   pass    3,606        17,354           52
 ============== ======= ============ ================ ===================
 
 The workload gives these figures:
@@ -126,7 +136,7 @@ figure                   measured   specification
 ``bench_latency_cycles`` 12         at most 16
 ======================== ========== =====================
 
-The runs also pass for seeds 1 to 8, 100 to 107, 200 to 205 and 300 to 305, each given both as ``+seed`` and as Verilator's own seed, and with a 2.5 ns period.
+Before commit f9ded57 the runs also passed for seeds 1 to 8, 100 to 107, 200 to 205 and 300 to 305, each given both as ``+seed`` and as Verilator's own seed, and with a 2.5 ns period. Since then the ``bist``, ``log`` and ``reset_axi`` runs have been repeated for seeds 2, 3 and 7 only, and pass.
 
 The checks were seen to fail on three faulty copies of the design, in which the top was wrapped by a shell that changes only its outputs:
 
@@ -143,10 +153,35 @@ a count of 1 on ``ing_ch3_release`` raised to 2      nine, with a credit returne
 Mutants and coverage
 --------------------
 
-Both levels pass the mutant bars and the top passes the coverage bar (``make test``). Each level leaves four survivors, and each is a missing test, not a design change:
+The same run ``tests_top_bench`` measured the top's coverage over all twelve runs at 99.5% of lines (752 of 756) and 99.4% of branches (359 of 361), against a bar of 90%. The lines left are in the counters' saturation and the error log's ``LOG_DROPPED`` saturation, which no run reaches.
 
-* the BIST refusal when a granule passes the input check on pseudo-channel 0 in the drain window, or when only the read stage or the output FIFO holds a pair;
-* the order in which a partition offers its two pseudo-channels' waiting log records when both wait;
-* a regional reset register stuck inactive on channel 0, the AXI reset synchronizer's test-mode bypass, and two terms of the register file's response path.
+Mutants are drawn by ``signoff`` 1.6d with its own seed, 30 over all modules and 20 more in control logic at each level. The partition is tested where it stands, so its mutants act in all four ``u_channelN`` and are caught by the top's bench. Each run below is named after its output folder under ``build/signoff``.
 
-These survivors stay listed here until the testbench has a run that catches each of them.
+================== ======= ================== =========== =============
+level              commit  run                all modules control logic
+================== ======= ================== =========== =============
+``ecc_channel``    31d76ff ``tests_ch_mut``   28 of 30    18 of 20
+``ecc_channel``    f9ded57 ``tests_ch_mut2``  30 of 30    20 of 20
+``brockville_ecc`` 31d76ff ``tests_top_mut``  27 of 30    19 of 20
+``brockville_ecc`` f9ded57 ``tests_top_mut2`` 28 of 30    19 of 20
+================== ======= ================== =========== =============
+
+The bars are 85% and 70%. At commit 31d76ff the runs left eight survivors, and five of them are now caught by checks added to the ``bist``, ``log`` and ``reset_axi`` runs. The mutants runs show each new check failing on its mutant:
+
+====== ====================================================================== ========= ========================================================================
+mutant change                                                                 run       first failure
+====== ====================================================================== ========= ========================================================================
+ch 12  ``decoder_valid[0]`` stuck at 0 in ``granule_passed`` of ``ecc_mbist`` bist      ``BIST_STATUS reads 0000004a after the test, expected 0000004e``
+ch 95  ``passed_seen`` of ``ecc_mbist`` stuck at 0                            bist      ``BIST_STATUS reads 0000004a after the test, expected 0000004e``
+ch 107 ``pipeline_busy`` of ``ecc_mbist`` stuck at 0                          bist      ``BIST_STATUS reads 00000046 after the test, expected 0000004e``
+ch 13  ``turn`` of ``ecc_log_select`` inverted                                log       ``channel 0: first log record after reset came from pseudo-channel 1``
+top 23 ``test_mode`` stuck at 0 in the bypass of ``u_axi_reset_sync``         reset_axi ``test mode: axi_rvalid still high two clk cycles after rst_axi_n fell``
+====== ====================================================================== ========= ========================================================================
+
+The inverted ``turn`` register toggles in every cycle without a send, and a channel's sends under steady errors are 6 or 8 cycles apart, so it still alternates there. It shows at the first send after reset and whenever the log's single port delays a channel's next credit by a cycle.
+
+Three survivors remain at the top. No check from :doc:`interface` can catch them yet:
+
+* ``register_file.sv`` line 108, ``!mode_write`` stuck at 1 in ``complete`` (mutant 16). A ``MODE`` write is then answered when its request is taken, without waiting for the new mode to pass the pipeline stages to the partitions. The mode register still loads at the request, and the answer still has to cross to ``axi_clk`` and its response register, so the new mode reaches every partition before a granule presented in the first cycle of ``axi_bvalid``. We measured this on the ``errors`` run with the mutant applied by hand to a copy of the RTL outside the repository and a probe on ``part_cfg_mode``: over 12 ``MODE`` writes the least margin fell from 2.5 to 1.5 cycles, and the run passed. Only the response latency changes, and the interface leaves it free.
+* ``reset_pipeline.sv`` line 12, the reset register of channel 0's east pipeline stage stuck inactive (mutant 22). Every input of that stage comes from a register cleared by the same core reset, so one cycle after those registers reset the stage holds their reset values, and it stays equal to a reset stage from then on. A core reset lasts at least 32 cycles, so the difference could only show with a reset shorter than the interface allows. This was read from the RTL, not proved: the sign-off tool did not try survivors for unused differences because the design is too large.
+* ``axi_lite_slave.sv`` line 123, ``!request_write`` stuck at 1 in the load of ``axi_rdata`` (mutant 106). ``axi_rdata`` then also loads when a write is answered, so it changes while ``axi_rvalid`` is low. Every read answer loads it again before ``axi_rvalid`` rises, and AXI4-Lite and :doc:`interface` define read data only while ``axi_rvalid`` is high. A test would need a rule that ``axi_rdata`` holds between read responses, which the interface does not state.

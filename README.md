@@ -15,7 +15,7 @@ The design is **not signed off**. Both levels are placed at full size and meet t
 | sustained egress, power-virus workload: at least 254 GB/s | 256 GB/s | `signoff --only bench`, top bench run `workload`, d8099d8 |
 | head-of-line latency: at most 16 cycles | 12 cycles | same run |
 | bench, every run passes on RTL | 16 of 16 items (12 runs) at both levels | `signoff --only bench`, d8099d8 |
-| mutants: 85% of 30 and 70% of 20 in control | passed at both levels, 4 survivors each (listed below) | `make test`, a46e897 |
+| mutants: 85% of 30 and 70% of 20 in control | partition 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20, 3 survivors (listed below) | runs tests_ch_mut2 and tests_top_mut2, f9ded57 |
 | coverage: 90% of lines and branches | passed at the top | `make test`, a46e897 |
 | partition cells: about 26,000 (bar 52,000) | 33,872 after synthesis, 36,016 placed | `runs/synthesis.rst`, p06 |
 | top's own cells: about 15,000 (bar 30,000) | 26,510 after synthesis, 33,045 placed | t06 at d8099d8 |
@@ -31,7 +31,7 @@ The design is **not signed off**. Both levels are placed at full size and meet t
 
 The four-state check in Icarus finds no control output unknown after reset at either level (`make four-state`, this commit). The flat timing script across the hierarchy has not run, because it needs the final netlists and parasitics of both levels.
 
-Open items are listed in `signoff/pending` with their figures. The mutant survivors are a missed BIST refusal term in each of two forms (a granule passed on pseudo-channel 0 in the drain window, and the read stage or output FIFO still holding a pair), the log's pseudo-channel turn, a regional reset register stuck inactive, the AXI reset bypass in test mode, and two terms of the register file's response path; each needs a better test.
+Open items are listed in `signoff/pending` with their figures. The three mutant survivors at the top are an early response to a MODE write, a reset register of channel 0's pipeline stage stuck inactive, and axi_rdata loading on write answers. The verification plan gives the reason no port check can see each of them.
 
 ## Building and testing
 

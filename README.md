@@ -16,7 +16,7 @@ The design is **not signed off**. Both levels are placed at full size and meet t
 | head-of-line latency: at most 16 cycles | 12 cycles | same run |
 | bench, every run passes on RTL | 16 of 16 items (12 runs) at both levels | `signoff --only bench`, d8099d8 |
 | mutants: 85% of 30 and 70% of 20 in control | partition 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20, 3 survivors (listed below) | runs tests_ch_mut2 and tests_top_mut2, f9ded57 |
-| coverage: 90% of lines and branches | passed at the top | `make test`, a46e897 |
+| coverage: 90% of lines and branches | 99.5% of lines and 99.4% of branches at the top | run tests_top_bench, f9ded57 |
 | partition cells: about 26,000 (bar 52,000) | 33,872 after synthesis, 36,016 placed | `runs/synthesis.rst`, p06 |
 | top's own cells: about 15,000 (bar 30,000) | 26,510 after synthesis, 33,045 placed | t06 at d8099d8 |
 | placed WNS at SS within 5% of the period (-50 ps) | partition +10.3 ps, top -12.3 ps | p06 at 7d7c0a2 RTL, t07 at b4d0fc7 |

@@ -97,13 +97,13 @@ if {$pass eq "global"} {
   # The router takes the clock nets from the timer, so the constraints come
   # first: without them the tree was routed as signals, down to M2
   load_stage 6_cts SS
+  if {[info procs level_route_obstructions] ne ""} {
+    level_route_obstructions
+  }
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
   read_constraints
   set_propagated_clock [all_clocks]
-  if {[info procs level_route_obstructions] ne ""} {
-    level_route_obstructions
-  }
   set overflow [route_globally 7_1_grt]
   constrain
   report_stage 7_1_grt_before SS

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Brockville-ECC is delivered as one hard block, ``brockville_ecc``, of about 566 x 162 um. It is placed along the PHY with its south edge toward the four memory controllers of a stack eighth and its north edge toward the fabric, so a chip with eight stacks holds 64 instances. The ports and registers are specified in :doc:`interface`, and the floorplan and budgets behind these notes in :doc:`plan`.
+Brockville-ECC is delivered as one hard block, ``brockville_ecc``, of 620.35 x 168.48 um. It is placed along the PHY with its south edge toward the four memory controllers of a stack eighth and its north edge toward the fabric, so a chip with eight stacks holds 64 instances. The ports and registers are specified in :doc:`interface`, and the floorplan and budgets behind these notes in :doc:`plan`.
 
 Hand-off views
 --------------
@@ -19,7 +19,7 @@ SPEF            the parasitics of the final layout
 SDC             the constraints of each mode (``func``, ``scan_shift``, ``scan_capture``)
 =============== ===================================================================
 
-The abstract and timing model of the partition ``ecc_channel``, the description of the power grid and the per-rail IR maps are handed over with them. The SRAM macros have typical-only models, so any Liberty figure that passes through a macro is an estimate.
+The abstract and timing model of the partition ``ecc_channel``, the description of the power grid and the per-rail IR maps are handed over with them. Each partition timing model comes with the mean clock latency of the partition's registers behind its clock pin (``ecc_channel_CORNER.latency``), which the top's clock tree allows for. The SRAM macros have typical-only models, so any Liberty figure that passes through a macro is an estimate.
 
 Pins
 ----
@@ -27,9 +27,9 @@ Pins
 =========== ===============================================================================
 edge        pins
 =========== ===============================================================================
-south       ``ing_chN_*`` under ``u_channelN``, and ``clk`` and ``rst_core_n`` near the middle
+south       ``ing_chN_*``, ``scan_in[8N+7:8N]`` and ``scan_out[8N+7:8N]`` under ``u_channelN``, and ``clk`` and ``rst_core_n`` near the middle
 north       ``egr_chN_*`` above ``u_channelN``
-west        ``axi_clk``, the AXI4-Lite ports, ``rst_axi_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
+west        ``axi_clk``, the AXI4-Lite ports, ``rst_axi_n``, ``test_mode``, ``scan_en``, ``scan_in[39:32]`` and ``scan_out[39:32]``
 =========== ===============================================================================
 
 The channels run from 0 in the west to 3 in the east, and each channel's ingress and egress pins lie within the width of its partition. The LEF gives the position of every pin.
@@ -65,7 +65,7 @@ Memory controller
 
 The rules are given in Tags and credits and in Input checks in :doc:`interface`. In short, the controller must:
 
-- start after reset with 256 credits and issue tags in order from 0, wrapping from 255 to 0, only while it holds a credit
+- start after reset with 128 credits and issue tags in order from 0, wrapping from 127 to 0, only while it holds a credit
 - send even tags on pseudo-channel 0 and odd tags on pseudo-channel 1
 - present a granule only in a cycle in which ``ing_chN_ready`` is high at the pin
 - take back one credit per count on ``ing_chN_release``, in tag order, and reuse a tag no earlier than the cycle after its count appears

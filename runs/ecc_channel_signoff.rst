@@ -78,3 +78,42 @@ Constant outputs and RTL. ``out_lane0_tag[7]`` and ``out_lane1_tag[7]`` are cons
 The routed layout (``$PYTHON_EXE flow/layout_image.py build/ecc_channel/8_final.gds runs/ecc_channel_route.png --size 700 --layers M3,M4,M5,M6``) shows M3 (green), M4 (amber), M5 (red) and M6 (violet) over the cell outlines.
 
 Not checked here: the top level with these views, the port-skew check of ``checks/targets.py``, and flat timing.
+
+Second pass
+===========
+
+The second pass (runs b11 to b17, commits up to db31bf1) took the first whole run's misses one by one:
+
+* ``out_ready`` gets 40% of the cycle inside the partition (the top's slice register stands over the pin), so the output FIFO's place 0 needs no late clock and the egress registers stay with the mean arrival;
+* gate clone clusters are bounded to 20 um as well as to 24 registers, and a register that the tree builder hangs on a net above the leaves moves onto the nearest leaf net (``mbist_fail[5]`` in b15);
+* repair keeps a 20% slew and capacitance margin, and global-route repair a 30 ps setup margin and a 10 ps hold margin, since extraction reads the log outputs slower than the estimates;
+* the release status bits became a packed array, which the sign-off RTL comparison pairs correctly (RTL change b8f2007).
+
+Wider M5 straps (0.216 um) against the IR drop took enough vertical tracks from the macro pin channels that global routing overflowed at their mouths (b12), so they went back to 0.12 um. Run b15, the whole sign-off of b14, then showed where the drop came from:
+
+.. code-block:: none
+
+   fail drop/VDD: 0.713 % (at most 0.6), 4.99 mV at _55989_ (89.991, 105.57)
+
+The worst cells were egress output buffers in the mouths of the pin channels, just below the north strip. The legalizer keeps every cell that is not a member of a region out of it, and the buffers had been pushed out of the full north strip. In b16 the port buffers of the ports a region names join that region, the macro row stands 4.32 um lower (its lower edge at 52% of the height), so that its top edge lies below the upper M6 band and the north strip is taller, and the tied outputs' buffers stay put. The drop fell to 0.51%.
+
+========================================= ============ ============ ============
+figure                                    b10          b15          b17
+========================================= ============ ============ ============
+setup at SS, func (ps)                    -13.0        -5.6         -19.6
+hold at FF (ps)                           +0.1         -1.6         +1.2
+port-register skew at SS (ps, bar 50)     72.8         51.4         passes
+clock-pin slew at TT (ps, bar 60)         62.0         66.8         33.8
+router violations                         14           0            3
+IR drop VDD / VSS (%, bar 0.6)            0.756/0.754  0.713/0.729  0.509/0.502
+slew and capacitance                      16 misses    pass         pass
+RTL comparison                            6 registers  pass         pass
+cells (sign-off's count)                  38,775                    40,406
+utilization (%)                           46.6                      47.7
+========================================= ============ ============ ============
+
+Run b17 is the whole sign-off of b16 and ends SIGNOFF FAIL on its pending rows and on two items: 21 paths from ``out_ready`` to the output FIFO's gate clone enables miss by up to 19.6 ps at SS, and the router left 3 spacing violations, two of them against the supply at the macro row's top edge. The detailed router took 2,589 s on 7 threads. Its per-rail IR maps (after the fixes) are ``ecc_channel_ir_VDD_b17.png`` and ``ecc_channel_ir_VSS_b17.png``; the maps above are those of b10, before them.
+
+.. image:: ecc_channel_ir_VDD_b17.png
+
+.. image:: ecc_channel_ir_VSS_b17.png

@@ -31,3 +31,7 @@ t11,2d17315,brockville_ecc,cts,,,,,,,clock region tree for the west region behin
 t12,2d17315,brockville_ecc,grt,,,5.1,942,,,ingress registers a stage ahead of the mean (17559 hold buffers); M7 straps 0.288 um change nothing: global routing sees no M7 capacity over a partition outside its bands and six strip-to-strip nets overflow there; M7 back to 0.544 um
 b13,1918521,ecc_channel,grt,18.9,0,6.0,0,,,packed release status; M5 straps 0.12 um; out_ready 40% inside; output buffers at their pins; 1577 and 196 hold buffers
 b14,1918521,ecc_channel,finish,,,,0,0,,detailed route clean in 2438 s (8 threads); 47% utilization; SLVT 0.19% (76 cells)
+b15,1918521,ecc_channel,signoff,-5.6,-5.6,-1.6,0,0,5865.5,whole run of b14: FAIL on pending rows only; IR 0.713% VDD and 0.729% VSS at the pin channel mouths; mbist_fail[5] on a second-level clock net
+b16,db31bf1,ecc_channel,finish,30.1,0,9.8,0,3,5936.1,macro row 4.32 um lower; port buffers join the region of their ports; registers above the leaves moved onto leaf nets; detailed route 2589 s on 7 threads
+b17,db31bf1,ecc_channel,signoff,-19.6,-144,1.2,0,3,5936.1,whole run of b16: IR 0.509% and 0.502% passes; clocks pass; out_ready to gate clone enables -19.6 ps; 3 router violations
+t13,1770b9c,brockville_ecc,route,21.0,0,5.5,0,0,,ingress registers ahead of the mean (15251 hold buffers at the tree and 2258 at global route); crossing buffers in the channels; detailed route clean in 2835 s on 8 threads (a first attempt was killed for memory at 17 violations)

@@ -2,13 +2,13 @@
 include = ["signoff/brockville_ecc.limits.toml", "signoff/brockville_ecc.bumps.toml"]
 design = "design.json"
 
+# clk and axi_clk come from one source, with axi_clk's rising edges on clk's
+related_clocks = [["clk", "axi_clk"]]
+
 # The routed partition's hand-off views; CI's early check reads the placed
 # partition's from build/ecc_channel/views
 [vars]
 partition_views = "build/ecc_channel/handoff"
-
-# clk and axi_clk come from one source, with axi_clk's rising edges on clk's
-related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/brockville_ecc/1_synth.v"
@@ -63,3 +63,15 @@ scheme = "other"
 from = ["rst_core_n", "rst_axi_n"]
 modes = ["scan_shift", "scan_capture"]
 reason = "test_mode bypasses the reset synchronizers; the tester holds the resets steady around each clk edge"
+
+# AXI4-Lite: registers are word aligned, every writable field lies in bits
+# 15:0, and the slave answers OKAY or SLVERR only
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "address bits 1:0 are ignored as the interface states, and no register has a writable bit above 15, so the upper data and strobe bits go unread"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10), never EXOKAY or DECERR, so bit 0 of both responses is 0"

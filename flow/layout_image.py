@@ -47,9 +47,12 @@ def main():
         node.transparent = True
         view.insert_layer(view.end_layers(), node)
 
+    # The longer side gets --size pixels, the other follows the die
+    box = view.active_cellview().layout().top_cell().dbbox()
+    scale = arguments.size / max(box.width(), box.height())
     view.max_hier()
     view.zoom_fit()
-    view.save_image(arguments.png, arguments.size, arguments.size)
+    view.save_image(arguments.png, round(box.width() * scale), round(box.height() * scale))
 
 
 if __name__ == "__main__":

@@ -53,3 +53,53 @@ hold at global route (ps)                 +5.5      0
 cells after global route       51,903
 SLVT share                     0.07%                28%
 ============================== ========== ========= =========
+
+Detailed route, GDS and sign-off
+--------------------------------
+
+Detailed routing (t13) ended clean after 2,835 s on 8 threads. A first attempt was killed by the kernel for memory at 17 violations, with another 15 GB router running beside it: the top's router needs about 20 GB. The GDS merges the partition's layout (b16).
+
+The whole run t14 (``signoff run signoff/brockville_ecc.toml --record``, 43.5 minutes on 8 threads) ends SIGNOFF FAIL. DRC has no marker outside the stock blocks' rules (249,485 stock markers in the 215 windows drawn), LVS, routing, the grid, placement, equivalence, the RTL comparison, gate simulation, coverage, mutants and the bench pass. Besides rows that the run found stale, it fails on:
+
+.. code-block:: none
+
+   fail setup/func/SS: -0.083822 ns (at least 0), egr_ch1_ready to _38363__leaf11/ENA; 238 of 21866 endpoints miss
+   fail hold/func/FF: -0.052403 ns (at least 0), gen_channel[2].gen_pc[0].u_ingress.out_codeword[36]$_DFF_P_/QN
+        to gen_channel[1].gen_pc[1].u_ingress.out_codeword[236]$_DFF_P_/SI; 1827 of 21862 endpoints miss
+   fail hold/scan_shift/SS: -0.32425 ns (at least 0), rst_axi_n to u_axi_reset_sync.stage[0]$_DFF_P_/D
+   fail port_skew/func/SS/clk: 0.12767 ns (at most 0.05), egr_ch0_lane1_valid$_DFF_P_/CLK at 0.7431, mean 0.6154
+   fail slew/func/TT: 80.704 ps (at most 60), gen_channel[3].gen_west[1].u_west.out_data[14]$_DFF_P_/CLK; 39 of 9386 pins over
+   fail drop/VDD: 6.0243 % (at most 1.8), 42.2 mV at u_channel2 (403.488, 83.704)
+   fail unlisted/func: 684 crossings with no [[crossing]] entry: core_ack (clk) to request (axi_clk) ...
+
+The crossings came from the configuration: its ``related_clocks`` line stood below the ``[vars]`` table and was read as a variable, so ``clk`` and ``axi_clk`` were taken as unrelated. It now stands above the table. The structure items (two constant AXI response bits and 22 unread AXI address, data and strobe bits) are listed under ``[[allow]]`` with the interface's reasons. Neither change has been through a whole run yet.
+
+Against extracted wires the tree is less even than against the estimates that balanced it: the mean arrival at SS is 615 ps and the egress registers stand 128 ps after it. The egress slices' clock gate clones are clocked early against the registers behind them, so their enables from ``egr_chN_ready`` miss setup. The hold misses are scan-in paths, which the hold repair on estimated wires left a few ps short at FF, and ``rst_axi_n`` into the AXI reset synchronizer in the scan modes, where that register is clocked from ``clk`` through the test-mode clock mux. Each calls for an ECO on the routed database; the flow has none yet (a trial that reused sign-off's extraction repaired the partition's misses but its detailed route failed on guides that no longer matched the wires, so it did not land).
+
+IR drop
+~~~~~~~
+
+The drop is 6.02% on VDD and 5.67% on VSS against 1.8%, with the bump array of the specification as the feed points. The worst nodes are exactly the four partitions' centres: the analysis draws each partition's current at one node in the middle of it, in the middle M6 band, where the partition has no supply pin. The top's own cells read up to about 20 mV (2.9%), highest in the north-east strip. How much of this a partition's current spread over its supply pins would leave has not been worked out. The maps below (VDD, then VSS, 0 to the worst node from green to red, grey where the rail has no cell pin) are the top's before any hot-spot fix.
+
+.. image:: brockville_ecc_ir_VDD.png
+
+.. image:: brockville_ecc_ir_VSS.png
+
+Layout
+~~~~~~
+
+M5 (red), M6 (violet) and M7 over the cells, from ``$PYTHON_EXE flow/layout_image.py build/brockville_ecc/8_final.gds runs/brockville_ecc_route.png --size 1200 --layers M5,M6,M7``:
+
+.. image:: brockville_ecc_route.png
+
+========================================= ============
+figure (whole run t14)                    value
+========================================= ============
+cells (top only)                          54,161
+cells over all levels                     152,939
+utilization, as sign-off counts it        78.2%
+power at the workload                     419.8 mW
+wire length                               384,045 um
+M6 wire (the partitions' bands and rows)  55,203 um
+M7 wire                                   5,940 um
+========================================= ============

@@ -1,0 +1,16 @@
+name,figure,value
+brockville_ecc,bench_egress_gbps,256
+brockville_ecc,bench_latency_cycles,12
+brockville_ecc,cell_area_um2,7075.69
+brockville_ecc,core_area_um2,102818
+brockville_ecc,die_area_um2,104517
+brockville_ecc,excepted_endpoints,8
+brockville_ecc,exceptions,10
+brockville_ecc,hold_slack_ns,-0.324254
+brockville_ecc,max_delays_ns,1
+brockville_ecc,period_ns,1
+brockville_ecc,power_mw,419.791
+brockville_ecc,setup_slack_ns,-0.083822
+brockville_ecc,synth_cells,26831
+brockville_ecc,timed_endpoints,82169
+brockville_ecc,wire_length_um,384045

@@ -8,30 +8,44 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size and meet the placement target at SS. The partition is routed, filled and streamed to GDS with its hand-off views, and its first whole `signoff` run ends SIGNOFF FAIL on output setup (-13.0 ps at SS), slew, port skew, clock-pin slew, 14 router violations and IR drop (0.756% against 0.6%); hold is met everywhere ([runs/ecc_channel_signoff.rst](runs/ecc_channel_signoff.rst)). The top has not been routed. Each figure below names the run that made it (see `runs/runs.csv`) and the commit it was made at.
+The design is **not signed off**. Both levels are routed to GDS at full size and have had a whole `signoff` run in every mode and corner; neither passes. The partition's run (b17) fails on 19.6 ps of setup on the `out_ready` paths into the output FIFO's clock gates and on three router violations, and meets its IR drop (0.51% against 0.6%), clocks and every other check ([runs/ecc_channel_signoff.rst](runs/ecc_channel_signoff.rst)). The top's run (t14) fails on setup and hold, IR drop and several items listed in `signoff/pending` ([runs/brockville_ecc_backend.rst](runs/brockville_ecc_backend.rst)). Each figure below names the run that made it (see `runs/runs.csv`) and the commit it was made at.
+
+### RTL freeze
+
+The RTL is frozen at commit b8f2007 (the files under `rtl/` and `macros/`). From here an RTL change needs a reason from a report, a review or a failing test. The outlines that follow from the 48% partition utilization and the top of about 7:2 along the PHY are:
+
+| level | die (um) | area (um2) |
+|---|---|---|
+| `ecc_channel` | 133.92 x 133.92 | 17,935 |
+| `brockville_ecc` | 620.35 x 168.48 (3.7:1) | 104,517 |
+
+### Targets against results
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained egress, power-virus workload: at least 254 GB/s | 256 GB/s | `signoff --only bench`, top bench run `workload`, d8099d8 |
-| head-of-line latency: at most 16 cycles | 12 cycles | same run |
-| bench, every run passes on RTL | 16 of 16 items (12 runs) at both levels | `signoff --only bench`, d8099d8 |
+| sustained egress, power-virus workload: at least 254 GB/s | 256 GB/s | `signoff` bench run `workload`, b17 and t14 at db31bf1 |
+| head-of-line latency: at most 16 cycles | 12 cycles | same runs |
+| bench, every run passes on RTL | 15 of 15 items (partition), 16 of 16 (top) | b17, t14 |
 | mutants: 85% of 30 and 70% of 20 in control | partition 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20, 3 survivors (listed below) | runs tests_ch_mut2 and tests_top_mut2, f9ded57 |
-| coverage: 90% of lines and branches | 99.5% of lines and 99.4% of branches at the top | run tests_top_bench, f9ded57 |
-| partition cells: about 26,000 (bar 52,000) | 33,872 after synthesis, 36,016 placed | `runs/synthesis.rst`, p06 |
-| top's own cells: about 15,000 (bar 30,000) | 26,510 after synthesis, 33,045 placed | t06 at d8099d8 |
-| placed WNS at SS within 5% of the period (-50 ps) | partition +10.3 ps, top -12.3 ps | p06 at 7d7c0a2 RTL, t07 at b4d0fc7 |
-| partition after clock tree and global route, SS | setup +0.3 ps, hold +2.9 ps (estimated parasitics) | partition back end, d8099d8 RTL |
-| SLVT at most 28% of cells | partition 0.30% (final), top 0% (placed) | `make own-targets` on b09, t06 |
-| partition utilization 48% | 46.64% final (cells, taps and macros over the core) | `make own-targets` on b09 |
-| channels at the top at most 12 um | 11.664 um | t07 |
-| clock uncertainty 30 ps setup, 8 ps hold; port budgets | in every SDC; `signoff --early` passes lock, sdc, constrained and exceptions at both levels | `flow/ci_place.sh` |
-| static IR drop: 0.6% in the partition, 1.8% at the top (3% at 1.25 times the power-virus current) | partition 0.756% VDD, 0.754% VSS (maps in runs/); top not measured | partition sign-off run b10 |
-| scan shift and memory BIST in simulation on the final netlists | partition final netlist: pass; top: not routed yet (its placed netlist around the final partition passes both) | `make scan-shift mbist-netlist` on b09 and t06 |
-| setup, hold, DRC, LVS, IR and the rest of a whole sign-off run | partition: SIGNOFF FAIL, items in `signoff/pending`; top: not run | b10 |
+| coverage: 90% of lines and branches, in CI | 99.5% of lines and 99.4% of branches at the top; 100% and 100% of the partition's | tests_top_bench at f9ded57, b17 |
+| partition cells: about 26,000 (bar 52,000) | 34,068 after synthesis, 40,406 final | b17 at db31bf1 |
+| top's own cells: about 15,000 (bar 30,000) | 26,831 after synthesis, 54,161 final, of them about 17,500 hold buffers; 152,939 over all levels | t14 |
+| WNS at SS within 5% of the period (-50 ps) after placement | partition +12.2 ps, top +17.7 ps | b16 at db31bf1, t09 at 73a22ff |
+| setup at SS, whole sign-off (bar 0) | partition -19.6 ps (21 endpoints); top -83.8 ps (238 endpoints, `egr_chN_ready` into the egress clock gates) | b17, t14 |
+| hold, whole sign-off (bar 0) | partition +1.2 ps (FF); top -52.4 ps at FF in `func` (scan-in paths) and -324 ps in the scan modes (`rst_axi_n`) | b17, t14 |
+| port-register skew within 5% of the period at every corner | partition passes; top 127.7 ps (SS), 102.5 (TT), 87.5 (FF) | b17, t14 |
+| clock-pin slew at TT at most 60 ps | partition 33.8 ps; top 80.7 ps on 39 of 9,386 pins | b17, t14 |
+| SLVT at most 28% of cells | partition 0.19%, top 0.07% | b16, t13 |
+| partition utilization 48% | 47.7% final (cells, taps and macros over the core) | b17 |
+| channels at the top at most 12 um | 11.664 um | t13 |
+| global route without overflow; detailed route clean | partition 0 overflow, 3 router violations; top 0 overflow, 0 violations | b16, t13 |
+| static IR drop: 0.6% in the partition, 1.8% at the top | partition 0.509% VDD, 0.502% VSS; top 6.02% VDD, 5.67% VSS (see below) | b17, t14; maps in runs/ |
+| DRC and LVS | no marker outside the stock blocks' rules and LVS passes, at both levels | b17, t14 |
+| whole sign-off | partition SIGNOFF FAIL (slack, routing); top SIGNOFF FAIL, items in `signoff/pending` | b17, t14 |
 
-The four-state check in Icarus finds no control output unknown after reset at either level (`make four-state`, this commit). The flat timing across the hierarchy has not run on the top, which is not routed yet. On the final partition alone it reproduces sign-off b10 (-13.0 ps setup in `func` at SS). "Checks beside sign-off" in the documentation lists what each own check ran on.
+The partition's IR maps before the hot-spot fix (b10, 0.756%) and after it (b17) are in runs/, as are the top's (t14). The top's worst nodes are exactly the four partition centres, where the analysis puts each partition's current at a single node in its middle band, which has no supply pin; the top's own cells read up to about 20 mV (2.9%) in the strips. This figure has not been separated into the top's own share and the partitions' yet.
 
-Open items are listed in `signoff/pending` with their figures. The three mutant survivors at the top are an early response to a MODE write, a reset register of channel 0's pipeline stage stuck inactive, and axi_rdata loading on write answers. The verification plan gives the reason no port check can see each of them.
+Open items are listed in `signoff/pending` with their figures, among them the project's own checks. The three mutant survivors at the top are an early response to a MODE write, a reset register of channel 0's pipeline stage stuck inactive, and axi_rdata loading on write answers. The verification plan gives the reason no port check can see each of them.
 
 ## Building and testing
 
@@ -41,11 +55,12 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the reference model's tests and the check that the committed vectors are current, the decoder's unit bench, `signoff run --only lock,design,bench,mutants` at both levels, the flow through global placement of the partition with its constraint checks, `signoff run --early` at both levels, and the floorplan and scan check.
+It runs the reference model's tests and the check that the committed vectors are current, the decoder's unit bench, `signoff run --only lock,design,bench,mutants` at both levels with coverage at the top, the flow through global placement of the partition with its constraint checks, `signoff run --early` at both levels, and the floorplan and scan check.
 
 | target | what it does |
 |---|---|
-| `make` | both levels through placement, and the partition's views |
+| `make` | both levels through placement |
+| `make ecc_channel-views`, `make brockville_ecc-finish` | the partition to GDS with its hand-off views; the top to GDS |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the project's own checks, with the run times in `build/signoff_times.txt` (hours) |
 | `make model` | the Murphi models of the credit protocol and the release pipeline (outside CI, about 4 minutes) |
 | `make test` | the landing checks above |

@@ -221,6 +221,22 @@ proc output_of {inst} {
   }
 }
 
+# The leaf net whose driver lies nearest to a point, and its distance
+proc nearest_leaf_net {leaf_nets x y} {
+  set best ""
+  set best_distance 1e12
+  foreach entry $leaf_nets {
+    lassign $entry net location
+    lassign $location driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  list $best $best_distance
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -626,17 +642,7 @@ if {$pass eq "tree"} {
     }
     set x [expr {$sum_x / [llength $pins]}]
     set y [expr {$sum_y / [llength $pins]}]
-    set best ""
-    set best_distance 1e12
-    foreach entry $leaf_nets {
-      lassign $entry net location
-      lassign $location driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
+    lassign [nearest_leaf_net $leaf_nets $x $y] best best_distance
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
@@ -664,17 +670,7 @@ if {$pass eq "tree"} {
     set driver [driver_of [$clock_pin getNet]]
     if {$driver eq "" || ![regexp {^clkbuf_\d} [$driver getName]]} continue
     lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 1e12
-    foreach entry $leaf_nets {
-      lassign $entry net location
-      lassign $location driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
+    lassign [nearest_leaf_net $leaf_nets $x $y] best best_distance
     $clock_pin disconnect
     $clock_pin connect $best
     incr moved

@@ -60,7 +60,7 @@ The plan was reviewed against the requirements by reading it through concrete ca
    * - DR-10
      - With the macro row centred, the decoders' flops, syndrome trees and GF logic came to about 55% density south of it at synthesis and 60 to 68% after growth, where the current is densest.
      - moderate
-     - The macro row moves north of the middle, its lower edge at about 55% of the height, and the split follows the density map of the first placement.
+     - The macro row moves north of the middle, its lower edge at about 55% of the height, and the split follows the density map of the first placement. The routed partition put it at 52%, below the upper M6 band (run b16).
      - density map and congestion of the first placement
    * - DR-11
      - With 128-bit records, counters, BIST, mode and scan all running to the far partitions, the M6 bands over ``u_channel0`` were 83% full before repeaters.

@@ -147,7 +147,7 @@ The partition's outline is set from the first synthesis so that its utilization 
 
 The macro area is 8 x 8.36 x 33.6 um = 2,247 um2. The cell area comes from the first synthesis and is recorded in ``runs/synthesis.rst``. We plan for about 120 um square, which holds about 6,900 um2 at 48% and leaves about 4,660 um2 for cells and taps.
 
-The eight macros stand in one row north of the middle, with the row's lower edge at about 55% of the height. Bank 0 takes the west half and bank 1 the east half. The macros have their pins on the west edge in M4, and they are mirrored in pairs so that two macros share one pin channel. The decoders are about 60% of the logic and draw the densest current, so they get the larger area south of the row, pseudo-channel 0 in the south-west and pseudo-channel 1 in the south-east. The release logic, the scoreboard and the output FIFO lie north of the row, next to the egress pins. The exact split follows the density map of the first placement.
+The eight macros stand in one row north of the middle, with the row's lower edge at 52% of the height, so that its top edge stays below the upper reserved M6 band and the strip north of it has room for the output FIFO's head and the egress buffers. Bank 0 takes the west half and bank 1 the east half. The macros have their pins on the west edge in M4, and they are mirrored in pairs so that two macros share one pin channel. The decoders are about 60% of the logic and draw the densest current, so they get the larger area south of the row, pseudo-channel 0 in the south-west and pseudo-channel 1 in the south-east. The release logic, the scoreboard and the output FIFO lie north of the row, next to the egress pins. The exact split follows the density map of the first placement.
 
 ================================== ==========
 pins                               edge

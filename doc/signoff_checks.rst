@@ -153,53 +153,36 @@ The last two plants failed, as every top item does now, on the missing input rat
 Results on final data
 ---------------------
 
-The partition's final data is run b09 (``8_final.odb`` and ``8_final.v``) with the SPEF and netlist that its whole sign-off run b10 extracted and wrote. The top has not been routed yet, so every item that needs the top's final data failed for the missing input, which is the check's correct result. As a preview, the top's scan and BIST benches also ran on the top's placed netlist (t06) around the final partition, with ``CHECK_STAGE_brockville_ecc=5_place``. Those two rows are not final results.
+``make own-checks`` ran on the final data of both levels: the partition of run b16 with its whole sign-off run b17, and the top of run t13 with its whole sign-off run t14, at commit 81282a0. It took 19 minutes on 4 threads.
 
 ===================== ================================================================================== ======
 check                 result                                                                             status
 ===================== ================================================================================== ======
 four-state            RTL of both levels: no checked output unknown from cycle 32 to 400                 pass
-scan-shift            partition b09: 8 chains of 834 and 835 flops shift with the length and parity of   pass
-                      the netlist and the report. Top: no final netlist
-scan-shift (mixed)    top t06 with partition b09: 40 chains (32 through the partitions of 834 and 835    pass
-                      flops, 8 of 1,173 and 1,174 top flops) shift with the length and parity of the
-                      netlists and both reports, in 4 min 17 s
-mbist-netlist         partition b09: 1,297 cycles, nothing failed. Top: no final netlist                 pass
-mbist-netlist (mixed) top t06 with partition b09: done within 2,580 cycles, 0x2, no fail bit             pass
-flat-timing           the partition alone (b10), as a trial of the script: setup -13.0 ps in ``func`` at fail
-                      SS (sign-off b10 gave -12.955 ps on the same ``log_record`` outputs), hold 0.1 ps
-                      at FF, every net annotated. The flat top: no final netlist or SPEF
-own-targets           SLVT 0.30% of 38,775 partition cells; utilization 46.64% (8,097 of 17,361 um2);    fail
-                      clock-path slew N/A. SLVT of the top, channels and port skew: no final database
+scan-shift            40 top chains (32 through the partitions, 834 and 835 flops; 8 top chains) and     pass
+                      the partition's 8 chains shift with the length and parity of the netlists
+mbist-netlist         partition: nothing failed; top: done within 2,580 cycles, ``BIST_STATUS`` 0x2,     pass
+                      no fail bit
+flat-timing           see below                                                                          fail
+own-targets           SLVT 0.21% of 40,406 partition cells and 0.06% of 54,161 top cells; partition      fail
+                      utilization 47.72%; channels 11.664 um; clock-path slew N/A (no SDC sets a
+                      limit); port-register skew across the hierarchy +138.4 ps (SS), +117.4 (TT) and
+                      +105.0 (FF) from the mean, against 50
 ===================== ================================================================================== ======
 
-The partition's flat trial agrees with sign-off b10 in every ``func`` and ``scan_capture`` figure. Sign-off b10 lists the same figures for ``scan_shift`` as for ``scan_capture``, where the flat script gives +2,713.6 ps setup at SS and +1.6 ps hold at FF in ``scan_shift`` (against +2,687.0 and +0.1). We have not traced that difference.
+The flat timing reads every net annotated, and its misses are the top's own:
 
-A dry run of the flat top (top t06 placed, partition b09, estimated parasitics, ideal clocks) read all four partitions and annotated every net. Its worst setup path runs from a partition's last scan flop to a top ``scan_out`` pin over an unbuffered placed wire, which routing repairs, so its figures are not reported.
+============ ====== ============ ==========
+mode         corner setup (ps)   hold (ps)
+============ ====== ============ ==========
+func         SS     -99.7        -24.2
+func         FF     +163.9       -52.4
+scan_shift   SS     +5,962.8     -318.4
+scan_shift   FF     +6,300.1     -197.2
+scan_capture SS     +4,982.2     -313.0
+scan_capture FF     +5,914.0     -202.8
+============ ====== ============ ==========
 
-The port-register skew ran the same way on the top's clock tree (``6_cts`` of the top run after t06, with its hold buffers) around the final partition, with estimated parasitics. It is a preview, not a result, but it shows the skew that neither level's run sees:
+Setup at SS is 16 ps worse than the top's own run (-83.8 ps), because the flat run also times the egress clock gates' enables against the partitions' real clock arrival. The worst port-register pair runs from ``gen_channel[0].u_egress.in_ready`` into the partition's gate clone ``u_channel0/_55481__leaf31``, clocked 165.5 ps apart at SS.
 
-====== =============== ================ ========================== ===================================================================
-corner registers       mean (ps)        worst from the mean (ps)   worst register
-====== =============== ================ ========================== ===================================================================
-SS     12,694          751.9            +143.9                     ``gen_channel[0].gen_pc[0].u_ingress.out_codeword[139]`` (top)
-TT     12,694          594.3            +154.4                     the same
-FF     12,694          503.3            +160.1                     the same
-====== =============== ================ ========================== ===================================================================
-
-The registers spread over 246 ps at SS. The worst single path runs from the top's ingress register ``gen_channel[0].gen_pc[0].u_ingress.out_codeword[56]`` into ``u_channel0/decoder_codeword[56]``, which is clocked 195.7 ps earlier at SS and 211.2 ps earlier at FF. The top's ingress registers come late against the partitions' registers in every corner. On the tree before its hold pass the worst register was 258.6 ps from the mean at SS.
-
-The whole flat timing also ran as a preview on the same top tree, with the partition's extracted SPEF (b10), the top's parasitics estimated from placement and the clocks propagated. Every net was annotated. The misses it found lie inside the top and not across the boundary, so they are paths that the top's own sign-off run also times:
-
-============ ====== ============ ========== ======================================================================================
-mode         corner setup (ps)   hold (ps)  worst path
-============ ====== ============ ========== ======================================================================================
-func         SS     -109.2       -77.3      setup: ``gen_channel[0].u_egress.skid_payload[7]`` to the ``scan_out[36]`` pin
-func         FF     +105.4       -198.8     hold: ``request_address[10]`` (``axi_clk``, 354 ps) to ``counter_held[192]/SI`` (``clk``,
-                                            705 ps)
-scan_shift   SS     +5,908.6     -455.2     hold: ``rst_axi_n`` to ``u_axi_reset_sync.stage[0]``, clocked at 1,183 ps through the
-                                            test-mode clock mux against an input delay at the 669 ps mean
-scan_shift   FF     +6,249.5     -338.0     as at SS
-scan_capture SS     +4,626.5     -446.4     as in ``scan_shift``
-scan_capture FF     +5,697.3     -338.9     as in ``scan_shift``
-============ ====== ============ ========== ======================================================================================
+The scan and BIST benches took about 4 minutes each at the top. The partition-alone flat trial on run b10 had agreed with sign-off b10 in every ``func`` and ``scan_capture`` figure.

@@ -41,6 +41,10 @@ The RTL is frozen at commit b8f2007 (the files under `rtl/` and `macros/`). From
 | global route without overflow; detailed route clean | partition 0 overflow, 3 router violations; top 0 overflow, 0 violations | b16, t13 |
 | static IR drop: 0.6% in the partition, 1.8% at the top | partition 0.509% VDD, 0.502% VSS; top 6.02% VDD, 5.67% VSS (see below) | b17, t14; maps in runs/ |
 | DRC and LVS | no marker outside the stock blocks' rules and LVS passes, at both levels | b17, t14 |
+| scan shift through every chain and memory BIST, on the final netlists | pass at both levels (40 top chains, 8 per partition) | `make own-checks` on b17 and t14, 81282a0 |
+| flat timing across the hierarchy, every mode at SS and FF | setup -99.7 ps in `func` at SS, hold -52.4 ps at FF and -318.4 ps in the scan modes | same run |
+| port-register skew where the hierarchy hides it (5% of the period) | 138.4 ps (SS), 117.4 (TT), 105.0 (FF) from the mean | same run |
+| no control output unknown after reset (Icarus) | passes at both levels | same run |
 | whole sign-off | partition SIGNOFF FAIL (slack, routing); top SIGNOFF FAIL, items in `signoff/pending` | b17, t14 |
 
 The partition's IR maps before the hot-spot fix (b10, 0.756%) and after it (b17) are in runs/, as are the top's (t14). The top's worst nodes are exactly the four partition centres, where the analysis puts each partition's current at a single node in its middle band, which has no supply pin; the top's own cells read up to about 20 mV (2.9%) in the strips. This figure has not been separated into the top's own share and the partitions' yet.

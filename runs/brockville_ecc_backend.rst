@@ -103,3 +103,8 @@ wire length                               384,045 um
 M6 wire (the partitions' bands and rows)  55,203 um
 M7 wire                                   5,940 um
 ========================================= ============
+
+Run t16
+~~~~~~~
+
+A rerun after the configuration fixes (t15 was stopped: it had started while the partition's run b18 emptied its folder, so the top's power analysis took the partitions at 0 W) ends SIGNOFF OPEN in 31 minutes on 10 threads, with the figures of t14. Crossings and structure pass, and every item that fails stands on its row in ``signoff/pending``: slack, clocks, electrical, IR drop, and levels, which follows the partition's own OPEN run (b18). Its figures are recorded in ``runs/signoff.csv``.

@@ -37,3 +37,5 @@ b17,db31bf1,ecc_channel,signoff,-19.6,-144,1.2,0,3,5936.1,whole run of b16: IR 0
 t13,1770b9c,brockville_ecc,route,21.0,0,5.5,0,0,,ingress registers ahead of the mean (15251 hold buffers at the tree and 2258 at global route); crossing buffers in the channels; detailed route clean in 2835 s on 8 threads (a first attempt was killed for memory at 17 violations)
 t14,db31bf1,brockville_ecc,signoff,-83.8,-8125,-324.3,0,0,7075.7,whole run FAIL: setup at egress gate enables; hold on scan-in paths (FF) and rst_axi_n in the scan modes; port skew 127.7 ps; clock slew 80.7 ps; IR 6.02%; DRC and LVS clean; 54161 cells; 43.5 min on 8 threads
 b18,e08d9e0,ecc_channel,signoff,-19.6,-144,1.2,0,3,5936.1,whole run of b16 again with --record and the pending rows of b17: SIGNOFF OPEN (slack and routing); 22.6 min on 6 threads
+t15,d89c3a0,brockville_ecc,signoff,,,,,,,stopped: it started while the partition's run b18 was emptying its folder, so the top's power and IR analysis took the partitions at 0 W (IR read 0.82% and 1.15%); rerun as t16
+t16,d89c3a0,brockville_ecc,signoff,-83.8,-8125,-324.3,0,0,7075.7,whole run with --record after the configuration fixes: SIGNOFF OPEN (ir, slack, clocks, electrical, levels on their pending rows); crossings and structure pass; 31 min on 10 threads

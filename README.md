@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at full size and have had a whole `signoff` run in every mode and corner; neither passes. The partition's last run (b18, recorded in `runs/signoff.csv`) ends SIGNOFF OPEN: it misses by 19.6 ps of setup on the `out_ready` paths into the output FIFO's clock gates and by three router violations, both listed in `signoff/pending`, and meets its IR drop (0.51% against 0.6%), clocks and every other check ([runs/ecc_channel_signoff.rst](runs/ecc_channel_signoff.rst)). The top's run (t14) fails on setup and hold, IR drop and several items listed in `signoff/pending` ([runs/brockville_ecc_backend.rst](runs/brockville_ecc_backend.rst)). Each figure below names the run that made it (see `runs/runs.csv`) and the commit it was made at.
+The design is **not signed off**. Both levels are routed to GDS at full size and have had a whole `signoff` run in every mode and corner; neither passes. The partition's last run (b18, recorded in `runs/signoff.csv`) ends SIGNOFF OPEN: it misses by 19.6 ps of setup on the `out_ready` paths into the output FIFO's clock gates and by three router violations, both listed in `signoff/pending`, and meets its IR drop (0.51% against 0.6%), clocks and every other check ([runs/ecc_channel_signoff.rst](runs/ecc_channel_signoff.rst)). The top's last run (t16, recorded) ends SIGNOFF OPEN: setup and hold, port-register skew and clock-pin slew, one slew miss, IR drop and the partition's open run are listed in `signoff/pending`, and DRC, LVS, routing, crossings and the rest pass ([runs/brockville_ecc_backend.rst](runs/brockville_ecc_backend.rst)). Each figure below names the run that made it (see `runs/runs.csv`) and the commit it was made at.
 
 ### RTL freeze
 
@@ -45,7 +45,7 @@ The RTL is frozen at commit b8f2007 (the files under `rtl/` and `macros/`). From
 | flat timing across the hierarchy, every mode at SS and FF | setup -99.7 ps in `func` at SS, hold -52.4 ps at FF and -318.4 ps in the scan modes | same run |
 | port-register skew where the hierarchy hides it (5% of the period) | 138.4 ps (SS), 117.4 (TT), 105.0 (FF) from the mean | same run |
 | no control output unknown after reset (Icarus) | passes at both levels | same run |
-| whole sign-off | partition SIGNOFF OPEN (slack, routing); top SIGNOFF FAIL, items in `signoff/pending` | b18, t14 |
+| whole sign-off | partition SIGNOFF OPEN (slack, routing); top SIGNOFF OPEN (ir, slack, clocks, electrical, levels); not signed off | b18, t16 |
 
 The partition's IR maps before the hot-spot fix (b10, 0.756%) and after it (b17) are in runs/, as are the top's (t14). The top's worst nodes are exactly the four partition centres, where the analysis puts each partition's current at a single node in its middle band, which has no supply pin; the top's own cells read up to about 20 mV (2.9%) in the strips. This figure has not been separated into the top's own share and the partitions' yet.
 

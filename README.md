@@ -25,22 +25,22 @@ The RTL is frozen at commit b8f2007 (the files under `rtl/` and `macros/`). From
 |---|---|---|
 | sustained egress, power-virus workload: at least 254 GB/s | 256 GB/s | `signoff` bench run `workload`, b17 and t14 at db31bf1 |
 | head-of-line latency: at most 16 cycles | 12 cycles | same runs |
-| bench, every run passes on RTL | 15 of 15 items (partition), 16 of 16 (top) | b17, t14 |
+| bench, every run passes on RTL | 15 of 15 items (partition), 16 of 16 (top) | b18, t16 |
 | mutants: 85% of 30 and 70% of 20 in control | partition 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20, 3 survivors (listed below) | runs tests_ch_mut2 and tests_top_mut2, f9ded57 |
 | coverage: 90% of lines and branches, in CI | 99.5% of lines and 99.4% of branches at the top; 100% and 100% of the partition's | tests_top_bench at f9ded57, b17 |
 | partition cells: about 26,000 (bar 52,000) | 34,068 after synthesis, 40,406 final | b17 at db31bf1 |
 | top's own cells: about 15,000 (bar 30,000) | 26,831 after synthesis, 54,161 final, of them about 17,500 hold buffers; 152,939 over all levels | t14 |
 | WNS at SS within 5% of the period (-50 ps) after placement | partition +12.2 ps, top +17.7 ps | b16 at db31bf1, t09 at 73a22ff |
-| setup at SS, whole sign-off (bar 0) | partition -19.6 ps (21 endpoints); top -83.8 ps (238 endpoints, `egr_chN_ready` into the egress clock gates) | b17, t14 |
-| hold, whole sign-off (bar 0) | partition +1.2 ps (FF); top -52.4 ps at FF in `func` (scan-in paths) and -324 ps in the scan modes (`rst_axi_n`) | b17, t14 |
-| port-register skew within 5% of the period at every corner | partition passes; top 127.7 ps (SS), 102.5 (TT), 87.5 (FF) | b17, t14 |
-| clock-pin slew at TT at most 60 ps | partition 33.8 ps; top 80.7 ps on 39 of 9,386 pins | b17, t14 |
+| setup at SS, whole sign-off (bar 0) | partition -19.6 ps (21 endpoints); top -83.8 ps (238 endpoints, `egr_chN_ready` into the egress clock gates) | b18, t16 |
+| hold, whole sign-off (bar 0) | partition +1.2 ps (FF); top -52.4 ps at FF in `func` (scan-in paths) and -324 ps in the scan modes (`rst_axi_n`) | b18, t16 |
+| port-register skew within 5% of the period at every corner | partition passes; top 127.7 ps (SS), 102.5 (TT), 87.5 (FF) | b18, t16 |
+| clock-pin slew at TT at most 60 ps | partition 33.8 ps; top 80.7 ps on 39 of 9,386 pins | b18, t16 |
 | SLVT at most 28% of cells | partition 0.19%, top 0.07% | b16, t13 |
 | partition utilization 48% | 47.7% final (cells, taps and macros over the core) | b17 |
 | channels at the top at most 12 um | 11.664 um | t13 |
 | global route without overflow; detailed route clean | partition 0 overflow, 3 router violations; top 0 overflow, 0 violations | b16, t13 |
-| static IR drop: 0.6% in the partition, 1.8% at the top | partition 0.509% VDD, 0.502% VSS; top 6.02% VDD, 5.67% VSS (see below) | b17, t14; maps in runs/ |
-| DRC and LVS | no marker outside the stock blocks' rules and LVS passes, at both levels | b17, t14 |
+| static IR drop: 0.6% in the partition, 1.8% at the top | partition 0.509% VDD, 0.502% VSS; top 6.02% VDD, 5.67% VSS (see below) | b18, t16; maps from b17 and t14 in runs/ |
+| DRC and LVS | no marker outside the stock blocks' rules and LVS passes, at both levels | b18, t16 |
 | scan shift through every chain and memory BIST, on the final netlists | pass at both levels (40 top chains, 8 per partition) | `make own-checks` on b17 and t14, 81282a0 |
 | flat timing across the hierarchy, every mode at SS and FF | setup -99.7 ps in `func` at SS, hold -52.4 ps at FF and -318.4 ps in the scan modes | same run |
 | port-register skew where the hierarchy hides it (5% of the period) | 138.4 ps (SS), 117.4 (TT), 105.0 (FF) from the mean | same run |

@@ -105,3 +105,9 @@ min = 254.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: 620.35 x 168.48 um, four partitions in a row with
+# channels under 12 um, about 7:2 along the PHY
+[[goal]]
+figure = "die_area_um2"
+max = 104517

@@ -32,3 +32,8 @@ name = ["clk"]
 modes = ["scan_shift", "scan_capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 133.92 um square, from the 48% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17935

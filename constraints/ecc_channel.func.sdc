@@ -32,12 +32,10 @@ set_input_delay {*}$clk_ports -min 0 [get_ports {in_pc*_valid in_pc*_codeword* i
 set_output_delay {*}$clk_ports -max 500 [get_ports {in_ready in_release*}]
 set_output_delay {*}$clk_ports -min 0 [get_ports {in_ready in_release*}]
 
-# Egress to the top's slice. out_ready comes straight from the slice's ready
-# flop, which stands over the pin, and pops the output FIFO with 400 ps of
-# the cycle inside.
+# Egress to and from the top's slice
 set_output_delay {*}$clk_ports -max 500 [get_ports out_lane*]
 set_output_delay {*}$clk_ports -min 0 [get_ports out_lane*]
-set_input_delay {*}$clk_ports -max 600 [get_ports out_ready]
+set_input_delay {*}$clk_ports -max 500 [get_ports out_ready]
 set_input_delay {*}$clk_ports -min 0 [get_ports out_ready]
 
 # Log records. The partition keeps 300 ps, so the top has 700 ps from the

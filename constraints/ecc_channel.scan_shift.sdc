@@ -34,12 +34,10 @@ set_input_delay {*}$clk_ports -min 0 [get_ports {in_pc*_valid in_pc*_codeword* i
 set_output_delay {*}$clk_ports -max 5000 [get_ports {in_ready in_release*}]
 set_output_delay {*}$clk_ports -min 0 [get_ports {in_ready in_release*}]
 
-# Egress to the top's slice. out_ready comes straight from the slice's ready
-# flop, which stands over the pin, and pops the output FIFO with 40% of the
-# cycle inside.
+# Egress to and from the top's slice
 set_output_delay {*}$clk_ports -max 5000 [get_ports out_lane*]
 set_output_delay {*}$clk_ports -min 0 [get_ports out_lane*]
-set_input_delay {*}$clk_ports -max 6000 [get_ports out_ready]
+set_input_delay {*}$clk_ports -max 5000 [get_ports out_ready]
 set_input_delay {*}$clk_ports -min 0 [get_ports out_ready]
 
 # Log records. The partition keeps 30% of the cycle, so the top has 70% from the

@@ -266,7 +266,7 @@ port                                    dir   width description
 ``out_laneL_data``                      out   256
 ``out_laneL_tag``                       out   8
 ``out_laneL_status``                    out   2
-``out_ready``                           in    1     pops the output FIFO head; straight from the top's egress slice register
+``out_ready``                           in    1     ready of the top's egress slice; the head is popped one cycle later
 ``log_valid``                           out   1     one-cycle pulse: ``log_record`` holds a new record
 ``log_record``                          out   45    bits [44:0] of the log record
 ``log_ready``                           in    1     one-cycle pulse: the top's place for this channel is free again
@@ -287,7 +287,7 @@ port                                    dir   width description
 ``scan_out``                            out   8
 ======================================= ===== ===== ==================================================================
 
-Every output comes from a register. Every input lands on a register, except ``out_ready``, which pops the output FIFO directly. Between a partition and the register file, counters, error log and BIST controller, every signal passes one register stage each way for channel 0 and two for channels 1 to 3. The log handshake works at any delay between the partition and the top: the partition sends a record with a one-cycle ``log_valid`` only while it holds a send credit, which it spends on the send and gets back with each one-cycle ``log_ready``. It has one credit after reset. The top returns ``log_ready`` when it has moved the record out of the channel's place. A channel therefore sends at most one record every 6 cycles (channel 0) or 8 cycles (channels 1 to 3). When both pseudo-channels have a record waiting, the one that did not send last goes first, starting with pseudo-channel 0 after reset. A single waiting record is sent as soon as the partition holds a credit.
+Every output comes from a register and every input lands on one. ``out_ready`` is registered before it pops the output FIFO, so the egress handshake between the partition and the top has a ready latency of one cycle: the head pair moves to the top in cycle t exactly when ``out_lane0_valid`` is high in cycle t and ``out_ready`` was high in cycle t-1. The top must take that pair whatever its ready shows in cycle t. After reset the head is popped only once ``out_ready`` has been high for a cycle with the partition out of reset. While the head is not popped, the outputs hold. ``out_lane1_valid`` is high only with ``out_lane0_valid``, and lane 0 carries the older granule. Between a partition and the register file, counters, error log and BIST controller, every signal passes one register stage each way for channel 0 and two for channels 1 to 3. The log handshake works at any delay between the partition and the top: the partition sends a record with a one-cycle ``log_valid`` only while it holds a send credit, which it spends on the send and gets back with each one-cycle ``log_ready``. It has one credit after reset. The top returns ``log_ready`` when it has moved the record out of the channel's place. A channel therefore sends at most one record every 6 cycles (channel 0) or 8 cycles (channels 1 to 3). When both pseudo-channels have a record waiting, the one that did not send last goes first, starting with pseudo-channel 0 after reset. A single waiting record is sent as soon as the partition holds a credit.
 
 Memories
 --------

@@ -60,11 +60,10 @@ proc port_bits {item} {
 }
 
 # One group of pins, centred at a coordinate along its edge, on every
-# pin_pitch_tracks-th track of the edge's layer
-proc place_pin_group {edge centre items} {
-  global pin_pitch_tracks
+# tracks-th track of the edge's layer
+proc place_pin_group {edge centre items tracks} {
   set names [concat {*}[lmap item $items { port_bits $item }]]
-  set pitch [expr {0.048 * $pin_pitch_tracks}]
+  set pitch [expr {0.048 * $tracks}]
   set first [expr {$centre - ([llength $names] - 1) * $pitch / 2}]
   set first [expr {0.012 + round(($first - 0.012) / 0.048) * 0.048}]
   set position $first

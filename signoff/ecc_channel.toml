@@ -10,15 +10,7 @@ gds = "build/ecc_channel/8_final.gds"
 # Port budgets, against the mean clock arrival at the port registers. The
 # partition keeps half of the cycle each way, as a share of the period so
 # that one entry serves the test modes too.
-# out_ready pops the output FIFO straight from the top's slice flop, which
-# stands over the pin: 40% of the cycle inside. The log ports face the top's
-# channel registers: 30% inside.
-[[timing.port]]
-name = ["out_ready"]
-input_pct = [0.0, 60.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
+# The log ports face the top's channel registers: 30% inside.
 [[timing.port]]
 name = ["log_ready"]
 input_pct = [0.0, 70.0]

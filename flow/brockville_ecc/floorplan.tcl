@@ -71,7 +71,7 @@ set south_pins [list [list [expr {($west_region + 2 * $partition_size + 1.5 * $p
 set pin_pitch_tracks 3
 
 proc place_level_pins {report} {
-  global channel_pin_map die_width die_height south_pins west_pins
+  global channel_pin_map die_width die_height south_pins west_pins pin_pitch_tracks
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -107,7 +107,7 @@ proc place_level_pins {report} {
   foreach {edge groups} [list south $south_pins west $west_pins] {
     foreach group $groups {
       set length [expr {$edge eq "west" ? $die_height : $die_width}]
-      lassign [place_pin_group $edge [expr {[lindex $group 0] * $length}] [lindex $group 1]] from to
+      lassign [place_pin_group $edge [expr {[lindex $group 0] * $length}] [lindex $group 1] $pin_pitch_tracks] from to
       puts $report [format "%-6s %8.3f %8.3f  %s" $edge $from $to [join [lindex $group 1]]]
     }
   }

@@ -77,10 +77,13 @@ set south_pins {
         mbist_start mbist_busy mbist_refused mbist_fail scan_en scan_in scan_out}}
   {0.75 {in_pc1_valid in_pc1_tag in_pc1_severity in_pc1_codeword}}
 }
+# Each egress lane spreads over half the width at five tracks a pin, so that
+# the output FIFO head and the top's slice above it lie in an even row and
+# not in two humps (runs b18 and t13).
 set north_pins {
-  {0.25 {out_lane0_valid out_lane0_tag out_lane0_status out_lane0_data}}
+  {0.25 {out_lane0_valid out_lane0_tag out_lane0_status out_lane0_data} 5}
   {0.5 {out_ready}}
-  {0.75 {out_lane1_valid out_lane1_tag out_lane1_status out_lane1_data}}
+  {0.75 {out_lane1_valid out_lane1_tag out_lane1_status out_lane1_data} 5}
 }
 # Log ports share the three bands, where the top's log wires run
 set west_pins {
@@ -91,7 +94,7 @@ set west_pins {
 set pin_pitch_tracks 3
 
 proc place_level_pins {report} {
-  global die_width die_height m6_bands
+  global die_width die_height m6_bands pin_pitch_tracks
   foreach edge {south north west} {
     global ${edge}_pins
     foreach group [set ${edge}_pins] {
@@ -104,7 +107,8 @@ proc place_level_pins {report} {
         set centre [expr {[lindex $group 0] * $length}]
         set items [lindex $group 1]
       }
-      lassign [place_pin_group $edge $centre $items] from to
+      set tracks [expr {[llength $group] > 2 ? [lindex $group 2] : $pin_pitch_tracks}]
+      lassign [place_pin_group $edge $centre $items $tracks] from to
       puts $report [format "%-6s %8.3f %8.3f  %s" $edge $from $to [join $items]]
     }
   }

@@ -3,6 +3,8 @@
 // FIFO, log records, event counts and memory BIST of the buffer macros.
 // Granules are checked in cycle 2, decoded in cycles 2 to 7, written in cycle 8,
 // released in cycle 9, read in cycle 10 and shown at the outputs in cycle 11.
+// out_ready lands on a flop, so the FIFO head is popped in the cycle after the
+// top raised it, and the top's slice counts on that.
 module ecc_channel #(
   parameter int ENTRIES = 128
 ) (
@@ -221,6 +223,15 @@ module ecc_channel #(
 
   // Output FIFO
   logic fifo_busy;
+  logic pop_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pop_ready <= 1'b0;
+    end else begin
+      pop_ready <= out_ready;
+    end
+  end
 
   ecc_output_fifo u_output_fifo (
     .clk              (clk),
@@ -233,7 +244,7 @@ module ecc_channel #(
     .write_status     (read_status),
     .bank0_data       (bank_data[0]),
     .bank1_data       (bank_data[1]),
-    .out_ready        (out_ready),
+    .out_ready        (pop_ready),
     .has_room         (has_room),
     .busy             (fifo_busy),
     .out_lane0_valid  (out_lane0_valid),

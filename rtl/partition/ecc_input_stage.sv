@@ -71,13 +71,13 @@ module ecc_input_stage #(
       end
     end
 
+    // The payload loads every cycle and is read only beside arrived. Gated
+    // by in_valid, it would put an input port on a clock-gate enable.
     always_ff @(posedge clk) begin
-      if (in_valid[pc]) begin
-        decoder_codeword[pc] <= in_codeword[pc];
-        decoder_severity[pc] <= in_severity[pc];
-        tag <= in_tag[pc];
-        decoder_mode[pc] <= cfg_mode;
-      end
+      decoder_codeword[pc] <= in_codeword[pc];
+      decoder_severity[pc] <= in_severity[pc];
+      tag <= in_tag[pc];
+      decoder_mode[pc] <= cfg_mode;
     end
 
     assign decoder_tag[pc] = tag;

@@ -106,16 +106,33 @@ module axi_lite_slave (
     end
   end
 
+  // Request registers. The gates open on the registered ready, and the
+  // valid pins only select the data. Written as logic, the hold term keeps
+  // the valid pins out of the clock-gate enables.
+  logic [15:2] take_write_address;
+  logic [15:2] take_read_address;
+  logic [15:2] keep_address;
+  logic [17:0] take_write_data;
+  logic [17:0] keep_write_data;
+
+  assign take_write_address = {14{write_taken}};
+  assign take_read_address = {14{read_taken}};
+  assign keep_address = {14{!write_taken && !read_taken}};
+  assign take_write_data = {18{write_taken}};
+  assign keep_write_data = {18{!write_taken}};
+
   always_ff @(posedge clk) begin
-    if (write_taken || read_taken) begin
-      request_address <= write_taken ? axi_awaddr[15:2] : axi_araddr[15:2];
+    if (write_ready || axi_arready) begin
+      request_address <= take_write_address & axi_awaddr[15:2]
+                       | take_read_address & axi_araddr[15:2]
+                       | keep_address & request_address;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_taken) begin
-      request_data <= axi_wdata[15:0];
-      request_strobe <= axi_wstrb[1:0];
+    if (write_ready) begin
+      {request_data, request_strobe} <= take_write_data & {axi_wdata[15:0], axi_wstrb[1:0]}
+                                      | keep_write_data & {request_data, request_strobe};
     end
   end
 

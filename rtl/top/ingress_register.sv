@@ -22,12 +22,13 @@ module ingress_register (
     end
   end
 
+  // The payload loads every cycle, since the valid pin is its only enable and
+  // an input port must not reach a clock-gate enable. The partition reads it
+  // only beside out_valid.
   always_ff @(posedge clk) begin
-    if (pin_valid) begin
-      out_codeword <= pin_codeword;
-      out_severity <= pin_severity;
-      out_tag <= pin_tag;
-    end
+    out_codeword <= pin_codeword;
+    out_severity <= pin_severity;
+    out_tag <= pin_tag;
   end
 
 endmodule

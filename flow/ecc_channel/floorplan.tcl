@@ -102,12 +102,13 @@ proc place_level_pins {report} {
         lassign [lindex $m6_bands [lindex $group 1]] low high
         set centre [expr {($low + $high) / 2}]
         set items [lindex $group 2]
+        set tracks $pin_pitch_tracks
       } else {
         set length [expr {$edge eq "west" ? $die_height : $die_width}]
         set centre [expr {[lindex $group 0] * $length}]
         set items [lindex $group 1]
+        set tracks [expr {[llength $group] > 2 ? [lindex $group 2] : $pin_pitch_tracks}]
       }
-      set tracks [expr {[llength $group] > 2 ? [lindex $group 2] : $pin_pitch_tracks}]
       lassign [place_pin_group $edge $centre $items $tracks] from to
       puts $report [format "%-6s %8.3f %8.3f  %s" $edge $from $to [join $items]]
     }

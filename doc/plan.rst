@@ -27,7 +27,7 @@ Each pseudo-channel has its own decoder, and each decoder writes one bank of the
 ===== ================= ===========================================================================================
 cycle stage             work
 ===== ================= ===========================================================================================
-0     ingress register  The top's register in the south strip captures the pins. Its valid flop is clocked in every cycle and reset, and only the payload is clock gated.
+0     ingress register  The top's register in the south strip captures the pins. Its valid flop is reset, and both the valid and the payload are clocked in every cycle.
 1     partition input   The input register takes the codeword, severity, tag and the channel's correction mode.
 2     syndrome          S0 to S3, each bit an XOR of about half the codeword. The tag checks run alongside and reserve the entry.
 3, 4  key equation      Peterson's direct solution for t = 2 (determinant, GF inverse, locator coefficients, error count).
@@ -64,9 +64,13 @@ Every entry is one of the controller's credits. A release count passes through t
 Output FIFO
 ~~~~~~~~~~~
 
-The partition's output FIFO has three places, and each place holds one pair (one or two granules). The top's egress slice is a two-entry skid buffer whose ready is a flop, and that flop drives ``out_ready``, which pops the FIFO head directly. The release counts free places, including the pair that is in the read stage.
+The partition's output FIFO has three places, and each place holds one pair (one or two granules). The release counts free places, including the pair that is in the read stage. The size follows from the loop. A place taken by a release holds its pair for two cycles, one in the read stage and one at the FIFO head, where a pop frees it. The release sees the freed place one cycle later, so each place serves one pair every three cycles, and three places sustain one pair per cycle.
 
-The size follows from the loop. A place taken by a release holds its pair for two cycles, one in the read stage and one at the FIFO head, where a high ready pops it. The release sees the freed place one cycle later, so each place serves one pair every three cycles, and three places sustain one pair per cycle.
+No input port may reach a clock-gate enable in the same cycle, because a gate's enable is checked against the gate's own clock, which comes earlier than its registers' clock, so a port path into an enable spends its budget twice. (Before this rule the enables of the FIFO missed setup by 19.6 ps at SS from ``out_ready`` in run b18, and those of the egress slices by 83.8 ps from ``egr_chN_ready`` in run t16.) The partition therefore registers ``out_ready`` and pops the FIFO head one cycle after the top raised it. The handshake between the partition and the top's egress slice has a ready latency of one cycle: a pair moves in cycle t when the FIFO head is valid in cycle t and the slice's ready was high in cycle t-1.
+
+The egress slice of each channel holds three pairs: a main entry that drives the pins and two skid entries. A pair may still arrive in the cycle after the slice lowers its ready, so ready stays high only while the pairs held after this cycle, plus one that may arrive next cycle, plus one more, fit in three places. In the steady state with the fabric ready, the main entry holds one pair, one arrives in every cycle and ready stays high, so the slice passes one pair per cycle. When the fabric's ready falls, the slice takes at most two more pairs, which is the loop from its ready through the partition's register to the FIFO's pop. On the pin side the handshake is the ordinary one, and the pin's ready selects the main entry's next data. The clock gates of the slice open on flops only (the main entry's gate on a held or arriving pair), so the pin reaches data selects but no gate.
+
+The ingress payload registers at the top and the partition's input registers are clocked in every cycle. Their only enable would be the valid that arrives with the data at a port, and the valid flop beside them tells the logic behind whether the payload is a granule. The AXI slave's request registers open their gates on its registered ready, and the valid inputs select their data.
 
 When the fabric lowers ready, the FIFO fills and the release stops. Valid entries then collect in the buffer until the controller runs out of credits and stops sending. Ingress flow control is thus carried entirely by the credits, and ``ing_chN_ready`` is low only in reset and during memory BIST.
 
@@ -79,7 +83,7 @@ Top units
 unit                            clock                     contents
 =============================== ========================= ==============================================================================
 ingress registers               ``clk``                   8 x 299 bits in the south strip, each under the partition that it feeds, and the registers of ``ing_chN_ready`` and ``ing_chN_release``
-egress slices                   ``clk``                   one two-entry skid buffer of two lanes per channel, with a registered ready, in the north strip
+egress slices                   ``clk``                   one three-pair register slice per channel (a main entry and two skid entries of two lanes), with a registered ready, in the north strip
 AXI slave and register file     ``axi_clk`` and ``clk``   AXI4-Lite slave on ``axi_clk``, registers in the core domain
 counters                        ``clk``                   six 32-bit saturating counters per channel, fed by per-cycle counts, with a snapshot per channel
 error log                       ``clk``                   256 records of 128 bits in two ``fakeram_256x64`` macros, one record per cycle, in round-robin over the four channels
@@ -125,15 +129,7 @@ AXI4-Lite   ``axi_clk`` 1,100 ps   1,100 ps    2,000 - 30 - 1,100 = 870 ps
 
 The outputs to the controller, ``ing_chN_ready`` and ``ing_chN_release``, are registered in the top's south strip. Driven straight from the partition, they would have 520 ps at the pin for a path that can already use 500 ps inside the partition, which leaves nothing for the route across the strip. The extra register lengthens the credit loop by one cycle, which the buffer easily absorbs.
 
-Every partition output comes from a register and every input lands on one, so the partition's boundary is budgeted at 500 ps outside each way. The one exception is ``out_ready``, which runs from the top's slice flop straight to the FIFO pop and gets 300 ps inside the partition.
-
-=================== ============================ ==========================
-path                outside the partition        inside the partition
-=================== ============================ ==========================
-registered input    500 ps                       470 ps
-registered output   500 ps                       470 ps
-``out_ready``       670 ps                       300 ps
-=================== ============================ ==========================
+Every partition output comes from a register and every input lands on one, so the partition's boundary is budgeted at 500 ps outside each way, and 470 ps are left inside. The log ports face the top's channel registers and keep 300 ps inside.
 
 Floorplan
 ---------
@@ -176,6 +172,19 @@ total                  566        total             162
 ====================== ========== ================= ==========
 
 The west region holds the AXI slave, the register file, the counters, the log macros and the MBIST controller. The channels hold the repeaters and pipeline registers of the buses on the M6 bands. The top routes signals up to M7, and M8 and M9 carry power.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The top's clock runs over a 620 um die whose registers lie in four places: the south strip (ingress registers), the north strip (egress slices), the west region (AXI slave, register file, counters, log, BIST) and the channels (log pipeline registers). A stock tree builder balances such a spread poorly, and padding its early branches with chains of delay cells gave skew that changed from corner to corner, because cell-heavy and wire-heavy branches scale differently. The top therefore has a clock structure of its own, built by ``flow/brockville_ecc/cts.tcl`` from the floorplan and the placed registers, in which every path from ``clk`` to a register has the same makeup.
+
+* Root and trunk. ``clk`` enters at the south edge in the channel between ``u_channel1`` and ``u_channel2``. A driver at the pin feeds the trunk, which runs up that channel to the root node at the centre of all taps.
+* Taps. The clock sinks (registers and clock-gate clones) are shared out between the regions in proportion to their number, and each region's sinks are cut into equal runs along it, one tap for every 120 to 130 sinks. The 32 taps of ``clk`` are split first into the south half and the north half and then, level by level, at the median of the longer side, so that every tap sits five levels below the root node.
+* Branches. Every branch of one level carries the same number of repeaters, one for every 100 um of that level's longest branch, so every path from the pin to a tap passes the same eleven drivers (``BUFx16f``, the tap drivers sized as below). The structure's nets have double width and spacing and are left alone by timing repair.
+* Below the taps. A clock-gate clone takes the tap's net directly, and the ungated registers hang in clusters of at most 20 registers and 20 um on a leaf buffer (``BUFx12``), so every register has exactly one driver between its tap and its clock pin. The tree builder is not used.
+* Tap drivers are sized (from ``BUFx4f`` to ``BUFx24``) until each tap's registers lie within 6 ps of the mean, because the taps carry between 16 and 54 loads.
+* Partitions. A partition's registers are clocked its own latency after its clock pin (217 ps at SS, 162 ps at TT and 131 ps at FF, from its hand-off views). Each pin therefore has a driver of its own under the pin, fed from the node of the structure whose arrival is earlier by that latency. Because the partition's own tree is made of the same kind of buffers and wires, the difference holds at every corner.
+* AXI domain. The AXI registers lie behind the test-mode clock mux. Below the mux they have a tap of their own with leaf buffers like every other tap. In the test modes the mux takes ``clk`` from the node of the structure at which the AXI registers then meet the ``clk`` registers. In ``func``, ``axi_clk`` reaches the mux through repeaters of the structure's makeup (``BUFx16f`` every 100 um, on a path up and down the west region), as many as bring it to the same arrival at the mux.
 
 Power grid and IR drop
 ----------------------

@@ -572,9 +572,16 @@ if {$pass eq "tree"} {
       lappend clock_root_nets [[[output_of [$iterm getInst]] getNet] getName]
     }
   }
-  clock_tree_synthesis -clk_nets $clock_root_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+  # A level may build its own clock distribution down to taps, and leave
+  # only the taps' subtrees to the tree builder
+  if {[llength [info procs build_clock_structure]]} {
+    set clock_root_nets [build_clock_structure]
+  }
+  if {[llength $clock_root_nets]} {
+    clock_tree_synthesis -clk_nets $clock_root_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
+      -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+      -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+  }
 
   # Useful skew: clones of the named gates take their clock through a chain
   # of buffers, one chain for the clones of a gate on the same leaf net
@@ -715,6 +722,13 @@ if {$pass eq "tree"} {
   estimate_parasitics -placement
   report_stage 6_2_before_hold FF
 
+  # A level may free the kit's hold buffers (HB*xp67), which the general
+  # dont-use list bars, for this repair only
+  if {[info exists hold_cells]} {
+    foreach pattern $hold_cells {
+      unset_dont_use [get_lib_cells */$pattern]
+    }
+  }
   repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
   detailed_placement
   check_placement -verbose

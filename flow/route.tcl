@@ -127,6 +127,13 @@ if {$pass eq "global"} {
   constrain
   set_flow_dont_use
   report_stage 7_2_before_hold FF
+  # A level may free the kit's hold buffers (HB*xp67), which the general
+  # dont-use list bars, for this repair only
+  if {[info exists hold_cells]} {
+    foreach pattern $hold_cells {
+      unset_dont_use [get_lib_cells */$pattern]
+    }
+  }
   repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
   reroute_changed
   estimate_parasitics -global_routing

@@ -21,6 +21,11 @@ set port_buffer_distance 50
 set cts_setup_margin 10
 set cts_hold_margin 6
 set hold_buffer_percent 60
+
+# Hold repair may use the kit's delay cells: each HB cell does the work of
+# two to four plain buffers on the ingress inputs, whose registers take
+# their pins 0 ps after the mean clock arrival
+set hold_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}
 set repair_slew_margin 20
 set repair_cap_margin 20
 
@@ -40,26 +45,24 @@ array set late_cells {
 set gate_delay_buffer BUFx2_ASAP7_75t_R
 set gate_delays {}
 
-# Partition feed and balance. The partitions' clock pins lie symmetric about
-# clk, 73 and 218 um away, so one buffer at the pin drives two branch
-# buffers, each midway between its pair of partitions. The partitions'
-# registers are clocked their own latency after the pin (the hand-off views'
-# .latency files), so the top's own tree is delayed until its mean arrival
-# meets theirs, and axi_clk's tree until it meets clk's.
-set feed_buffer BUFx12_ASAP7_75t_L
-set feed_height 8.64
-set delay_stage BUFx4_ASAP7_75t_L
-set delay_stage_limit 24
-set leaf_target_quantile 0.9
-set leaf_tolerance 15
-set leaf_stage_delay 24
-
-# The ingress registers take their inputs 0 ps after the mean arrival at the
-# earliest, and with 5% derates on a 650 ps tree they must be clocked about
-# 40 ps ahead of the mean to hold them. Level with it, every input bit needed
-# a chain of hold buffers (2,304 endpoints at FF, run t12).
-set leaf_early_registers {u_ingress\.}
-set leaf_early_advance 45
+# Clock structure. Above the taps the top's clock is a balanced binary tree
+# of pre-placed drivers, built by us, down to leaf buffers that serve
+# clusters of registers. Each region (south strip, north strip, west region, each channel)
+# gets taps in proportion to its sinks, every tap serving about the same
+# number in one stretch of its region, so the subtrees below the taps are
+# alike. The taps are paired by halving the set along its longer side, so
+# every tap sits exactly tap_levels drivers below the root, and every branch
+# of one level carries the same number of repeaters, so every path from clk
+# to a tap has the same makeup.
+set structure_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set tap_sinks 150
+set repeater_spacing 100.0
+set leaf_buffer BUFx12_ASAP7_75t_L
+set leaf_cluster_size 20
+set leaf_cluster_diameter 20.0
+set leaf_count 0
+set clock_ndr clock_structure
 
 proc new_clock_cell {master name input location} {
   set block [ord::get_db_block]
@@ -73,192 +76,721 @@ proc new_clock_cell {master name input location} {
   return $net
 }
 
-proc pin_arrival {pin} {
-  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise]
-  sta::time_sta_ui [lindex [dict get $times clk] 1]
+# Cells stand only in the strips, the west region and the channels: a point
+# over a partition moves to the nearest of them
+proc legal_point {x y} {
+  global partition_boxes die_width die_height
+  foreach box $partition_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x0 - 1.5}] $y] [list [expr {$x1 + 1.5}] $y] \
+      [list $x [expr {$y0 - 2.0}]] [list $x [expr {$y1 + 2.0}]]]
+    set best ""
+    set best_distance 1e9
+    foreach move $moves {
+      lassign $move mx my
+      if {$mx < 1.5 || $mx > $die_width - 1.5} continue
+      set distance [expr {abs($mx - $x) + abs($my - $y)}]
+      if {$distance < $best_distance} {
+        set best $move
+        set best_distance $distance
+      }
+    }
+    return $best
+  }
+  list $x $y
 }
 
-proc measure_clocks {} {
-  global partition_pins
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set sum 0.0
-  foreach pin $partition_pins {
-    set sum [expr {$sum + [pin_arrival $pin]}]
-  }
-  list [expr {$sum / [llength $partition_pins]}] [mean_clock_arrival clk] [mean_clock_arrival axi_clk]
+proc um_location {point} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lmap value $point { expr {round($value * $dbu)} }
 }
 
-# Moves the loads of net behind one more delay stage: those named in only,
-# or else all but those named in keep
-proc add_delay_stage {net keep only location index} {
-  global delay_stage
-  set loads {}
-  foreach iterm [$net getITerms] {
-    set name [[$iterm getInst] getName]
-    if {![$iterm isInputSignal]} continue
-    if {[llength $only] ? $name in $only : $name ni $keep} {
-      lappend loads $iterm
-    }
-  }
-  set output [new_clock_cell $delay_stage clkdelay_$index $net $location]
-  foreach iterm $loads {
-    set mterm [$iterm getMTerm]
-    set inst [$iterm getInst]
-    $iterm disconnect
-    [$inst findITerm [$mterm getName]] connect $output
-  }
-  return $output
+proc structure_cell {master name input point} {
+  global structure_nets
+  set net [new_clock_cell $master $name $input [um_location [legal_point {*}$point]]]
+  lappend structure_nets $net
+  return $net
 }
 
-# Leaf balance. Across the 620 um die the tree builder left the registers
-# between 323 and 668 ps at SS, the west region latest. The registers of each
-# clock driver (leaf buffer or gate clone) that are early on average move
-# behind a chain of delay stages on that driver's net, up to the late
-# registers' mean. Other loads of the net stay where they are, so no chain
-# adds to another.
-proc balance_leaves {} {
-  global delay_stage leaf_target_quantile leaf_tolerance leaf_stage_delay leaf_early_registers leaf_early_advance
-  set block [ord::get_db_block]
-  estimate_parasitics -placement
-  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
-  set groups {}
-  dict for {pin corners} $latencies {
-    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
-    set driver [driver_of [$iterm getNet]]
-    if {$driver eq ""} continue
-    dict lappend groups [$driver getName] [list [sta::time_sta_ui [lindex $corners 1]] $iterm]
+# A branch from a driver's net to a new driver, through repeaters spread
+# along a route that turns once, in the channel or strip where it can
+proc structure_branch {input from to repeaters name master} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set corner [list $x0 $y1]
+  if {[legal_point {*}$corner] ne $corner} {
+    set corner [list $x1 $y0]
   }
-  set means {}
-  dict for {name members} $groups {
-    set times [lmap member $members { lindex $member 0 }]
-    dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  set sorted [lsort -real [dict values $means]]
-  set target [lindex $sorted [expr {int($leaf_target_quantile * ([llength $sorted] - 1))}]]
-  set added 0
-  set padded 0
-  dict for {name mean} $means {
-    set members [dict get $groups $name]
-    set goal $target
-    if {[regexp $leaf_early_registers [[[lindex $members 0 1] getInst] getName]]} {
-      set goal [expr {$target - $leaf_early_advance}]
-    }
-    set stages [expr {round(($goal - $mean) / $leaf_stage_delay)}]
-    if {$goal - $mean < $leaf_tolerance || $stages < 1} continue
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      lassign [[[lindex $member 1] getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set location [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-    # A gate clone takes the chain at its own clock pin, so that its enable
-    # is timed against the later edge too
-    set driver [$block findInst $name]
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      set pins [list [$driver findITerm CLK]]
-      set location [$driver getLocation]
+  set first [expr {abs([lindex $corner 0] - $x0) + abs([lindex $corner 1] - $y0)}]
+  set length [expr {$first + abs($x1 - [lindex $corner 0]) + abs($y1 - [lindex $corner 1])}]
+  set net $input
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set along [expr {$length * $index / ($repeaters + 1.0)}]
+    if {$along <= $first && $first > 0} {
+      set fraction [expr {$along / $first}]
+      set point [list [expr {$x0 + $fraction * ([lindex $corner 0] - $x0)}] [expr {$y0 + $fraction * ([lindex $corner 1] - $y0)}]]
     } else {
-      set pins [lmap member $members { lindex $member 1 }]
+      set rest [expr {$length - $first}]
+      set fraction [expr {$rest > 0 ? ($along - $first) / $rest : 1.0}]
+      set point [list [expr {[lindex $corner 0] + $fraction * ($x1 - [lindex $corner 0])}] [expr {[lindex $corner 1] + $fraction * ($y1 - [lindex $corner 1])}]]
     }
-    set net [[lindex $pins 0] getNet]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set net [new_clock_cell $delay_stage clkleaf_${padded}_$stage $net $location]
-      incr added
-    }
-    foreach iterm $pins {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    incr padded
+    set net [structure_cell $::structure_buffer ${name}_rep$index $net $point]
   }
-  detailed_placement
-  puts [format "leaf balance: target %.1f ps, %d of %d drivers padded with %d stages" $target $padded [dict size $means] $added]
+  structure_cell $master $name $net $to
 }
 
-proc feed_partitions {} {
-  global feed_buffer feed_height delay_stage delay_stage_limit partition_pins
-  balance_leaves
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set clock_net [[$block findBTerm clk] getNet]
-  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  set clock_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {round($feed_height * $dbu)}]
+proc region_of {x y} {
+  global strip die_height west_region partition_size partition_channel
+  if {$y < $strip} { return south }
+  if {$y > $die_height - $strip} { return north }
+  if {$x < $west_region} { return west }
+  set channel [expr {int(floor(($x - $west_region) / ($partition_size + $partition_channel)))}]
+  return channel$channel
+}
 
-  # Partitions west to east with their clock pins
-  set partitions {}
+# Sinks of a net as {x y iterm}, in microns
+proc net_sinks {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+  }
+  return $sinks
+}
+
+# Taps of a set of sinks: count taps, shared out between the regions in
+# proportion to their sinks, each region's sinks in equal runs along it
+proc make_taps {sinks count} {
+  global tap_sinks strip die_height
+  set regions [dict create]
+  foreach sink $sinks {
+    dict lappend regions [region_of {*}[lrange $sink 0 1]] $sink
+  }
+
+  # A channel with few sinks joins the nearer strip
+  dict for {region members} $regions {
+    if {![string match channel* $region] || [llength $members] >= $tap_sinks / 2} continue
+    dict unset regions $region
+    foreach sink $members {
+      dict lappend regions [expr {[lindex $sink 1] < $die_height / 2 ? "south" : "north"}] $sink
+    }
+  }
+  set total [llength $sinks]
+  set shares [dict create]
+  set given 0
+  dict for {region members} $regions {
+    set share [expr {max(1, int([llength $members] * $count / double($total)))}]
+    dict set shares $region $share
+    incr given $share
+  }
+  # Remaining taps to the regions with the most sinks per tap
+  while {$given != $count} {
+    set best ""
+    set best_load -1e18
+    dict for {region members} $regions {
+      set share [dict get $shares $region]
+      set load [expr {[llength $members] / double($share)}]
+      if {$given > $count} { set load [expr {$share > 1 ? -$load : -1e9}] }
+      if {$load > $best_load} {
+        set best $region
+        set best_load $load
+      }
+    }
+    dict incr shares $best [expr {$given < $count ? 1 : -1}]
+    incr given [expr {$given < $count ? 1 : -1}]
+  }
+  set taps {}
+  dict for {region members} $regions {
+    set axis [expr {$region in {south north} ? 0 : 1}]
+    set members [lsort -real -index $axis $members]
+    set share [dict get $shares $region]
+    set size [expr {[llength $members] / double($share)}]
+    for {set index 0} {$index < $share} {incr index} {
+      set run [lrange $members [expr {int(round($index * $size))}] [expr {int(round(($index + 1) * $size)) - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $run { lindex $sink 0 }]] / [llength $run]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $run { lindex $sink 1 }]] / [llength $run]}]
+      lappend taps [list $x $y [lmap sink $run { lindex $sink 2 }] $region]
+    }
+  }
+  return $taps
+}
+
+# Balanced binary tree over taps (a power of two of them): each node is the
+# centre of its taps, split at the median of the longer side
+proc tap_tree {taps} {
+  set xs [lmap tap $taps { lindex $tap 0 }]
+  set ys [lmap tap $taps { lindex $tap 1 }]
+  set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  if {[llength $taps] == 1} {
+    return [list $centre [lindex $taps 0]]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $taps]
+  set half [expr {[llength $sorted] / 2}]
+  list $centre [tap_tree [lrange $sorted 0 [expr {$half - 1}]]] [tap_tree [lrange $sorted $half end]]
+}
+
+# Longest branch of each level, for the repeater count of that level
+proc branch_lengths {tree level lengths_name} {
+  upvar $lengths_name lengths
+  lassign $tree centre
+  if {[llength $tree] == 2} return
+  foreach child [lrange $tree 1 2] {
+    set to [legal_point {*}[lindex $child 0]]
+    set from [legal_point {*}$centre]
+    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    if {![info exists lengths($level)] || $length > $lengths($level)} {
+      set lengths($level) $length
+    }
+    branch_lengths $child [expr {$level + 1}] lengths
+  }
+}
+
+# Drivers of a tree below the net of its root driver; returns the tap nets
+proc build_tree {tree net level name repeaters_name} {
+  upvar $repeaters_name repeaters
+  global structure_buffer tap_buffer structure_nodes
+  lassign $tree centre
+  if {[llength $tree] == 2} {
+    lassign [lindex $tree 1] x y iterms
+    build_leaves $net $iterms
+    return [list $net]
+  }
+  set taps {}
+  foreach child [lrange $tree 1 2] side {0 1} {
+    set leaf [expr {[llength $child] == 2}]
+    set master [expr {$leaf ? [tap_master [lindex $child 1 2]] : $structure_buffer}]
+    set child_net [structure_branch $net $centre [lindex $child 0] $repeaters($level) ${name}_$side $master]
+    dict lappend structure_nodes [expr {$level + 1}] [list $child_net [legal_point {*}[lindex $child 0]]]
+    lappend taps {*}[build_tree $child $child_net [expr {$level + 1}] ${name}_$side repeaters]
+  }
+  return $taps
+}
+
+# A tap's driver by its loads: its gates and one leaf buffer for each
+# cluster of registers
+proc tap_master {iterms} {
+  global tap_buffer leaf_cluster_size
+  set gates 0
+  foreach iterm $iterms {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { incr gates }
+  }
+  set loads [expr {$gates + ([llength $iterms] - $gates + $leaf_cluster_size - 1) / $leaf_cluster_size}]
+  expr {$loads > 32 ? "BUFx24_ASAP7_75t_L" : $tap_buffer}
+}
+
+# Below a tap: clock gates take the tap's net, and registers hang in
+# clusters on leaf drivers, so that every register has one driver between
+# the tap and its clock pin, a gate or a leaf buffer
+proc build_leaves {net iterms} {
+  global leaf_buffer leaf_cluster_size leaf_cluster_diameter leaf_count
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set registers {}
+  foreach iterm $iterms {
+    $iterm disconnect
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm connect $net
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend registers [list $x $y $iterm]
+    }
+  }
+  if {![llength $registers]} return
+  foreach cluster [cluster_sinks $registers $leaf_cluster_size [expr {round($leaf_cluster_diameter * $dbu)}]] {
+    set xs [lmap sink $cluster { lindex $sink 0 }]
+    set ys [lmap sink $cluster { lindex $sink 1 }]
+    set point [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs] * $dbu)}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys] * $dbu)}]]
+    set leaf [new_clock_cell $leaf_buffer clkbuf_leaf_s$leaf_count $net [um_location [legal_point {*}$point]]]
+    incr leaf_count
+    foreach sink $cluster {
+      [lindex $sink 2] connect $leaf
+    }
+  }
+}
+
+# One domain's structure: its sinks into 2^levels taps below a root driver
+# fed from input at a point; returns the tap nets
+proc build_domain {input point sinks levels name} {
+  global structure_buffer repeater_spacing structure_nodes
+  # The first branch splits the south half from the north half, so that the
+  # long vertical run is taken once, in the trunk's channel
+  global die_height
+  if {$levels >= 1} {
+    set halves [dict create 0 {} 1 {}]
+    foreach sink $sinks {
+      dict lappend halves [expr {[lindex $sink 1] >= $die_height / 2}] $sink
+    }
+    set south [make_taps [dict get $halves 0] [expr {1 << ($levels - 1)}]]
+    set north [make_taps [dict get $halves 1] [expr {1 << ($levels - 1)}]]
+    set taps [concat $south $north]
+    set xs [lmap tap $taps { lindex $tap 0 }]
+    set ys [lmap tap $taps { lindex $tap 1 }]
+    set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set tree [list $centre [tap_tree $south] [tap_tree $north]]
+    puts [format "clock structure %s: %d sinks in the south half, %d in the north" $name [llength [dict get $halves 0]] [llength [dict get $halves 1]]]
+  } else {
+    set taps [make_taps $sinks 1]
+    set tree [tap_tree $taps]
+  }
+  array set lengths {}
+  branch_lengths $tree 0 lengths
+  array set repeaters {}
+  foreach level [array names lengths] {
+    set repeaters($level) [expr {max(0, int(ceil($lengths($level) / $repeater_spacing)) - 1)}]
+  }
+  set root_net [structure_branch $input $point [lindex $tree 0] \
+    [expr {max(0, int(ceil((abs([lindex $point 0] - [lindex $tree 0 0]) + abs([lindex $point 1] - [lindex $tree 0 1])) / $repeater_spacing)) - 1)}] \
+    ${name}_root $structure_buffer]
+  dict lappend structure_nodes 0 [list $root_net [legal_point {*}[lindex $tree 0]]]
+  set summary {}
+  foreach level [lsort -integer [array names lengths]] {
+    lappend summary [format "level %d: %.0f um, %d repeaters" [expr {$level + 1}] $lengths($level) $repeaters($level)]
+  }
+  puts "clock structure $name: [llength $taps] taps of about [expr {[llength $sinks] / [llength $taps]}] sinks; [join $summary {; }]"
+  build_tree $tree $root_net 0 $name repeaters
+}
+
+proc pin_point {bterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# The test-mode mux's clk input on the nearest node of a level of clk's
+# structure
+proc mux_feed {level} {
+  global structure_nodes mux_clock_pin mux_point mux_feed_cells structure_nets structure_buffer repeater_spacing
+  set best ""
+  set best_distance 1e9
+  foreach node [dict get $structure_nodes $level] {
+    lassign $node net point
+    if {[string match axistruct* [[driver_of $net] getName]]} continue
+    set distance [expr {abs([lindex $point 0] - [lindex $mux_point 0]) + abs([lindex $point 1] - [lindex $mux_point 1])}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $mux_clock_pin disconnect
+  if {[info exists mux_feed_cells]} {
+    destroy_branch $mux_feed_cells
+  }
+  set point [lindex [lsearch -inline -index 0 [dict get $structure_nodes $level] $best] 1]
+  set before [llength $structure_nets]
+  set repeaters [expr {max(0, int(ceil($best_distance / $repeater_spacing)) - 1)}]
+  set net [structure_branch $best $point $mux_point $repeaters clkstruct_mux $structure_buffer]
+  set mux_feed_cells [lmap added [lrange $structure_nets $before end] { driver_of $added }]
+  $mux_clock_pin connect $net
+}
+
+# clk's structure, and axi_clk's below the test-mode clock mux. The mux takes
+# clk from the node of clk's structure that lies as many levels above the
+# taps as the AXI structure has, so that in the test modes both domains are
+# clocked through drivers of one makeup; in func, axi_clk reaches the mux
+# through repeaters of the same makeup, as many as match clk's arrival there.
+proc build_clock_structure {} {
+  global mux_clock_pin partition_boxes structure_nets structure_nodes structure_buffer tap_sinks
+  global west_region partition_size partition_channel strip
+  set block [ord::get_db_block]
+  set structure_nets {}
+  set structure_nodes [dict create]
+
+  set partition_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "ecc_channel"} continue
-    lassign [[$inst findITerm clk] getAvgXY] found x pin_y
-    lappend partitions [list $inst $x]
-  }
-  set partitions [lsort -integer -index 1 $partitions]
-  if {[llength $partitions] != 4} {
-    error "expected 4 partitions, found [llength $partitions]"
+    set box [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    lappend partition_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
   }
 
-  # Root buffer at the pin, a branch buffer between each pair
-  set root [new_clock_cell $feed_buffer clkfeed_root $clock_net [list $clock_x $y]]
-  set partition_pins {}
-  foreach {first second} $partitions side {west east} {
-    set x [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
-    set branch [new_clock_cell $feed_buffer clkfeed_$side $root [list $x $y]]
-    foreach partition [list $first $second] {
-      set inst [lindex $partition 0]
-      [$inst findITerm clk] connect $branch
-      lappend partition_pins [$inst getName]/clk
-    }
-  }
-  detailed_placement
-
-  # Delay stages on the top's own trees until they meet the partitions'
-  # registers
-  set latency [block_latency [lindex $::block_libs 0] SS]
-  set location [list $clock_x [expr {round(($feed_height + 2.16) * $dbu)}]]
-  set top_net $clock_net
-  set index 0
-  lassign [measure_clocks] pins top axi
-  puts [format "clock balance: partition pins %.1f ps + %.1f, top %.1f, axi %.1f" $pins $latency $top $axi]
-  set stage_delay 0.0
-  set feed_net $clock_net
-  set feed_stages 0
-  while {$index + $feed_stages < $delay_stage_limit} {
-    set late [expr {$pins + $latency - $top}]
-    if {abs($late) < max($stage_delay, 10.0) / 2} break
-    if {$late > 0} {
-      set top_net [add_delay_stage $top_net {clkfeed_root clkdelay_feed0} {} $location $index]
-      incr index
-      set before $top
-      lassign [measure_clocks] pins top axi
-      set stage_delay [expr {$top - $before}]
-    } else {
-      set feed_net [add_delay_stage $feed_net {} {clkfeed_root} $location feed$feed_stages]
-      incr feed_stages
-      set before $pins
-      lassign [measure_clocks] pins top axi
-      set stage_delay [expr {$pins - $before}]
-    }
-    puts [format "clock balance: partition registers %.1f ps, top %.1f (stage +%.1f)" [expr {$pins + $latency}] $top $stage_delay]
-  }
-
-  # axi_clk behind the same number of stages and more until it meets clk
+  set clock_net [[$block findBTerm clk] getNet]
   set axi_net [[$block findBTerm axi_clk] getNet]
-  set axi_pin [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
-  set location [list [expr {[$axi_pin xMax] + 4 * $dbu}] [expr {([$axi_pin yMin] + [$axi_pin yMax]) / 2}]]
-  set axi_stages 0
-  while {$axi_stages < $delay_stage_limit} {
-    if {$top - $axi < max($stage_delay, 10.0) / 2} break
-    set axi_net [add_delay_stage $axi_net {} {} $location axi$axi_stages]
-    incr axi_stages
-    lassign [measure_clocks] pins top axi
-    puts [format "clock balance: axi stage %d, axi %.1f ps" $axi_stages $axi]
+  set mux ""
+  foreach iterm [$axi_net getITerms] {
+    if {[$iterm isInputSignal]} { set mux [$iterm getInst] }
   }
+  set mux_output [[output_of $mux] getNet]
+
+  # The mux is synthesized as gates: clk enters at the one gate of its cone
+  # whose input lies on clk's net
+  set mux_cells [list $mux]
+  set mux_clock_pin ""
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq ""} continue
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] eq $clock_net} {
+        set mux_clock_pin $input
+        lappend mux_cells $driver
+      }
+    }
+  }
+  if {$mux_clock_pin eq ""} {
+    error "no gate of the test-mode clock mux takes clk"
+  }
+
+  # clk's sinks, less the mux
+  set sinks {}
+  foreach sink [net_sinks $clock_net] {
+    if {[lindex $sink 2] ne $mux_clock_pin} { lappend sinks $sink }
+  }
+  set axi_sinks [net_sinks $mux_output]
+  set levels [expr {max(1, int(round(log([llength $sinks] / double($tap_sinks)) / log(2))))}]
+  set axi_levels [expr {max(0, int(round(log([llength $axi_sinks] / double($tap_sinks)) / log(2))))}]
+
+  set root [structure_cell $structure_buffer clkstruct_pin $clock_net [pin_point [$block findBTerm clk]]]
+  set taps [build_domain $root [pin_point [$block findBTerm clk]] $sinks $levels clkstruct]
+
+  # The AXI domain below the mux, its taps as deep below the mux as clk's
+  # are below the node that feeds the mux
+  global mux_point
+  lassign [legal_point [expr {$west_region / 2.0}] [expr {$strip + $partition_size / 2.0}]] mux_x mux_y
+  set mux_point [list $mux_x $mux_y]
+  # The mux's gates take their strongest LVT drive and a structure driver
+  # right at their output, so that no logic gate drives a long clock wire:
+  # a weak gate's delay on a long wire scales with the corner unlike the
+  # structure's buffers
+  foreach cell $mux_cells {
+    set name [[$cell getMaster] getName]
+    regexp {^([A-Z0-9]+)x} $name -> function
+    foreach drive {6 4 2} {
+      set master [[ord::get_db] findMaster ${function}x${drive}_ASAP7_75t_L]
+      if {$master ne "NULL"} {
+        $cell swapMaster $master
+        break
+      }
+    }
+    $cell setLocation {*}[um_location [list $mux_x $mux_y]]
+    $cell setPlacementStatus PLACED
+  }
+  set axi_root [structure_cell $structure_buffer axistruct_mux $mux_output [list [expr {$mux_x + 1.0}] $mux_y]]
+  foreach iterm [$mux_output getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq [driver_of $axi_root]} continue
+    set pin [[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    $iterm disconnect
+    [$inst findITerm $pin] connect $axi_root
+  }
+  set axi_taps [build_domain $axi_root [list $mux_x $mux_y] $axi_sinks $axi_levels axistruct]
+
+  # Until the AXI branch is matched after the tree, the mux takes clk from
+  # the node of clk's structure nearest to it at the middle level
+  set feed_level [expr {$levels / 2}]
+  mux_feed $feed_level
   detailed_placement
-  lassign [measure_clocks] pins top axi
-  puts [format "clock balance: %d top, %d partition and %d axi stages; partition registers %.1f ps, top %.1f, axi %.1f" \
-    $index $feed_stages $axi_stages [expr {$pins + $latency}] $top $axi]
+  global tap_nets
+  set tap_nets [concat $taps $axi_taps]
+  set_clock_ndr
+  return {}
+}
+
+# The structure's nets get double width and spacing, and repair leaves them
+proc set_clock_ndr {} {
+  global structure_nets clock_ndr tap_nets
+  if {[[ord::get_db_block] findNonDefaultRule $clock_ndr] eq "NULL"} {
+    create_ndr -name $clock_ndr -spacing {M2:M7 *2} -width {M2:M7 *2}
+  }
+  foreach net $structure_nets {
+    if {$net in $tap_nets} continue
+    assign_ndr -ndr $clock_ndr -net [$net getName]
+  }
+}
+
+proc pin_arrival {pin {clock clk}} {
+  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  sta::time_sta_ui [lindex [dict get $times $clock] 1]
+}
+
+proc net_arrival {net} {
+  pin_arrival [[driver_of $net] getName]/Y
+}
+
+proc structure_count {net} {
+  set count 0
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match clkstruct* [$driver getName]]} break
+    incr count
+    set net [[$driver findITerm A] getNet]
+  }
+  return $count
+}
+
+proc destroy_branch {cells} {
+  global structure_nets
+  set nets {}
+  foreach inst $cells {
+    lappend nets [[$inst findITerm Y] getNet]
+  }
+  foreach inst $cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    if {$net ne "NULL" && ![llength [$net getITerms]]} {
+      set structure_nets [lsearch -all -inline -not -exact $structure_nets $net]
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# One pin driver under each partition's clock pin, fed from the nearest of
+# a level's nodes; returns the cells added
+proc partition_branch {partitions nodes} {
+  global structure_nets structure_buffer repeater_spacing
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set cells {}
+  foreach inst $partitions {
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    set pin [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 3.0}]]
+    set best ""
+    set best_distance 1e9
+    foreach node $nodes {
+      lassign $node net point
+      set distance [expr {abs([lindex $point 0] - [lindex $pin 0]) + abs([lindex $point 1] - [lindex $pin 1])}]
+      if {$distance < $best_distance} {
+        set best $node
+        set best_distance $distance
+      }
+    }
+    set repeaters [expr {max(0, int(ceil($best_distance / $repeater_spacing)) - 1)}]
+    set before [llength $structure_nets]
+    set net [structure_branch [lindex $best 0] [lindex $best 1] $pin $repeaters clkstruct_[$inst getName] $structure_buffer]
+    foreach added [lrange $structure_nets $before end] {
+      lappend cells [driver_of $added]
+    }
+    [$inst findITerm clk] connect $net
+  }
+  return $cells
+}
+
+# Partition clock pins and the AXI branch, once the taps' subtrees stand.
+# A partition's registers are clocked its own latency after its pin (the
+# hand-off views' .latency files), so its pin is fed from the level of clk's
+# structure whose arrival, plus a pin driver, comes that much before the
+# top's registers. axi_clk gets repeaters of the structure's makeup until it
+# reaches the mux with clk's arrival there.
+proc feed_partitions {} {
+  global structure_nodes structure_buffer structure_nets partition_pins repeater_spacing west_region strip partition_size tap_nets
+  set block [ord::get_db_block]
+  set latency [block_latency [lindex $::block_libs 0] SS]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set target [mean_clock_arrival clk]
+  set levels {}
+  foreach level [lsort -integer [dict keys $structure_nodes]] {
+    set nets {}
+    foreach node [dict get $structure_nodes $level] {
+      if {![string match axistruct* [[driver_of [lindex $node 0]] getName]]} { lappend nets $node }
+    }
+    set arrival [expr {[tcl::mathop::+ {*}[lmap node $nets { net_arrival [lindex $node 0] }]] / [llength $nets]}]
+    lappend levels [list $level $arrival $nets]
+    puts [format "clock structure: level %d mean arrival %.1f ps" $level $arrival]
+  }
+
+  # Partitions west to east; a level's nearest node feeds each pin driver
+  set partition_pins {}
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ecc_channel"} { lappend partitions $inst }
+  }
+  # Each partition tries the upper levels, and keeps the one that brings
+  # its registers nearest the top's mean
+  set errors [dict create]
+  for {set level 0} {$level < min(3, [llength $levels])} {incr level} {
+    set cells [partition_branch $partitions [lindex $levels $level 2]]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    foreach inst $partitions {
+      dict set errors [$inst getName] $level [expr {[pin_arrival [$inst getName]/clk] + $latency - $target}]
+      [$inst findITerm clk] disconnect
+    }
+    destroy_branch $cells
+  }
+  foreach inst $partitions {
+    set ranked [lsort -real -index 1 [lmap {level error} [dict get $errors [$inst getName]] { list $level [expr {abs($error)}] }]]
+    set best [lindex $ranked 0 0]
+    partition_branch [list $inst] [lindex $levels $best 2]
+    puts [format "clock structure: %s fed from level %d, registers %+.1f ps from the top's mean %.1f" \
+      [$inst getName] $best [dict get $errors [$inst getName] $best] $target]
+  }
+  foreach inst $partitions { lappend partition_pins [$inst getName]/clk }
+
+  # axi_clk: repeaters of the structure's makeup on a serpentine up and down
+  # the west region. The mux's inputs must see the arrival X at which the
+  # AXI registers meet clk's: X is measured once, the mux's clk input moves
+  # to the node of clk's structure that comes nearest to X, and the branch
+  # takes as many repeaters as bring axi_clk nearest to X.
+  global mux_clock_pin
+  set axi_net [[$block findBTerm axi_clk] getNet]
+  set mux_pin ""
+  foreach iterm [$axi_net getITerms] {
+    if {[$iterm isInputSignal]} { set mux_pin $iterm }
+  }
+  set mux [$mux_pin getInst]
+  set mux_input [$mux getName]/[[$mux_pin getMTerm] getName]
+  set start [pin_point [$block findBTerm axi_clk]]
+  set low [expr {$strip + 3.0}]
+  set high [expr {$strip + $partition_size - 3.0}]
+  set path {}
+  foreach lane {6.0 14.0 22.0 30.0 38.0} side {0 1 0 1 0} {
+    lappend path [list $lane [expr {$side ? $high : $low}]] [list $lane [expr {$side ? $low : $high}]]
+  }
+
+  set cells [axi_branch $axi_net $mux_pin $start $path 2]
+  set offset [expr {[mean_clock_arrival axi_clk] - [pin_arrival $mux_input axi_clk]}]
+  set goal [expr {[mean_clock_arrival clk] - $offset}]
+  set best ""
+  set best_error 1e9
+  foreach entry $levels {
+    lassign $entry level arrival
+    if {abs($arrival - $goal) < $best_error} {
+      set best $level
+      set best_error [expr {abs($arrival - $goal)}]
+    }
+  }
+  mux_feed $best
+  set errors {}
+  for {set count 0} {$count <= 9} {incr count} {
+    set cells [axi_branch $axi_net $mux_pin $start $path $count $cells]
+    set error [expr {[pin_arrival $mux_input axi_clk] - $goal}]
+    lappend errors [list $count $error]
+    if {$error > 0} break
+  }
+  set count [lindex [lsort -real -index 1 [lmap entry $errors { list [lindex $entry 0] [expr {abs([lindex $entry 1])}] }]] 0 0]
+  set cells [axi_branch $axi_net $mux_pin $start $path $count $cells]
+  puts [format "clock structure: axi_clk through %d repeaters, %+.1f ps from %.1f at the mux; mux clk from level %d" \
+    $count [expr {[pin_arrival $mux_input axi_clk] - $goal}] $goal $best]
+  detailed_placement
+  set_clock_ndr
+  foreach net $structure_nets {
+    set_dont_touch [get_nets [$net getName]]
+  }
+  balance_taps
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  report_structure_skew
+}
+
+# A chain of count repeaters from axi_clk's pin along a path to the mux
+proc axi_branch {axi_net mux_pin start path count {old {}}} {
+  global structure_buffer repeater_spacing
+  $mux_pin disconnect
+  destroy_branch $old
+  set net $axi_net
+  set cells {}
+  for {set index 0} {$index < $count} {incr index} {
+    set point [walk $start $path [expr {($index + 1) * $repeater_spacing}]]
+    set net [structure_cell $structure_buffer axistruct_pin_rep$index $net $point]
+    lappend cells [driver_of $net]
+  }
+  $mux_pin connect $net
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  return $cells
+}
+
+# Tap drivers sized until each tap's registers meet the top's mean: the
+# taps carry between 16 and 54 loads, and their drivers' delay would
+# otherwise spread the registers by about 100 ps
+set tap_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set tap_tolerance 6.0
+
+# The tap driver above each register: through its gate or leaf buffer to
+# the tap
+proc register_taps {} {
+  global tap_nets
+  set block [ord::get_db_block]
+  set taps [dict create]
+  foreach net $tap_nets {
+    set tap [driver_of $net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set first [$iterm getInst]
+      set output [output_of $first]
+      if {$output eq "" || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+          dict lappend taps [$tap getName] [$inst getName]/CLK
+        }
+      }
+    }
+  }
+  return $taps
+}
+
+proc balance_taps {} {
+  global tap_sizes tap_tolerance
+  set block [ord::get_db_block]
+  set taps [register_taps]
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set target [mean_clock_arrival clk]
+    set changed 0
+    set worst 0.0
+    dict for {name pins} $taps {
+      set times [lmap pin $pins { pin_arrival $pin [expr {[string match axistruct* $name] ? "axi_clk" : "clk"}] }]
+      set error [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+      set worst [expr {max($worst, abs($error))}]
+      if {abs($error) <= $tap_tolerance} continue
+      set inst [$block findInst $name]
+      set index [lsearch $tap_sizes [[$inst getMaster] getName]]
+      set step [expr {$error > 0 ? 1 : -1}]
+      set index [expr {min(max($index + $step, 0), [llength $tap_sizes] - 1)}]
+      set master [[ord::get_db] findMaster [lindex $tap_sizes $index]]
+      if {[$master getName] ne [[$inst getMaster] getName]} {
+        $inst swapMaster $master
+        incr changed
+      }
+    }
+    puts [format "clock structure: tap balance round %d, worst tap %.1f ps from the mean %.1f, %d drivers resized" $round $worst $target $changed]
+    if {!$changed} break
+  }
+}
+
+# Register arrivals at SS by region, for the run's log
+proc report_structure_skew {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set regions [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set vertex [lindex [[sta::find_pin [$inst getName]/CLK] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $times clk]} continue
+    lassign [$inst getLocation] x y
+    dict lappend regions [region_of [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] [sta::time_sta_ui [lindex [dict get $times clk] 1]]
+  }
+  dict for {region times} $regions {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "clock structure: %-9s %5d registers, mean %.1f ps, from %.1f to %.1f" $region [llength $times] $mean \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+}
+
+# The point a distance along a path of corners from a start
+proc walk {start path distance} {
+  set here $start
+  foreach corner $path {
+    set step [expr {abs([lindex $corner 0] - [lindex $here 0]) + abs([lindex $corner 1] - [lindex $here 1])}]
+    if {$step >= $distance} {
+      set fraction [expr {$step > 0 ? $distance / $step : 0}]
+      return [list [expr {[lindex $here 0] + $fraction * ([lindex $corner 0] - [lindex $here 0])}] \
+        [expr {[lindex $here 1] + $fraction * ([lindex $corner 1] - [lindex $here 1])}]]
+    }
+    set distance [expr {$distance - $step}]
+    set here $corner
+  }
+  return $here
 }

@@ -48,36 +48,58 @@ module egress_slice (
   assign in_payload[0] = {in_lane0_data, in_lane0_tag, in_lane0_status};
   assign in_payload[1] = {in_lane1_data, in_lane1_tag, in_lane1_status};
 
-  // Handshakes
-  logic accept;
-  logic main_free;
+  // Next state, prepared from flops for both values of the pin's ready, so
+  // that the late pin only selects between them
+  typedef struct packed {
+    logic       from_skid;
+    logic       from_input;
+    logic       to_skid;
+    logic       main_valid;
+    logic [1:0] skid_count;
+    logic       ready;
+  } step_t;
+
+  function automatic step_t next_step(logic main_free, logic accept_now, logic [1:0] skid_count_now,
+                                      logic ready_now);
+    step_t step;
+    logic [1:0] held;
+    step.from_skid = main_free && skid_count_now != 2'd0;
+    step.from_input = main_free && skid_count_now == 2'd0 && accept_now;
+    step.to_skid = accept_now && !step.from_input;
+    step.main_valid = !main_free || step.from_skid || step.from_input;
+    step.skid_count = skid_count_now + 2'(step.to_skid) - 2'(step.from_skid);
+    held = 2'(step.main_valid) + step.skid_count;
+    // A pair may still arrive in the next cycle while ready is high now,
+    // so ready stays high only if one more place is left after it.
+    step.ready = (3'(held) + 3'(ready_now)) <= 3'd2;
+    return step;
+  endfunction
+
+  logic  accept;
+  step_t step_ready;
+  step_t step_wait;
+  step_t step;
+
+  assign accept = in_lane0_valid && ready_seen;
+  assign step_ready = next_step(1'b1, accept, skid_count, ready);
+  assign step_wait = next_step(!main_valid, accept, skid_count, ready);
+  assign step = pin_ready ? step_ready : step_wait;
+
   logic main_hold;
   logic main_from_skid;
   logic main_from_input;
   logic to_skid;
+  logic main_lane1_valid_next;
 
-  assign accept = in_lane0_valid && ready_seen;
-  assign main_free = !main_valid || pin_ready;
-  assign main_hold = !main_free;
-  assign main_from_skid = main_free && skid_count != 2'd0;
-  assign main_from_input = main_free && skid_count == 2'd0 && accept;
-  assign to_skid = accept && !main_from_input;
-
-  // Places held after this cycle
-  logic       main_valid_next;
-  logic       main_lane1_valid_next;
-  logic [1:0] skid_count_next;
-  logic [1:0] held_next;
-
-  assign main_valid_next = main_hold || main_from_skid || main_from_input;
+  assign main_hold = step.main_valid && !step.from_skid && !step.from_input;
+  assign main_from_skid = step.from_skid;
+  assign main_from_input = step.from_input;
+  assign to_skid = step.to_skid;
   assign main_lane1_valid_next = main_hold && main_lane1_valid
                               || main_from_skid && skid_lane1_valid[skid_read]
                               || main_from_input && in_lane1_valid;
-  assign skid_count_next = skid_count + 2'(to_skid) - 2'(main_from_skid);
-  assign held_next = 2'(main_valid_next) + skid_count_next;
 
-  // Control. A pair may still arrive in the next cycle while ready is high
-  // now, so ready stays high only if one more place is left after it.
+  // Control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
@@ -88,28 +110,30 @@ module egress_slice (
       skid_write <= 1'b0;
       skid_read <= 1'b0;
     end else begin
-      ready <= (3'(held_next) + 3'(ready)) <= 3'd2;
+      ready <= step.ready;
       ready_seen <= ready;
-      main_valid <= main_valid_next;
+      main_valid <= step.main_valid;
       main_lane1_valid <= main_lane1_valid_next;
-      skid_count <= skid_count_next;
+      skid_count <= step.skid_count;
       skid_write <= skid_write ^ to_skid;
       skid_read <= skid_read ^ main_from_skid;
     end
   end
 
-  // Skid entries. Every arrival is written to the entry at skid_write, which
-  // is always free; the pointer moves only when the pair stays there.
+  // Skid entries. The entry at skid_write is always free, so it takes the
+  // partition's outputs in every cycle in which a pair may arrive, and the
+  // pointer moves only when a pair stays there. The gates then open on
+  // flops alone, not on the partition's valid.
   for (genvar slot = 0; slot < 2; slot++) begin : g_skid
     always_ff @(posedge clk) begin
-      if (accept && skid_write == 1'(slot)) begin
+      if (ready_seen && skid_write == 1'(slot)) begin
         skid_payload[slot][0] <= in_payload[0];
         skid_lane1_valid[slot] <= in_lane1_valid;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (accept && skid_write == 1'(slot) && in_lane1_valid) begin
+      if (ready_seen && skid_write == 1'(slot)) begin
         skid_payload[slot][1] <= in_payload[1];
       end
     end
@@ -117,7 +141,7 @@ module egress_slice (
 
   // Main entry. The selects are one-hot, and the hold term is written as
   // logic so that synthesis keeps pin_ready out of the clock-gate enables;
-  // each gate opens on a superset of the loads, from flops only.
+  // each gate opens on a superset of the loads, from the slice's own flops.
   logic [1:0][WIDTH-1:0] skid_head;
   logic [WIDTH-1:0]      select_hold;
   logic [WIDTH-1:0]      select_skid;
@@ -130,9 +154,9 @@ module egress_slice (
   assign select_skid = {WIDTH{main_from_skid}};
   assign select_input = {WIDTH{main_from_input}};
 
-  assign lane0_open = main_valid || accept;
+  assign lane0_open = main_valid || ready_seen;
   assign lane1_open = main_lane1_valid
-                   || accept && in_lane1_valid
+                   || ready_seen
                    || skid_count != 2'd0 && skid_lane1_valid[skid_read];
 
   always_ff @(posedge clk) begin

@@ -5,13 +5,14 @@
 CHECK_STAGE ?=
 export CHECK_STAGE
 
-OWN_CHECKS := four-state scan-shift mbist-netlist flat-timing own-targets
+OWN_CHECKS := four-state scan-shift mbist-netlist flat-timing own-targets port-gates
 
 check_scan-shift := checks/scan_shift.sh
 check_mbist-netlist := checks/mbist_netlist.sh
 check_four-state := checks/four_state.sh
 check_own-targets := python3 checks/targets.py
 check_flat-timing := sta -no_init -no_splash -exit checks/flat_timing.tcl
+check_port-gates := checks/port_gates.sh
 
 .PHONY: own-checks own-checks-planted flat-dry-run signoff $(OWN_CHECKS)
 
@@ -63,6 +64,7 @@ own-checks-planted:
 	$(call planted,targets-channel,python3 checks/targets.py --plant channel,^FAIL +channels +brockville_ecc planted_channel\.odb .*13\.664)
 	$(call planted,targets-clock-slew,python3 checks/targets.py --plant clock_slew,^FAIL +clock-path slew +ecc_channel func SS .*\[<= 20\.0 ps\])
 	$(call planted,targets-skew,checks/flat_plant.sh late_clock,^plant: 1000 ps from u_channel2/,^FAIL +port skew +flat SS .*u_channel2/)
+	$(call planted,port-gates,checks/port_gates.sh --plant,^port_gate_plant: load reaches 1 clock-gate enables,PORT GATES FAIL)
 	$(call planted,targets-ideal-clock,checks/flat_plant.sh ideal_clock,^FAIL +port skew +flat SS +cannot measure: every register has the same clock arrival)
 	@if [ -s build/checks/planted_missed.txt ]; then \
 	  echo "own-checks-planted: missed:" $$(cat build/checks/planted_missed.txt); exit 1; fi

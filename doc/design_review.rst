@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reading it through concrete cases in ordinary operation, at limits and mode changes, and on its budgets. Each row below is a failing case that was worked through the plan and checked against it, and the plan in :doc:`plan` and :doc:`interface` carries the fix. The DR rows come from the first round and the SR rows from a second reading.
+The plan was reviewed against the requirements by reading it through concrete cases in ordinary operation, at limits and mode changes, and on its budgets. Each row below is a failing case that was worked through the plan and checked against it, and the plan in :doc:`plan` and :doc:`interface` carries the fix. The DR rows come from the first round, the SR rows from a second reading, and the CR rows from a third round on the revised egress loop and the top's clock structure.
 
 .. list-table::
    :header-rows: 1
@@ -102,5 +102,50 @@ The plan was reviewed against the requirements by reading it through concrete ca
      - moderate
      - A credit-based handshake with a one-cycle ``log_valid`` and a one-cycle ``log_ready``, which works at any delay.
      - bench run log
+   * - CR-1
+     - A core reset reaches the egress slice one or two cycles before the partition's pipelined reset, so the partition can pop a pair into a slice that is in reset, and release counts sent in those cycles never reach the controller.
+     - serious (as reported)
+     - No change. The core reset is one domain: it clears the slice, the FIFO and the whole buffer, so the popped pair is one of the granules that the reset clears anyway, and the controllers must be reset with the core (:doc:`interface`, Resets), which restores every credit.
+     - bench runs reset_core and reset_both (reset in mid-traffic, first access after reset)
+   * - CR-2
+     - The main entry's gate opened on an arriving pair, and the partition's ``out_lane0_valid`` then reached a top clock-gate enable across the 500 ps boundary budget, the path that failed in run t16.
+     - moderate
+     - The slice's gates open on its own flops only (``ready_seen``, the held pair, the skid head). The free skid entry takes the partition's outputs in every cycle in which a pair may arrive.
+     - port-to-gate search on the synthesized netlists of both levels (no port or partition output reaches a gate enable), placed timing of the top
+   * - CR-3
+     - Feeding a partition's clock pin from the node earlier by the partition's latency leaves out the pin driver and the wire to the pin, about 180 um for ``u_channel0``.
+     - moderate
+     - Each partition tries the three upper levels with its pin driver and wire in place and keeps the level that brings its registers nearest the top's mean at SS. Flat timing and port-register skew across the hierarchy are measured at SS, TT and FF by the project's own checks.
+     - CTS log of the top build, ``flat_timing`` and ``port_skew``
+   * - CR-4
+     - With equal taps, the south strip's 2,392 ungated ingress registers need more taps than half of 32, so a split into south and north halves cannot keep every tap five levels below the root.
+     - moderate
+     - Each half gets 16 taps whatever its sink count, so every tap is five levels down. The taps then differ in size (about 226 sinks in the south half against 29 in the north, where most registers sit behind gate clones), and the tap drivers are sized to meet the mean.
+     - CTS log of the top build (taps, levels and register arrivals by region)
+   * - CR-5
+     - Sizing a tap's driver moves its gated and ungated registers together, so it cannot remove the difference between a gate clone (up to 24 registers) and a leaf buffer (up to 20).
+     - moderate
+     - Open. The spread inside a tap is measured and listed with the port-register skew.
+     - CTS log (arrivals by region at SS), sign-off clocks item
+   * - CR-6
+     - ``axi_clk`` and ``clk`` share no path, so an offset between their edges at the pins comes straight off the hold margin of the crossings at FF, and nothing bounds it.
+     - moderate
+     - The plan and the integration notes require the offset to stay within the 8 ps of hold uncertainty.
+     - not covered by a run; an integration requirement
+   * - CR-7
+     - After the fabric's ready returns with the slice full, the pins show one idle cycle before the pairs on their way from the partition arrive.
+     - minor
+     - Accepted and stated in the plan. With ready held high the slice passes one pair per cycle.
+     - bench run backpressure, workload figure ``egress_gbps``
+   * - CR-8
+     - The plan gave 500 ps and 470 ps inside the partition, a 620 um die against a 566 um outline, and ``clk`` both at the middle of the south edge and in a channel.
+     - minor
+     - The figures are made consistent: 470 ps inside, the outline at RTL freeze of 620.35 um, and ``clk`` in the channel between ``u_channel1`` and ``u_channel2``.
+     - this document and :doc:`plan`
+   * - CR-9
+     - ``scan_en`` reaches every clock gate's test enable in the same cycle, against the rule as first written.
+     - minor
+     - The rule is stated for ``func``. The test enable serves the test modes only, at 10 ns.
+     - sign-off timing of the scan modes
 
-Nothing in either round eased a requirement.
+Nothing in any round eased a requirement.

@@ -66,9 +66,9 @@ Output FIFO
 
 The partition's output FIFO has three places, and each place holds one pair (one or two granules). The release counts free places, including the pair that is in the read stage. The size follows from the loop. A place taken by a release holds its pair for two cycles, one in the read stage and one at the FIFO head, where a pop frees it. The release sees the freed place one cycle later, so each place serves one pair every three cycles, and three places sustain one pair per cycle.
 
-No input port may reach a clock-gate enable in the same cycle, because a gate's enable is checked against the gate's own clock, which comes earlier than its registers' clock, so a port path into an enable spends its budget twice. (Before this rule the enables of the FIFO missed setup by 19.6 ps at SS from ``out_ready`` in run b18, and those of the egress slices by 83.8 ps from ``egr_chN_ready`` in run t16.) The partition therefore registers ``out_ready`` and pops the FIFO head one cycle after the top raised it. The handshake between the partition and the top's egress slice has a ready latency of one cycle: a pair moves in cycle t when the FIFO head is valid in cycle t and the slice's ready was high in cycle t-1.
+In ``func``, no input port may reach a clock-gate enable in the same cycle, because a gate's enable is checked against the gate's own clock, which comes earlier than its registers' clock, so a port path into an enable spends its budget twice. (Before this rule the enables of the FIFO missed setup by 19.6 ps at SS from ``out_ready`` in run b18, and those of the egress slices by 83.8 ps from ``egr_chN_ready`` in run t16.) (``scan_en`` drives every gate's test enable, which only the test modes use, at 10 ns.) The partition therefore registers ``out_ready`` and pops the FIFO head one cycle after the top raised it. The handshake between the partition and the top's egress slice has a ready latency of one cycle: a pair moves in cycle t when the FIFO head is valid in cycle t and the slice's ready was high in cycle t-1.
 
-The egress slice of each channel holds three pairs: a main entry that drives the pins and two skid entries. A pair may still arrive in the cycle after the slice lowers its ready, so ready stays high only while the pairs held after this cycle, plus one that may arrive next cycle, plus one more, fit in three places. In the steady state with the fabric ready, the main entry holds one pair, one arrives in every cycle and ready stays high, so the slice passes one pair per cycle. When the fabric's ready falls, the slice takes at most two more pairs, which is the loop from its ready through the partition's register to the FIFO's pop. On the pin side the handshake is the ordinary one, and the pin's ready selects the main entry's next data. The clock gates of the slice open on flops only (the main entry's gate on a held or arriving pair), so the pin reaches data selects but no gate.
+The egress slice of each channel holds three pairs: a main entry that drives the pins and two skid entries. A pair may still arrive in the cycle after the slice lowers its ready, so ready stays high only while the pairs held after this cycle, plus one that may arrive next cycle, plus one more, fit in three places. In the steady state with the fabric ready, the main entry holds one pair, one arrives in every cycle and ready stays high, so the slice passes one pair per cycle. When the fabric's ready falls, the slice takes at most two more pairs, which is the loop from its ready through the partition's register to the FIFO's pop. On the pin side the handshake is the ordinary one, and the pin's ready selects the main entry's next data. The clock gates of the slice open on the slice's own flops only (the main entry's gate while it holds a pair or while a pair may arrive), so neither the pin nor the partition's valid reaches a gate. After the fabric's ready returns from a stall with the slice full, the pins show one idle cycle before the pairs on their way from the partition arrive, which is the price of the registered ready.
 
 The ingress payload registers at the top and the partition's input registers are clocked in every cycle. Their only enable would be the valid that arrives with the data at a port, and the valid flop beside them tells the logic behind whether the payload is a granule. The AXI slave's request registers open their gates on its registered ready, and the valid inputs select their data.
 
@@ -106,7 +106,7 @@ scan_shift     1             1           10 ns                        AXI domain
 scan_capture   1             free        10 ns                        stuck-at capture, ``scan_en`` timed as an input
 ============== ============= =========== ============================ ====================================================
 
-``clk`` enters at the middle of the south edge. ``axi_clk`` is a 500 MHz input on the west edge, divided from the core clock outside the block, with its rising edges aligned to those of ``clk`` at the pins. The constraints time the two clocks together and the crossings between them as synchronous paths, and the top's clock tree balances the ``axi_clk`` branch to the core tree at the crossing registers.
+``clk`` enters on the south edge in the channel between ``u_channel1`` and ``u_channel2``, near the middle of the die, because the middle itself lies under ``u_channel1``'s ingress pins. ``axi_clk`` is a 500 MHz input on the west edge, divided from the core clock outside the block, with its rising edges aligned to those of ``clk`` at the pins. The constraints time the two clocks together and the crossings between them as synchronous paths, so any offset between the two edges at the pins comes straight off the crossings' hold margin at FF, and the integrator must hold it within the 8 ps of hold uncertainty. The top's clock structure brings the ``axi_clk`` registers to the ``clk`` registers' arrival (see Clock distribution).
 
 Every AXI access becomes one request in the core domain, a pulse one core cycle long, at whichever phase of ``axi_clk`` it arrives. The core's answer stays in a register until the next request. A signal that lasts one ``axi_clk`` cycle spans two core cycles, and without this handshake a counter snapshot or a log read would act twice and a one-cycle result could be missed.
 
@@ -127,7 +127,7 @@ egress      ``clk``     500 ps     500 ps      1,000 - 30 - 500 = 470 ps
 AXI4-Lite   ``axi_clk`` 1,100 ps   1,100 ps    2,000 - 30 - 1,100 = 870 ps
 =========== =========== ========== =========== ========================
 
-The outputs to the controller, ``ing_chN_ready`` and ``ing_chN_release``, are registered in the top's south strip. Driven straight from the partition, they would have 520 ps at the pin for a path that can already use 500 ps inside the partition, which leaves nothing for the route across the strip. The extra register lengthens the credit loop by one cycle, which the buffer easily absorbs.
+The outputs to the controller, ``ing_chN_ready`` and ``ing_chN_release``, are registered in the top's south strip. Driven straight from the partition, they would have 520 ps at the pin for a path that can already use 500 ps inside the partition, which leaves nothing for the route across the strip (the partition keeps 470 ps of its own cycle, see below). The extra register lengthens the credit loop by one cycle, which the buffer easily absorbs.
 
 Every partition output comes from a register and every input lands on one, so the partition's boundary is budgeted at 500 ps outside each way, and 470 ps are left inside. The log ports face the top's channel registers and keep 300 ps inside.
 
@@ -159,7 +159,7 @@ The partition routes M1 to M6 and keeps M6 free in three horizontal bands that a
 Top
 ~~~
 
-The top is about 566 x 162 um, close to 7:2 along the PHY. The west region comes first, then the four partitions in a row with a 12 um channel between neighbours. The south and north strips run along the whole width and hold the ingress registers and the egress slices.
+The top was planned at about 566 x 162 um, close to 7:2 along the PHY, and its outline at RTL freeze is 620.35 x 168.48 um. The west region comes first, then the four partitions in a row with a 12 um channel between neighbours. The south and north strips run along the whole width and hold the ingress registers and the egress slices.
 
 ====================== ========== ================= ==========
 east-west              um         south-north       um
@@ -176,7 +176,7 @@ The west region holds the AXI slave, the register file, the counters, the log ma
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-The top's clock runs over a 620 um die whose registers lie in four places: the south strip (ingress registers), the north strip (egress slices), the west region (AXI slave, register file, counters, log, BIST) and the channels (log pipeline registers). A stock tree builder balances such a spread poorly, and padding its early branches with chains of delay cells gave skew that changed from corner to corner, because cell-heavy and wire-heavy branches scale differently. The top therefore has a clock structure of its own, built by ``flow/brockville_ecc/cts.tcl`` from the floorplan and the placed registers, in which every path from ``clk`` to a register has the same makeup.
+The top's clock runs over a die 620 um wide whose registers lie in four places: the south strip (ingress registers), the north strip (egress slices), the west region (AXI slave, register file, counters, log, BIST) and the channels (log pipeline registers). A stock tree builder balances such a spread poorly, and padding its early branches with chains of delay cells gave skew that changed from corner to corner, because cell-heavy and wire-heavy branches scale differently. The top therefore has a clock structure of its own, built by ``flow/brockville_ecc/cts.tcl`` from the floorplan and the placed registers, in which every path from ``clk`` to a register has the same makeup.
 
 * Root and trunk. ``clk`` enters at the south edge in the channel between ``u_channel1`` and ``u_channel2``. A driver at the pin feeds the trunk, which runs up that channel to the root node at the centre of all taps.
 * Taps. The clock sinks (registers and clock-gate clones) are shared out between the regions in proportion to their number, and each region's sinks are cut into equal runs along it, one tap for every 120 to 130 sinks. The 32 taps of ``clk`` are split first into the south half and the north half and then, level by level, at the median of the longer side, so that every tap sits five levels below the root node.

@@ -150,6 +150,9 @@ clean-stamps:
 # The project's own sign-off scripts
 include checks/checks.mk
 
+# Hand-off views from the last make signoff run
+include flow/handoff.mk
+
 # Protocol models, outside CI
 model:
 	protocol/run_models.sh

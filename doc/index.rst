@@ -13,3 +13,4 @@ Brockville-ECC is the HBM4 return-path error correction and reorder engine of an
    verification
    signoff_checks
    integration
+   power_grid

@@ -14,3 +14,4 @@ Brockville-ECC is the HBM4 return-path error correction and reorder engine of an
    signoff_checks
    integration
    power_grid
+   release

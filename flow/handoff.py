@@ -44,10 +44,15 @@ def git(*arguments):
     return subprocess.run(["git", *arguments], capture_output=True, check=True).stdout
 
 
+# An earlier hand-off is removed as well, so that no stale view stays behind
 def refuse(errors):
     for error in errors:
         print(f"handoff: refused: {error}")
-    sys.exit("handoff: refused; build/handoff is not written")
+    if OUT.is_symlink():
+        OUT.unlink()
+    elif OUT.exists():
+        shutil.rmtree(OUT)
+    sys.exit(f"handoff: refused; {OUT} is not written")
 
 
 def read_steps(path, errors):

@@ -5,13 +5,14 @@
 CHECK_STAGE ?=
 export CHECK_STAGE
 
-OWN_CHECKS := four-state scan-shift mbist-netlist flat-timing own-targets
+OWN_CHECKS := four-state scan-shift mbist-netlist flat-timing own-targets ir-spread
 
 check_scan-shift := checks/scan_shift.sh
 check_mbist-netlist := checks/mbist_netlist.sh
 check_four-state := checks/four_state.sh
 check_own-targets := python3 checks/targets.py
 check_flat-timing := sta -no_init -no_splash -exit checks/flat_timing.tcl
+check_ir-spread := python3 checks/ir_spread.py
 
 .PHONY: own-checks own-checks-planted flat-dry-run signoff $(OWN_CHECKS)
 
@@ -64,6 +65,8 @@ own-checks-planted:
 	$(call planted,targets-clock-slew,python3 checks/targets.py --plant clock_slew,^FAIL +clock-path slew +ecc_channel func SS .*\[<= 20\.0 ps\])
 	$(call planted,targets-skew,checks/flat_plant.sh late_clock,^plant: 1000 ps from u_channel2/,^FAIL +port skew +flat SS .*u_channel2/)
 	$(call planted,targets-ideal-clock,checks/flat_plant.sh ideal_clock,^FAIL +port skew +flat SS +cannot measure: every register has the same clock arrival)
+	$(call planted,ir-spread-shares,python3 checks/ir_spread.py --plant shares,^IR SPREAD FAIL: VDD shares of 833 vias add up to 115\.12 mA)
+	$(call planted,ir-spread-missing,python3 checks/ir_spread.py --plant missing,^IR SPREAD FAIL: missing build/checks/ir_spread_planted_missing/instances\.tsv$$)
 	@if [ -s build/checks/planted_missed.txt ]; then \
 	  echo "own-checks-planted: missed:" $$(cat build/checks/planted_missed.txt); exit 1; fi
 	@echo "own-checks-planted: every plant failed as it should"

@@ -539,6 +539,48 @@ proc destroy_branch {cells} {
   }
 }
 
+proc partition_pin_point {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 3.0}]
+}
+
+proc nearest_node {nodes point} {
+  set best ""
+  set best_distance 1e9
+  foreach node $nodes {
+    set at [lindex $node 1]
+    set distance [expr {abs([lindex $at 0] - [lindex $point 0]) + abs([lindex $at 1] - [lindex $point 1])}]
+    if {$distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  list $best $best_distance
+}
+
+# Least-squares line through {x y} pairs, as {offset slope}
+proc line_fit {points} {
+  set count [llength $points]
+  set sum_x 0.0
+  set sum_y 0.0
+  set sum_xx 0.0
+  set sum_xy 0.0
+  foreach point $points {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set sum_xx [expr {$sum_xx + $x * $x}]
+    set sum_xy [expr {$sum_xy + $x * $y}]
+  }
+  set spread [expr {$count * $sum_xx - $sum_x * $sum_x}]
+  if {abs($spread) < 1e-9} {
+    return [list [expr {$sum_y / $count}] 0.0]
+  }
+  set slope [expr {($count * $sum_xy - $sum_x * $sum_y) / $spread}]
+  list [expr {($sum_y - $slope * $sum_x) / $count}] $slope
+}
+
 # One pin driver under each partition's clock pin, fed from the nearest of
 # a level's nodes; returns the cells added
 proc partition_branch {partitions nodes} {
@@ -612,12 +654,62 @@ proc feed_partitions {} {
     }
     destroy_branch $cells
   }
+
+  # The levels are a whole stage apart, so every driver of clk's structure
+  # is a candidate too. A line through the three trials gives each
+  # partition's branch delay against its length, which ranks the drivers;
+  # the three best of them are tried as well, and the nearest of all six
+  # to the mean is kept.
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set dbu [$block getDbUnitsPerMicron]
+  set candidates {}
+  foreach net $structure_nets {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^clkstruct_(pin|root|\d)} [$driver getName]]} continue
+    lassign [$driver getLocation] x y
+    lappend candidates [list $net [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] [net_arrival $net]]
+  }
+  set trials [dict create]
+  set picks [dict create]
   foreach inst $partitions {
-    set ranked [lsort -real -index 1 [lmap {level error} [dict get $errors [$inst getName]] { list $level [expr {abs($error)}] }]]
-    set best [lindex $ranked 0 0]
-    partition_branch [list $inst] [lindex $levels $best 2]
-    puts [format "clock structure: %s fed from level %d, registers %+.1f ps from the top's mean %.1f" \
-      [$inst getName] $best [dict get $errors [$inst getName] $best] $target]
+    set name [$inst getName]
+    set pin [partition_pin_point $inst]
+    set samples {}
+    dict for {level error} [dict get $errors $name] {
+      lassign [nearest_node [lindex $levels $level 2] $pin] node distance
+      lappend samples [list $distance [expr {$error - [net_arrival [lindex $node 0]] - $latency + $target}] [list $node]]
+      dict lappend trials $name [list $error [list $node]]
+    }
+    lassign [line_fit [lmap sample $samples { lrange $sample 0 1 }]] offset slope
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate net point arrival
+      set distance [expr {abs([lindex $point 0] - [lindex $pin 0]) + abs([lindex $point 1] - [lindex $pin 1])}]
+      lappend ranked [list [expr {abs($arrival + $offset + $slope * $distance + $latency - $target)}] [list $net $point]]
+    }
+    dict set picks $name [lmap entry [lrange [lsort -real -index 0 $ranked] 0 2] { lindex $entry 1 }]
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    set cells {}
+    foreach inst $partitions {
+      lappend cells {*}[partition_branch [list $inst] [list [lindex [dict get $picks [$inst getName]] $round]]]
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    foreach inst $partitions {
+      set error [expr {[pin_arrival [$inst getName]/clk] + $latency - $target}]
+      dict lappend trials [$inst getName] [list $error [list [lindex [dict get $picks [$inst getName]] $round]]]
+      [$inst findITerm clk] disconnect
+    }
+    destroy_branch $cells
+  }
+  foreach inst $partitions {
+    set ranked [lsort -real -index 0 [lmap trial [dict get $trials [$inst getName]] { list [expr {abs([lindex $trial 0])}] {*}$trial }]]
+    lassign [lindex $ranked 0] magnitude error nodes
+    partition_branch [list $inst] $nodes
+    puts [format "clock structure: %s fed from %s, registers %+.1f ps from the top's mean %.1f" \
+      [$inst getName] [[driver_of [lindex $nodes 0 0]] getName] $error $target]
   }
   foreach inst $partitions { lappend partition_pins [$inst getName]/clk }
 

@@ -57,6 +57,7 @@ set gate_delays {}
 set structure_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set tap_sinks 150
+set tap_span 40.0
 set repeater_spacing 100.0
 set leaf_buffer BUFx12_ASAP7_75t_L
 set leaf_cluster_size 20
@@ -164,7 +165,7 @@ proc net_sinks {net} {
 # Taps of a set of sinks: count taps, shared out between the regions in
 # proportion to their sinks, each region's sinks in equal runs along it
 proc make_taps {sinks count} {
-  global tap_sinks strip die_height
+  global tap_sinks tap_span strip die_height
   set regions [dict create]
   foreach sink $sinks {
     dict lappend regions [region_of {*}[lrange $sink 0 1]] $sink
@@ -178,11 +179,17 @@ proc make_taps {sinks count} {
       dict lappend regions [expr {[lindex $sink 1] < $die_height / 2 ? "south" : "north"}] $sink
     }
   }
+  # Each region's share follows its sinks, but no tap may serve a run longer
+  # than tap_span: in the west region a run of 67 um put registers of one tap
+  # 100 ps apart
   set total [llength $sinks]
   set shares [dict create]
   set given 0
   dict for {region members} $regions {
-    set share [expr {max(1, int([llength $members] * $count / double($total)))}]
+    set axis [expr {$region in {south north} ? 0 : 1}]
+    set values [lmap sink $members { lindex $sink $axis }]
+    set span [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    set share [expr {max(1, int([llength $members] * $count / double($total)), int(ceil($span / $tap_span)))}]
     dict set shares $region $share
     incr given $share
   }
@@ -441,7 +448,7 @@ proc build_clock_structure {} {
   }
   set axi_sinks [net_sinks $mux_output]
   set levels [expr {max(1, int(round(log([llength $sinks] / double($tap_sinks)) / log(2))))}]
-  set axi_levels [expr {max(0, int(round(log([llength $axi_sinks] / double($tap_sinks)) / log(2))))}]
+  set axi_levels [expr {max(2, int(round(log([llength $axi_sinks] / double($tap_sinks)) / log(2))))}]
 
   set root [structure_cell $structure_buffer clkstruct_pin $clock_net [pin_point [$block findBTerm clk]]]
   set taps [build_domain $root [pin_point [$block findBTerm clk]] $sinks $levels clkstruct]
@@ -621,6 +628,7 @@ proc feed_partitions {} {
   global structure_nodes structure_buffer structure_nets partition_pins repeater_spacing west_region strip partition_size tap_nets
   set block [ord::get_db_block]
   set latency [block_latency [lindex $::block_libs 0] SS]
+  balance_taps
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set target [mean_clock_arrival clk]
@@ -763,7 +771,6 @@ proc feed_partitions {} {
   foreach net $structure_nets {
     set_dont_touch [get_nets [$net getName]]
   }
-  balance_taps
   detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -826,12 +833,16 @@ proc balance_taps {} {
   for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set target [mean_clock_arrival clk]
+    # Each domain's taps against that domain's mean: the AXI branch is
+    # matched to clk only afterwards
+    set targets [dict create clk [mean_clock_arrival clk] axi_clk [mean_clock_arrival axi_clk]]
+    set target [dict get $targets clk]
     set changed 0
     set worst 0.0
     dict for {name pins} $taps {
-      set times [lmap pin $pins { pin_arrival $pin [expr {[string match axistruct* $name] ? "axi_clk" : "clk"}] }]
-      set error [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+      set clock [expr {[string match axistruct* $name] ? "axi_clk" : "clk"}]
+      set times [lmap pin $pins { pin_arrival $pin $clock }]
+      set error [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [dict get $targets $clock]}]
       set worst [expr {max($worst, abs($error))}]
       if {abs($error) <= $tap_tolerance} continue
       set inst [$block findInst $name]

@@ -34,8 +34,11 @@ proc build_level_grid {} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # Register files: their M4 rails join the M5 straps that cross them
+  # Register files: their M4 rails join the M5 straps that cross them. The
+  # grid's halo stays one row inside the placement halo: at equal halos the
+  # rail on the placement halo's edge lost its vias under the whole macro
+  # row, and a clock buffer there read 6.5 mV on VSS (run b19).
   define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-    -halo {1.08 1.08 1.08 1.08}
+    -halo {0.81 0.81 0.81 0.81}
   add_pdn_connect -grid macros -layers {M4 M5}
 }

@@ -189,7 +189,7 @@ proc make_taps {sinks count} {
     set axis [expr {$region in {south north} ? 0 : 1}]
     set values [lmap sink $members { lindex $sink $axis }]
     set span [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-    set share [expr {max(1, int([llength $members] * $count / double($total)), int(ceil($span / $tap_span)))}]
+    set share [expr {min([llength $members], max(1, int([llength $members] * $count / double($total)), int(ceil($span / $tap_span))))}]
     dict set shares $region $share
     incr given $share
   }
@@ -200,6 +200,7 @@ proc make_taps {sinks count} {
     dict for {region members} $regions {
       set share [dict get $shares $region]
       set load [expr {[llength $members] / double($share)}]
+      if {$given < $count && $share >= [llength $members]} { set load -1e9 }
       if {$given > $count} { set load [expr {$share > 1 ? -$load : -1e9}] }
       if {$load > $best_load} {
         set best $region
@@ -326,7 +327,11 @@ proc build_domain {input point sinks levels name} {
   # The first branch splits the south half from the north half, so that the
   # long vertical run is taken once, in the trunk's channel
   global die_height
-  if {$levels >= 1} {
+  set south_count 0
+  foreach sink $sinks {
+    if {[lindex $sink 1] < $die_height / 2} { incr south_count }
+  }
+  if {$levels >= 1 && $south_count >= (1 << ($levels - 1)) && [llength $sinks] - $south_count >= (1 << ($levels - 1))} {
     set halves [dict create 0 {} 1 {}]
     foreach sink $sinks {
       dict lappend halves [expr {[lindex $sink 1] >= $die_height / 2}] $sink
@@ -340,7 +345,7 @@ proc build_domain {input point sinks levels name} {
     set tree [list $centre [tap_tree $south] [tap_tree $north]]
     puts [format "clock structure %s: %d sinks in the south half, %d in the north" $name [llength [dict get $halves 0]] [llength [dict get $halves 1]]]
   } else {
-    set taps [make_taps $sinks 1]
+    set taps [make_taps $sinks [expr {1 << $levels}]]
     set tree [tap_tree $taps]
   }
   array set lengths {}
@@ -866,7 +871,8 @@ proc report_structure_skew {} {
   set dbu [$block getDbUnitsPerMicron]
   set regions [dict create]
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     set vertex [lindex [[sta::find_pin [$inst getName]/CLK] vertices] 0]

@@ -180,7 +180,7 @@ The top's clock runs over a die 620 um wide whose registers lie in four places: 
 
 * Root and trunk. ``clk`` enters at the south edge in the channel between ``u_channel1`` and ``u_channel2``. A driver at the pin feeds the trunk, which runs up that channel to the root node at the centre of all taps.
 * Taps. The clock sinks (registers and clock-gate clones) are shared out between the regions in proportion to their number, and each region's sinks are cut into equal runs along it, one tap for every 120 to 130 sinks. The 32 taps of ``clk`` are split first into the south half and the north half and then, level by level, at the median of the longer side, so that every tap sits five levels below the root node.
-* Branches. Every branch of one level carries the same number of repeaters, one for every 100 um of that level's longest branch, so every path from the pin to a tap passes the same eleven drivers (``BUFx16f``, the tap drivers sized as below). The structure's nets have double width and spacing and are left alone by timing repair.
+* Branches. Every branch of one level carries the same number of repeaters, one for every 100 um of that level's longest branch, so every path from the pin to a tap passes the same eleven drivers (``BUFx16f``, the tap drivers sized as below). The structure's nets have double spacing and are left alone by timing repair.
 * Below the taps. A clock-gate clone takes the tap's net directly, and the ungated registers hang in clusters of at most 20 registers and 20 um on a leaf buffer (``BUFx12``), so every register has exactly one driver between its tap and its clock pin. The tree builder is not used.
 * Tap drivers are sized (from ``BUFx4f`` to ``BUFx24``) until each tap's registers lie within 6 ps of the mean, because the taps carry between 16 and 54 loads.
 * Partitions. A partition's registers are clocked its own latency after its clock pin (217 ps at SS, 162 ps at TT and 131 ps at FF, from its hand-off views). Each pin therefore has a driver of its own under the pin, fed from the node of the structure whose arrival is earlier by that latency. Because the partition's own tree is made of the same kind of buffers and wires, the difference holds at every corner.
@@ -222,4 +222,14 @@ The power virus is the top testbench's workload: random data with two random sym
 Sizes
 -----
 
-We plan about 26,000 cells per partition and 15,000 of the top's own, about 119,000 in all, and 34 macros (32 completion macros and 2 log macros). The number of completion entries moves the size most. ``ENTRIES`` was planned at 256, and anything from 128 to 256 is accepted. The first synthesis gave about 38,000 cells per partition at 256 entries and 33,900 at 128, both above the plan because the two decoders alone take about 16,000, so we chose 128, which comes nearest. ``runs/synthesis.rst`` records both runs.
+The specification estimated about 26,000 cells per partition and 15,000 of the top's own, about 119,000 in all, with 34 macros (32 completion macros and 2 log macros). The number of completion entries moves the size most. ``ENTRIES`` was planned at 256, and anything from 128 to 256 is accepted. The first synthesis gave about 38,000 cells per partition at 256 entries and 33,900 at 128, both above the estimate because the two decoders alone take about 16,000, so we chose 128, which comes nearest. ``runs/synthesis.rst`` records both runs. The measured sizes at ``ENTRIES`` = 128 are the corrected plan:
+
+=================================== ============ ==========================================
+cells (at synthesis)                 estimate     corrected plan (measured)
+=================================== ============ ==========================================
+one partition                        26,000       33,907
+the top's own                        15,000       33,901
+all levels (four partitions, top)    119,000      169,529
+=================================== ============ ==========================================
+
+The top's own count grew from 26,837 to 33,901 when the egress slice took a third place for the registered ready (2,128 flops and their data selects). Placement, the tree and the repairs add to both counts, and ``README.md`` gives the final figures.

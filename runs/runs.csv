@@ -39,3 +39,7 @@ t14,db31bf1,brockville_ecc,signoff,-83.8,-8125,-324.3,0,0,7075.7,whole run FAIL:
 b18,e08d9e0,ecc_channel,signoff,-19.6,-144,1.2,0,3,5936.1,whole run of b16 again with --record and the pending rows of b17: SIGNOFF OPEN (slack and routing); 22.6 min on 6 threads
 t15,d89c3a0,brockville_ecc,signoff,,,,,,,stopped: it started while the partition's run b18 was emptying its folder, so the top's power and IR analysis took the partitions at 0 W (IR read 0.82% and 1.15%); rerun as t16
 t16,d89c3a0,brockville_ecc,signoff,-83.8,-8125,-324.3,0,0,7075.7,whole run with --record after the configuration fixes: SIGNOFF OPEN (ir, slack, clocks, electrical, levels on their pending rows); crossings and structure pass; 31 min on 10 threads
+b19,f03493f,ecc_channel,finish,30.2,0,19.7,0,1,5912.6,out_ready registered and ingress payload clocked every cycle; egress pins at five tracks over each lane's half; global route setup +30.2 hold +19.7; detailed route 1 violation in 2671 s on 8 threads
+b19,f03493f,ecc_channel,signoff,24.0,0,3.7,0,1,5912.6,whole run with --record: SIGNOFF FAIL on ir (VSS 0.929% at a clock buffer on the rail along the macro halo's edge; VDD 0.51%) and a stale slack row; setup and hold met; clocks pass; 1 router violation (M4 by g_bank[1].g_macro[0]); 24.9 min on 6 threads
+t17,ce80aeb,brockville_ecc,grt,,,,0,,,first build of the clock structure on b19: 3921 hold buffers at the tree (HB cells freed); partitions -23.3 to +39.5 ps from the top's mean; stopped at global route for the partition feed
+t18,ee5227a,brockville_ecc,grt,20.4,0,6.0,0,,,clock structure with each partition fed from the best driver; 3783 + 360 hold buffers; register arrival mean 488/380/318 ps (SS/TT/FF)

@@ -501,11 +501,13 @@ proc build_clock_structure {} {
   return {}
 }
 
-# The structure's nets get double width and spacing, and repair leaves them
+# The structure's nets get double spacing, and repair leaves them. Double
+# width as well left 102 Rect Only markers on them after detailed routing
+# (run t18).
 proc set_clock_ndr {} {
   global structure_nets clock_ndr tap_nets
   if {[[ord::get_db_block] findNonDefaultRule $clock_ndr] eq "NULL"} {
-    create_ndr -name $clock_ndr -spacing {M2:M7 *2} -width {M2:M7 *2}
+    create_ndr -name $clock_ndr -spacing {M2:M7 *2}
   }
   foreach net $structure_nets {
     if {$net in $tap_nets} continue

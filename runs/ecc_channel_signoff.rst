@@ -117,3 +117,24 @@ Run b17 is the whole sign-off of b16 and ends SIGNOFF FAIL on its pending rows a
 .. image:: ecc_channel_ir_VDD_b17.png
 
 .. image:: ecc_channel_ir_VSS_b17.png
+
+Third pass: registered ``out_ready`` and the halo rail (b19, b20)
+-----------------------------------------------------------------
+
+The 21 misses from ``out_ready`` into the output FIFO's gate clones were removed at their cause in the RTL. A clock gate's enable is timed against the gate's own clock, which comes a stage earlier than its registers', so a port path into an enable spends its budget twice. ``out_ready`` now lands on a flop and the FIFO head is popped in the following cycle, and the input registers' payload is clocked in every cycle rather than gated by ``in_pcM_valid`` (see Egress flow control in :doc:`../doc/plan`). The egress pins were spread over each lane's half of the partition at five tracks a pin. Run b19 is that build, and its whole sign-off met setup (+24.0 ps at SS) and hold (+3.7 ps at FF). It left one router violation beside a register file and failed on the VSS rail:
+
+.. code-block:: none
+
+   fail drop/VSS: 0.92943 % (at most 0.6), 6.51 mV at clkbuf_3_7_0_clk (96.282, 68.04)
+
+The worst node was a clock buffer in the row just under the macro row. The VSS rail at y = 68.04 um lies exactly on the edge of the macros' placement halo, and the macro grid used the same halo, so that rail had no via stack to M5 anywhere under bank 1 (the nearest at x = 87.72 um). The rail's own resistance carried the buffer's current for 10 to 20 um. b18 had no large cell there and passed. In b20 the macro grid's halo is one row (0.27 um) inside the placement halo, so the rail keeps its vias; nothing else changed.
+
+========================================= ============ ============
+figure                                    b19          b20
+========================================= ============ ============
+setup at SS, func (ps)                    +24.0
+hold at FF (ps)                           +3.7
+router violations                         1            0
+IR drop VDD / VSS (%, bar 0.6)            0.51/0.929
+detailed route (s, threads)               2671, 8      2629, 7
+========================================= ============ ============

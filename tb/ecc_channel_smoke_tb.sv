@@ -36,6 +36,7 @@ module ecc_channel_smoke_tb;
   logic [7:0]   out_lane1_tag;
   logic [1:0]   out_lane1_status;
   logic         out_ready = 1'b0;
+  logic         out_ready_last = 1'b0;
   logic         log_valid;
   logic [44:0]  log_record;
   logic         log_ready = 1'b0;
@@ -186,6 +187,15 @@ module ecc_channel_smoke_tb;
   logic [1:0] pin_release = '0;
   int  log_countdown = -1;
 
+  // Egress outputs of the last cycle, to check that an unpopped head holds
+  logic         held = 1'b0;
+  logic [535:0] held_outputs;
+
+  function automatic logic [535:0] egress_outputs();
+    return {out_lane0_valid, out_lane0_data, out_lane0_tag, out_lane0_status,
+            out_lane1_valid, out_lane1_data, out_lane1_tag, out_lane1_status};
+  endfunction
+
   function automatic void reset_model();
     credits = ENTRIES;
     next_issue = 0;
@@ -280,7 +290,15 @@ module ecc_channel_smoke_tb;
       check(1'b0, "lane 1 valid without lane 0");
     end
 
-    if (out_lane0_valid && out_ready) begin
+    // Ready latency one: the head moves to the top in a cycle in which it is
+    // valid and out_ready was high in the cycle before, and holds otherwise.
+    if (held) begin
+      check(egress_outputs() == held_outputs, "outputs changed while the head was not popped");
+    end
+    held = out_lane0_valid && !out_ready_last && rst_n;
+    held_outputs = egress_outputs();
+
+    if (out_lane0_valid && out_ready_last) begin
       check_lane(0, out_lane0_tag, out_lane0_data, out_lane0_status);
       if (out_lane1_valid) begin
         check_lane(1, out_lane1_tag, out_lane1_data, out_lane1_status);
@@ -315,6 +333,7 @@ module ecc_channel_smoke_tb;
 
     // Egress ready from the top's slice
     out_ready <= $urandom_range(99) < ready_percent;
+    out_ready_last <= out_ready && rst_n;
 
     // Ingress and status registers of the top
     in_pc0_valid <= pin_valid[0];
@@ -493,7 +512,7 @@ module ecc_channel_smoke_tb;
     pairs = 0;
     for (int k = 0; k < 200; k++) begin
       @(negedge clk);
-      pairs += int'(out_lane0_valid && out_lane1_valid && out_ready);
+      pairs += int'(out_lane0_valid && out_lane1_valid && out_ready_last);
     end
     check(pairs == 200, $sformatf("%0d full pairs in 200 cycles", pairs));
     $display("latency %0d cycles to the partition outputs, %0d full pairs in 200 cycles", latency_seen, pairs);

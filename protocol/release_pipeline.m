@@ -1,10 +1,11 @@
 -- Release pipeline of one partition, one rule firing per clock
 --
 -- The write stage (cycle 8), scoreboard and head (cycle 9), read stage (cycle 10),
--- output FIFO, the top's skid buffer and both credit registers are stepped together
--- on every edge. Granule arrivals at the write stage and the fabric's ready are the
--- only free inputs. The controller issues a tag as soon as its credit arrives, and
--- the returned granule may reach the write stage from the next cycle on.
+-- output FIFO, the partition's out_ready flop, the top's egress slice and both
+-- credit registers are stepped together on every edge. Granule arrivals at the
+-- write stage and the fabric's ready are the only free inputs. The controller
+-- issues a tag as soon as its credit arrives, and the returned granule may reach
+-- the write stage from the next cycle on.
 
 const
   ENTRIES: 4;
@@ -12,11 +13,12 @@ const
   SKID_PLACES: 2;
 
   -- cycles of fabric ready high after which the egress must keep up
-  STEADY_CYCLES: 2;
+  STEADY_CYCLES: 3;
 
   -- broken variants, each kept to show that a check can fail
   COUNT_READ_STAGE: true;
-  SKID_READY_FROM_COUNT: false;
+  POP_REGISTERED: true;
+  READY_COUNTS_FLIGHT: true;
   WRITE_REGISTERED_TWICE: false;
   NO_LANE_SWAP: false;
   FABRIC_STALLS_FOREVER: false;
@@ -52,11 +54,14 @@ var
   fifo: array[0..FIFO_PLACES-1] of pair_t;
   fifo_count: 0..FIFO_PLACES;
   release_part: lanes_t;
+  pop_ready: boolean;
 
-  -- top
+  -- top, where ready_seen is the slice's own copy of pop_ready
+  main: pair_t;
   skid: array[0..SKID_PLACES-1] of pair_t;
   skid_count: 0..SKID_PLACES;
   out_ready: boolean;
+  ready_seen: boolean;
   release_top: lanes_t;
 
   -- controller
@@ -103,26 +108,40 @@ var swap: boolean;
 var new_pair: pair_t;
 var new_fifo: array[0..FIFO_PLACES-1] of pair_t;
 var new_count: 0..FIFO_PLACES + 1;
+var accept: boolean;
+var main_free: boolean;
+var new_main: pair_t;
 var new_skid: array[0..SKID_PLACES-1] of pair_t;
 var new_skid_count: 0..SKID_PLACES + 1;
+var held: 0..SKID_PLACES + 2;
 var bank_write: array[bank_t] of write_t;
 var credits: lanes_t;
 begin
-  -- egress pin, tag order at the fabric
-  take := fabric_ready & !FABRIC_STALLS_FOREVER & skid_count > 0;
+  -- egress pins, same-cycle handshake, tag order at the fabric
+  take := fabric_ready & !FABRIC_STALLS_FOREVER & main.count > 0;
   if take then
     for i: 0..1 do
-      if i < skid[0].count then
-        assert skid[0].tag[i] = expected "granule lost or out of order at the fabric";
+      if i < main.count then
+        assert main.tag[i] = expected "granule lost or out of order at the fabric";
         expected := (expected + 1) % ENTRIES;
       end;
     end;
   end;
 
+  -- partition to slice, ready latency one
+  if POP_REGISTERED then
+    pop := pop_ready & fifo_count > 0;
+  else
+    pop := out_ready & fifo_count > 0;
+  end;
+  accept := ready_seen & fifo_count > 0;
+  assert pop = accept "pair lost or taken twice between the partition and the slice";
+
   -- steady state with the fabric always ready
   if ready_streak = STEADY_CYCLES then
-    assert fifo_count = 0 | out_ready "output FIFO holds a pair that is not popped";
+    assert fifo_count = 0 | pop "output FIFO holds a pair that is not popped";
     assert !valid[head] | pairs_below() < FIFO_PLACES "release stalled by a full FIFO";
+    assert out_ready "slice ready low with the fabric ready";
   end;
 
   -- release check and head (cycle 9), no bypass from this cycle's pop
@@ -200,8 +219,7 @@ begin
     end;
   end;
 
-  -- output FIFO: pop by out_ready, push from the read stage
-  pop := out_ready & fifo_count > 0;
+  -- output FIFO: pop by the registered out_ready, push from the read stage
   new_count := 0;
   for i: 0..FIFO_PLACES-1 do
     clear_pair(new_fifo[i]);
@@ -218,31 +236,52 @@ begin
     new_count := new_count + 1;
   end;
 
-  -- top skid buffer with registered ready
+  -- egress slice: the main entry drives the pins, the skid entries keep order
+  main_free := main.count = 0 | take;
+  new_main := main;
   new_skid_count := 0;
   for i: 0..SKID_PLACES-1 do
     clear_pair(new_skid[i]);
   end;
   for i: 0..SKID_PLACES-1 do
-    if i < skid_count & !(take & i = 0) then
+    if i < skid_count & !(main_free & i = 0) then
       new_skid[new_skid_count] := skid[i];
       new_skid_count := new_skid_count + 1;
     end;
   end;
-  if pop then
-    assert new_skid_count < SKID_PLACES "skid buffer overflow";
+  if main_free then
+    if skid_count > 0 then
+      new_main := skid[0];
+    elsif accept then
+      new_main := fifo[0];
+    else
+      clear_pair(new_main);
+    end;
+  end;
+  if accept & !(main_free & skid_count = 0) then
+    assert new_skid_count < SKID_PLACES "egress slice overflow";
     new_skid[new_skid_count] := fifo[0];
     new_skid_count := new_skid_count + 1;
   end;
-  if SKID_READY_FROM_COUNT then
-    out_ready := skid_count < SKID_PLACES;
-  else
-    out_ready := new_skid_count < SKID_PLACES;
+
+  -- A pair can still arrive in each of the next two cycles, one for the ready
+  -- now and one for the ready being set, so the places held after this edge
+  -- plus the ready now must leave one place free.
+  held := new_skid_count;
+  if new_main.count > 0 then
+    held := held + 1;
   end;
+  if READY_COUNTS_FLIGHT & out_ready then
+    held := held + 1;
+  end;
+  pop_ready := out_ready;
+  ready_seen := out_ready;
+  out_ready := held <= SKID_PLACES;
 
   fifo := new_fifo;
   fifo_count := new_count;
   read_stage := new_pair;
+  main := new_main;
   skid := new_skid;
   skid_count := new_skid_count;
 
@@ -302,11 +341,14 @@ begin
   end;
   fifo_count := 0;
   release_part := 0;
+  pop_ready := false;
+  clear_pair(main);
   for i: 0..SKID_PLACES-1 do
     clear_pair(skid[i]);
   end;
   skid_count := 0;
-  out_ready := true;
+  out_ready := false;
+  ready_seen := false;
   release_top := 0;
   next_tag := 0;
   expected := 0;
@@ -330,5 +372,5 @@ cover "first read one edge after its write"
   fresh[head] & pairs_below() < FIFO_PLACES;
 
 liveness "pipeline drains"
-  fifo_count = 0 & skid_count = 0 & read_stage.count = 0
+  fifo_count = 0 & main.count = 0 & skid_count = 0 & read_stage.count = 0
   & forall t: tag_t do !valid[t] end;

@@ -129,7 +129,7 @@ A granule that is the oldest outstanding one in its channel appears at the egres
 AXI4-Lite port
 --------------
 
-The register file is an AXI4-Lite slave with a 16-bit address and 32-bit data, on ``axi_clk`` (500 MHz, divided from ``clk`` outside the block, with rising edges aligned to rising edges of ``clk``). It has the ports ``axi_awaddr``, ``axi_awvalid``, ``axi_awready``, ``axi_wdata``, ``axi_wstrb``, ``axi_wvalid``, ``axi_wready``, ``axi_bresp``, ``axi_bvalid``, ``axi_bready``, ``axi_araddr``, ``axi_arvalid``, ``axi_arready``, ``axi_rdata``, ``axi_rresp``, ``axi_rvalid`` and ``axi_rready``, with the widths of AXI4-Lite. The protection signals are not used and have no ports.
+The register file is an AXI4-Lite slave with a 16-bit address and 32-bit data, on ``axi_clk`` (500 MHz, divided from ``clk`` outside the block, with rising edges aligned to rising edges of ``clk``). It has the ports ``axi_awaddr``, ``axi_awvalid``, ``axi_awready``, ``axi_wdata``, ``axi_wstrb``, ``axi_wvalid``, ``axi_wready``, ``axi_bresp``, ``axi_bvalid``, ``axi_bready``, ``axi_araddr``, ``axi_arvalid``, ``axi_arready``, ``axi_rdata``, ``axi_rresp``, ``axi_rvalid`` and ``axi_rready``, with the widths of AXI4-Lite. The protection signals are not used and have no ports. ``axi_rdata`` is defined only while ``axi_rvalid`` is high, and may change at any other time.
 
 The slave serves one transaction at a time. It takes a write's address and data together, when both ``axi_awvalid`` and ``axi_wvalid`` are high. When a read and a write are both waiting, the write is served first, so a read issued in the same cycle as a write to the same register returns the new value. Byte strobes select the bytes that a write changes, and address bits [1:0] are ignored. An access to an address that is not in the map, and a write to a read-only register, return SLVERR and change nothing. Reads of such addresses return 0.
 
@@ -213,7 +213,7 @@ The test is March C- with solid backgrounds of all zeros and all ones, at speed,
 Resets
 ------
 
-``rst_core_n`` resets the core domain and ``rst_axi_n`` the AXI domain. Both are asynchronous and active low at the pins, and each passes through a two-flop synchronizer in its own clock domain. Every register behind them is reset synchronously. Each must be held low for at least 32 core cycles (16 ``axi_clk`` cycles for ``rst_axi_n``), which covers the synchronizers and the reset pipeline registers of the top and the partitions. The two may be asserted in any order and may overlap.
+``rst_core_n`` resets the core domain and ``rst_axi_n`` the AXI domain. Both are asynchronous and active low at the pins, and each passes through a two-flop synchronizer in its own clock domain. Every register behind them is reset synchronously. Each must be held low for at least 32 core cycles (16 ``axi_clk`` cycles for ``rst_axi_n``), which covers the synchronizers and the reset pipeline registers of the top and the partitions. The two may be asserted in any order and may overlap. What a shorter reset leaves behind is not specified.
 
 ====================== ==========================================================================================================
 while                  the ports do this
@@ -229,7 +229,7 @@ An AXI reset alone clears the slave's state, and a transaction in progress is ab
 Mode changes
 ------------
 
-A write to ``MODE`` takes effect in the partition within 5 cycles after its request reaches the core domain. Every granule presented at the ingress pins before the write's address handshake uses the old mode, and every granule presented after the write response uses the new one. A granule presented in between uses one of the two, which one is free, and never a mixture.
+A write to ``MODE`` takes effect in the partition within 5 cycles after its request reaches the core domain. Every granule presented at the ingress pins before the write's address handshake uses the old mode, and every granule presented after the write response uses the new one. A granule presented in between uses one of the two, which one is free, and never a mixture. How long the write's response takes is free within these rules.
 
 Test ports
 ----------

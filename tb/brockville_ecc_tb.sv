@@ -366,6 +366,9 @@ module brockville_ecc_tb;
   longint measured_granules = 0;
   int     first_egress = -1;
   int     last_egress = -1;
+  int     channel_last_egress [4] = '{-1, -1, -1, -1};
+  bit     channel_last_single [4];
+  int     channel_short_cycles [4] = '{0, 0, 0, 0};
   int     latency_probe [4];
 
   // Correction modes, with the handshake and response cycles of each MODE write
@@ -753,6 +756,10 @@ module brockville_ecc_tb;
         if (first_egress < 0) first_egress = cycle;
         last_egress = cycle;
         measured_granules += valid1 ? 2 : 1;
+        if (channel_last_egress[c] >= 0 && (cycle != channel_last_egress[c] + 1 || channel_last_single[c]))
+          channel_short_cycles[c]++;
+        channel_last_egress[c] = cycle;
+        channel_last_single[c] = !valid1;
       end
     end
 
@@ -1688,6 +1695,12 @@ module brockville_ecc_tb;
       $display("FIGURE egress_gbps %0.1f", gigabytes);
       $display("FIGURE latency_cycles %0d", max_latency);
       $display("workload: %0d granules released in %0d cycles", measured_granules, last_egress - first_egress + 1);
+
+      // Full input and egress ready held high: a full pair in every cycle of
+      // each channel, from its first transfer to its last
+      for (int c = 0; c < 4; c++)
+        if (channel_short_cycles[c] != 0)
+          fail($sformatf("channel %0d: %0d cycles without a full pair under the workload", c, channel_short_cycles[c]));
     end
     final_checks();
   endtask
@@ -1821,9 +1834,10 @@ module brockville_ecc_tb;
       tag = tag_of(issued[c] + 2);
       send_drop(c, !tag[0], WHEN_READY, tag, FLAG_PARITY);
 
-      // range: a tag of ENTRIES or more, alone and with the wrong parity
+      // range: a tag of ENTRIES or more, alone on each pseudo-channel and with the wrong parity
       tag = tag_of(issued[c] + 2) | 8'(ENTRIES);
       send_drop(c, tag[0], WHEN_READY, tag, FLAG_RANGE);
+      send_drop(c, !tag[0], WHEN_READY, tag ^ 8'd1, FLAG_RANGE);
       send_drop(c, !tag[0], WHEN_READY, tag, FLAG_RANGE | FLAG_PARITY);
 
       // duplicate while the first copy is in the decoder

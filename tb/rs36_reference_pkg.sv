@@ -23,6 +23,10 @@ package rs36_reference_pkg;
     logic [44:0]  record;
   } outcome_t;
 
+  // The long loops below are marked unroll_disable. Verilator unrolls a loop at
+  // every inlined call of its function, and unrolled they made the top bench
+  // about 80 MB of C++ that took up to half an hour to compile.
+
   // GF(2^8) arithmetic, polynomial 0x11D, from tables that build_tables fills once
   logic [7:0] exp_table [510];
   logic [7:0] log_table [256];
@@ -40,6 +44,7 @@ package rs36_reference_pkg;
       value = value << 1;
       if (value[8]) value = value ^ 9'h11D;
     end
+    /*verilator unroll_disable*/
     for (int j = 0; j < 36; j++) begin
       locator_inverse[j] = exp_table[(255 - (35 - j)) % 255];
       for (int i = 0; i < 4; i++) syndrome_power[i][j] = exp_table[(i * (35 - j)) % 255];
@@ -66,6 +71,7 @@ package rs36_reference_pkg;
     logic [7:0] remainder [4];
     logic [7:0] feedback;
     for (int i = 0; i < 4; i++) remainder[i] = 8'h00;
+    /*verilator unroll_disable*/
     for (int k = 0; k < 32; k++) begin
       feedback = data[8*k +: 8] ^ remainder[0];
       remainder[0] = remainder[1] ^ gf_mul(feedback, 8'h0F);
@@ -96,8 +102,10 @@ package rs36_reference_pkg;
     result = '0;
     result.corrected = codeword;
 
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       syndrome[i] = 8'h00;
+      /*verilator unroll_disable*/
       for (int j = 0; j < 36; j++) syndrome[i] ^= gf_mul(codeword[8*j +: 8], syndrome_power[i][j]);
     end
 
@@ -122,6 +130,7 @@ package rs36_reference_pkg;
     end
 
     found = 0;
+    /*verilator unroll_disable*/
     for (int j = 0; j < 36; j++) begin
       x_inverse = locator_inverse[j];
       evaluation = 8'h01 ^ gf_mul(lambda1, x_inverse) ^ gf_mul(lambda2, gf_mul(x_inverse, x_inverse));

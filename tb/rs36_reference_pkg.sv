@@ -23,9 +23,13 @@ package rs36_reference_pkg;
     logic [44:0]  record;
   } outcome_t;
 
-  // The long loops below are marked unroll_disable. Verilator unrolls a loop at
-  // every inlined call of its function, and unrolled they made the top bench
-  // about 80 MB of C++ that took up to half an hour to compile.
+  // Loop bounds of the code are variables, not constants. Verilator unrolls a
+  // constant loop at every inlined call of its function, and unrolled these
+  // loops made the top bench about 80 MB of C++ that took up to half an hour
+  // to compile.
+  int symbols = 36;
+  int data_symbols = 32;
+  int syndromes = 4;
 
   // GF(2^8) arithmetic, polynomial 0x11D, from tables that build_tables fills once
   logic [7:0] exp_table [510];
@@ -44,8 +48,7 @@ package rs36_reference_pkg;
       value = value << 1;
       if (value[8]) value = value ^ 9'h11D;
     end
-    /*verilator unroll_disable*/
-    for (int j = 0; j < 36; j++) begin
+    for (int j = 0; j < symbols; j++) begin
       locator_inverse[j] = exp_table[(255 - (35 - j)) % 255];
       for (int i = 0; i < 4; i++) syndrome_power[i][j] = exp_table[(i * (35 - j)) % 255];
     end
@@ -71,8 +74,7 @@ package rs36_reference_pkg;
     logic [7:0] remainder [4];
     logic [7:0] feedback;
     for (int i = 0; i < 4; i++) remainder[i] = 8'h00;
-    /*verilator unroll_disable*/
-    for (int k = 0; k < 32; k++) begin
+    for (int k = 0; k < data_symbols; k++) begin
       feedback = data[8*k +: 8] ^ remainder[0];
       remainder[0] = remainder[1] ^ gf_mul(feedback, 8'h0F);
       remainder[1] = remainder[2] ^ gf_mul(feedback, 8'h36);
@@ -102,11 +104,9 @@ package rs36_reference_pkg;
     result = '0;
     result.corrected = codeword;
 
-    /*verilator unroll_disable*/
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < syndromes; i++) begin
       syndrome[i] = 8'h00;
-      /*verilator unroll_disable*/
-      for (int j = 0; j < 36; j++) syndrome[i] ^= gf_mul(codeword[8*j +: 8], syndrome_power[i][j]);
+      for (int j = 0; j < symbols; j++) syndrome[i] ^= gf_mul(codeword[8*j +: 8], syndrome_power[i][j]);
     end
 
     if ((syndrome[0] | syndrome[1] | syndrome[2] | syndrome[3]) == 8'h00) begin
@@ -130,8 +130,7 @@ package rs36_reference_pkg;
     end
 
     found = 0;
-    /*verilator unroll_disable*/
-    for (int j = 0; j < 36; j++) begin
+    for (int j = 0; j < symbols; j++) begin
       x_inverse = locator_inverse[j];
       evaluation = 8'h01 ^ gf_mul(lambda1, x_inverse) ^ gf_mul(lambda2, gf_mul(x_inverse, x_inverse));
       if (evaluation == 8'h00) begin

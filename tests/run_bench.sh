@@ -34,7 +34,12 @@ if [ ${#rtl[@]} -eq 0 ]; then
   exit 1
 fi
 
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+# The bench's main process becomes one C++ function of about 17 MB, and no
+# output split can cut a coroutine. Unoptimized it builds in about a minute
+# and the 12 runs take some 16 s; at Verilator's default -Os it took half an
+# hour to build.
+if ! verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
        --top-module brockville_ecc_tb -Mdir "$build/obj" \
        tb/rs36_reference_pkg.sv tb/brockville_ecc_tb.sv "${rtl[@]}" > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"

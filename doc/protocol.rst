@@ -11,8 +11,9 @@ wrap, both banks are busy and a pair release meets a single one:
   the controller, the partition's input check, decoder, scoreboard and release,
   memory BIST and core reset. Each rule is one message or one event.
 * ``protocol/release_pipeline.m`` covers the release pipeline cycle by cycle:
-  write stage, scoreboard and head, read stage, output FIFO, the top's skid
-  buffer and the credit registers. Its only rule is one clock edge.
+  write stage, scoreboard and head, read stage, output FIFO, the partition's
+  ``out_ready`` register, the top's egress slice and the credit registers. Its
+  only rule is one clock edge.
 
 ``protocol/run_models.sh`` generates C with rumur, compiles it with
 ``cc -O2 -mcx16 -pthread``, runs each verifier for at most 5 minutes on two
@@ -37,17 +38,20 @@ Results
    * - ``credit_protocol``
      - 1,106,688
      - 9,378,304
-     - 53 s
+     - 48 s
      - no error, liveness proved
    * - ``release_pipeline``
-     - 209,888
-     - 990,576
-     - 12 s
+     - 589,099
+     - 2,780,054
+     - 36 s
      - no error, liveness proved, cover hit
 
-The whole script, with the 14 variants on one thread each, takes about
-4 minutes. Most of that is the liveness variant of the credit model, which has
-to explore the full state space before it can report.
+These figures are from ``make model`` at commit af422f2, where the whole
+script, with the 16 variants on one thread each, took 3 minutes 35 seconds.
+Most of that is the liveness variant of the credit model, which has to explore
+the full state space before it can report. The release pipeline model grew from
+209,888 states when the slice was a two-entry skid buffer popping the FIFO
+directly.
 
 Credit protocol model
 ---------------------
@@ -135,7 +139,7 @@ delay, and the drain window is a guard (see `Decisions`_). A controller send and
 the partition's input check are one step, which is exact because the ingress
 path has a fixed delay and the partition's 2-cycle-delayed ready is, by
 construction, the value the controller saw when it sent. The output FIFO and
-the skid buffer are a count of places, and their order is left to the pipeline
+the egress slice are a count of places, and their order is left to the pipeline
 model. Counters, the error log, correction modes, status codes, the sticky
 flags' AXI readout and AXI timing are not modelled. Controller and partition
 reset in the same step. One fault per run is allowed.
@@ -171,11 +175,14 @@ reads the state before the edge.
        ``head`` is odd, pushed into the output FIFO
    * - 11
      - output FIFO, 3 places of one pair
-     - popped when ``out_ready`` is high
+     - popped when ``out_ready`` was high in the cycle before, through the
+       partition's own register of ``out_ready``
    * - 12
-     - top skid buffer, 2 places
-     - ``out_ready`` is a flop loaded with "fewer than 2 pairs held after this
-       edge"; the fabric takes the oldest pair when its ready is high
+     - top egress slice, a main entry and 2 skid entries
+     - takes the FIFO head in a cycle in which it is valid and the slice's ready
+       was high in the cycle before; the main entry drives the pins and the
+       fabric takes it in a cycle in which its ready is high; ``out_ready`` is a
+       flop loaded with "pairs held after this edge + ``out_ready`` now <= 2"
    * - 10, 11
      - ``release`` in the partition, then at the top
      - the controller reissues the returned tags in the cycle it sees them
@@ -187,6 +194,29 @@ free inputs are the fabric's ready and, per bank, whether an issued tag's
 granule reaches the write stage. Any issued tag may arrive from the cycle after
 its issue, in any order, which is far earlier than the real decoder allows.
 
+Egress loop
+~~~~~~~~~~~
+
+Two loops set the depths at the egress. In the release loop a place of the
+output FIFO is taken at the release (cycle 9), holds its pair in the read stage
+(cycle 10) and at the FIFO head (cycle 11), and is seen free by the release one
+cycle after the pop. Each place therefore serves one pair every 3 cycles, and
+3 places carry a pair per cycle.
+
+In the handshake loop the slice sets its ready at an edge, the partition
+registers it at the next edge and pops at the one after, so a pair reaches the
+slice 2 cycles after the ready that let it go. When the slice lowers its ready,
+up to 2 pairs may still be on their way: one for the ready of the current cycle
+and one for the ready being loaded. The slice therefore raises ready only while
+the pairs it will hold after the edge plus its ready now come to at most 2, and
+needs 3 places in all: the main entry, which the fabric empties in every cycle
+of its ready, and 2 skid entries for the pairs in flight. For example, with the
+main entry and one skid entry full and ready high, one more pair may arrive in
+the next cycle, and a ready loaded high would let another arrive in the cycle
+after, one more than the slice can hold, so ready falls. With 2 places the
+slice would lower its ready whenever the main entry is full and carry a pair
+only every other cycle (trace ``slice_one_skid_entry``).
+
 Checks
 ~~~~~~
 
@@ -195,8 +225,11 @@ Checks
 
    * - Property
      - Form
-   * - no output FIFO or skid buffer overflow
+   * - no output FIFO or egress slice overflow
      - assertions at each push
+   * - handshake: the partition pops exactly the pairs that the slice takes,
+       each with a ready latency of one
+     - assertion, checked in every cycle
    * - no loss and tag order: the fabric sees every tag once, in sequence,
        lane 0 first
      - assertion at the fabric
@@ -206,17 +239,20 @@ Checks
      - assertions at the read, cover
    * - ownership of entries through write, release and credit return
      - assertions
-   * - one pair per cycle: after 2 cycles of fabric ready high, a release is
-       never stalled by a full FIFO and a pair in the FIFO is always popped
+   * - one pair per cycle: after 3 cycles of fabric ready high, a release is
+       never stalled by a full FIFO, a pair in the FIFO is always popped and
+       the slice's ready is high
      - assertions, checked in every cycle
    * - deadlock: the pipeline can always drain
      - liveness, plus rumur's stuck-state check
 
-The 2 cycles are the smallest count that holds. With 1 cycle the check fails
-(trace ``steady_after_one_cycle``), because the FIFO still holds the pairs
-gathered while the fabric was stalled. With ``ENTRIES`` = 4 the credit loop, not
-the FIFO, sets the rate, so the throughput check is stated on the FIFO and the
-pop rather than as a count of pairs per cycle.
+The 3 cycles are the smallest count that holds. With 2 cycles the check fails
+(trace ``steady_after_two_cycles``), because the slice's ready rises a cycle
+after the fabric's and the partition's register adds one more, so the FIFO
+still holds the pairs gathered while the fabric was stalled. With ``ENTRIES`` =
+4 the credit loop, not the FIFO, sets the rate, so the throughput check is
+stated on the FIFO, the pop and the slice's ready rather than as a count of
+pairs per cycle. The top bench checks the count itself (see :doc:`verification`).
 
 Left out
 ~~~~~~~~
@@ -253,9 +289,12 @@ the model.
 #. The model keeps its protocol error flag across a core reset, although the
    register is cleared by it. The flag is read only by the "no protocol error
    without a fault" invariant, which this makes stricter.
-#. ``out_ready`` is the skid buffer's "fewer than 2 pairs held", computed from
-   its next state and registered. Registering the current state instead lets
-   the skid buffer overflow (trace ``skid_ready_from_count``).
+#. ``out_ready`` is the slice's ready flop, loaded with "pairs held after the
+   edge + ``out_ready`` now <= 2", and the partition registers it once more
+   before it pops. A ready from the pairs held alone lets the slice overflow
+   (trace ``ready_ignores_flight``), and a partition that pops on the
+   ``out_ready`` of the same cycle hands the slice pairs that it does not take
+   (trace ``pop_on_same_cycle``).
 #. A release takes both granules when ``valid[head]`` and ``valid[head+1]`` are
    set. The controller may issue a tag in the cycle its credit arrives, which is
    one cycle earlier than :doc:`interface` allows.
@@ -328,27 +367,41 @@ property can no longer be reached.
    * - ``fifo_two_places``
      - ``FIFO_PLACES`` = 2
      - one pair per cycle
-     - With the fabric ready for 2 cycles, one pair in the FIFO and one in the
+     - With the fabric ready for 3 cycles, one pair in the FIFO and one in the
        read stage fill both places, and the release of a valid ``head`` stalls.
      - The output FIFO has 3 places.
-   * - ``steady_after_one_cycle``
-     - ``STEADY_CYCLES`` = 1
+   * - ``steady_after_two_cycles``
+     - ``STEADY_CYCLES`` = 2
      - one pair per cycle
-     - Shows that the steady state starts 2 cycles after the fabric's ready
-       rises, not 1.
-     - None needed, the bound is 2.
+     - Shows that the steady state starts 3 cycles after the fabric's ready
+       rises, not 2.
+     - None needed, the bound is 3.
    * - ``read_stage_not_counted``
      - ``COUNT_READ_STAGE`` = false
      - FIFO overflow
      - With the fabric stalled, the release counts only the FIFO, so a pair in
        the read stage is pushed into a full FIFO.
      - The release counts pairs in the read stage as used places.
-   * - ``skid_ready_from_count``
-     - ``SKID_READY_FROM_COUNT``
-     - skid buffer overflow
-     - ``out_ready`` follows the current count, stays high for one cycle after
-       the second pair is taken, and a third pair is pushed.
-     - ``out_ready`` is loaded from the skid buffer's next state.
+   * - ``pop_on_same_cycle``
+     - ``POP_REGISTERED`` = false
+     - handshake
+     - The partition pops on the slice's ready of the same cycle while the
+       slice takes a pair on its ready of the cycle before. Ready rises, and
+       the partition pops a pair that the slice does not take.
+     - The partition registers ``out_ready`` before the pop.
+   * - ``ready_ignores_flight``
+     - ``READY_COUNTS_FLIGHT`` = false
+     - egress slice overflow
+     - Ready counts only the pairs held after the edge. With the fabric
+       stalled it stays high while the main entry and one skid entry are
+       full, and the two pairs already let go arrive into one free place.
+     - Ready also counts the pair that the present ready lets go.
+   * - ``slice_one_skid_entry``
+     - ``SKID_PLACES`` = 1
+     - one pair per cycle
+     - With the fabric ready, the slice lowers its ready whenever the main
+       entry is full.
+     - The slice has 2 skid entries.
    * - ``write_registered_twice``
      - ``WRITE_REGISTERED_TWICE``
      - read after write
@@ -414,14 +467,30 @@ Each counterexample becomes a testbench case.
      - ``release[1:0]`` = 2 for a pair, seen 2 cycles after the release
    * - egress stall
      - stream pairs, then fabric ready low for 1 to 4 cycles, then high
-     - no loss, no reorder, output FIFO never above 3 pairs, skid buffer
-       never above 2
+     - no loss, no reorder, output FIFO never above 3 pairs, egress slice
+       never above 3
    * - steady egress
      - scoreboard full, fabric ready high
-     - from 2 cycles after ready rises, one pair leaves every cycle
+     - from 3 cycles after ready rises, one pair leaves every cycle
+   * - ready latency one
+     - random ``out_ready`` at the partition's ports
+     - the head moves only in a cycle after ``out_ready`` was high and holds
+       otherwise, no loss, no reorder
    * - first read after write
      - a granule that is ``head`` when written
      - released the next cycle with the data just written
    * - odd head
      - release tag 0 alone, then tags 1 and 2 together
      - lane 0 carries tag 1, lane 1 tag 2
+
+The egress cases of the new loop were each seen failing on a faulty copy of the
+RTL made outside the repository. Ready latency one is checked by the partition
+smoke bench (``tests/run_ecc_channel_smoke.sh``), which fails on a partition
+that pops on the ``out_ready`` of the same cycle: an unpopped head changes and
+tags come out of order. With that partition under the new slice, 7 of the 12
+top bench runs fail as well. Egress stall is covered by the top bench's runs
+with random egress ready, where a slice overflow shows as a lost tag. With the
+slice's ready counting only the pairs held, 10 of the 12 runs failed. Steady
+egress is the top bench's ``workload`` run, which requires a full pair in every
+cycle of each channel. With the slice's count of skid entries off by two,
+channel 0 fell 1,061 cycles short of a full pair.

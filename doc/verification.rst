@@ -25,9 +25,33 @@ No check runs before the first reset has acted, and the bench stops with ``BENCH
 Running it
 ----------
 
-``tests/run_bench.sh`` builds the testbench with Verilator (``--binary --timing``, sources from ``design.json``) in ``build/bench/`` and runs every test with ``+period_ns=1``. It prints one line per run and ends with ``N passed, N failed``, with a non-zero exit status when a run fails. Names given on the command line run only those tests, for example ``tests/run_bench.sh errors log``. Each log is kept as ``build/bench/test_NAME.log``.
+``tests/run_bench.sh`` builds the testbench with Verilator (``--binary --timing``, sources from ``design.json``, C++ unoptimized on ``THREADS`` jobs) in ``build/bench/`` and runs every test with ``+period_ns=1``. The build and all twelve runs took 66 s at commit 37bb8a8 on 4 threads. It prints one line per run and ends with ``N passed, N failed``, with a non-zero exit status when a run fails. Names given on the command line run only those tests, for example ``tests/run_bench.sh errors log``. Each log is kept as ``build/bench/test_NAME.log``.
 
 A run is selected with ``+test=NAME``. ``+period_ns=N`` sets the core clock period, and ``axi_clk`` is twice that period with its rising edges on rising edges of ``clk``. ``+seed=N`` reseeds the bench's random numbers, and every run must pass for any seed. ``+verbose`` prints the delay range seen between a granule's presentation and its log record.
+
+Partition bench
+---------------
+
+``tests/run_ecc_channel_smoke.sh`` builds ``tb/ecc_channel_smoke_tb.sv`` around ``ecc_channel`` alone, at 256 and at 128 entries, with the bench standing in for the top's registers. It drives ``out_ready`` at random and takes the head pair under the rule of Partition ports in :doc:`interface`: a pair moves in a cycle in which ``out_lane0_valid`` is high and ``out_ready`` was high in the cycle before, and a head that is not popped must hold every output. It checks order, data and status against the reference vectors, credits, counts, log records and BIST, a latency of 11 cycles to the partition outputs and a full pair in each of 200 cycles with ``out_ready`` held high. At commit 43fab82 it passed 53,058 checks over both sizes, and it failed on a copy of the partition that pops on the ``out_ready`` of the same cycle. ``tb/four_state_tb.sv`` and ``tb/mbist_netlist_tb.sv`` tie ``out_ready`` high, which the rule allows, and were not changed.
+
+Test time
+---------
+
+``make test`` was timed step by step on 4 threads, where CI uses 8, on a machine shared with other runs. The first column is commit 9c23083 as it stood, the second is commit 37bb8a8, after the partition bench was brought to the ready-latency rule and the reference package's loops were kept rolled. The sign-off runs are ``ci_before_ch`` and ``ci_before_top``, then ``ci_after_ch`` and ``ci_after_top``, under ``build/signoff``.
+
+============================================ ============== ==============
+step                                         9c23083        37bb8a8
+============================================ ============== ==============
+reference model tests and vector check       5 s            5 s
+decoder bench                                8 s            1 s (build kept)
+partition smoke bench                        18 s, fails    21 s
+sign-off of ``ecc_channel``                  558 s          430 s
+sign-off of ``brockville_ecc``               727 s          495 s
+``flow/ci_place.sh``                         47 s, fails    6 s, fails (synthesis kept)
+total                                        1,362 s        958 s
+============================================ ============== ==============
+
+The smoke bench failed at 9c23083 because it still took ``out_ready`` as a ready of the same cycle. Most of the gain is in the bench's C++ build, which every sign-off check that simulates repeats. Unrolled, the reference loops made the bench about 80 MB of C++ with one function of 58.8 MB. ``flow/ci_place.sh`` stops in both at the partition's floorplan (``floorplan.tcl, 93 can't use non-numeric string as operand of "*"``), so its own time, the placement and early sign-off runs of both levels, is not in either total.
 
 Test plan
 ---------
@@ -38,17 +62,20 @@ run             what it checks                                                  
 workload        Power virus: random data with two symbol errors in every codeword on all eight         Codeword, Severity and mode, Tags and credits, Egress,
                 pseudo-channels in every cycle, egress ready high, every completion macro written and  Latency, Error log
                 read in every cycle, log records and counters read throughout. Every granule is
-                checked, and the run prints ``FIGURE egress_gbps`` and ``FIGURE latency_cycles``.
+                checked, each channel must transfer a full pair in every cycle from its first
+                transfer to its last, and the run prints ``FIGURE egress_gbps`` and
+                ``FIGURE latency_cycles``.
 ordering        Random return delays and reordering within each pseudo-channel (one phase keeps a      Tags and credits, Egress, Input checks (none may fire)
                 pseudo-channel 150 cycles behind), valid gaps and random egress ready: no loss, no
                 duplicate, strict tag order, data, status and credits.
 errors          The 1,024 reference vectors with channel N in mode N, paced so that no record may be   Codeword, Decoder verdict, Severity and mode, Error log,
                 dropped and every record is compared. Then random codewords with up to eight errors,   Mode changes
                 every severity and random modes, and ten ``MODE`` writes in mid-traffic.
-protocol        Parity, range (alone and with parity), duplicate with the first copy in the decoder    Input checks, Tags and credits, Register map
-                and in the buffer, parity with duplicate, not ready (alone and with parity) during a   (``PROTOCOL_STATUS``), Counters
-                refused BIST, credits exhausted with egress blocked and the resume, the sticky flags,
-                their clear by writing ones under byte strobes, and ``PROTOCOL_ERRORS``.
+protocol        Parity, range (alone on each pseudo-channel, and with parity), duplicate with the      Input checks, Tags and credits, Register map
+                first copy in the decoder and in the buffer, parity with duplicate, not ready (alone   (``PROTOCOL_STATUS``), Counters
+                and with parity) during a refused BIST, credits exhausted with egress blocked and the
+                resume, the sticky flags, their clear by writing ones under byte strobes, and
+                ``PROTOCOL_ERRORS``.
 reset_core      Core reset alone at 32 cycles in mid-traffic, ready within 8 cycles and a granule in   Resets, Latency, AXI4-Lite port
                 the first ready cycle (released after exactly 12 cycles), registers after it, an ID
                 read swept across the reset's start (SLVERR with data 0 or OKAY), and a write held
@@ -108,23 +135,23 @@ Counter and ``LOG_DROPPED`` saturation would take more than 4 x 10^9 events and 
 Results
 -------
 
-The sign-off run ``tests_top_bench`` (``--only design,bench,coverage``, commit f9ded57) built the testbench with Verilator and ran all twelve runs on the RTL with ``+period_ns=1``. Every run passes, and so do the same twelve runs in the partition's run ``tests_ch_bench`` (``--only design,bench``), which tests ``ecc_channel`` through the top in all four places:
+The sign-off run ``top_mut`` (``--only lock,design,bench,coverage,mutants``, commit af422f2) built the testbench with Verilator and ran all twelve runs on the RTL with ``+period_ns=1``. Every run passes, and so do the same twelve runs in the partition's runs ``ch_bench`` (``--only lock,design,bench``) and ``ch_mut`` (``--only lock,design,bench,coverage,mutants``) at the same commit, which test ``ecc_channel`` through the top in all four places:
 
 ============== ======= ============ ================ ===================
 run            result  core cycles  granules checked log records checked
 ============== ======= ============ ================ ===================
 workload       pass    3,556        24,024           52
-ordering       pass    6,258        22,601           105
-errors         pass    35,582       11,259           1,247
-protocol       pass    2,618        9,379            0
-reset_core     pass    3,002        4,739            0
-reset_axi      pass    3,768        8,794            0
-reset_both     pass    3,594        6,090            0
-axi_regs       pass    2,360        5,679            0
-counters       pass    4,716        16,306           0
+ordering       pass    6,234        21,864           103
+errors         pass    35,528       10,812           1,247
+protocol       pass    2,620        9,398            0
+reset_core     pass    3,004        4,225            0
+reset_axi      pass    3,724        8,848            0
+reset_both     pass    3,874        7,952            0
+axi_regs       pass    2,340        5,787            0
+counters       pass    4,904        17,143           0
 log            pass    7,894        12,280           291
-bist           pass    11,616       11,417           11
-backpressure   pass    3,606        17,354           52
+bist           pass    11,580       11,401           11
+backpressure   pass    3,606        16,590           52
 ============== ======= ============ ================ ===================
 
 The workload gives these figures:
@@ -138,7 +165,7 @@ figure                   measured   specification
 
 Before commit f9ded57 the runs also passed for seeds 1 to 8, 100 to 107, 200 to 205 and 300 to 305, each given both as ``+seed`` and as Verilator's own seed, and with a 2.5 ns period. Since then the ``bist``, ``log`` and ``reset_axi`` runs have been repeated for seeds 2, 3 and 7 only, and pass.
 
-The checks were seen to fail on three faulty copies of the design, in which the top was wrapped by a shell that changes only its outputs:
+The checks were seen to fail on three faulty copies of the design, in which the top was wrapped by a shell that changes only its outputs, and on hand-made copies of the RTL outside the repository for the checks added at commit e470eb7:
 
 ==================================================== ============================================================
 fault                                                runs that failed
@@ -148,12 +175,15 @@ lanes of channel 1 swapped when lane 0 holds tag 40  all twelve, with a tag out 
 a count of 1 on ``ing_ch3_release`` raised to 2      nine, with a credit returned for an entry not yet filled; the
                                                      workload, log and backpressure runs release in pairs only, so
                                                      the fault never acts there
+egress slice's count of skid entries off by two      workload, ``channel 0: 1061 cycles without a full pair under
+                                                     the workload``
+range check of pseudo-channel 1 removed              protocol, ``channel 0 tag 73: status 00, expected 10``
 ==================================================== ============================================================
 
 Mutants and coverage
 --------------------
 
-The same run ``tests_top_bench`` measured the top's coverage over all twelve runs at 99.5% of lines (752 of 756) and 99.4% of branches (359 of 361), against a bar of 90%. The lines left are in the counters' saturation and the error log's ``LOG_DROPPED`` saturation, which no run reaches.
+The same run ``top_mut`` measured the top's coverage over all twelve runs at 99.5% of lines (754 of 758) and 99.4% of branches (343 of 345), against a bar of 90%. The lines left are in the counters' saturation and the error log's ``LOG_DROPPED`` saturation, which no run reaches. The partition's run ``ch_mut`` reads 100% of lines (403) and branches (180). Note that the figure depends on how the bench's reference loops are written: with ``unroll_disable`` marks on them (run ``top_mut_pragma``, commit 322d5b2), the check also counted 89 lines of the constant functions in ``rtl/partition/gf256_pkg.sv`` and read 91.6%, so the marks were replaced by variable loop bounds.
 
 Mutants are drawn by ``signoff`` 1.6d with its own seed, 30 over all modules and 20 more in control logic at each level. The partition is tested where it stands, so its mutants act in all four ``u_channelN`` and are caught by the top's bench. Each run below is named after its output folder under ``build/signoff``.
 
@@ -164,6 +194,10 @@ level              commit  run                all modules control logic
 ``ecc_channel``    f9ded57 ``tests_ch_mut2``  30 of 30    20 of 20
 ``brockville_ecc`` 31d76ff ``tests_top_mut``  27 of 30    19 of 20
 ``brockville_ecc`` f9ded57 ``tests_top_mut2`` 28 of 30    19 of 20
+``ecc_channel``    9c23083 ``ci_before_ch``   30 of 30    20 of 20
+``brockville_ecc`` 9c23083 ``ci_before_top``  27 of 30    17 of 20
+``ecc_channel``    af422f2 ``ch_mut``         30 of 30    20 of 20
+``brockville_ecc`` af422f2 ``top_mut``        28 of 30    18 of 20
 ================== ======= ================== =========== =============
 
 The bars are 85% and 70%. At commit 31d76ff the runs left eight survivors, and five of them are now caught by checks added to the ``bist``, ``log`` and ``reset_axi`` runs. The mutants runs show each new check failing on its mutant:
@@ -180,8 +214,21 @@ top 23 ``test_mode`` stuck at 0 in the bypass of ``u_axi_reset_sync``         re
 
 The inverted ``turn`` register toggles in every cycle without a send, and a channel's sends under steady errors are 6 or 8 cycles apart, so it still alternates there. It shows at the first send after reset and whenever the log's single port delays a channel's next credit by a cycle.
 
-Three survivors remain at the top. No check from :doc:`interface` can catch them yet:
+The RTL of commit 9c23083 (registered ``out_ready``, three-entry egress slice, AXI valids as data selects) moved the draw at the top. Run ``ci_before_top`` left six survivors there, two of them new and visible at the ports, and commit e470eb7 added the checks that catch them:
 
-* ``register_file.sv`` line 108, ``!mode_write`` stuck at 1 in ``complete`` (mutant 16). A ``MODE`` write is then answered when its request is taken, without waiting for the new mode to pass the pipeline stages to the partitions. The mode register still loads at the request, and the answer still has to cross to ``axi_clk`` and its response register, so the new mode reaches every partition before a granule presented in the first cycle of ``axi_bvalid``. We measured this on the ``errors`` run with the mutant applied by hand to a copy of the RTL outside the repository and a probe on ``part_cfg_mode``: over 12 ``MODE`` writes the least margin fell from 2.5 to 1.5 cycles, and the run passed. Only the response latency changes, and the interface leaves it free.
-* ``reset_pipeline.sv`` line 12, the reset register of channel 0's east pipeline stage stuck inactive (mutant 22). Every input of that stage comes from a register cleared by the same core reset, so one cycle after those registers reset the stage holds their reset values, and it stays equal to a reset stage from then on. A core reset lasts at least 32 cycles, so the difference could only show with a reset shorter than the interface allows. This was read from the RTL, not proved: the sign-off tool did not try survivors for unused differences because the design is too large.
-* ``axi_lite_slave.sv`` line 123, ``!request_write`` stuck at 1 in the load of ``axi_rdata`` (mutant 106). ``axi_rdata`` then also loads when a write is answered, so it changes while ``axi_rvalid`` is low. Every read answer loads it again before ``axi_rvalid`` rises, and AXI4-Lite and :doc:`interface` define read data only while ``axi_rvalid`` is high. A test would need a rule that ``axi_rdata`` holds between read responses, which the interface does not state.
+======= ======================================================================= ======== ===================================================================
+mutant  change                                                                  run      first failure
+======= ======================================================================= ======== ===================================================================
+top 19  bit 1 of ``skid_count_next`` inverted in ``held_next`` of channel 0's   workload ``channel 0: 1061 cycles without a full pair under the workload``
+        egress slice
+top 102 ``range_error[1]`` of ``u_channel0`` stuck at 0                         protocol ``channel 0 tag 73: status 00, expected 10``
+======= ======================================================================= ======== ===================================================================
+
+The first halves channel 0's rate with egress ready held high, which the workload printed as a lower ``egress_gbps`` without failing. The second needs an out-of-range tag alone on pseudo-channel 1, which the protocol run used to send only with the wrong parity.
+
+Four survivors remain at the top, in run ``top_mut``. None of them changes a port or register in a way that :doc:`interface` specifies, and the interface now says so for the first, second and fourth:
+
+* ``register_file.sv`` line 108, ``!mode_write`` stuck at 1 in ``complete`` (mutant 16). A ``MODE`` write is then answered when its request is taken, without waiting for the new mode to pass the pipeline stages to the partitions. The mode register still loads at the request, and the answer still has to cross to ``axi_clk`` and its response register, so the new mode reaches every partition before a granule presented in the first cycle of ``axi_bvalid``. We measured this on the ``errors`` run with the mutant applied by hand to a copy of the RTL outside the repository and a probe on ``part_cfg_mode``: over 12 ``MODE`` writes the least margin fell from 2.5 to 1.5 cycles, and the run passed. That measurement was made before the AXI slave changed in commit 9c23083 and has not been repeated. Only the response latency changes, which Mode changes in :doc:`interface` leaves free.
+* ``reset_pipeline.sv`` line 12, the reset register of channel 0's east pipeline stage stuck inactive (mutant 22). Every input of that stage comes from a register cleared by the same core reset, so one cycle after those registers reset the stage holds their reset values, and it stays equal to a reset stage from then on. A core reset lasts at least 32 cycles, so the difference could only show with a reset shorter than the interface allows, and Resets in :doc:`interface` leaves that outcome unspecified. This was read from the RTL, not proved: the sign-off tool did not try survivors for unused differences because the design is too large.
+* ``axi_lite_slave.sv`` line 134, ``write_ready`` stuck at 1 as the load enable of ``request_data`` and ``request_strobe`` (mutant 105). The register's next state already holds its value in every cycle without a write handshake, so the open enable only reloads the same value and no output can differ. This too was read from the RTL and not proved, for the same reason.
+* ``axi_lite_slave.sv`` line 140, ``!request_write`` stuck at 1 in the load of ``axi_rdata`` (mutant 107). ``axi_rdata`` then also loads when a write is answered, so it changes while ``axi_rvalid`` is low. Every read answer loads it again before ``axi_rvalid`` rises, and the AXI4-Lite port in :doc:`interface` now states that ``axi_rdata`` is defined only while ``axi_rvalid`` is high.

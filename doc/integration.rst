@@ -3,7 +3,7 @@ Integration notes
 
 Brockville-ECC is delivered as one hard block, ``brockville_ecc``, of 620.352 x 168.48 um. It is placed along the PHY with its south edge toward the four memory controllers of a stack eighth and its north edge toward the fabric, so a chip with eight stacks holds 64 instances. Inside it, four identical hardened partitions ``ecc_channel`` serve one channel each. The ports and registers are specified in :doc:`interface`, the floorplan and budgets behind these notes in :doc:`plan`, the power grid in :doc:`power_grid` and the state of the release in :doc:`release`.
 
-Figures on this page name the run that made them. The views come from the partition of run b16 and the top of run t13, which the whole sign-off runs b18 and t16 judged. Both runs end SIGNOFF OPEN, and the RTL has changed since (commit 9c23083), so the figures describe the last build and not a release.
+Figures on this page name the run that made them. Where a figure names b16, t13, b18 or t16, it comes from the build before the change of commit 9c23083 (registered ``out_ready``, egress pins spread, the top's clock structure) and has not been remeasured. The current builds are b20 (partition, every sign-off check met) and t19 (top, SIGNOFF OPEN), and no release has been made.
 
 Outline
 -------
@@ -59,14 +59,14 @@ Clocks
 A partition's registers are clocked some time after its ``clk`` pin. ``flow/views.tcl`` measures the mean of that latency over every register, with the partition's own tree and extracted wires, and writes it beside each timing model. A top that places the partition balances its own tree against these figures.
 
 ========= ====================================================
-corner    mean register latency behind the ``clk`` pin (b16)
+corner    mean register latency behind the ``clk`` pin (b20)
 ========= ====================================================
-SS        216.7 ps
-TT        162.0 ps
-FF        130.9 ps
+SS        218.9 ps
+TT        164.6 ps
+FF        133.5 ps
 ========= ====================================================
 
-In run t16 the top's registers were clocked on average 615 ps after the ``clk`` pin at SS (477 ps at TT and 397 ps at FF), from a clock distribution that is being redesigned and will be replaced.
+In build t19 the top's registers are clocked on average 478 ps after the ``clk`` pin at SS, 372 ps at TT and 312 ps at FF (placement parasitics), through the clock structure of Clock distribution in :doc:`plan`, and the partitions' registers land within 4 ps of that mean at each corner. The offset between the rising edges of ``axi_clk`` and ``clk`` at the pins must stay within the 8 ps of hold uncertainty.
 
 Port budgets
 ------------
@@ -228,4 +228,4 @@ Known limits
 * The SDCs need the sign-off command's helper. Without it, the same numbers can be applied against ``-clock clk`` and ``-clock axi_clk``, but the budgets then count from the clock pin and not from the mean arrival at the port registers.
 * In the top's GDS, 119 standard cells carry each shape twice, once from each stream. DRC and LVS passed on it in t16, but the file is larger than it needs to be.
 * No stuck-at scan patterns are delivered.
-* The top's IR drop (6.02% against 1.8% in t16) is open, and its clock distribution is being redesigned.
+* The top's IR drop is open: 5.04% VDD and 4.65% VSS against 1.8% in sign-off's one-node model (t19), 2.71% and 2.87% with each partition's current at its own supply pins (:doc:`power_grid`).

@@ -186,6 +186,21 @@ The top's clock runs over a die 620 um wide whose registers lie in four places: 
 * Partitions. A partition's registers are clocked its own latency after its clock pin (217 ps at SS, 162 ps at TT and 131 ps at FF, from its hand-off views). Each pin therefore has a driver of its own under the pin, fed from the node of the structure whose arrival is earlier by that latency. Because the partition's own tree is made of the same kind of buffers and wires, the difference holds at every corner.
 * AXI domain. The AXI registers lie behind the test-mode clock mux. Below the mux they have a tap of their own with leaf buffers like every other tap. In the test modes the mux takes ``clk`` from the node of the structure at which the AXI registers then meet the ``clk`` registers. In ``func``, ``axi_clk`` reaches the mux through repeaters of the structure's makeup (``BUFx16f`` every 100 um, on a path up and down the west region), as many as bring it to the same arrival at the mux.
 
+The structure's figures follow from its makeup. Every register sits behind twelve drivers: the pin driver, two repeaters and the root on the trunk, a repeater and a node on each of the first three levels, the nodes of levels four and five (the tap), and its gate clone or leaf buffer. At about 40 ps a stage at SS, 31 at TT and 26 at FF, with the wires of 50 to 100 um between them, that gives these arrivals (build t19, placement parasitics after hold repair):
+
+========================== ========== ========== ==========
+figure                     SS         TT         FF
+========================== ========== ========== ==========
+mean register arrival      478 ps     372 ps     312 ps
+north strip                453-473    351-372    293-315
+south strip                478-509    371-402    312-342
+west region                445-533    345-422    289-361
+AXI domain                 448-468    353-369    299-311
+partitions' registers      475        369        308
+========================== ========== ========== ==========
+
+A partition's registers are the arrival at its pin plus its latency from the hand-off views (218.9, 164.6 and 133.5 ps for build b20), and they stay within 4 ps of the top's mean at all three corners, because the ratio between the corners is the same for both trees (1.53 and 1.64 from FF to SS). The west region spreads the most, because its registers sit behind the register file's and the counters' gate clones, which drive up to 24 registers over up to 20 um. The structure's own stages have a slew of 10 to 35 ps at SS, and the taps, with 16 to 30 loads, of up to 110 ps at SS, which sign-off's clock-pin slew limit (60 ps at TT) judges.
+
 Power grid and IR drop
 ----------------------
 

@@ -43,3 +43,8 @@ b19,f03493f,ecc_channel,finish,30.2,0,19.7,0,1,5912.6,out_ready registered and i
 b19,f03493f,ecc_channel,signoff,24.0,0,3.7,0,1,5912.6,whole run with --record: SIGNOFF FAIL on ir (VSS 0.929% at a clock buffer on the rail along the macro halo's edge; VDD 0.51%) and a stale slack row; setup and hold met; clocks pass; 1 router violation (M4 by g_bank[1].g_macro[0]); 24.9 min on 6 threads
 t17,ce80aeb,brockville_ecc,grt,,,,0,,,first build of the clock structure on b19: 3921 hold buffers at the tree (HB cells freed); partitions -23.3 to +39.5 ps from the top's mean; stopped at global route for the partition feed
 t18,ee5227a,brockville_ecc,grt,20.4,0,6.0,0,,,clock structure with each partition fed from the best driver; 3783 + 360 hold buffers; register arrival mean 488/380/318 ps (SS/TT/FF)
+t18,ee5227a,brockville_ecc,route,,,,0,102,,detailed route left 102 Rect Only markers, all on the clock structure's nets of double width; timing-only sign-off run t18_timing: setup -82.5 ps at SS (egress regs 84 ps before the mean, a hold cell on egr_ch1_ready), hold -41 ps FF; dropped
+b20,ed311f3,ecc_channel,finish,30.2,0,19.7,0,0,,macro grid halo one row inside the placement halo; detailed route clean in 2629 s on 7 threads
+b20,6f97b23,ecc_channel,signoff,,,,0,0,,whole run with --record: every check met; FAIL only on the stale pending rows slack and routing; IR 0.51% VDD and 0.50% VSS; 25 min on 6 threads
+t19,6f97b23,brockville_ecc,finish,20.7,0,2.4,0,0,7580.9,clock structure with double spacing only, taps of at most 40 um, AXI on four taps, taps sized before the partitions are matched; 5171 + 611 hold buffers; detailed route clean in 1712 s on 8 threads
+t19,5bdee02,brockville_ecc,signoff,39.8,0,-119.4,0,0,7580.9,whole run with --record: SIGNOFF OPEN (ir, slack, clocks, electrical, levels); setup met; hold in the scan modes on rst_axi_n; port skew 70 ps on one register; DRC, LVS, routing pass; 36 min on 8 threads

@@ -1,30 +1,30 @@
 name,figure,value
 brockville_ecc,bench_egress_gbps,256
 brockville_ecc,bench_latency_cycles,12
-brockville_ecc,cell_area_um2,7075.69
+brockville_ecc,cell_area_um2,7580.87
 brockville_ecc,core_area_um2,102818
 brockville_ecc,die_area_um2,104517
 brockville_ecc,excepted_endpoints,8
 brockville_ecc,exceptions,10
-brockville_ecc,hold_slack_ns,-0.324254
+brockville_ecc,hold_slack_ns,-0.11939
 brockville_ecc,max_delays_ns,1
 brockville_ecc,period_ns,1
-brockville_ecc,power_mw,419.791
-brockville_ecc,setup_slack_ns,-0.083822
-brockville_ecc,synth_cells,26831
-brockville_ecc,timed_endpoints,82169
-brockville_ecc,wire_length_um,384045
+brockville_ecc,power_mw,419.853
+brockville_ecc,setup_slack_ns,0.039775
+brockville_ecc,synth_cells,34151
+brockville_ecc,timed_endpoints,97185
+brockville_ecc,wire_length_um,392252
 ecc_channel,bench_egress_gbps,256
 ecc_channel,bench_latency_cycles,12
-ecc_channel,cell_area_um2,5912.58
+ecc_channel,cell_area_um2,5915.21
 ecc_channel,core_area_um2,17360.7
 ecc_channel,die_area_um2,17934.6
 ecc_channel,excepted_endpoints,0
 ecc_channel,exceptions,2
-ecc_channel,hold_slack_ns,0.003721
+ecc_channel,hold_slack_ns,0.001339
 ecc_channel,period_ns,1
-ecc_channel,power_mw,94.8364
-ecc_channel,setup_slack_ns,0.024027
+ecc_channel,power_mw,94.8417
+ecc_channel,setup_slack_ns,0.028187
 ecc_channel,synth_cells,33899
 ecc_channel,timed_endpoints,52508
-ecc_channel,wire_length_um,324321
+ecc_channel,wire_length_um,324325

@@ -2,17 +2,17 @@
 
 Brockville-ECC is the HBM4 return-path error correction and reorder engine of an AI accelerator, in ASAP7 at 1.0 GHz. It takes raw RS(36,32) codewords from four memory controllers on its south edge, corrects up to two symbol errors in each, merges the memory's on-die severity code into a status, and hands the corrected 32-byte granules to the fabric on its north edge in tag order, two per cycle per channel (256 GB/s for the block). Four identical hardened partitions (`ecc_channel`, one per HBM4 channel of two pseudo-channels) sit in a row under the top (`brockville_ecc`), which holds the pin registers, a 32-bit AXI4-Lite register file, counters, a 256-record error log and memory BIST.
 
-![Placed partition ecc_channel: the eight completion macros in a row north of the middle, the two decoders south of it](runs/ecc_channel_place.png)
+![Routed top brockville_ecc (run t19): the west region, four partitions in a row, the south and north strips; M5, M6 and M7](runs/brockville_ecc_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst) (ports, registers and every outcome that verification checks). The review of the plan is [doc/design_review.rst](doc/design_review.rst), the protocol models are in [doc/protocol.rst](doc/protocol.rst), the test plan in [doc/verification.rst](doc/verification.rst), and the notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at full size and have had a whole `signoff` run in every mode and corner; neither passes. The partition's last run (b18, recorded in `runs/signoff.csv`) ends SIGNOFF OPEN: it misses by 19.6 ps of setup on the `out_ready` paths into the output FIFO's clock gates and by three router violations, both listed in `signoff/pending`, and meets its IR drop (0.51% against 0.6%), clocks and every other check ([runs/ecc_channel_signoff.rst](runs/ecc_channel_signoff.rst)). The top's last run (t16, recorded) ends SIGNOFF OPEN: setup and hold, port-register skew and clock-pin slew, one slew miss, IR drop and the partition's open run are listed in `signoff/pending`, and DRC, LVS, routing, crossings and the rest pass ([runs/brockville_ecc_backend.rst](runs/brockville_ecc_backend.rst)). Each figure below names the run that made it (see `runs/runs.csv`) and the commit it was made at.
+The design is **not signed off**. Both levels are routed to GDS at full size, each with a whole `signoff` run in every mode and corner. The partition's last build (b20) meets every check of its sign-off run: timing, clocks, IR drop (0.51% VDD, 0.50% VSS against 0.6%), routing with no router violation, DRC, LVS and the rest; its run failed only on two pending rows that it had made stale, which were then removed, and the recorded rerun b21 is in `runs/signoff.csv` ([runs/ecc_channel_signoff.rst](runs/ecc_channel_signoff.rst)). The top's last build (t19), with its new clock structure ([runs/brockville_ecc_clock.rst](runs/brockville_ecc_clock.rst)), ends SIGNOFF OPEN: setup is met (+39.8 ps at SS), and what remains is hold in the scan modes on `rst_axi_n` and on 36 paths at FF, one port register 70 ps from the mean, slew on two tied AXI response outputs, one unbuffered scan input, the IR drop, where sign-off draws each partition's whole current at one node ([runs/brockville_ecc_ir.rst](runs/brockville_ecc_ir.rst)), and the partition's run as the level below. Every miss stands in `signoff/pending` with its figure. An ECO stage on the routed database was written and tried on the previous layouts ([runs/eco_trials.rst](runs/eco_trials.rst)); the recorded runs b20, b21 and t19 were signed off on the layouts before it. Each figure below names the run that made it (see `runs/runs.csv`) and its commit.
 
 ### RTL freeze
 
-The RTL is frozen at commit b8f2007 (the files under `rtl/` and `macros/`). From here an RTL change needs a reason from a report, a review or a failing test. The outlines that follow from the 48% partition utilization and the top of about 7:2 along the PHY are:
+The RTL was frozen at commit b8f2007 (the files under `rtl/` and `macros/`). Since then one change went in with a sign-off report as its reason: in runs b18 and t16 the clock-gate enables fed by `out_ready` and `egr_chN_ready` missed setup by 19.6 and 83.8 ps, so no input port now reaches a clock-gate enable (`out_ready` is registered in the partition, the egress slice holds three pairs and its gates open on flops only, and the ingress payloads are clocked every cycle), commit 9c23083. The outlines, which the locked limits hold as goals, are:
 
 | level | die (um) | area (um2) |
 |---|---|---|
@@ -23,33 +23,31 @@ The RTL is frozen at commit b8f2007 (the files under `rtl/` and `macros/`). From
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained egress, power-virus workload: at least 254 GB/s | 256 GB/s | `signoff` bench run `workload`, b17 and t14 at db31bf1 |
+| sustained egress, power-virus workload: at least 254 GB/s | 256 GB/s | `signoff` bench run `workload`, b20 and t19 at 5bdee02 |
 | head-of-line latency: at most 16 cycles | 12 cycles | same runs |
-| bench, every run passes on RTL | 15 of 15 items (partition), 16 of 16 (top) | b18, t16 |
-| mutants: 85% of 30 and 70% of 20 in control | partition 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20, 3 survivors (listed below) | runs tests_ch_mut2 and tests_top_mut2, f9ded57 |
-| coverage: 90% of lines and branches, in CI | 99.5% of lines and 99.4% of branches at the top; 100% and 100% of the partition's | tests_top_bench at f9ded57, b17 |
-| partition cells: about 26,000 (bar 52,000) | 34,068 after synthesis, 40,406 final | b17 at db31bf1 |
-| top's own cells: about 15,000 (bar 30,000) | 26,831 after synthesis, 54,161 final, of them about 17,500 hold buffers; 152,939 over all levels | t14 |
-| WNS at SS within 5% of the period (-50 ps) after placement | partition +12.2 ps, top +17.7 ps | b16 at db31bf1, t09 at 73a22ff |
-| setup at SS, whole sign-off (bar 0) | partition -19.6 ps (21 endpoints); top -83.8 ps (238 endpoints, `egr_chN_ready` into the egress clock gates) | b18, t16 |
-| hold, whole sign-off (bar 0) | partition +1.2 ps (FF); top -52.4 ps at FF in `func` (scan-in paths) and -324 ps in the scan modes (`rst_axi_n`) | b18, t16 |
-| port-register skew within 5% of the period at every corner | partition passes; top 127.7 ps (SS), 102.5 (TT), 87.5 (FF) | b18, t16 |
-| clock-pin slew at TT at most 60 ps | partition 33.8 ps; top 80.7 ps on 39 of 9,386 pins | b18, t16 |
-| SLVT at most 28% of cells | partition 0.19%, top 0.07% | b16, t13 |
-| partition utilization 48% | 47.7% final (cells, taps and macros over the core) | b17 |
-| channels at the top at most 12 um | 11.664 um | t13 |
-| global route without overflow; detailed route clean | partition 0 overflow, 3 router violations; top 0 overflow, 0 violations | b16, t13 |
-| static IR drop: 0.6% in the partition, 1.8% at the top | partition 0.509% VDD, 0.502% VSS; top 6.02% VDD, 5.67% VSS (see below) | b18, t16; maps from b17 and t14 in runs/ |
-| DRC and LVS | no marker outside the stock blocks' rules and LVS passes, at both levels | b18, t16 |
-| scan shift through every chain and memory BIST, on the final netlists | pass at both levels (40 top chains, 8 per partition) | `make own-checks` on b17 and t14, 81282a0 |
-| flat timing across the hierarchy, every mode at SS and FF | setup -99.7 ps in `func` at SS, hold -52.4 ps at FF and -318.4 ps in the scan modes | same run |
-| port-register skew where the hierarchy hides it (5% of the period) | 138.4 ps (SS), 117.4 (TT), 105.0 (FF) from the mean | same run |
-| no control output unknown after reset (Icarus) | passes at both levels | same run |
-| whole sign-off | partition SIGNOFF OPEN (slack, routing); top SIGNOFF OPEN (ir, slack, clocks, electrical, levels); not signed off | b18, t16 |
+| bench, every run passes on RTL | 16 of 16 items at each level | b20, t19 |
+| mutants: 85% of 30 and 70% of 20 in control | partition 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 (4 survivors, see doc/verification.rst) | ch_mut and top_mut at af422f2 |
+| coverage: 90% of lines and branches, in CI | top 99.5% of lines and 99.4% of branches; partition 100% and 100% | same runs |
+| cells per partition: estimate 26,000, corrected plan 33,900 at synthesis | 33,899 after synthesis | b20 |
+| the top's own cells: estimate 15,000, corrected plan 33,900 at synthesis | 34,151 after synthesis, 5,782 of them hold buffers after routing (was about 17,500 in t16) | t19 |
+| all levels: estimate 119,000 | 169,529 at synthesis | b20, t19 |
+| setup at SS, whole sign-off (bar 0) | partition +24.0 ps (b19), met in b20; top +39.8 ps | b19, b20, t19 |
+| hold, whole sign-off (bar 0) | partition met; top -25.2 ps at FF in `func` (36 endpoints), -24.1 ps at SS on `scan_in[39]`, -119.4 ps in the scan modes (`rst_axi_n`) | b20, t19 |
+| port-register skew within 5% of the period at every corner | partition passes; top 70.1 ps (SS), 69.1 (TT), 70.0 (FF) on one of 4,573 registers (`u_error_log.write_pointer[1]`), every other within 50 | b20, t19 |
+| clock-pin slew at TT at most 60 ps | passes at both levels | b20, t19 |
+| slew, capacitance, fanout | partition passes; top 9 pins over at SS (the tied `axi_rresp[0]` and `axi_bresp[0]` buffers, 0.417 ns against 0.32) and `scan_in[39]` without a port buffer | b20, t19 |
+| SLVT at most 28% of cells | see `make own-checks` below | t19 with b20 |
+| partition utilization 48% | see `make own-checks` below | b20 |
+| channels at the top at most 12 um | 11.664 um | t19 |
+| global route without overflow; detailed route clean | partition 0 overflow, 0 router violations; top 0 overflow, 0 violations | b20, t19 |
+| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.51% VDD and 0.50% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 5.04% VDD and 4.65% VSS in sign-off's one-node model, 2.71% and 2.87% in the own check with each partition's current at its supply pins (t13 data) | b20, t19; runs/brockville_ecc_ir.rst |
+| the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top not met (3.4%/3.6% by the own check at 1.25 times) | same |
+| DRC and LVS | no marker outside the stock blocks' rules, LVS passes, at both levels | b20, t19 |
+| scan shift through every chain, memory BIST, four-state check, on the final netlists | see `make own-checks` below | t19 with b20 |
+| flat timing and port-register skew across the hierarchy | see `make own-checks` below | t19 with b20 |
+| whole sign-off | partition: every check met in b20, recorded rerun b21; top SIGNOFF OPEN (ir, slack, clocks, electrical, levels); not signed off | b20, b21, t19 |
 
-The partition's IR maps before the hot-spot fix (b10, 0.756%) and after it (b17) are in runs/, as are the top's (t14). The top's worst nodes are exactly the four partition centres, where the analysis puts each partition's current at a single node in its middle band, which has no supply pin; the top's own cells read up to about 20 mV (2.9%) in the strips. This figure has not been separated into the top's own share and the partitions' yet.
-
-Open items are listed in `signoff/pending` with their figures, among them the project's own checks. The three mutant survivors at the top are an early response to a MODE write, a reset register of channel 0's pipeline stage stuck inactive, and axi_rdata loading on write answers. The verification plan gives the reason no port check can see each of them.
+The IR figures rest on typical-only memory models and are estimates. The locked power configuration adds 3 mW to each completion macro on top of the memory model's own 5.6 mW, so sign-off draws each macro at 8.6 mW against the specification's 3 mW and each partition at 94.8 mW against the plan's 60 mW; the top's drop is overstated by about the same share. This is listed in `signoff/pending`.
 
 ## Building and testing
 

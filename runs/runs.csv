@@ -48,3 +48,4 @@ b20,ed311f3,ecc_channel,finish,30.2,0,19.7,0,0,,macro grid halo one row inside t
 b20,6f97b23,ecc_channel,signoff,,,,0,0,,whole run with --record: every check met; FAIL only on the stale pending rows slack and routing; IR 0.51% VDD and 0.50% VSS; 25 min on 6 threads
 t19,6f97b23,brockville_ecc,finish,20.7,0,2.4,0,0,7580.9,clock structure with double spacing only, taps of at most 40 um, AXI on four taps, taps sized before the partitions are matched; 5171 + 611 hold buffers; detailed route clean in 1712 s on 8 threads
 t19,5bdee02,brockville_ecc,signoff,39.8,0,-119.4,0,0,7580.9,whole run with --record: SIGNOFF OPEN (ir, slack, clocks, electrical, levels); setup met; hold in the scan modes on rst_axi_n; port skew 70 ps on one register; DRC, LVS, routing pass; 36 min on 8 threads
+b21,58a57f8,ecc_channel,signoff,,,,0,0,,whole run of b20 again with --record after the stale rows were removed: SIGNOFF PASS (28 checks passed); 26 min on 8 threads

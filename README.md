@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at full size, each with a whole `signoff` run in every mode and corner. The partition's last build (b20) meets every check of its sign-off run: timing, clocks, IR drop (0.51% VDD, 0.50% VSS against 0.6%), routing with no router violation, DRC, LVS and the rest; its run failed only on two pending rows that it had made stale, which were then removed, and the recorded rerun b21 is in `runs/signoff.csv` ([runs/ecc_channel_signoff.rst](runs/ecc_channel_signoff.rst)). The top's last build (t19), with its new clock structure ([runs/brockville_ecc_clock.rst](runs/brockville_ecc_clock.rst)), ends SIGNOFF OPEN: setup is met (+39.8 ps at SS), and what remains is hold in the scan modes on `rst_axi_n` and on 36 paths at FF, one port register 70 ps from the mean, slew on two tied AXI response outputs, one unbuffered scan input, the IR drop, where sign-off draws each partition's whole current at one node ([runs/brockville_ecc_ir.rst](runs/brockville_ecc_ir.rst)), and the partition's run as the level below. Every miss stands in `signoff/pending` with its figure. An ECO stage on the routed database was written and tried on the previous layouts ([runs/eco_trials.rst](runs/eco_trials.rst)); the recorded runs b20, b21 and t19 were signed off on the layouts before it. Each figure below names the run that made it (see `runs/runs.csv`) and its commit.
+The design is **not signed off**: the partition is, the top is not. Both levels are routed to GDS at full size, each with a whole `signoff` run in every mode and corner. The partition's last build (b20) ends **SIGNOFF PASS** in its recorded run b21: timing, clocks, IR drop (0.51% VDD, 0.50% VSS against 0.6%), routing with no router violation, DRC, LVS and every other check ([runs/ecc_channel_signoff.rst](runs/ecc_channel_signoff.rst)). The top's last build (t19), with its new clock structure ([runs/brockville_ecc_clock.rst](runs/brockville_ecc_clock.rst)), ends SIGNOFF OPEN: setup is met (+39.8 ps at SS), and what remains is hold in the scan modes on `rst_axi_n` and on 36 paths at FF, one port register 70 ps from the mean, slew on two tied AXI response outputs, one unbuffered scan input, the IR drop, where sign-off draws each partition's whole current at one node ([runs/brockville_ecc_ir.rst](runs/brockville_ecc_ir.rst)), and the partition's run as the level below. Every miss stands in `signoff/pending` with its figure. An ECO stage on the routed database was written and tried on the previous layouts ([runs/eco_trials.rst](runs/eco_trials.rst)); the recorded runs b20, b21 and t19 were signed off on the layouts before it. Each figure below names the run that made it (see `runs/runs.csv`) and its commit.
 
 ### RTL freeze
 
@@ -36,16 +36,18 @@ The RTL was frozen at commit b8f2007 (the files under `rtl/` and `macros/`). Sin
 | port-register skew within 5% of the period at every corner | partition passes; top 70.1 ps (SS), 69.1 (TT), 70.0 (FF) on one of 4,573 registers (`u_error_log.write_pointer[1]`), every other within 50 | b20, t19 |
 | clock-pin slew at TT at most 60 ps | passes at both levels | b20, t19 |
 | slew, capacitance, fanout | partition passes; top 9 pins over at SS (the tied `axi_rresp[0]` and `axi_bresp[0]` buffers, 0.417 ns against 0.32) and `scan_in[39]` without a port buffer | b20, t19 |
-| SLVT at most 28% of cells | see `make own-checks` below | t19 with b20 |
-| partition utilization 48% | see `make own-checks` below | b20 |
+| SLVT at most 28% of cells | partition 0.25%, top 1.39% | `make own-checks` on b20 and t19, 58a57f8 |
+| partition utilization 48% | 47.60% final (cells, taps and macros over the core) | same run |
 | channels at the top at most 12 um | 11.664 um | t19 |
 | global route without overflow; detailed route clean | partition 0 overflow, 0 router violations; top 0 overflow, 0 violations | b20, t19 |
-| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.51% VDD and 0.50% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 5.04% VDD and 4.65% VSS in sign-off's one-node model, 2.71% and 2.87% in the own check with each partition's current at its supply pins (t13 data) | b20, t19; runs/brockville_ecc_ir.rst |
-| the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top not met (3.4%/3.6% by the own check at 1.25 times) | same |
+| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.51% VDD and 0.50% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 5.04% VDD and 4.65% VSS in sign-off's one-node model; with each partition's current at its supply pins (own check `ir-spread`) the partitions' pins read 2.71% and 2.88%, and the top's own cells pass at 1.73% and 1.58% | b20, t19; runs/brockville_ecc_ir.rst |
+| the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top not met: 6.30%/5.81% in sign-off's model, 3.39%/3.60% by the own check with the partitions' current at their pins | b20, t19; maps at 1.25 times in runs/ |
 | DRC and LVS | no marker outside the stock blocks' rules, LVS passes, at both levels | b20, t19 |
-| scan shift through every chain, memory BIST, four-state check, on the final netlists | see `make own-checks` below | t19 with b20 |
-| flat timing and port-register skew across the hierarchy | see `make own-checks` below | t19 with b20 |
-| whole sign-off | partition: every check met in b20, recorded rerun b21; top SIGNOFF OPEN (ir, slack, clocks, electrical, levels); not signed off | b20, b21, t19 |
+| scan shift through every chain, memory BIST, four-state check, on the final netlists | pass at both levels (40 top chains, 8 per partition) | same run |
+| flat timing across the hierarchy, every mode at SS and FF | setup met (+29.8 ps in `func` at SS); hold -25.2 ps at FF in `func`, -114.5 ps in the scan modes (`rst_axi_n`) | same run |
+| port-register skew where the hierarchy hides it (5% of the period) | 79.8 ps (SS), 77.5 (TT), 78.1 (FF) at one log pipeline register of channel 0, of 14,035 | same run |
+| no input port on a clock-gate enable (own check) | passes at both levels | same run |
+| whole sign-off | partition SIGNOFF PASS; top SIGNOFF OPEN (ir, slack, clocks, electrical, levels); not signed off | b20, b21, t19 |
 
 The IR figures rest on typical-only memory models and are estimates. The locked power configuration adds 3 mW to each completion macro on top of the memory model's own 5.6 mW, so sign-off draws each macro at 8.6 mW against the specification's 3 mW and each partition at 94.8 mW against the plan's 60 mW; the top's drop is overstated by about the same share. This is listed in `signoff/pending`.
 

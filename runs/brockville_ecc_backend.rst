@@ -108,3 +108,38 @@ Run t16
 ~~~~~~~
 
 A rerun after the configuration fixes (t15 was stopped: it had started while the partition's run b18 emptied its folder, so the top's power analysis took the partitions at 0 W) ends SIGNOFF OPEN in 31 minutes on 10 threads, with the figures of t14. Crossings and structure pass, and every item that fails stands on its row in ``signoff/pending``: slack, clocks, electrical, IR drop, and levels, which follows the partition's own OPEN run (b18). Its figures are recorded in ``runs/signoff.csv``.
+
+Whole run t19
+-------------
+
+Build t19 carries the RTL of commit 9c23083 (no input port on a clock-gate enable, a three-pair egress slice) and the clock structure of :doc:`brockville_ecc_clock`, on the partition b20. Its whole run (``signoff run signoff/brockville_ecc.toml -j 8 --record``, 36 minutes) ends SIGNOFF OPEN with every miss on its pending row. The picture above is this layout.
+
+.. code-block:: none
+
+   OPEN  slack        45 of 54 items passed
+         fail hold/scan_shift/SS: -0.11939 ns (at least 0), rst_axi_n to u_axi_reset_sync.stage[0]$_DFF_P_/D
+         fail hold/func/FF: -0.025161 ns (at least 0), gen_channel[2].gen_west[1].record[18]$_DFF_P_/QN to u_error_log.place_record[108]$_DFF_P_/D; 36 of 26151 endpoints miss
+   OPEN  clocks       15 of 18 items passed
+         fail port_skew/func/SS/clk: 0.070097 ns (at most 0.05), u_error_log.write_pointer[1]$_DFF_P_/CLK at 0.5005, mean 0.4304; 1 of 4573 port registers over
+   OPEN  electrical   12 of 19 items passed
+         fail slew/func/SS: 9 pins over; worst _50900_/Y 0.4172 ns (at most 0.32)
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[39]
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 5.038 % (at most 1.8), 35.3 mV at u_channel2 (403.488, 83.704)
+
+========================================= ============ ============
+figure                                    t16          t19
+========================================= ============ ============
+setup at SS (ps)                          -83.8        +39.8
+hold at FF, func (ps)                     -52.4        -25.2
+hold in the scan modes (ps)               -324.3       -119.4
+port-register skew SS/TT/FF (ps, bar 50)  127.7/102.5/87.5  70.1/69.1/70.0 (one register)
+clock-pin slew at TT (ps, bar 60)         80.7         passes
+slew misses                               1            9 pins (two tied outputs)
+IR drop VDD / VSS (%, bar 1.8)            6.02/5.67    5.04/4.65
+router violations                         0            0
+cells (sign-off's count)                  54,161       47,481 (own check's count)
+hold buffers                              about 17,500 5,782
+========================================= ============ ============
+
+The two slew misses are the buffers of the constant outputs ``axi_rresp[0]`` and ``axi_bresp[0]``: the flow moves every output buffer next to its pin except those whose input is tied, which stay where placement left them, here 180 um from their pins. ``scan_in[39]`` has no port buffer since chain 39 was stitched to start at an egress register in the north strip after the port buffers were inserted. Both are ECO work. The IR row is the command's model of a hardened block, with the own check ``ir-spread`` standing in (:doc:`brockville_ecc_ir`).

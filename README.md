@@ -31,8 +31,8 @@ The RTL was frozen at commit b8f2007 (the files under `rtl/` and `macros/`). Sin
 | cells per partition: estimate 26,000, corrected plan 33,900 at synthesis | 33,899 after synthesis | b20 |
 | the top's own cells: estimate 15,000, corrected plan 33,900 at synthesis | 34,151 after synthesis, 5,782 of them hold buffers after routing (was about 17,500 in t16) | t19 |
 | all levels: estimate 119,000 | 169,529 at synthesis | b20, t19 |
-| setup at SS, whole sign-off (bar 0) | partition +24.0 ps (b19), met in b20; top +39.8 ps | b19, b20, t19 |
-| hold, whole sign-off (bar 0) | partition met; top -25.2 ps at FF in `func` (36 endpoints), -24.1 ps at SS on `scan_in[39]`, -119.4 ps in the scan modes (`rst_axi_n`) | b20, t19 |
+| setup at SS, whole sign-off (bar 0) | partition +28.2 ps; top +39.8 ps | b21, t19 |
+| hold, whole sign-off (bar 0) | partition +1.3 ps; top -25.2 ps at FF in `func` (36 endpoints), -24.1 ps at SS on `scan_in[39]`, -119.4 ps in the scan modes (`rst_axi_n`) | b20, t19 |
 | port-register skew within 5% of the period at every corner | partition passes; top 70.1 ps (SS), 69.1 (TT), 70.0 (FF) on one of 4,573 registers (`u_error_log.write_pointer[1]`), every other within 50 | b20, t19 |
 | clock-pin slew at TT at most 60 ps | passes at both levels | b20, t19 |
 | slew, capacitance, fanout | partition passes; top 9 pins over at SS (the tied `axi_rresp[0]` and `axi_bresp[0]` buffers, 0.417 ns against 0.32) and `scan_in[39]` without a port buffer | b20, t19 |

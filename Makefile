@@ -39,7 +39,7 @@ PARTITION_VIEWS := $(PARTITION_LEF) $(foreach corner,$(ABSTRACT_CORNERS),build/e
 brockville_ecc_BLOCK_LEFS := $(PARTITION_LEF)
 brockville_ecc_BLOCK_LIBS := $(PARTITION_LIB)
 brockville_ecc_BLOCK_VIEWS := $(PARTITION_VIEWS)
-brockville_ecc_BLOCK_GDS := build/ecc_channel/8_final.gds
+brockville_ecc_BLOCK_GDS := build/ecc_channel/9_eco.gds
 
 # One OpenROAD stage of a level: $(1) level, $(2) stage, $(3) database, $(4)
 # script, $(5) the stage before

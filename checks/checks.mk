@@ -5,6 +5,14 @@
 CHECK_STAGE ?=
 export CHECK_STAGE
 
+# Each sign-off configuration names its final database, the ECO stage's,
+# through a [vars] entry that these scripts do not expand, so the stage is
+# named here
+ifeq ($(CHECK_STAGE),)
+export CHECK_STAGE_ecc_channel ?= 9_eco
+export CHECK_STAGE_brockville_ecc ?= 9_eco
+endif
+
 OWN_CHECKS := four-state scan-shift mbist-netlist flat-timing own-targets
 
 check_scan-shift := checks/scan_shift.sh
@@ -68,9 +76,10 @@ own-checks-planted:
 	  echo "own-checks-planted: missed:" $$(cat build/checks/planted_missed.txt); exit 1; fi
 	@echo "own-checks-planted: every plant failed as it should"
 
-# Whole sign-off: both levels rebuilt from nothing to GDS and the hand-off
-# views, sign-off on each, then the checks above. Every step runs even when
-# one before it failed, and the target fails at the end if any did.
+# Whole sign-off: both levels rebuilt from nothing through the ECO to GDS
+# and the partition's hand-off views, sign-off on each, then the checks
+# above. Every step runs even when one before it failed, and the target
+# fails at the end if any did.
 # SIGNOFF_KEEP=1 keeps what is built and reruns only what changed.
 SIGNOFF_KEEP ?= 0
 
@@ -81,7 +90,7 @@ endif
 	rm -rf build/signoff_run
 	@mkdir -p build/signoff_run && touch build/signoff_run/start
 	-checks/signoff_step.sh ecc_channel-views $(THREADS) $(MAKE) THREADS=$(THREADS) ecc_channel-views
-	-checks/signoff_step.sh brockville_ecc-finish $(THREADS) $(MAKE) THREADS=$(THREADS) brockville_ecc-finish
+	-checks/signoff_step.sh brockville_ecc-eco $(THREADS) $(MAKE) THREADS=$(THREADS) brockville_ecc-eco
 	-checks/signoff_step.sh signoff-ecc_channel $(THREADS) signoff run signoff/ecc_channel.toml -j $(THREADS)
 	-checks/signoff_step.sh signoff-brockville_ecc $(THREADS) signoff run signoff/brockville_ecc.toml -j $(THREADS)
 	-checks/signoff_step.sh own-checks 4 $(MAKE) own-checks

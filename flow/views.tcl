@@ -7,7 +7,7 @@ source $level_dir/floorplan.tcl
 source $level_dir/place.tcl
 
 set view $::env(VIEW)
-set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "8_final"}]
+set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "9_eco"}]
 set views $out/[expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "handoff"}]
 file mkdir $views
 set corner [expr {$view in {SS TT FF} ? $view : "SS"}]
@@ -101,7 +101,7 @@ if {$view eq "lef"} {
   }
   close $stream
 
-  if {$source eq "8_final"} {
+  if {$source eq "9_eco"} {
     read_spef $views/$design.spef
     set ::clock_tree_built 1
   } else {

@@ -10,10 +10,14 @@ related_clocks = [["clk", "axi_clk"]]
 [vars]
 partition_views = "build/ecc_channel/handoff"
 
+# The final database is the ECO stage's. The stage has its own input and
+# output extracted with -D database=...
+database = "build/brockville_ecc/9_eco.odb"
+
 [files]
 synth = "build/brockville_ecc/1_synth.v"
-odb = "build/brockville_ecc/8_final.odb"
-gds = "build/brockville_ecc/8_final.gds"
+odb = "$database"
+gds = "build/brockville_ecc/9_eco.gds"
 
 [[mode]]
 name = "func"
@@ -31,7 +35,7 @@ sdc = ["constraints/brockville_ecc.scan_capture.sdc"]
 [[macro]]
 name = "ecc_channel"
 lef = "$partition_views/ecc_channel.lef"
-gds = "build/ecc_channel/8_final.gds"
+gds = "build/ecc_channel/9_eco.gds"
 lib = { slow = "$partition_views/ecc_channel_SS.lib", typical = "$partition_views/ecc_channel_TT.lib", fast = "$partition_views/ecc_channel_FF.lib" }
 
 # The kit's models of both memories have the wrong ports

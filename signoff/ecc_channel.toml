@@ -2,10 +2,15 @@
 include = "signoff/ecc_channel.limits.toml"
 design = "designs/ecc_channel.json"
 
+# The final database is the ECO stage's. The stage has its own input and
+# output extracted with -D database=...
+[vars]
+database = "build/ecc_channel/9_eco.odb"
+
 [files]
 synth = "build/ecc_channel/1_synth.v"
-odb = "build/ecc_channel/8_final.odb"
-gds = "build/ecc_channel/8_final.gds"
+odb = "$database"
+gds = "build/ecc_channel/9_eco.gds"
 
 # Port budgets, against the mean clock arrival at the port registers. The
 # partition keeps half of the cycle each way, as a share of the period so

@@ -1,0 +1,428 @@
+# ECO on the final layout, timed on sign-off's own extraction. PASS=setup
+# repairs setup, slew and capacitance at SS, PASS=hold repairs hold at FF
+# and routes, PASS=finish fills, PASS=report and PASS=summary give figures.
+
+source $::env(FLOW_DIR)/common.tcl
+source $level_dir/floorplan.tcl
+source $level_dir/place.tcl
+source $level_dir/cts.tcl
+source $level_dir/route.tcl
+
+set pass $::env(PASS)
+set ::clock_tree_built 1
+
+# Margins against the extracted figures. The session reads the SPEF that
+# sign-off times, and its slack on run b18's data was sign-off's to 0.01 ps,
+# so the margins only cover the nets that the ECO reroutes.
+set eco_setup_margin 5
+set eco_hold_margin 2
+
+set eco_route_iterations 24
+
+# The flow's global routing layers and adjustments, so that the incremental
+# router works on the grid that the guides were made on
+regexp {^(M\d+)-M(\d+)$} $signal_layers -> lowest highest
+set upper_layers M[expr {$highest - 1}]-M$highest
+
+proc free_test_inputs {} {
+  global free_test_ports max_fanout
+  set_max_fanout $max_fanout [current_design]
+  foreach port $free_test_ports {
+    unset_case_analysis [get_ports $port]
+    set_multicycle_path -setup 10 -from [get_ports $port]
+    set_false_path -hold -from [get_ports $port]
+  }
+}
+
+# The SPEF goes in ahead of the SDC, whose port budgets count from the
+# extracted clock arrivals
+proc open_stage {stage corner} {
+  load_stage $stage $corner
+  read_spef $::env(SPEF)
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+proc ps {seconds} {
+  format %.1f [expr {$seconds * 1e12}]
+}
+
+# Standard cells, without fill and taps
+proc count_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Each cell's master and place, and each signal net's pins with theirs
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+proc changed_nets {before} {
+  set old [lindex $before 1]
+  set changed {}
+  dict for {name pins} [lindex [snapshot] 1] {
+    if {![dict exists $old $name] || [dict get $old $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+proc changed_cells {before} {
+  set old [lindex $before 0]
+  set counts [dict create added 0 removed 0 resized 0 moved 0]
+  set seen [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    dict set seen $name 1
+    if {![dict exists $old $name]} {
+      dict incr counts added
+      continue
+    }
+    lassign [dict get $old $name] master x y
+    if {$master ne [[$inst getMaster] getName]} {
+      dict incr counts resized
+    } elseif {[list $x $y] ne [$inst getLocation]} {
+      dict incr counts moved
+    }
+  }
+  foreach name [dict keys $old] {
+    if {![dict exists $seen $name]} {
+      dict incr counts removed
+    }
+  }
+  return $counts
+}
+
+# Only new and resized cells may move: the legalizer sees every other placed
+# cell locked, and they are placed again after it
+proc place_changed {before} {
+  set cells [lindex $before 0]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
+    if {[lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# One repair between the start and the end of an incremental global route,
+# which gives new guides to every net whose pins changed or moved. The
+# resizer drops the wires of the nets that it edits, and the wires of those
+# that the legalizer changed go too, so that the detailed router takes up
+# each of them whole. Old wires on a net with new guides broke its
+# connectivity ("pin not visited") in an earlier trial.
+proc repair_incrementally {stage repair} {
+  global out signal_layers clock_layers layer_adjustment upper_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  set_global_routing_layer_adjustment $upper_layers 0.0
+  remove_fillers
+  set before [snapshot]
+  set cells_before [count_cells]
+
+  global_route -start_incremental
+  uplevel #0 $repair
+  place_changed $before
+  set nets [changed_nets $before]
+  set destroyed [destroy_wires $nets]
+  global_route -end_incremental -allow_congestion
+
+  set stream [open $out/reports/${stage}_changes.txt w]
+  puts $stream "cells_before $cells_before"
+  puts $stream "cells_after [count_cells]"
+  dict for {kind count} [changed_cells $before] {
+    puts $stream "cells_$kind $count"
+  }
+  puts $stream "nets_changed [llength $nets]"
+  puts $stream "wires_destroyed $destroyed"
+  close $stream
+  set stream [open $out/reports/${stage}_nets.txt w]
+  puts $stream [join $nets \n]
+  close $stream
+}
+
+# The router's DRT-1231 names a pin without an access point, often on a net
+# that the ECO never touched. Its wires go as well, and the router runs again.
+proc blocked_nets {message} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach {all inst pin} [regexp -all -inline {([^\s/]+)/([^\s/]+)} $message] {
+    set inst [$block findInst $inst]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  lsort -unique $names
+}
+
+proc route_detail {stage} {
+  global out eco_route_iterations
+  set arguments [list -output_drc $out/reports/${stage}_drc.rpt -output_maze $out/logs/${stage}_maze.log \
+    -droute_end_iter $eco_route_iterations -verbose 1]
+  if {[catch {detailed_route {*}$arguments} message]} {
+    set names [blocked_nets $message]
+    if {![string match *DRT-1231* $message] || ![llength $names]} {
+      error $message
+    }
+    puts "detailed route stopped on [llength $names] nets without pin access: [join $names]"
+    destroy_wires $names
+    detailed_route {*}$arguments
+  }
+  drt::detailed_route_num_drvs
+}
+
+proc report_figures {file corner} {
+  set stream [open $file w]
+  puts $stream "corner $corner"
+  puts $stream "setup_wns_ps [ps [sta::worst_slack_cmd max]]"
+  puts $stream "setup_tns_ps [ps [sta::total_negative_slack_cmd max]]"
+  puts $stream "hold_wns_ps [ps [sta::worst_slack_cmd min]]"
+  puts $stream "hold_tns_ps [ps [sta::total_negative_slack_cmd min]]"
+  puts $stream "slew_violations [sta::max_slew_violation_count]"
+  puts $stream "cap_violations [sta::max_capacitance_violation_count]"
+  puts $stream "cells [count_cells]"
+  puts $stream ""
+  close $stream
+  report_checks -path_delay max -group_path_count 20 -format end >> $file
+  report_checks -path_delay min -group_path_count 20 -format end >> $file
+  report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $file
+  report_checks -path_delay min -fields {fanout cap slew} -digits 1 >> $file
+  report_check_types -max_slew -max_capacitance -violators >> $file
+}
+
+# The figure lines at the head of a report
+proc read_figures {file} {
+  set figures [dict create]
+  set stream [open $file]
+  while {[gets $stream line] > 0} {
+    if {![regexp {^(\w+) (.+)$} $line -> name value]} {
+      error "$file: unreadable figure line '$line'"
+    }
+    dict set figures $name $value
+  }
+  close $stream
+  return $figures
+}
+
+proc router_markers {file} {
+  if {![file exists $file]} {
+    error "missing $file"
+  }
+  set stream [open $file]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+if {$pass eq "report"} {
+  set when [expr {$::env(SOURCE) eq "9_eco" ? "after" : "before"}]
+  open_stage $::env(SOURCE) $::env(CORNER)
+  report_figures $out/reports/9_eco_${when}_$::env(CORNER).txt $::env(CORNER)
+
+} elseif {$pass eq "setup"} {
+  open_stage $::env(SOURCE) SS
+  free_test_inputs
+  repair_incrementally 9_1_eco_setup {
+    repair_design -slew_margin 0 -cap_margin 0
+    set_flow_dont_use 1
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+    set_flow_dont_use
+  }
+  save_stage 9_1_eco_setup
+
+} elseif {$pass eq "hold"} {
+  # The setup pass's nets have their new guides and no wires yet: one
+  # detailed route takes up both passes' changes
+  open_stage $::env(SOURCE) FF
+  free_test_inputs
+  set_flow_dont_use
+  repair_incrementally 9_2_eco_hold {
+    repair_design -slew_margin 0 -cap_margin 0
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+  }
+  set unrouted [unrouted_nets]
+  set stream [open $out/reports/9_2_eco_route.txt w]
+  puts $stream "nets_unrouted [llength $unrouted]"
+  if {[llength $unrouted]} {
+    set violations [route_detail 9_2_eco_route]
+    puts "detailed route violations: $violations"
+    puts $stream "router_violations $violations"
+    puts $stream "nets_unrouted_after [llength [unrouted_nets]]"
+  }
+  close $stream
+  save_stage 9_2_eco_hold
+
+} elseif {$pass eq "finish"} {
+  load_stage $::env(SOURCE) SS
+  set block [ord::get_db_block]
+  report_vt_share $out/reports/9_eco_vt.txt
+
+  # Filler of the Vt flavour around each gap, as in the final stage
+  set fill_cells {}
+  foreach vt $flow_vts {
+    set tag [dict get $vt_lef_tag $vt]
+    lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+  }
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set free 0
+  foreach row [$block getRows] {
+    incr free [$row getSiteCount]
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      incr free [expr {-[[$inst getMaster] getWidth] / $site_width}]
+    }
+  }
+  puts "free sites after fill: $free"
+  if {$free != 0} {
+    error "$free row sites are left without a cell"
+  }
+  set unrouted [unrouted_nets]
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no wire, among them [lrange $unrouted 0 9]"
+  }
+
+  write_def $out/9_eco.def
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/9_eco.v
+  report_cell_usage -file $out/reports/9_eco_cells.txt
+
+  # GDS as in the final stage, with its own copy of the technology whose LEF
+  # paths are absolute
+  set lefs [concat [list $tech_lef] [cell_lefs $flow_vts] [macro_lefs] $block_lefs]
+  set stream [open $platform_dir/KLayout/asap7.lyt]
+  set technology [read $stream]
+  close $stream
+  set entries [join [lmap lef $lefs { string cat <lef-files> [file normalize $lef] </lef-files> }] ""]
+  regsub {<lef-files>.*?</lef-files>} $technology $entries technology
+  set stream [open $out/9_eco.lyt w]
+  puts -nonewline $stream $technology
+  close $stream
+  set gds_files [lmap vt $flow_vts { string cat $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_lef_tag $vt]_220121a.gds }]
+  if {[info exists ::env(BLOCK_GDS)]} {
+    lappend gds_files {*}$::env(BLOCK_GDS)
+  }
+  set ::env(GDS_ALLOW_EMPTY) {fakeregfile.*|fakeram.*}
+  exec klayout -zz -rd design_name=$design -rd in_def=[file normalize $out/9_eco.def] \
+    -rd in_files=[join [lmap file $gds_files { file normalize $file }] " "] -rd seal_file= \
+    -rd out_file=[file normalize $out/9_eco.gds] -rd tech_file=[file normalize $out/9_eco.lyt] \
+    -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+  # The database last, so that make sees no final layout of a failed pass
+  save_stage 9_eco
+
+} elseif {$pass eq "summary"} {
+  set before_ss [read_figures $out/reports/9_eco_before_SS.txt]
+  set before_ff [read_figures $out/reports/9_eco_before_FF.txt]
+  set after_ss [read_figures $out/reports/9_eco_after_SS.txt]
+  set after_ff [read_figures $out/reports/9_eco_after_FF.txt]
+  set setup [read_figures $out/reports/9_1_eco_setup_changes.txt]
+  set hold [read_figures $out/reports/9_2_eco_hold_changes.txt]
+  set route [read_figures $out/reports/9_2_eco_route.txt]
+
+  # Router markers before are the flow's last detailed route's. Without
+  # an ECO route they stand as they were.
+  set markers_before [router_markers $out/reports/7_route_drc.rpt]
+  set markers_after $markers_before
+  if {[dict exists $route router_violations]} {
+    set markers_after [dict get $route router_violations]
+  }
+
+  set rows [list \
+    [list "setup WNS at SS (ps)" [dict get $before_ss setup_wns_ps] [dict get $after_ss setup_wns_ps]] \
+    [list "setup TNS at SS (ps)" [dict get $before_ss setup_tns_ps] [dict get $after_ss setup_tns_ps]] \
+    [list "hold WNS at FF (ps)" [dict get $before_ff hold_wns_ps] [dict get $after_ff hold_wns_ps]] \
+    [list "hold TNS at FF (ps)" [dict get $before_ff hold_tns_ps] [dict get $after_ff hold_tns_ps]] \
+    [list "slew violations at SS" [dict get $before_ss slew_violations] [dict get $after_ss slew_violations]] \
+    [list "slew violations at FF" [dict get $before_ff slew_violations] [dict get $after_ff slew_violations]] \
+    [list "capacitance violations at SS" [dict get $before_ss cap_violations] [dict get $after_ss cap_violations]] \
+    [list "capacitance violations at FF" [dict get $before_ff cap_violations] [dict get $after_ff cap_violations]] \
+    [list "cells" [dict get $before_ss cells] [dict get $after_ss cells]] \
+    [list "router violations" $markers_before $markers_after]]
+
+  set stream [open $out/reports/9_eco_summary.txt w]
+  puts $stream "$design: ECO from 8_final to 9_eco, each timed on sign-off's extraction\n"
+  puts $stream [format "%-30s %10s %10s" figure before after]
+  foreach row $rows {
+    puts $stream [format "%-30s %10s %10s" {*}$row]
+  }
+  puts $stream ""
+  foreach {name figures} [list setup $setup hold $hold] {
+    puts $stream [format "%-6s pass: %d cells added, %d removed, %d resized, %d moved; %d nets changed" $name \
+      [dict get $figures cells_added] [dict get $figures cells_removed] [dict get $figures cells_resized] \
+      [dict get $figures cells_moved] [dict get $figures nets_changed]]
+  }
+  puts $stream "detailed route: [dict get $route nets_unrouted] nets routed"
+  close $stream
+  puts [exec cat $out/reports/9_eco_summary.txt]
+}

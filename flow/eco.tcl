@@ -19,6 +19,14 @@ set eco_hold_margin 2
 
 set eco_route_iterations 24
 
+# Setup is mended by Vt swaps, sizing and pin swaps, which keep the nets as
+# they are. Unbuffering builds each net's tree from the global routes read
+# back from the database, and at the top it stopped on gate-clone enable
+# nets whose driver shares a routing cell with a load (RSZ-0074, "found
+# route to 1 pins, expected 8"). Vt swaps and sizing alone took the top's
+# data of run t13 from -83.8 to +8.2 ps.
+set eco_setup_moves vt_swap,sizeup,swap
+
 # The flow's global routing layers and adjustments, so that the incremental
 # router works on the grid that the guides were made on
 regexp {^(M\d+)-M(\d+)$} $signal_layers -> lowest highest
@@ -182,7 +190,11 @@ proc repair_incrementally {stage repair} {
   place_changed $before
   set nets [changed_nets $before]
   set destroyed [destroy_wires $nets]
+
+  # The incremental router writes no congestion report, only its warning
+  utl::teeStringBegin
   global_route -end_incremental -allow_congestion
+  set congested [string match *GRT-0115* [utl::teeStringEnd]]
 
   set stream [open $out/reports/${stage}_changes.txt w]
   puts $stream "cells_before $cells_before"
@@ -192,6 +204,7 @@ proc repair_incrementally {stage repair} {
   }
   puts $stream "nets_changed [llength $nets]"
   puts $stream "wires_destroyed $destroyed"
+  puts $stream "congested $congested"
   close $stream
   set stream [open $out/reports/${stage}_nets.txt w]
   puts $stream [join $nets \n]
@@ -284,7 +297,7 @@ if {$pass eq "report"} {
   repair_incrementally 9_1_eco_setup {
     repair_design -slew_margin 0 -cap_margin 0
     set_flow_dont_use 1
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence $eco_setup_moves -verbose
     set_flow_dont_use
   }
   save_stage 9_1_eco_setup
@@ -418,9 +431,10 @@ if {$pass eq "report"} {
   }
   puts $stream ""
   foreach {name figures} [list setup $setup hold $hold] {
-    puts $stream [format "%-6s pass: %d cells added, %d removed, %d resized, %d moved; %d nets changed" $name \
-      [dict get $figures cells_added] [dict get $figures cells_removed] [dict get $figures cells_resized] \
-      [dict get $figures cells_moved] [dict get $figures nets_changed]]
+    puts $stream [format "%-6s pass: %d cells added, %d removed, %d resized, %d moved; %d nets changed%s" \
+      $name [dict get $figures cells_added] [dict get $figures cells_removed] [dict get $figures cells_resized] \
+      [dict get $figures cells_moved] [dict get $figures nets_changed] \
+      [expr {[dict get $figures congested] ? "; global route left congestion (GRT-0115)" : ""}]]
   }
   puts $stream "detailed route: [dict get $route nets_unrouted] nets routed"
   close $stream

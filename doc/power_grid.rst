@@ -73,7 +73,7 @@ The partition's own sign-off feeds every M6 pin along its whole length, so its d
 Bump array and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bumps are at 50 um pitch in a checkerboard, with the first pad centred at (25, 25) and ``VDD`` where column plus row is even. Over the 620.35 x 168.48 um die that gives 12 columns and 3 rows, 18 pads of each net. Each pad is taken as 16 um square, which is the specification's assumption, and it covers two M9 straps of its own net. Sign-off feeds each rail at three points along each of those straps (``signoff/brockville_ecc.bumps.toml``, written by ``make bumps`` from the top's grid), which makes 108 feed points per net. The grid description checks that every feed point lies on an M9 strap of its net under a pad of that net, and that every pad has feed points.
+The bumps are at 50 um pitch in a checkerboard, centred on the die with as many whole pads as fit: 13 columns and 4 rows from a first pad at (10.176, 9.240) um, with ``VDD`` where column plus row is odd. The offset puts a row over each strip, which brought the north strip's worst cell from 24.3 to 7.7 mV (:doc:`../runs/brockville_ecc_ir`). Each pad is taken as 16 um square, which is the specification's assumption, and it covers two M9 straps of its own net. Sign-off feeds each rail at three points along each of those straps (``signoff/brockville_ecc.bumps.toml``, written by ``make bumps`` from the top's grid), which makes 156 feed points per net (26 pads of each net). The grid description checks that every feed point lies on an M9 strap of its net under a pad of that net, and that every pad has feed points.
 
 IR drop
 -------
@@ -101,7 +101,7 @@ brockville_ecc t16    VSS  39.66 mV, 5.67%   1.8%       7.08%         open
 
 The partition draws 94.5 mW at the workload in run b18, 68.8 mW of it in the register files. Its worst nodes are the register files' own supply pins and the cells along the lower and upper edges of the macro row.
 
-The top's figure is open (``signoff/pending``, row ``brockville_ecc:ir``). Its worst nodes are exactly the four partition centres. The analysis at the top draws each partition's current at one node in the middle of the partition, and that point lies in the middle band, where the partition has no supply pin, so the whole current of a partition (about 135 mA) enters the top's mesh at one spot. The top's own cells, away from the partitions, read up to about 20 mV (2.9%) in runs t14 and t16, highest in the north-east strip, which is over the bar as well. How much of the partition-centre figure would remain with each partition's current spread over its 18 pins per net has not been worked out.
+The top's figure is open (``signoff/pending``, row ``brockville_ecc:ir``). Its worst nodes are exactly the four partition centres. The analysis at the top draws each partition's current at one node in the middle of the partition, and that point lies in the middle band, where the partition has no supply pin, so the whole current of a partition (about 135 mA) enters the top's mesh at one spot. The top's own cells, away from the partitions, read up to about 20 mV (2.9%) in runs t14 and t16, highest in the north-east strip, which is over the bar as well. With each partition's current at its own pins (own check ``ir-spread``, t19 with b21) the partitions' pins read 2.71% on VDD and 2.88% on VSS, and the top's own cells 1.73% and 1.58%.
 
 The per-rail maps of both levels are in ``build/handoff/LEVEL_ir_VDD.png`` and ``LEVEL_ir_VSS.png``, drawn by ``flow/ir_map.py`` from sign-off's voltage at every cell's supply pin, from green (no drop) to red (the worst node), grey where the rail has no cell pin. The maps in ``runs/`` are those of runs b17 and t14, which analysed the same databases.
 

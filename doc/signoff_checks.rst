@@ -1,7 +1,7 @@
 Checks beside sign-off
 ======================
 
-The ``signoff`` command judges both levels, but some of what :doc:`plan` and :doc:`interface` ask for lies outside its checks: the scan chains and memory BIST on the final netlists, unknown outputs after reset, the SLVT share, the partition's utilization, the channel width at the top, the port-register skew that the hierarchy hides, the clock-path slew where an SDC limits it, and timing across the hierarchy. Short scripts under ``checks/`` cover these. None of them repeats a check of ``signoff``.
+The ``signoff`` command judges both levels, but some of what :doc:`plan` and :doc:`interface` ask for lies outside its checks: the scan chains and memory BIST on the final netlists, unknown outputs after reset, the SLVT share, the partition's utilization, the channel width at the top, the port-register skew that the hierarchy hides, the clock-path slew where an SDC limits it, timing across the hierarchy, input ports on clock-gate enables, and the top's IR drop with each partition's current at its own supply pins, which sign-off does not model. Short scripts under ``checks/`` cover these. None of them repeats a check of ``signoff``.
 
 ``checks/checks.mk`` has one target for each check, ``own-checks`` for all of them, ``own-checks-planted``, which runs each check on a bad input and passes only if every one of them fails for the planted reason, and ``signoff``, the whole run described below. Build output goes to ``build/checks/``. Every tool runs with at most four threads.
 
@@ -20,6 +20,10 @@ flat-timing    ``checks/flat_timing.tcl``   setup and hold of the top and its fo
                                             flat, per mode at SS and FF                           (dry run)
 own-targets    ``checks/targets.py``        SLVT share, utilization, channel width, port-register under 1 min without
                                             skew across the hierarchy, clock-path slew            the flat items
+port-gates     ``checks/port_gates.sh``     no input port in the fan-in of a clock-gate enable    10 s
+                                            (ENA), on both synthesized netlists
+ir-spread      ``checks/ir_spread.py``      the top's static drop with each partition's current   under 2 min
+                                            at its own M6 pins (:doc:`../runs/brockville_ecc_ir`)
 ============== ============================ ===================================================== ==================
 
 ``own-checks`` runs them in this order, each even when one before it failed, writes the run time and outcome of each to ``build/checks/own_checks.tsv``, and fails at the end if any failed.
@@ -146,6 +150,11 @@ own-targets        1 ns on the buffers at ``u_channel2``'s clock pin, flat      
                                                                                      ``u_channel2/out_lane0_data[29]`` +889.5 ps from the mean
 own-targets        ideal clocks, flat                                                not run on final data. Dry run on the top's tree:
                                                                                      "every register has the same clock arrival" at SS, TT, FF
+port-gates         a register bank whose gate takes its enable from a port            ``PORT GATES FAIL``, the port named (``tests/cases/port_gate_plant.v``);
+                                                                                     the top's netlist of t13 failed on its eight ingress valids,
+                                                                                     ``egr_chN_ready`` and the AXI valids
+ir-spread          one partition strap left out of the current shares; the top's    ``IR SPREAD FAIL: VDD shares of 833 vias add up to 115.12 mA``;
+                   power file missing                                                ``IR SPREAD FAIL: missing ...``
 ================== ================================================================= =============================================================
 
 The last two plants failed, as every top item does now, on the missing input rather than on the planted fault, so ``own-checks-planted`` lists them as missed. Both were seen failing for their own reason on the dry-run data of the top's clock tree before its hold pass, where the first put 1 ns on ``u_channel2/clkbuf_0_clk`` and ``u_channel2/delaybuf_0_``, the two buffers at the partition's clock pin. With ``CHECK_STAGE_brockville_ecc=5_place``, the other plants ran as listed in under 4 minutes.

@@ -64,8 +64,10 @@ It runs the reference model's tests and the check that the committed vectors are
 | target | what it does |
 |---|---|
 | `make` | both levels through placement |
-| `make ecc_channel-views`, `make brockville_ecc-finish` | the partition to GDS with its hand-off views; the top to GDS |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the project's own checks, with the run times in `build/signoff_times.txt` (hours) |
+| `make ecc_channel-views`, `make brockville_ecc-eco` | the partition to GDS through the ECO stage with its hand-off views; the top to GDS through the ECO stage |
+| `make own-checks` | the project's own checks beside sign-off (doc/signoff_checks.rst) |
+| `make handoff` | the hand-off views of the last `make signoff` run, with a manifest (doc/integration.rst) |
+| `make signoff` | every level from a clean checkout to GDS through the ECO stage, then `signoff run` at each level and the project's own checks, with the run times in `build/signoff_times.txt` (hours) |
 | `make model` | the Murphi models of the credit protocol and the release pipeline (outside CI, about 4 minutes) |
 | `make test` | the landing checks above |
 

@@ -182,7 +182,7 @@ The top's clock runs over a die 620 um wide whose registers lie in four places: 
 * Taps. The clock sinks (registers and clock-gate clones) are shared out between the regions in proportion to their number, and each region's sinks are cut into equal runs along it, one tap for every 120 to 130 sinks. The 32 taps of ``clk`` are split first into the south half and the north half and then, level by level, at the median of the longer side, so that every tap sits five levels below the root node.
 * Branches. Every branch of one level carries the same number of repeaters, one for every 100 um of that level's longest branch, so every path from the pin to a tap passes the same eleven drivers (``BUFx16f``, the tap drivers sized as below). The structure's nets have double spacing and are left alone by timing repair.
 * Below the taps. A clock-gate clone takes the tap's net directly, and the ungated registers hang in clusters of at most 20 registers and 20 um on a leaf buffer (``BUFx12``), so every register has exactly one driver between its tap and its clock pin. The tree builder is not used.
-* Tap drivers are sized (from ``BUFx4f`` to ``BUFx24``) until each tap's registers lie within 6 ps of the mean, because the taps carry between 16 and 54 loads.
+* Tap drivers are sized (from ``BUFx4f`` to ``BUFx24``) toward each tap's registers lying within 6 ps of the mean, because the taps carry between 16 and 54 loads. In build t19 the worst tap stayed 17 ps off, where the sizes ran out. No tap serves a run longer than 40 um of its region, and the AXI domain has at least four taps.
 * Partitions. A partition's registers are clocked its own latency after its clock pin (217 ps at SS, 162 ps at TT and 131 ps at FF, from its hand-off views). Each pin therefore has a driver of its own under the pin, fed from the node of the structure whose arrival is earlier by that latency. Because the partition's own tree is made of the same kind of buffers and wires, the difference holds at every corner.
 * AXI domain. The AXI registers lie behind the test-mode clock mux. Below the mux they have a tap of their own with leaf buffers like every other tap. In the test modes the mux takes ``clk`` from the node of the structure at which the AXI registers then meet the ``clk`` registers. In ``func``, ``axi_clk`` reaches the mux through repeaters of the structure's makeup (``BUFx16f`` every 100 um, on a path up and down the west region), as many as bring it to the same arrival at the mux.
 

@@ -17,7 +17,7 @@ $(1)_cts_INPUTS = flow/cts.tcl flow/$(1)/cts.tcl flow/$(1)/floorplan.tcl flow/$(
 $(1)_route_INPUTS = flow/route.tcl flow/$(1)/route.tcl flow/$(1)/cts.tcl flow/$(1)/floorplan.tcl flow/$(1)/place.tcl $(COMMON) constraints/$(1).func.sdc
 $(1)_finish_INPUTS = flow/finish.tcl $(COMMON) $$($(1)_BLOCK_GDS)
 $(1)_eco_INPUTS = flow/eco.tcl flow/$(1)/route.tcl flow/$(1)/cts.tcl flow/$(1)/floorplan.tcl flow/$(1)/place.tcl \
-  $(COMMON) constraints/$(1).func.sdc signoff/$(1).toml $$($(1)_BLOCK_VIEWS) $$($(1)_BLOCK_GDS)
+  $(COMMON) constraints/$(1).func.sdc constraints/$(1).scan_capture.sdc signoff/$(1).toml $$($(1)_BLOCK_VIEWS) $$($(1)_BLOCK_GDS)
 $(1)_handoff_INPUTS = flow/views.tcl flow/$(1)/floorplan.tcl flow/$(1)/place.tcl $(COMMON) constraints/$(1).func.sdc
 
 build/$(1)/6_cts.odb: build/$(1)/stamps/cts.sha build/$(1)/5_place.odb
@@ -33,28 +33,39 @@ build/$(1)/8_final.odb: build/$(1)/stamps/finish.sha build/$(1)/7_route.odb
 	$$(call run,$(1),8_final,$$($(1)_ENV) openroad -no_init -no_splash -exit flow/finish.tcl)
 build/$(1)/8_final.gds build/$(1)/8_final.def build/$(1)/8_final.v: build/$(1)/8_final.odb
 
-# ECO on sign-off's extraction of the final layout: setup, slew and
-# capacitance at SS, then hold at FF, one detailed route for both, fill and
-# the views. Sign-off extracts 8_final and 9_eco through its database entry.
+# ECO on sign-off's extraction of the final layout: hold in the scan modes
+# at SS and FF, setup, slew and capacitance at SS, hold in func at SS and
+# FF, one detailed route for all passes, fill and the views. Sign-off
+# extracts 8_final and 9_eco through its database entry. Scan capture times
+# both inputs of every scan mux, so it stands for both scan modes.
 $(1)_ECO = $$($(1)_ENV) openroad -no_init -no_splash -exit flow/eco.tcl
+$(1)_ECO_SCAN = $$(subst .func.sdc,.scan_capture.sdc,$$($(1)_ECO))
 $(1)_EXTRACT = signoff run signoff/$(1).toml --only parasitics -j $(THREADS)
 $(1)_BEFORE = build/$(1)/eco/8_final/parasitics
 $(1)_AFTER = build/$(1)/eco/9_eco/parasitics
+$(1)_ECO_STAGES = 9_1_eco_scan_SS 9_1_eco_scan_FF 9_2_eco_setup 9_3_eco_hold_SS 9_3_eco_hold_FF
 
 build/$(1)/9_eco.odb: build/$(1)/stamps/eco.sha build/$(1)/8_final.odb
 	$$(call run,$(1),9_0_extract,$$($(1)_EXTRACT) --out build/$(1)/eco/8_final -D database=build/$(1)/8_final.odb)
 	$$(call run,$(1),9_0_eco_before_SS,PASS=report SOURCE=8_final CORNER=SS SPEF=$$($(1)_BEFORE)/SS.spef $$($(1)_ECO))
 	$$(call run,$(1),9_0_eco_before_FF,PASS=report SOURCE=8_final CORNER=FF SPEF=$$($(1)_BEFORE)/FF.spef $$($(1)_ECO))
-	$$(call run,$(1),9_1_eco_setup,PASS=setup SOURCE=8_final SPEF=$$($(1)_BEFORE)/SS.spef $$($(1)_ECO))
-	$$(call run,$(1),9_2_eco_hold,PASS=hold SOURCE=9_1_eco_setup SPEF=$$($(1)_BEFORE)/FF.spef $$($(1)_ECO))
-	$$(call run,$(1),9_3_eco_finish,PASS=finish SOURCE=9_2_eco_hold $$($(1)_ECO))
+	$$(call run,$(1),9_0_eco_before_scan_SS,PASS=report SOURCE=8_final CORNER=SS SPEF=$$($(1)_BEFORE)/SS.spef $$($(1)_ECO_SCAN))
+	$$(call run,$(1),9_0_eco_before_scan_FF,PASS=report SOURCE=8_final CORNER=FF SPEF=$$($(1)_BEFORE)/FF.spef $$($(1)_ECO_SCAN))
+	$$(call run,$(1),9_1_eco_scan_SS,PASS=hold STAGE=9_1_eco_scan_SS SOURCE=8_final CORNER=SS ROUTE=0 SPEF=$$($(1)_BEFORE)/SS.spef $$($(1)_ECO_SCAN))
+	$$(call run,$(1),9_1_eco_scan_FF,PASS=hold STAGE=9_1_eco_scan_FF SOURCE=9_1_eco_scan_SS CORNER=FF ROUTE=0 SPEF=$$($(1)_BEFORE)/FF.spef $$($(1)_ECO_SCAN))
+	$$(call run,$(1),9_2_eco_setup,PASS=setup STAGE=9_2_eco_setup SOURCE=9_1_eco_scan_FF SPEF=$$($(1)_BEFORE)/SS.spef $$($(1)_ECO))
+	$$(call run,$(1),9_3_eco_hold_SS,PASS=hold STAGE=9_3_eco_hold_SS SOURCE=9_2_eco_setup CORNER=SS ROUTE=0 SPEF=$$($(1)_BEFORE)/SS.spef $$($(1)_ECO))
+	$$(call run,$(1),9_3_eco_hold_FF,PASS=hold STAGE=9_3_eco_hold_FF SOURCE=9_3_eco_hold_SS CORNER=FF ROUTE=1 SPEF=$$($(1)_BEFORE)/FF.spef $$($(1)_ECO))
+	$$(call run,$(1),9_4_eco_finish,PASS=finish SOURCE=9_3_eco_hold_FF $$($(1)_ECO))
 build/$(1)/9_eco.gds build/$(1)/9_eco.def build/$(1)/9_eco.v: build/$(1)/9_eco.odb
 
 build/$(1)/reports/9_eco_summary.txt: build/$(1)/9_eco.odb
-	$$(call run,$(1),9_4_extract,$$($(1)_EXTRACT) --out build/$(1)/eco/9_eco -D database=build/$(1)/9_eco.odb)
-	$$(call run,$(1),9_4_eco_after_SS,PASS=report SOURCE=9_eco CORNER=SS SPEF=$$($(1)_AFTER)/SS.spef $$($(1)_ECO))
-	$$(call run,$(1),9_4_eco_after_FF,PASS=report SOURCE=9_eco CORNER=FF SPEF=$$($(1)_AFTER)/FF.spef $$($(1)_ECO))
-	$$(call run,$(1),9_5_eco_summary,PASS=summary $$($(1)_ECO))
+	$$(call run,$(1),9_5_extract,$$($(1)_EXTRACT) --out build/$(1)/eco/9_eco -D database=build/$(1)/9_eco.odb)
+	$$(call run,$(1),9_5_eco_after_SS,PASS=report SOURCE=9_eco CORNER=SS SPEF=$$($(1)_AFTER)/SS.spef $$($(1)_ECO))
+	$$(call run,$(1),9_5_eco_after_FF,PASS=report SOURCE=9_eco CORNER=FF SPEF=$$($(1)_AFTER)/FF.spef $$($(1)_ECO))
+	$$(call run,$(1),9_5_eco_after_scan_SS,PASS=report SOURCE=9_eco CORNER=SS SPEF=$$($(1)_AFTER)/SS.spef $$($(1)_ECO_SCAN))
+	$$(call run,$(1),9_5_eco_after_scan_FF,PASS=report SOURCE=9_eco CORNER=FF SPEF=$$($(1)_AFTER)/FF.spef $$($(1)_ECO_SCAN))
+	$$(call run,$(1),9_6_eco_summary,PASS=summary STAGES="$$($(1)_ECO_STAGES)" $$($(1)_ECO))
 
 $(1)_HANDOFF := build/$(1)/handoff/$(1).lef build/$(1)/handoff/$(1).spef \
   $(foreach corner,$(VIEW_CORNERS),build/$(1)/handoff/$(1)_$(corner).lib)

@@ -1,6 +1,7 @@
 # ECO on the final layout, timed on sign-off's own extraction. PASS=setup
-# repairs setup, slew and capacitance at SS, PASS=hold repairs hold at FF
-# and routes, PASS=finish fills, PASS=report and PASS=summary give figures.
+# repairs setup, slew and capacitance at SS, PASS=hold repairs hold in the
+# mode of SDC at CORNER and routes when ROUTE is 1, PASS=finish fills,
+# PASS=report and PASS=summary give figures.
 
 source $::env(FLOW_DIR)/common.tcl
 source $level_dir/floorplan.tcl
@@ -16,6 +17,7 @@ set ::clock_tree_built 1
 # so the margins only cover the nets that the ECO reroutes.
 set eco_setup_margin 5
 set eco_hold_margin 2
+set eco_port_buffer BUFx2_ASAP7_75t_R
 
 set eco_route_iterations 24
 
@@ -65,6 +67,52 @@ proc count_cells {} {
     }
   }
   return $count
+}
+
+# An input port whose net reaches logic directly gets a buffer at its pin.
+# Scan stitching joins each chain's first register to its scan_in port after
+# the flow's port buffers are made, and a chain without a hold buffer in
+# front kept the bare connection (scan_in[39] in run t19).
+proc buffer_bare_inputs {} {
+  global eco_port_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $eco_port_buffer]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [get_clocks -quiet [$bterm getName]]]} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set name [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^(BUF|HB)} $name]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set buffer [odb::dbInst_create $block $master eco_input_[incr count]]
+    set output [odb::dbNet_create $block eco_input_${count}_net]
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      $iterm disconnect
+      [$inst findITerm $pin] connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[pin_location $bterm [$master getWidth] [$master getHeight]]
+    $buffer setPlacementStatus PLACED
+    puts "input buffer at [$bterm getName]"
+  }
+  puts "input ports buffered: $count"
+}
+
+# The legal corner nearest a port's pin for a cell of the given size
+proc pin_location {bterm width height} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  list [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}] [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
 }
 
 # Signal nets with two or more pins and no wire
@@ -231,16 +279,22 @@ proc route_detail {stage} {
   global out eco_route_iterations
   set arguments [list -output_drc $out/reports/${stage}_drc.rpt -output_maze $out/logs/${stage}_maze.log \
     -droute_end_iter $eco_route_iterations -verbose 1]
-  if {[catch {detailed_route {*}$arguments} message]} {
-    set names [blocked_nets $message]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    # The error names no pin: the router's log lines do
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return [drt::detailed_route_num_drvs]
+    }
+    set names [blocked_nets [join [lsearch -all -inline [split $log \n] *DRT-1231*] \n]]
     if {![string match *DRT-1231* $message] || ![llength $names]} {
       error $message
     }
     puts "detailed route stopped on [llength $names] nets without pin access: [join $names]"
     destroy_wires $names
-    detailed_route {*}$arguments
   }
-  drt::detailed_route_num_drvs
+  error "detailed route still stopped on pins without access after $attempt attempts"
 }
 
 proc report_figures {file corner} {
@@ -288,41 +342,50 @@ proc router_markers {file} {
 
 if {$pass eq "report"} {
   set when [expr {$::env(SOURCE) eq "9_eco" ? "after" : "before"}]
+  set mode [expr {$::env(SDC) eq "constraints/$design.func.sdc" ? "" : "scan_"}]
   open_stage $::env(SOURCE) $::env(CORNER)
-  report_figures $out/reports/9_eco_${when}_$::env(CORNER).txt $::env(CORNER)
+  report_figures $out/reports/9_eco_${when}_$mode$::env(CORNER).txt $::env(CORNER)
 
 } elseif {$pass eq "setup"} {
   open_stage $::env(SOURCE) SS
   free_test_inputs
-  repair_incrementally 9_1_eco_setup {
+  set stage $::env(STAGE)
+  repair_incrementally $stage {
+    buffer_bare_inputs
     repair_design -slew_margin 0 -cap_margin 0
     set_flow_dont_use 1
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence $eco_setup_moves -verbose
     set_flow_dont_use
   }
-  save_stage 9_1_eco_setup
+  save_stage $stage
 
 } elseif {$pass eq "hold"} {
-  # The setup pass's nets have their new guides and no wires yet: one
-  # detailed route takes up both passes' changes
-  open_stage $::env(SOURCE) FF
-  free_test_inputs
+  # Hold in one mode at one corner a session. The earlier passes' nets have
+  # their new guides and no wires yet: the last pass (ROUTE=1) routes them
+  # all in one detailed route.
+  set stage $::env(STAGE)
+  open_stage $::env(SOURCE) $::env(CORNER)
+  if {$::env(SDC) eq "constraints/$design.func.sdc"} {
+    free_test_inputs
+  }
   set_flow_dont_use
-  repair_incrementally 9_2_eco_hold {
+  repair_incrementally $stage {
     repair_design -slew_margin 0 -cap_margin 0
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
   }
-  set unrouted [unrouted_nets]
-  set stream [open $out/reports/9_2_eco_route.txt w]
-  puts $stream "nets_unrouted [llength $unrouted]"
-  if {[llength $unrouted]} {
-    set violations [route_detail 9_2_eco_route]
-    puts "detailed route violations: $violations"
-    puts $stream "router_violations $violations"
-    puts $stream "nets_unrouted_after [llength [unrouted_nets]]"
+  if {$::env(ROUTE)} {
+    set unrouted [unrouted_nets]
+    set stream [open $out/reports/9_3_eco_route.txt w]
+    puts $stream "nets_unrouted [llength $unrouted]"
+    if {[llength $unrouted]} {
+      set violations [route_detail 9_3_eco_route]
+      puts "detailed route violations: $violations"
+      puts $stream "router_violations $violations"
+      puts $stream "nets_unrouted_after [llength [unrouted_nets]]"
+    }
+    close $stream
   }
-  close $stream
-  save_stage 9_2_eco_hold
+  save_stage $stage
 
 } elseif {$pass eq "finish"} {
   load_stage $::env(SOURCE) SS
@@ -399,9 +462,16 @@ if {$pass eq "report"} {
   set before_ff [read_figures $out/reports/9_eco_before_FF.txt]
   set after_ss [read_figures $out/reports/9_eco_after_SS.txt]
   set after_ff [read_figures $out/reports/9_eco_after_FF.txt]
-  set setup [read_figures $out/reports/9_1_eco_setup_changes.txt]
-  set hold [read_figures $out/reports/9_2_eco_hold_changes.txt]
-  set route [read_figures $out/reports/9_2_eco_route.txt]
+  foreach when {before after} {
+    foreach corner {SS FF} {
+      set scan_${when}_$corner [read_figures $out/reports/9_eco_${when}_scan_$corner.txt]
+    }
+  }
+  set passes {}
+  foreach stage $::env(STAGES) {
+    lappend passes $stage [read_figures $out/reports/${stage}_changes.txt]
+  }
+  set route [read_figures $out/reports/9_3_eco_route.txt]
 
   # Router markers before are the flow's last detailed route's. Without
   # an ECO route they stand as they were.
@@ -416,6 +486,9 @@ if {$pass eq "report"} {
     [list "setup TNS at SS (ps)" [dict get $before_ss setup_tns_ps] [dict get $after_ss setup_tns_ps]] \
     [list "hold WNS at FF (ps)" [dict get $before_ff hold_wns_ps] [dict get $after_ff hold_wns_ps]] \
     [list "hold TNS at FF (ps)" [dict get $before_ff hold_tns_ps] [dict get $after_ff hold_tns_ps]] \
+    [list "hold WNS at SS (ps)" [dict get $before_ss hold_wns_ps] [dict get $after_ss hold_wns_ps]] \
+    [list "scan hold WNS at SS (ps)" [dict get $scan_before_SS hold_wns_ps] [dict get $scan_after_SS hold_wns_ps]] \
+    [list "scan hold WNS at FF (ps)" [dict get $scan_before_FF hold_wns_ps] [dict get $scan_after_FF hold_wns_ps]] \
     [list "slew violations at SS" [dict get $before_ss slew_violations] [dict get $after_ss slew_violations]] \
     [list "slew violations at FF" [dict get $before_ff slew_violations] [dict get $after_ff slew_violations]] \
     [list "capacitance violations at SS" [dict get $before_ss cap_violations] [dict get $after_ss cap_violations]] \
@@ -430,8 +503,8 @@ if {$pass eq "report"} {
     puts $stream [format "%-30s %10s %10s" {*}$row]
   }
   puts $stream ""
-  foreach {name figures} [list setup $setup hold $hold] {
-    puts $stream [format "%-6s pass: %d cells added, %d removed, %d resized, %d moved; %d nets changed%s" \
+  foreach {name figures} $passes {
+    puts $stream [format "%-18s %d cells added, %d removed, %d resized, %d moved; %d nets changed%s" \
       $name [dict get $figures cells_added] [dict get $figures cells_removed] [dict get $figures cells_resized] \
       [dict get $figures cells_moved] [dict get $figures nets_changed] \
       [expr {[dict get $figures congested] ? "; global route left congestion (GRT-0115)" : ""}]]

@@ -58,6 +58,9 @@ set structure_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set tap_sinks 150
 set tap_span 40.0
+set tap_loads 32.0
+set partition_tolerance 10.0
+set detour_delay 0.45
 set repeater_spacing 100.0
 set leaf_buffer BUFx12_ASAP7_75t_L
 set leaf_cluster_size 20
@@ -162,10 +165,23 @@ proc net_sinks {net} {
   return $sinks
 }
 
+# A sink's share of a tap's load: a clock gate is one load of its own,
+# while registers hang in clusters on one leaf buffer
+proc sink_weight {sink} {
+  global leaf_cluster_size
+  if {[string match ICG* [[[[lindex $sink 2] getInst] getMaster] getName]]} {
+    return 1.0
+  }
+  expr {1.0 / $leaf_cluster_size}
+}
+
 # Taps of a set of sinks: count taps, shared out between the regions in
-# proportion to their sinks, each region's sinks in equal runs along it
+# proportion to their sinks, each region's sinks in runs of equal load along
+# it. A region also takes a tap for every tap_loads of its load: by sinks
+# alone the west region's one tap drove 58 loads, 39 of them gates, whose
+# registers came 70 to 90 ps late behind its 92 ps slew (run t19).
 proc make_taps {sinks count} {
-  global tap_sinks tap_span strip die_height
+  global tap_sinks tap_span tap_loads strip die_height
   set regions [dict create]
   foreach sink $sinks {
     dict lappend regions [region_of {*}[lrange $sink 0 1]] $sink
@@ -183,13 +199,16 @@ proc make_taps {sinks count} {
   # than tap_span: in the west region a run of 67 um put registers of one tap
   # 100 ps apart
   set total [llength $sinks]
+  set loads [dict create]
   set shares [dict create]
   set given 0
   dict for {region members} $regions {
+    dict set loads $region [tcl::mathop::+ {*}[lmap sink $members { sink_weight $sink }]]
     set axis [expr {$region in {south north} ? 0 : 1}]
     set values [lmap sink $members { lindex $sink $axis }]
     set span [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-    set share [expr {min([llength $members], max(1, int([llength $members] * $count / double($total)), int(ceil($span / $tap_span))))}]
+    set share [expr {min([llength $members], max(1, int([llength $members] * $count / double($total)), \
+      int(ceil($span / $tap_span)), int(ceil([dict get $loads $region] / $tap_loads))))}]
     dict set shares $region $share
     incr given $share
   }
@@ -215,9 +234,29 @@ proc make_taps {sinks count} {
     set axis [expr {$region in {south north} ? 0 : 1}]
     set members [lsort -real -index $axis $members]
     set share [dict get $shares $region]
-    set size [expr {[llength $members] / double($share)}]
-    for {set index 0} {$index < $share} {incr index} {
-      set run [lrange $members [expr {int(round($index * $size))}] [expr {int(round(($index + 1) * $size)) - 1}]]
+    set size [expr {[dict get $loads $region] / $share}]
+    set runs {}
+    set run {}
+    set load 0.0
+    foreach sink $members {
+      set weight [sink_weight $sink]
+      if {[llength $run] && $load + $weight / 2 > $size * ([llength $runs] + 1) && [llength $runs] < $share - 1} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $sink
+      set load [expr {$load + $weight}]
+    }
+    lappend runs $run
+    # A run of a few heavy gates can leave a split unmade: the longest run
+    # splits in two
+    while {[llength $runs] < $share} {
+      set longest [lindex [lsort -integer -decreasing -index 1 [lmap item $runs { list $item [llength $item] }]] 0 0]
+      set index [lsearch -exact $runs $longest]
+      set half [expr {[llength $longest] / 2}]
+      set runs [lreplace $runs $index $index [lrange $longest 0 [expr {$half - 1}]] [lrange $longest $half end]]
+    }
+    foreach run $runs {
       set x [expr {[tcl::mathop::+ {*}[lmap sink $run { lindex $sink 0 }]] / [llength $run]}]
       set y [expr {[tcl::mathop::+ {*}[lmap sink $run { lindex $sink 1 }]] / [llength $run]}]
       lappend taps [list $x $y [lmap sink $run { lindex $sink 2 }] $region]
@@ -375,7 +414,7 @@ proc pin_point {bterm} {
 # The test-mode mux's clk input on the nearest node of a level of clk's
 # structure
 proc mux_feed {level} {
-  global structure_nodes mux_clock_pin mux_point mux_feed_cells structure_nets structure_buffer repeater_spacing
+  global structure_nodes mux_point
   set best ""
   set best_distance 1e9
   foreach node [dict get $structure_nodes $level] {
@@ -383,20 +422,27 @@ proc mux_feed {level} {
     if {[string match axistruct* [[driver_of $net] getName]]} continue
     set distance [expr {abs([lindex $point 0] - [lindex $mux_point 0]) + abs([lindex $point 1] - [lindex $mux_point 1])}]
     if {$distance < $best_distance} {
-      set best $net
+      set best [list $net $point]
       set best_distance $distance
     }
   }
+  mux_feed_from {*}$best
+}
+
+# The mux's clk input on a branch of repeaters from a driver's net
+proc mux_feed_from {net point} {
+  global mux_clock_pin mux_point mux_feed_cells structure_nets structure_buffer repeater_spacing
   $mux_clock_pin disconnect
   if {[info exists mux_feed_cells]} {
     destroy_branch $mux_feed_cells
   }
-  set point [lindex [lsearch -inline -index 0 [dict get $structure_nodes $level] $best] 1]
+  set distance [expr {abs([lindex $point 0] - [lindex $mux_point 0]) + abs([lindex $point 1] - [lindex $mux_point 1])}]
   set before [llength $structure_nets]
-  set repeaters [expr {max(0, int(ceil($best_distance / $repeater_spacing)) - 1)}]
-  set net [structure_branch $best $point $mux_point $repeaters clkstruct_mux $structure_buffer]
+  set repeaters [expr {max(0, int(ceil($distance / $repeater_spacing)) - 1)}]
+  set branch [structure_branch $net $point $mux_point $repeaters clkstruct_mux $structure_buffer]
   set mux_feed_cells [lmap added [lrange $structure_nets $before end] { driver_of $added }]
-  $mux_clock_pin connect $net
+  $mux_clock_pin connect $branch
+  return $repeaters
 }
 
 # clk's structure, and axi_clk's below the test-mode clock mux. The mux takes
@@ -597,8 +643,8 @@ proc line_fit {points} {
 
 # One pin driver under each partition's clock pin, fed from the nearest of
 # a level's nodes; returns the cells added
-proc partition_branch {partitions nodes} {
-  global structure_nets structure_buffer repeater_spacing
+proc partition_branch {partitions nodes {detour 0.0}} {
+  global structure_nets structure_buffer repeater_spacing die_width
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set cells {}
   foreach inst $partitions {
@@ -614,9 +660,21 @@ proc partition_branch {partitions nodes} {
         set best_distance $distance
       }
     }
-    set repeaters [expr {max(0, int(ceil($best_distance / $repeater_spacing)) - 1)}]
     set before [llength $structure_nets]
-    set net [structure_branch [lindex $best 0] [lindex $best 1] $pin $repeaters clkstruct_[$inst getName] $structure_buffer]
+    lassign $best net from
+    # A detour runs along the south strip beside the pin and back, with
+    # repeaters at the structure's spacing
+    if {$detour > 0} {
+      set side [expr {[lindex $pin 0] + $detour / 2.0 < $die_width - 2.0 ? 1 : -1}]
+      set turn [legal_point [expr {[lindex $pin 0] + $side * $detour / 2.0}] [lindex $pin 1]]
+      set length [expr {abs([lindex $turn 0] - [lindex $from 0]) + abs([lindex $turn 1] - [lindex $from 1])}]
+      set repeaters [expr {max(0, int(ceil($length / $repeater_spacing)) - 1)}]
+      set net [structure_branch $net $from $turn $repeaters clkstruct_[$inst getName]_turn $structure_buffer]
+      set from $turn
+      set best_distance [expr {abs([lindex $pin 0] - [lindex $turn 0]) + abs([lindex $pin 1] - [lindex $turn 1])}]
+    }
+    set repeaters [expr {max(0, int(ceil($best_distance / $repeater_spacing)) - 1)}]
+    set net [structure_branch $net $from $pin $repeaters clkstruct_[$inst getName] $structure_buffer]
     foreach added [lrange $structure_nets $before end] {
       lappend cells [driver_of $added]
     }
@@ -633,6 +691,7 @@ proc partition_branch {partitions nodes} {
 # reaches the mux with clk's arrival there.
 proc feed_partitions {} {
   global structure_nodes structure_buffer structure_nets partition_pins repeater_spacing west_region strip partition_size tap_nets
+  global partition_tolerance detour_delay
   set block [ord::get_db_block]
   set latency [block_latency [lindex $::block_libs 0] SS]
   balance_taps
@@ -719,12 +778,48 @@ proc feed_partitions {} {
     }
     destroy_branch $cells
   }
+  # A partition still further off than the tolerance is fed from the
+  # nearest early driver through a detour of the structure's makeup, wire
+  # and repeaters, whose length is found by two trials. The drivers'
+  # arrivals lie up to 130 ps apart, and one tree left u_channel2 51 ps late
+  # on the best of them; added repeaters on the direct branch only sped it
+  # up.
   foreach inst $partitions {
-    set ranked [lsort -real -index 0 [lmap trial [dict get $trials [$inst getName]] { list [expr {abs([lindex $trial 0])}] {*}$trial }]]
-    lassign [lindex $ranked 0] magnitude error nodes
-    partition_branch [list $inst] $nodes
-    puts [format "clock structure: %s fed from %s, registers %+.1f ps from the top's mean %.1f" \
-      [$inst getName] [[driver_of [lindex $nodes 0 0]] getName] $error $target]
+    set name [$inst getName]
+    set ranked [lsort -real -index 0 [lmap trial [dict get $trials $name] { list [expr {abs([lindex $trial 0])}] {*}$trial }]]
+    lassign [lindex $ranked 0] magnitude error nodes detour
+    if {$magnitude > $partition_tolerance} {
+      set early [lsort -real -decreasing -index 0 [lmap trial [dict get $trials $name] { if {[lindex $trial 0] >= 0} continue; set trial }]]
+      if {[llength $early]} {
+        lassign [lindex $early 0] start_error start_nodes
+        set length [expr {-$start_error / $detour_delay}]
+        set last_length 0.0
+        set last_error $start_error
+        for {set trial 0} {$trial < 3 && $length > 0} {incr trial} {
+          set cells [partition_branch [list $inst] $start_nodes $length]
+          estimate_parasitics -placement
+          sta::worst_slack_cmd max
+          set error [expr {[pin_arrival $name/clk] + $latency - $target}]
+          [$inst findITerm clk] disconnect
+          destroy_branch $cells
+          dict lappend trials $name [list $error $start_nodes $length]
+          puts [format "clock structure: %s from %s with a %.0f um detour, %+.1f ps" \
+            $name [[driver_of [lindex $start_nodes 0 0]] getName] $length $error]
+          if {abs($error) <= $partition_tolerance / 2 || $error == $last_error} break
+          set slope [expr {($error - $last_error) / ($length - $last_length)}]
+          set last_length $length
+          set last_error $error
+          if {$slope <= 0} break
+          set length [expr {$length - $error / $slope}]
+        }
+      }
+      set ranked [lsort -real -index 0 [lmap trial [dict get $trials $name] { list [expr {abs([lindex $trial 0])}] {*}$trial }]]
+      lassign [lindex $ranked 0] magnitude error nodes detour
+    }
+    if {$detour eq ""} { set detour 0.0 }
+    partition_branch [list $inst] $nodes $detour
+    puts [format "clock structure: %s fed from %s with a %.0f um detour, registers %+.1f ps from the top's mean %.1f" \
+      $name [[driver_of [lindex $nodes 0 0]] getName] $detour $error $target]
   }
   foreach inst $partitions { lappend partition_pins [$inst getName]/clk }
 
@@ -773,6 +868,7 @@ proc feed_partitions {} {
   set cells [axi_branch $axi_net $mux_pin $start $path $count $cells]
   puts [format "clock structure: axi_clk through %d repeaters, %+.1f ps from %.1f at the mux; mux clk from level %d" \
     $count [expr {[pin_arrival $mux_input axi_clk] - $goal}] $goal $best]
+  match_test_clock
   detailed_placement
   set_clock_ndr
   foreach net $structure_nets {
@@ -782,6 +878,82 @@ proc feed_partitions {} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   report_structure_skew
+}
+
+# In the test modes clk reaches the AXI registers through the mux's clk
+# input, past the gates of the mux and the AXI structure. The level chosen
+# for func leaves that path a feed branch and a gate longer than clk's own
+# (AXI registers 160 ps late in run t19, and hold -119 ps from rst_axi_n in
+# the scan modes). The feed moves to the driver of clk's structure whose
+# arrival, with its branch, brings the AXI registers' mean under test_mode
+# nearest clk's mean. A line through the present feed ranks the drivers
+# and the six best are tried.
+proc match_test_clock {} {
+  global structure_nets mux_feed_cells repeater_spacing mux_point
+  set block [ord::get_db_block]
+  set target [mean_clock_arrival clk]
+  set axi_pins {}
+  dict for {tap pins} [register_taps] {
+    if {[string match axistruct* $tap]} { lappend axi_pins {*}$pins }
+  }
+  set test_mode [get_ports test_mode]
+
+  # The present feed: its driver, the delay per repeater of its branch
+  set feed_cells $mux_feed_cells
+  set source_net [[[lindex $feed_cells 0] findITerm A] getNet]
+  set source_arrival [net_arrival $source_net]
+  set repeaters [expr {[llength $feed_cells] - 1}]
+  set_case_analysis 1 $test_mode
+  set present [mean_arrival $axi_pins]
+  set branch_delay [expr {[pin_arrival [[lindex $feed_cells end] getName]/Y clk] - $source_arrival}]
+  set_case_analysis 0 $test_mode
+  sta::worst_slack_cmd max
+  set stage_delay [expr {$branch_delay / ($repeaters + 1)}]
+
+  set ranked {}
+  foreach net $structure_nets {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^clkstruct_(pin|root|\d)} [$driver getName]]} continue
+    if {$driver in $feed_cells} continue
+    lassign [$driver getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set point [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set distance [expr {abs([lindex $point 0] - [lindex $mux_point 0]) + abs([lindex $point 1] - [lindex $mux_point 1])}]
+    set count [expr {max(0, int(ceil($distance / $repeater_spacing)) - 1)}]
+    set predicted [expr {$present + [net_arrival $net] - $source_arrival + ($count - $repeaters) * $stage_delay}]
+    lappend ranked [list [expr {abs($predicted - $target)}] $net $point]
+  }
+  set trials [list [list [expr {abs($present - $target)}] [expr {$present - $target}] $source_net \
+    [driver_point $source_net]]]
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 5] {
+    lassign $entry predicted net point
+    mux_feed_from $net $point
+    set_case_analysis 1 $test_mode
+    set error [expr {[mean_arrival $axi_pins] - $target}]
+    set_case_analysis 0 $test_mode
+    puts [format "clock structure: test-mode clk from %s predicted %.1f ps off, measured %+.1f" \
+      [[driver_of $net] getName] $predicted $error]
+    lappend trials [list [expr {abs($error)}] $error $net $point]
+  }
+  lassign [lindex [lsort -real -index 0 $trials] 0] magnitude error net point
+  mux_feed_from $net $point
+  puts [format "clock structure: test-mode clk from %s, AXI registers %+.1f ps from the mean %.1f (were %+.1f)" \
+    [[driver_of $net] getName] $error $target [expr {$present - $target}]]
+}
+
+# The place of the driver of net, in um
+proc driver_point {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[driver_of $net] getLocation] x y
+  list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+# Mean clk arrival at the pins, after the parasitics of the last change
+proc mean_arrival {pins} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set times [lmap pin $pins { pin_arrival $pin clk }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
 # A chain of count repeaters from axi_clk's pin along a path to the mux
@@ -803,9 +975,9 @@ proc axi_branch {axi_net mux_pin start path count {old {}}} {
 }
 
 # Tap drivers sized until each tap's registers meet the top's mean: the
-# taps carry between 16 and 54 loads, and their drivers' delay would
+# taps carry between 7 and 35 loads, and their drivers' delay would
 # otherwise spread the registers by about 100 ps
-set tap_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+set tap_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tap_tolerance 6.0
 
@@ -837,7 +1009,7 @@ proc balance_taps {} {
   global tap_sizes tap_tolerance
   set block [ord::get_db_block]
   set taps [register_taps]
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     # Each domain's taps against that domain's mean: the AXI branch is
@@ -846,11 +1018,13 @@ proc balance_taps {} {
     set target [dict get $targets clk]
     set changed 0
     set worst 0.0
+    set errors {}
     dict for {name pins} $taps {
       set clock [expr {[string match axistruct* $name] ? "axi_clk" : "clk"}]
       set times [lmap pin $pins { pin_arrival $pin $clock }]
       set error [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [dict get $targets $clock]}]
       set worst [expr {max($worst, abs($error))}]
+      lappend errors [list $name $error]
       if {abs($error) <= $tap_tolerance} continue
       set inst [$block findInst $name]
       set index [lsearch $tap_sizes [[$inst getMaster] getName]]
@@ -864,6 +1038,10 @@ proc balance_taps {} {
     }
     puts [format "clock structure: tap balance round %d, worst tap %.1f ps from the mean %.1f, %d drivers resized" $round $worst $target $changed]
     if {!$changed} break
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 1 [lmap entry $errors { list [lindex $entry 0] [expr {abs([lindex $entry 1])}] [lindex $entry 1] }]] 0 5] {
+    lassign $entry name magnitude error
+    puts [format "clock structure: tap %s (%s) %+.1f ps" $name [[[$block findInst $name] getMaster] getName] $error]
   }
 }
 

@@ -182,9 +182,9 @@ The top's clock runs over a die 620 um wide whose registers lie in four places: 
 * Taps. The clock sinks (registers and clock-gate clones) are shared out between the regions in proportion to their number, and each region's sinks are cut into equal runs along it, one tap for every 120 to 130 sinks. The 32 taps of ``clk`` are split first into the south half and the north half and then, level by level, at the median of the longer side, so that every tap sits five levels below the root node.
 * Branches. Every branch of one level carries the same number of repeaters, one for every 100 um of that level's longest branch, so every path from the pin to a tap passes the same eleven drivers (``BUFx16f``, the tap drivers sized as below). The structure's nets have double spacing and are left alone by timing repair.
 * Below the taps. A clock-gate clone takes the tap's net directly, and the ungated registers hang in clusters of at most 20 registers and 20 um on a leaf buffer (``BUFx12``), so every register has exactly one driver between its tap and its clock pin. The tree builder is not used.
-* Tap drivers are sized (from ``BUFx4f`` to ``BUFx24``) toward each tap's registers lying within 6 ps of the mean, because the taps carry between 16 and 54 loads. In build t19 the worst tap stayed 17 ps off, where the sizes ran out. No tap serves a run longer than 40 um of its region, and the AXI domain has at least four taps.
-* Partitions. A partition's registers are clocked its own latency after its clock pin (217 ps at SS, 162 ps at TT and 131 ps at FF, from its hand-off views). Each pin therefore has a driver of its own under the pin, fed from the node of the structure whose arrival is earlier by that latency. Because the partition's own tree is made of the same kind of buffers and wires, the difference holds at every corner.
-* AXI domain. The AXI registers lie behind the test-mode clock mux. Below the mux they have a tap of their own with leaf buffers like every other tap. In the test modes the mux takes ``clk`` from the node of the structure at which the AXI registers then meet the ``clk`` registers. In ``func``, ``axi_clk`` reaches the mux through repeaters of the structure's makeup (``BUFx16f`` every 100 um, on a path up and down the west region), as many as bring it to the same arrival at the mux.
+* Tap drivers are sized (from ``BUFx2`` to ``BUFx24``) toward each tap's registers lying within 6 ps of the mean, because the taps carry between 16 and 58 loads. No tap serves a run longer than 40 um of its region, and the AXI domain has at least four taps.
+* Partitions. A partition's registers are clocked its own latency after its clock pin (219 ps at SS, 165 ps at TT and 134 ps at FF, from its hand-off views). Each pin therefore has a driver of its own under the pin, fed from the node of the structure whose arrival is earlier by that latency. Because the partition's own tree is made of the same kind of buffers and wires, the difference holds at every corner. The structure's drivers lie up to 130 ps apart in arrival, so a partition that no driver serves within 10 ps is fed from the nearest early driver through a detour along the south strip. The detour has the structure's makeup, wire with a ``BUFx16f`` every 100 um, and its length is found in up to three trials (in build t21, 74 um for ``u_channel3``). Repeaters added on the direct branch only made it faster.
+* AXI domain. The AXI registers lie behind the test-mode clock mux. Below the mux they have a tap of their own with leaf buffers like every other tap. In ``func``, ``axi_clk`` reaches the mux through repeaters of the structure's makeup (``BUFx16f`` every 100 um, on a path up and down the west region), as many as bring it to the arrival at which the AXI registers meet the ``clk`` registers. In the test modes the mux takes ``clk`` from the driver of the structure that brings the AXI registers' mean nearest the ``clk`` mean, measured with ``test_mode`` held at 1. The driver is picked from six that a line through the first choice ranks best. Choosing by the level's arrival alone left out the feed branch and the mux's gate, and the AXI registers came 160 ps late in the scan modes (build t19, hold -119 ps from ``rst_axi_n``); in build t21 they are 3.5 ps early, at placement.
 
 The structure's figures follow from its makeup. Every register sits behind twelve drivers: the pin driver, two repeaters and the root on the trunk, a repeater and a node on each of the first three levels, the nodes of levels four and five (the tap), and its gate clone or leaf buffer. At about 40 ps a stage at SS, 31 at TT and 26 at FF, with the wires of 50 to 100 um between them, that gives these arrivals (build t19, placement parasitics after hold repair):
 

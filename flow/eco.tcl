@@ -105,6 +105,29 @@ proc buffer_bare_inputs {} {
   puts "input ports buffered: $count"
 }
 
+# Hold cells on paths that miss setup. The flow's hold repair works on the
+# placement's clock estimate, and where routing moved a region's clock
+# earlier, a delay cell that it put on a port's input serves no hold need
+# any more and costs setup: in run t21 an HB4xp67 of 106 ps and a buffer sat
+# on each egr_chN_ready, and the egress registers missed setup by 69.9 ps at
+# SS. They go, and the hold passes that follow put back what sign-off's
+# extraction needs, where setup allows.
+proc remove_setup_hold_cells {} {
+  set names [dict create]
+  foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq ""} continue
+      set name [get_full_name $inst]
+      if {[string match hold* $name]} { dict incr names $name }
+    }
+  }
+  puts "hold cells on paths that miss setup: [dict size $names]"
+  if {[dict size $names]} {
+    remove_buffers [get_cells [dict keys $names]]
+  }
+}
+
 # The legal corner nearest a port's pin for a cell of the given size
 proc pin_location {bterm width height} {
   set block [ord::get_db_block]
@@ -352,6 +375,7 @@ if {$pass eq "report"} {
   set stage $::env(STAGE)
   repair_incrementally $stage {
     buffer_bare_inputs
+    remove_setup_hold_cells
     repair_design -slew_margin 0 -cap_margin 0
     set_flow_dont_use 1
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence $eco_setup_moves -verbose

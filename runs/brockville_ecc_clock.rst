@@ -1,4 +1,4 @@
-Top clock structure (runs t17 to t19)
+Top clock structure (runs t17 to t21)
 =====================================
 
 Run t16 signed off a top whose clock was the tree builder's, with chains of delay cells on its early branches to meet the late west region and the partitions' pins. It read 127.7 ps of port-register skew at SS, 102.5 at TT and 87.5 at FF against 50, 80.7 ps of clock-pin slew at TT, and it needed about 17,500 hold buffers. The chains were cell-heavy and the branches they were matched to were wire-heavy, so a match at SS came apart at FF. We replaced the whole distribution with a structure of our own (``flow/brockville_ecc/cts.tcl``, described in Clock distribution in :doc:`../doc/plan`): a trunk up the channel beside ``clk``, a balanced tree of pre-placed ``BUFx16f`` drivers down to 32 taps with the same number of repeaters on every branch of a level, and one stage below each tap (a gate clone, or a leaf buffer for up to 20 ungated registers). The tree builder is not used.
@@ -56,3 +56,36 @@ What remains
 ------------
 
 One port register, ``u_error_log.write_pointer[1]``, is 70 ps after the mean at every corner. It sits in the west region, whose taps serve the register file's and the counters' gate clones, and those clones drive up to 24 registers over 20 um. ``rst_axi_n`` still misses hold in the scan modes by 119 ps: in test mode the AXI domain is clocked from ``clk`` through the mux, whose feed node was matched in ``func`` only. The 36 hold misses at FF in ``func`` are log records from ``u_channel2``'s west pipeline into ``u_error_log``. None of these was taken further in this build; the ECO stage is the place for the hold misses.
+
+Run t20: taps by load, test-mode feed and partition detours
+-----------------------------------------------------------
+
+Three changes went into run t20 (commit c1a455c), each tried first on t19's placement in a scratch tree pass:
+
+* The test-mode mux takes ``clk`` from the driver of the structure that brings the AXI registers' mean nearest the ``clk`` mean with ``test_mode`` held at 1, out of six drivers tried. In t19 it took the node of the level whose arrival matched, which left out the feed branch and the mux's gate, and the AXI registers came 160 ps late in the scan modes.
+* A partition that no driver serves within 10 ps is fed from the nearest early driver through a detour of the structure's makeup along the south strip, whose length is found in up to three trials. Repeaters added to the direct branch, tried first, only sped it up (``u_channel2`` from ``clkstruct_root``: -82.1 ps, then -92.9, -77.3 and -60.5 with one to three repeaters added).
+* Taps shared between the regions by load as well as by sinks, a gate clone counting as one load and a cluster of 20 registers as another, with at least one tap for every 32 loads. In t19 the west region's gates shared one tap of 58 loads (39 gates) with a 92 ps slew, and its registers came 70 to 90 ps after the mean, among them the port register ``u_error_log.write_pointer[1]``.
+
+The tree pass's log (placement parasitics, SS):
+
+.. code-block:: none
+
+   clock structure: u_channel2 from clkstruct_root with a 182 um detour, -14.7 ps
+   clock structure: u_channel2 from clkstruct_root with a 222 um detour, +12.5 ps
+   clock structure: u_channel2 from clkstruct_root with a 203 um detour, +5.9 ps
+   clock structure: u_channel3 fed from clkstruct_root with a 35 um detour, registers +5.2 ps from the top's mean 508.7
+   clock structure: test-mode clk from clkstruct_1_rep1, AXI registers +11.6 ps from the mean 519.3 (were +81.5)
+   clock structure: west       1201 registers, mean 515.0 ps, from 496.2 to 533.9
+   clock structure: north      6366 registers, mean 524.7 ps, from 514.6 to 533.8
+
+The test-mode feed did what it was meant to. On sign-off's extraction of the routed t20 the scan modes' hold was -12.0 ps at SS and -16.6 ps at FF before the ECO, against -119.4 ps in t19. The taps by load did not hold up after routing. Setup at SS on sign-off's extraction was -68.5 ps (13,067 ps in all) on the egress registers' inputs, where global route had read +2.0 ps:
+
+.. code-block:: none
+
+   egr_ch2_ready (in) ... egr_ch2_lane1_data[229]$_DFF_P_/D      -68.5 ps
+   clock network delay (propagated), launch reference             504.7
+   clock network delay (propagated), egr_ch2_lane1_data[229]      410.7
+
+The north half's registers came about 95 ps before the south half's. The new shares moved the south half's taps, and the first level's branch from the root to ``clkstruct_0`` ran 240 um (its repeater was pushed off ``u_channel0`` into the channel at x = 189 um) against 175 um on the north side. Routed, that branch took 97.7 ps through its repeater against 53.3 ps on the north side, and the second level added another 34 ps. The placement estimate had balanced both halves within 10 ps with the tap drivers. The hold repair also grew, to 4,989 + 2,666 buffers (5,171 + 611 in t19), and it put an ``HB4xp67`` (106 ps) on ``egr_ch2_ready``. The ECO's setup pass, which may only resize, could not recover 68 ps, so the ECO was stopped after its scan passes and the build was not signed off.
+
+Run t21 keeps the test-mode feed and the partition detours, and goes back to t19's shares of taps by sinks, whose routed halves had met setup with 39.8 ps to spare. The west region's late gates stay as they were in t19.

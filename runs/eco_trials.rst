@@ -1,4 +1,4 @@
-ECO stage trials (e1, e2)
+ECO stage runs (e1 to e4)
 =========================
 
 The ECO stage (``flow/eco.tcl``, run by ``make LEVEL-eco`` after ``8_final``) repairs the routed layout against sign-off's own extraction of it. It extracts ``8_final`` with ``signoff run --only parasitics -D database=...``, repairs setup, slew and capacitance with the slow corner loaded and hold with the fast one, keeps every unchanged cell locked through legalization, routes the changed nets in the same session as the incremental global route (so that the guides match the wires), fills, writes ``9_eco`` and extracts it again for the after figures. Sign-off, the hand-off views and the top's GDS merge read ``9_eco``. It was tried on the layouts of the build before the RTL change of commit 9c23083, because those were the routed databases at hand; the recorded runs b20, b21 and t19 were signed off on ``8_final`` before the stage joined the flow.
@@ -35,7 +35,38 @@ hold TNS at FF (ps)                  -17,906
 
 Unbuffering stopped on routes read back from the database (RSZ-0074), so the setup pass at the top repairs by Vt swap, sizing and pin swap only (40 cells resized). The incremental global route warned of congestion. The detailed route of the changed nets had not finished when these records were written, so the top's ECO has no after figures and no extraction of ``9_eco``.
 
+Run e3: the partition b20
+-------------------------
+
+The stage gained passes before this run. Sign-off's t19 showed hold misses in the scan modes and at SS in ``func``, which a stage that repaired hold only at FF in ``func`` could not see, so the stage now repairs hold in ``scan_capture`` (whose free ``scan_en`` times both inputs of every scan mux, so it covers ``scan_shift`` too) at SS and FF, then setup, slew and capacitance at SS, then hold in ``func`` at SS and FF, each pass a session of its own on sign-off's extraction of ``8_final``. The setup pass also puts a buffer at any input port whose net reaches logic directly. The last pass routes.
+
+The detailed route stopped once, 20% into its first iteration, on a pin that the ECO had not touched:
+
+.. code-block:: none
+
+   [ERROR DRT-1231] Pin u_log_select.place\[50\]$_DFF_P_/SE does not have access point
+   detailed route stopped on 1 nets without pin access: net2082
+
+The error that the router raises names no pin, so the stage now reads the pin from the router's log lines, destroys that net's wires and routes again (up to four times). The second route ended clean.
+
+``build/ecc_channel/reports/9_eco_summary.txt``:
+
+==================================== ======== ========
+figure (sign-off's extraction)       8_final  9_eco
+==================================== ======== ========
+setup WNS at SS (ps)                 +28.2    +30.4
+hold WNS at FF (ps)                  +1.3     +2.1
+hold WNS at SS (ps)                  +18.4    +16.3
+hold WNS in scan capture, SS (ps)    +18.4    +16.3
+hold WNS in scan capture, FF (ps)    +1.3     +2.1
+slew and capacitance misses          0        0
+cells                                40,238   40,239
+router violations                    0        0
+==================================== ======== ========
+
+Only the scan pass at FF changed anything (one buffer, two nets). The routing pass took 944 s on 7 threads, most of it the router's first iteration over the whole block. Sign-off's whole run b22 on ``9_eco`` (commit c1a455c) is SIGNOFF PASS with setup +30.4 ps at SS and hold +2.1 ps at FF.
+
 Not run
 -------
 
-The stage on the current builds b20 and t19, and a sign-off run of any ``9_eco`` database.
+A sign-off run of the top's ``9_eco`` when this record was written.

@@ -49,3 +49,6 @@ b20,6f97b23,ecc_channel,signoff,,,,0,0,,whole run with --record: every check met
 t19,6f97b23,brockville_ecc,finish,20.7,0,2.4,0,0,7580.9,clock structure with double spacing only, taps of at most 40 um, AXI on four taps, taps sized before the partitions are matched; 5171 + 611 hold buffers; detailed route clean in 1712 s on 8 threads
 t19,5bdee02,brockville_ecc,signoff,39.8,0,-119.4,0,0,7580.9,whole run with --record: SIGNOFF OPEN (ir, slack, clocks, electrical, levels); setup met; hold in the scan modes on rst_axi_n; port skew 70 ps on one register; DRC, LVS, routing pass; 36 min on 8 threads
 b21,58a57f8,ecc_channel,signoff,,,,0,0,,whole run of b20 again with --record after the stale rows were removed: SIGNOFF PASS (28 checks passed); 26 min on 8 threads
+b20e,c1a455c,ecc_channel,eco,30.4,0,2.1,0,0,,ECO stage on b20 (9_eco): scan-capture hold at SS and FF; setup; func hold at SS and FF; 1 hold buffer added; detailed route stopped once on a pin without access (DRT-1231 at u_log_select.place[50]/SE) and ran clean after that net's wires were destroyed; 0 violations; 944 s for the routing pass on 7 threads
+b22,c1a455c,ecc_channel,signoff,30.4,0,2.1,0,0,,whole run of b20's 9_eco with --record: SIGNOFF PASS (28 checks passed); 7 threads
+t20,c1a455c,brockville_ecc,finish,2.0,0,3.1,0,0,,taps by load; test-mode feed by measurement; partition detours (u_channel2 203 um, u_channel3 35 um); 4989 + 2666 hold buffers; detailed route clean in 1746 s on 7 threads; on sign-off's extraction setup -68.5 ps (north half 95 ps before the south half), scan hold -12.0/-16.6 ps (was -119.4); ECO stopped after its scan passes; not signed off

@@ -16,15 +16,15 @@ brockville_ecc,timed_endpoints,97185
 brockville_ecc,wire_length_um,392252
 ecc_channel,bench_egress_gbps,256
 ecc_channel,bench_latency_cycles,12
-ecc_channel,cell_area_um2,5915.21
+ecc_channel,cell_area_um2,5915.28
 ecc_channel,core_area_um2,17360.7
 ecc_channel,die_area_um2,17934.6
 ecc_channel,excepted_endpoints,0
 ecc_channel,exceptions,2
-ecc_channel,hold_slack_ns,0.001339
+ecc_channel,hold_slack_ns,0.00213
 ecc_channel,period_ns,1
 ecc_channel,power_mw,94.8417
-ecc_channel,setup_slack_ns,0.028187
+ecc_channel,setup_slack_ns,0.03038
 ecc_channel,synth_cells,33899
 ecc_channel,timed_endpoints,52508
-ecc_channel,wire_length_um,324325
+ecc_channel,wire_length_um,324328

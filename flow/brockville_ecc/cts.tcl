@@ -58,7 +58,6 @@ set structure_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set tap_sinks 150
 set tap_span 40.0
-set tap_loads 32.0
 set partition_tolerance 10.0
 set detour_delay 0.45
 set repeater_spacing 100.0
@@ -165,23 +164,10 @@ proc net_sinks {net} {
   return $sinks
 }
 
-# A sink's share of a tap's load: a clock gate is one load of its own,
-# while registers hang in clusters on one leaf buffer
-proc sink_weight {sink} {
-  global leaf_cluster_size
-  if {[string match ICG* [[[[lindex $sink 2] getInst] getMaster] getName]]} {
-    return 1.0
-  }
-  expr {1.0 / $leaf_cluster_size}
-}
-
 # Taps of a set of sinks: count taps, shared out between the regions in
-# proportion to their sinks, each region's sinks in runs of equal load along
-# it. A region also takes a tap for every tap_loads of its load: by sinks
-# alone the west region's one tap drove 58 loads, 39 of them gates, whose
-# registers came 70 to 90 ps late behind its 92 ps slew (run t19).
+# proportion to their sinks, each region's sinks in equal runs along it
 proc make_taps {sinks count} {
-  global tap_sinks tap_span tap_loads strip die_height
+  global tap_sinks tap_span strip die_height
   set regions [dict create]
   foreach sink $sinks {
     dict lappend regions [region_of {*}[lrange $sink 0 1]] $sink
@@ -199,16 +185,13 @@ proc make_taps {sinks count} {
   # than tap_span: in the west region a run of 67 um put registers of one tap
   # 100 ps apart
   set total [llength $sinks]
-  set loads [dict create]
   set shares [dict create]
   set given 0
   dict for {region members} $regions {
-    dict set loads $region [tcl::mathop::+ {*}[lmap sink $members { sink_weight $sink }]]
     set axis [expr {$region in {south north} ? 0 : 1}]
     set values [lmap sink $members { lindex $sink $axis }]
     set span [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-    set share [expr {min([llength $members], max(1, int([llength $members] * $count / double($total)), \
-      int(ceil($span / $tap_span)), int(ceil([dict get $loads $region] / $tap_loads))))}]
+    set share [expr {min([llength $members], max(1, int([llength $members] * $count / double($total)), int(ceil($span / $tap_span))))}]
     dict set shares $region $share
     incr given $share
   }
@@ -234,29 +217,9 @@ proc make_taps {sinks count} {
     set axis [expr {$region in {south north} ? 0 : 1}]
     set members [lsort -real -index $axis $members]
     set share [dict get $shares $region]
-    set size [expr {[dict get $loads $region] / $share}]
-    set runs {}
-    set run {}
-    set load 0.0
-    foreach sink $members {
-      set weight [sink_weight $sink]
-      if {[llength $run] && $load + $weight / 2 > $size * ([llength $runs] + 1) && [llength $runs] < $share - 1} {
-        lappend runs $run
-        set run {}
-      }
-      lappend run $sink
-      set load [expr {$load + $weight}]
-    }
-    lappend runs $run
-    # A run of a few heavy gates can leave a split unmade: the longest run
-    # splits in two
-    while {[llength $runs] < $share} {
-      set longest [lindex [lsort -integer -decreasing -index 1 [lmap item $runs { list $item [llength $item] }]] 0 0]
-      set index [lsearch -exact $runs $longest]
-      set half [expr {[llength $longest] / 2}]
-      set runs [lreplace $runs $index $index [lrange $longest 0 [expr {$half - 1}]] [lrange $longest $half end]]
-    }
-    foreach run $runs {
+    set size [expr {[llength $members] / double($share)}]
+    for {set index 0} {$index < $share} {incr index} {
+      set run [lrange $members [expr {int(round($index * $size))}] [expr {int(round(($index + 1) * $size)) - 1}]]
       set x [expr {[tcl::mathop::+ {*}[lmap sink $run { lindex $sink 0 }]] / [llength $run]}]
       set y [expr {[tcl::mathop::+ {*}[lmap sink $run { lindex $sink 1 }]] / [llength $run]}]
       lappend taps [list $x $y [lmap sink $run { lindex $sink 2 }] $region]

@@ -69,7 +69,8 @@ proc count_cells {} {
   return $count
 }
 
-# An input port whose net reaches logic directly gets a buffer at its pin.
+# An input port whose net reaches logic directly gets a buffer at its pin,
+# as the flow's buffer_ports gives every port that case analysis leaves free.
 # Scan stitching joins each chain's first register to its scan_in port after
 # the flow's port buffers are made, and a chain without a hold buffer in
 # front kept the bare connection (scan_in[39] in run t19).
@@ -82,6 +83,8 @@ proc buffer_bare_inputs {} {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     if {[llength [get_clocks -quiet [$bterm getName]]]} continue
+    # A port held by case analysis (test_mode in func) has no timing to buffer
+    if {[sta::pin_case_logic_value [sta::find_pin [$bterm getName]]] in {0 1}} continue
     set bare 0
     foreach iterm [$net getITerms] {
       set name [[[$iterm getInst] getMaster] getName]
@@ -110,9 +113,11 @@ proc buffer_bare_inputs {} {
 # earlier, a delay cell that it put on a port's input serves no hold need
 # any more and costs setup: in run t21 an HB4xp67 of 106 ps and a buffer sat
 # on each egr_chN_ready, and the egress registers missed setup by 69.9 ps at
-# SS. They go, and the hold passes that follow put back what sign-off's
-# extraction needs, where setup allows.
-proc remove_setup_hold_cells {} {
+# SS. Each delay cell becomes the smallest buffer of its Vt, which keeps its
+# nets (removing it stopped the incremental global route with GRT-0703), and
+# the hold passes that follow put back what sign-off's extraction needs,
+# where setup allows.
+proc shrink_setup_hold_cells {} {
   set names [dict create]
   foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
     foreach pin [[$end path] pins] {
@@ -122,10 +127,55 @@ proc remove_setup_hold_cells {} {
       if {[string match hold* $name]} { dict incr names $name }
     }
   }
-  puts "hold cells on paths that miss setup: [dict size $names]"
-  if {[dict size $names]} {
-    remove_buffers [get_cells [dict keys $names]]
+  set count 0
+  foreach name [dict keys $names] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {![regexp {^HB\d+xp67_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} continue
+    $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
+    incr count
   }
+  puts "hold cells on paths that miss setup: [dict size $names], delay cells made buffers: $count"
+}
+
+# Buffers that drive a pin over its slew limit, upsized a step a round.
+# repair_design leaves a net whose driver takes a constant: the buffers of
+# the tied outputs axi_rresp[0] and axi_bresp[0] drove 180 um of wire to
+# their pins at 0.47 ns (run t21).
+proc upsize_slew_drivers {} {
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set block [ord::get_db_block]
+  set count 0
+  for {set round 0} {$round < 6} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach {all pin} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $report] {
+      regexp {^(.*)/([^/]+)$} $pin -> name port
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm $port] getNet]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] 1 }
+      }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      if {![regexp {^(BUFx\w+?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour]} continue
+      foreach larger [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+        set master [[ord::get_db] findMaster ${larger}_ASAP7_75t_$flavour]
+        if {$master eq "NULL"} continue
+        $inst swapMaster $master
+        incr changed
+        break
+      }
+    }
+    incr count $changed
+    if {!$changed} break
+  }
+  puts "drivers upsized for slew: $count"
 }
 
 # The legal corner nearest a port's pin for a cell of the given size
@@ -375,8 +425,9 @@ if {$pass eq "report"} {
   set stage $::env(STAGE)
   repair_incrementally $stage {
     buffer_bare_inputs
-    remove_setup_hold_cells
+    shrink_setup_hold_cells
     repair_design -slew_margin 0 -cap_margin 0
+    upsize_slew_drivers
     set_flow_dont_use 1
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence $eco_setup_moves -verbose
     set_flow_dont_use

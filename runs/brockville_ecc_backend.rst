@@ -88,7 +88,7 @@ The drop is 6.02% on VDD and 5.67% on VSS against 1.8%, with the bump array of t
 Layout
 ~~~~~~
 
-M5 (red), M6 (violet) and M7 over the cells, from ``$PYTHON_EXE flow/layout_image.py build/brockville_ecc/8_final.gds runs/brockville_ecc_route.png --size 1200 --layers M5,M6,M7``:
+M5 (red), M6 (violet) and M7 over the cells, from ``$PYTHON_EXE flow/layout_image.py build/brockville_ecc/9_eco.gds runs/brockville_ecc_route.png --size 1200 --layers M5,M6,M7`` (the picture is now of build t21 after its ECO run e6; the earlier builds looked the same at this scale):
 
 .. image:: brockville_ecc_route.png
 
@@ -112,7 +112,7 @@ A rerun after the configuration fixes (t15 was stopped: it had started while the
 Whole run t19
 -------------
 
-Build t19 carries the RTL of commit 9c23083 (no input port on a clock-gate enable, a three-pair egress slice) and the clock structure of :doc:`brockville_ecc_clock`, on the partition b20. Its whole run (``signoff run signoff/brockville_ecc.toml -j 8 --record``, 36 minutes) ends SIGNOFF OPEN with every miss on its pending row. The picture above is this layout.
+Build t19 carries the RTL of commit 9c23083 (no input port on a clock-gate enable, a three-pair egress slice) and the clock structure of :doc:`brockville_ecc_clock`, on the partition b20. Its whole run (``signoff run signoff/brockville_ecc.toml -j 8 --record``, 36 minutes) ends SIGNOFF OPEN with every miss on its pending row. The picture above was this layout until t21 replaced it.
 
 .. code-block:: none
 
@@ -143,3 +143,54 @@ hold buffers                              about 17,500 5,782
 ========================================= ============ ============
 
 The two slew misses are the buffers of the constant outputs ``axi_rresp[0]`` and ``axi_bresp[0]``: the flow moves every output buffer next to its pin except those whose input is tied, which stay where placement left them, here 180 um from their pins. ``scan_in[39]`` has no port buffer since chain 39 was stitched to start at an egress register in the north strip after the port buffers were inserted. Both are ECO work. The IR row is the command's model of a hardened block, with the own check ``ir-spread`` standing in (:doc:`brockville_ecc_ir`).
+
+Whole run t21
+-------------
+
+Build t21 (commit 8e5f1dd for the flow to ``8_final``) is the first top built on the partition's ECO layout (b20's ``9_eco``, signed off in b22) and the first to pass the ECO stage. Its clock structure is t19's with the test-mode feed chosen by measurement and a detour for a partition that no driver serves within 10 ps (:doc:`brockville_ecc_clock`). The stages from the tree to ``8_final`` took 36 minutes on 7 threads (detailed route 1,623 s, clean), with 5,086 + 359 hold buffers.
+
+On sign-off's extraction of ``8_final`` setup missed by 69.9 ps at SS (103,423 ps in all), every miss on the egress registers' inputs from ``egr_chN_ready``:
+
+.. code-block:: none
+
+   egr_ch1_ready (in)                               981.0
+   hold11912/Y (HB4xp67_ASAP7_75t_R)        106.0  1087.0
+   hold11264/Y (BUFx4_ASAP7_75t_SL)          31.7  1118.7
+   ...
+   egr_ch1_lane0_data[174]$_DFF_P_/D               1415.7   -69.9 ps
+   clock network delay, launch reference    479.2
+   clock network delay, egr_ch1_lane0_data  406.5
+
+The hold repair of ``6_2_cts_hold`` had put a delay cell and a buffer on each ``egr_chN_ready``, from the placement's estimate of the clock, in which the north strip's registers lay 26 ps after the mean. Routed, they lie 73 ps before it, so the delay cells only cost setup. t19 had the same structure and met setup by 39.8 ps, because there the north strip was already early at placement and no delay cell went on the ports. The ECO's setup pass now turns a delay cell on a path that misses setup into the smallest buffer of its Vt in place (removing it stopped the incremental global route with GRT-0703), and the hold passes after it put back what hold needs, where setup allows (:doc:`eco_trials`, run e5). After the ECO the same path met setup by 9.6 ps.
+
+Its whole run (``signoff run signoff/brockville_ecc.toml -j 8 --record``, 41 minutes on 8 threads, run t21) failed only on three pending rows that it had made stale (slack, clocks, levels) and stayed open on the IR drop (the ``tool:`` row) and on the slew of the two tied AXI response outputs:
+
+.. code-block:: none
+
+   FAIL  slack        54 of 55 items passed
+         fail pending/*: nothing fails under the pending row brockville_ecc:slack: remove the row
+   FAIL  clocks       18 of 19 items passed
+         fail pending/*: nothing fails under the pending row brockville_ecc:clocks: remove the row
+   OPEN  electrical   16 of 19 items passed
+         fail slew/func/SS: 2 pins over; worst _50901_/Y 0.4933 ns (at most 0.32), _50900_/Y 0.4715 ns (at most 0.32)
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL brockville_ecc (not signed off): 24 passed; failed: slack, clocks, levels; open: ir, electrical
+
+========================================= ============ ============
+figure                                    t19          t21 (9_eco)
+========================================= ============ ============
+setup at SS (ps)                          +39.8        +9.6
+hold at FF, func (ps)                     -25.2        +1.5
+hold at SS, func (ps)                     -24.1        +26.2
+hold in the scan modes (ps)               -119.4       +1.5 (FF), +26.2 (SS)
+port-register skew SS/TT/FF (ps, bar 50)  70.1/69.1/70.0  41.7/43.3/45.9
+clock-pin slew at TT (ps, bar 60)         passes       41.3
+slew misses at SS                         9 pins       2 pins (the tied outputs)
+port buffers                              scan_in[39]  pass
+IR drop VDD / VSS (%, bar 1.8)            5.04/4.65    5.04/4.65
+router violations                         0            0
+placed cells (sign-off)                   --           47,203
+hold buffers                              5,782        5,445 + 30 in the ECO
+========================================= ============ ============
+
+The two tied outputs' drivers were left out by ``repair_design``, whose nets take a constant. The ECO's setup pass now upsizes any buffer that drives a pin over its slew limit (BUFx2 to BUFx3 and BUFx4 here, which a session on t21's ``9_eco`` showed to clear both pins), and the stage was run again on t21 as run e6.

@@ -89,3 +89,29 @@ The test-mode feed did what it was meant to. On sign-off's extraction of the rou
 The north half's registers came about 95 ps before the south half's. The new shares moved the south half's taps, and the first level's branch from the root to ``clkstruct_0`` ran 240 um (its repeater was pushed off ``u_channel0`` into the channel at x = 189 um) against 175 um on the north side. Routed, that branch took 97.7 ps through its repeater against 53.3 ps on the north side, and the second level added another 34 ps. The placement estimate had balanced both halves within 10 ps with the tap drivers. The hold repair also grew, to 4,989 + 2,666 buffers (5,171 + 611 in t19), and it put an ``HB4xp67`` (106 ps) on ``egr_ch2_ready``. The ECO's setup pass, which may only resize, could not recover 68 ps, so the ECO was stopped after its scan passes and the build was not signed off.
 
 Run t21 keeps the test-mode feed and the partition detours, and goes back to t19's shares of taps by sinks, whose routed halves had met setup with 39.8 ps to spare. The west region's late gates stay as they were in t19.
+
+Run t21
+-------
+
+Run t21 kept the test-mode feed and the detours and went back to t19's taps (commit 8e5f1dd). The tree pass's log:
+
+.. code-block:: none
+
+   clock structure: u_channel0 fed from clkstruct_0_rep1 with a 0 um detour, registers +13.8 ps from the top's mean 471.1
+   clock structure: u_channel3 fed from clkstruct_root_rep1 with a 74 um detour, registers +7.2 ps from the top's mean 471.1
+   clock structure: test-mode clk from clkstruct_root, AXI registers -3.5 ps from the mean 487.6 (were +96.9)
+
+``u_channel0`` tried two detours from ``clkstruct_root_rep1`` that did not lengthen its branch (-28.7 and -29.5 ps), because the detour turns east of the pin, which is the way the branch came from, and so kept its direct feed at +13.8 ps. Sign-off's whole run t21 on the ECO's layout:
+
+====================================== ================== ==================
+figure                                 t19                t21 (9_eco)
+====================================== ================== ==================
+hold buffers, tree and global route    5,171 + 611        5,086 + 359
+port-register skew SS/TT/FF (ps)       70.1/69.1/70.0     41.7/43.3/45.9
+mean port-register arrival SS/TT/FF    430/335/-- ps      447/348/294 ps
+AXI domain's mean, func, SS/TT/FF      398/312/-- ps      437/344/292 ps
+clock-pin slew at TT                   passes             41.3 ps
+hold in the scan modes, before the ECO -119.4 ps          -20.6 ps (SS), -43.3 ps (FF)
+====================================== ================== ==================
+
+The port register ``u_error_log.write_pointer[1]`` is still the latest of the 4,573, now 41.7 ps after the mean at SS, within the bar. The scan modes' remaining hold misses were mended by the ECO's scan passes with 30 cells. The west region's gate clones still hang on one tap of 58 loads, so its registers are the latest of the top.

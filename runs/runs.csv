@@ -52,3 +52,7 @@ b21,58a57f8,ecc_channel,signoff,,,,0,0,,whole run of b20 again with --record aft
 b20e,c1a455c,ecc_channel,eco,30.4,0,2.1,0,0,,ECO stage on b20 (9_eco): scan-capture hold at SS and FF; setup; func hold at SS and FF; 1 hold buffer added; detailed route stopped once on a pin without access (DRT-1231 at u_log_select.place[50]/SE) and ran clean after that net's wires were destroyed; 0 violations; 944 s for the routing pass on 7 threads
 b22,c1a455c,ecc_channel,signoff,30.4,0,2.1,0,0,,whole run of b20's 9_eco with --record: SIGNOFF PASS (28 checks passed); 7 threads
 t20,c1a455c,brockville_ecc,finish,2.0,0,3.1,0,0,,taps by load; test-mode feed by measurement; partition detours (u_channel2 203 um, u_channel3 35 um); 4989 + 2666 hold buffers; detailed route clean in 1746 s on 7 threads; on sign-off's extraction setup -68.5 ps (north half 95 ps before the south half), scan hold -12.0/-16.6 ps (was -119.4); ECO stopped after its scan passes; not signed off
+t21,8e5f1dd,brockville_ecc,finish,14.4,0,6.0,0,0,,t19's taps with the test-mode feed by measurement (AXI registers -3.5 ps in test mode) and a 74 um detour for u_channel3; 5086 + 359 hold buffers; detailed route clean in 1623 s on 7 threads; on sign-off's extraction setup -69.9 ps at SS from delay cells that the tree's hold repair put on egr_chN_ready
+t21e5,461c55e,brockville_ecc,eco,9.6,0,1.5,0,0,,ECO on t21 with the stage of 461c55e less its slew upsizing, after two stopped attempts (remove_buffers: GRT-0703); 4 delay cells made buffers; scan passes 30 cells; 2 slew misses left on the tied outputs
+t21,461c55e,brockville_ecc,signoff,9.6,0,1.5,0,0,,whole run on e5's 9_eco with --record: SIGNOFF FAIL only on the stale pending rows slack clocks levels; open ir (tool) and electrical (tied outputs 0.493 ns); port skew 41.7/43.3/45.9 ps; DRC LVS routing pass; 41 min on 8 threads
+t21e6,461c55e,brockville_ecc,eco,9.6,0,1.5,0,0,,ECO on t21 with slew upsizing: 7 cells resized, 30 added; slew misses 12 to 0; 68 nets routed clean in 1060 s on 7 threads

@@ -59,29 +59,28 @@ Clocks
 A partition's registers are clocked some time after its ``clk`` pin. ``flow/views.tcl`` measures the mean of that latency over every register, with the partition's own tree and extracted wires, and writes it beside each timing model. A top that places the partition balances its own tree against these figures.
 
 ========= ====================================================
-corner    mean register latency behind the ``clk`` pin (b20)
+corner    mean register latency behind the ``clk`` pin (b20, ECO)
 ========= ====================================================
-SS        218.9 ps
-TT        164.6 ps
-FF        133.5 ps
+SS        219.1 ps
+TT        164.7 ps
+FF        133.7 ps
 ========= ====================================================
 
-In build t19 the top's registers are clocked on average 478 ps after the ``clk`` pin at SS, 372 ps at TT and 312 ps at FF (placement parasitics), through the clock structure of Clock distribution in :doc:`plan`, and the partitions' registers land within 4 ps of that mean at each corner. The offset between the rising edges of ``axi_clk`` and ``clk`` at the pins must stay within the 8 ps of hold uncertainty.
+In build t21 the top's port registers are clocked on average 447 ps after the ``clk`` pin at SS, 348 ps at TT and 294 ps at FF (sign-off's run t21 on the routed and extracted layout), through the clock structure of Clock distribution in :doc:`plan`, and every port register lies within 46 ps of that mean at each corner. The offset between the rising edges of ``axi_clk`` and ``clk`` at the pins must stay within the 8 ps of hold uncertainty.
 
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the block's port registers, with 30 ps of setup and 8 ps of hold uncertainty. The outside share below is what the chip may use, and a negative figure means the block missed its own share. The hold misses of run t16 are on scan-in paths between registers inside the block and on ``rst_axi_n`` in the scan modes (:doc:`release`).
+Every budget counts from the mean clock arrival at the block's port registers, with 30 ps of setup and 8 ps of hold uncertainty. The outside share below is what the chip may use, and a negative figure means the block missed its own share. Sign-off's run t21 meets setup and hold on every budget in every mode and corner.
 
 =============== ===================== =========== ========== ========== ============================================= ========================================
-interface       ports                 clock       input      output     met at                                        setup, run t16
+interface       ports                 clock       input      output     met at                                        setup, run t21
 =============== ===================== =========== ========== ========== ============================================= ========================================
 ingress         ``ing_chN_*``         ``clk``     450 ps     450 ps     the top's ingress registers, and the          met
                                                                         ``ready`` and ``release`` registers, in the
                                                                         south strip under each partition
-egress          ``egr_chN_*``         ``clk``     500 ps     500 ps     the egress slices in the north strip over     outputs met; ``egr_chN_ready`` -83.8 ps
-                                                                        each partition                                at SS into the slices' clock-gate
-                                                                                                                      enables
+egress          ``egr_chN_*``         ``clk``     500 ps     500 ps     the egress slices in the north strip over     met, +9.6 ps at SS from ``egr_ch1_ready``
+                                                                        each partition                                into the slice's data selects
 AXI4-Lite       ``axi_*``             ``axi_clk`` 1,100 ps   1,100 ps   the AXI slave in the west region              met
 scan            ``scan_*``            ``clk``     30%        30%        the first and last flop of each chain         met
                                                   of the     of the
@@ -91,7 +90,7 @@ resets          ``rst_core_n``,                   1,000 ps   none       the firs
                 ``rst_axi_n``                     at most               synchronizer
 =============== ===================== =========== ========== ========== ============================================= ========================================
 
-The constraints assume a ``BUFx2_ASAP7_75t_R`` driving each ingress input and 4 fF on each ingress output, and ``BUFx4_ASAP7_75t_R`` and 8 fF on every other port. Since commit 9c23083 ``egr_chN_ready`` selects data in the egress slice instead of enabling a clock gate, which has not yet been through a run.
+The constraints assume a ``BUFx2_ASAP7_75t_R`` driving each ingress input and 4 fF on each ingress output, and ``BUFx4_ASAP7_75t_R`` and 8 fF on every other port. Since commit 9c23083 ``egr_chN_ready`` selects data in the egress slice instead of enabling a clock gate.
 
 Egress handshake
 ~~~~~~~~~~~~~~~~
@@ -221,11 +220,10 @@ file                                contents and how it is read
 Known limits
 ------------
 
-* Neither level is signed off, and the release run has not been made (:doc:`release` lists the open items).
-* The RTL of commit 9c23083 (the registered ``out_ready``, the egress slice, data selects at the AXI and egress inputs, the spread egress pins) has not been through the back end, so every figure here is of the older RTL.
+* The partition is signed off (run b22) and the top is not, and the release run has not been made (:doc:`release` lists the open items).
 * The top has no abstract and no timing model of its own, only its GDS, netlist, parasitics and constraints.
 * The memories have typical-only models. Every Liberty figure that passes through a memory, and every power and IR figure, is an estimate.
 * The SDCs need the sign-off command's helper. Without it, the same numbers can be applied against ``-clock clk`` and ``-clock axi_clk``, but the budgets then count from the clock pin and not from the mean arrival at the port registers.
 * In the top's GDS, 119 standard cells carry each shape twice, once from each stream. DRC and LVS passed on it in t16, but the file is larger than it needs to be.
 * No stuck-at scan patterns are delivered.
-* The top's IR drop is open: 5.04% VDD and 4.65% VSS against 1.8% in sign-off's one-node model (t19), 2.71% and 2.87% with each partition's current at its own supply pins (:doc:`power_grid`).
+* The top's IR drop is open: 5.04% VDD and 4.65% VSS against 1.8% in sign-off's one-node model (t19, t21), 2.71% and 2.87% with each partition's current at its own supply pins (:doc:`power_grid`).

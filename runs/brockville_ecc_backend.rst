@@ -127,20 +127,20 @@ Build t19 carries the RTL of commit 9c23083 (no input port on a clock-gate enabl
    OPEN  ir           0 of 2 items passed
          fail drop/VDD: 5.038 % (at most 1.8), 35.3 mV at u_channel2 (403.488, 83.704)
 
-========================================= ============ ============
-figure                                    t16          t19
-========================================= ============ ============
-setup at SS (ps)                          -83.8        +39.8
-hold at FF, func (ps)                     -52.4        -25.2
-hold in the scan modes (ps)               -324.3       -119.4
+========================================= ================= ======================
+figure                                    t16               t19
+========================================= ================= ======================
+setup at SS (ps)                          -83.8             +39.8
+hold at FF, func (ps)                     -52.4             -25.2
+hold in the scan modes (ps)               -324.3            -119.4
 port-register skew SS/TT/FF (ps, bar 50)  127.7/102.5/87.5  70.1/69.1/70.0 (one register)
-clock-pin slew at TT (ps, bar 60)         80.7         passes
-slew misses                               1            9 pins (two tied outputs)
-IR drop VDD / VSS (%, bar 1.8)            6.02/5.67    5.04/4.65
-router violations                         0            0
-cells (sign-off's count)                  54,161       47,481 (own check's count)
-hold buffers                              about 17,500 5,782
-========================================= ============ ============
+clock-pin slew at TT (ps, bar 60)         80.7              passes
+slew misses                               1                 9 pins (two tied outputs)
+IR drop VDD / VSS (%, bar 1.8)            6.02/5.67         5.04/4.65
+router violations                         0                 0
+cells (sign-off's count)                  54,161            47,481 (own check's count)
+hold buffers                              about 17,500      5,782
+========================================= ================= ======================
 
 The two slew misses are the buffers of the constant outputs ``axi_rresp[0]`` and ``axi_bresp[0]``: the flow moves every output buffer next to its pin except those whose input is tied, which stay where placement left them, here 180 um from their pins. ``scan_in[39]`` has no port buffer since chain 39 was stitched to start at an egress register in the north strip after the port buffers were inserted. Both are ECO work. The IR row is the command's model of a hardened block, with the own check ``ir-spread`` standing in (:doc:`brockville_ecc_ir`).
 
@@ -176,21 +176,47 @@ Its whole run (``signoff run signoff/brockville_ecc.toml -j 8 --record``, 41 min
    PASS  drc          3 of 3 items passed
    SIGNOFF FAIL brockville_ecc (not signed off): 24 passed; failed: slack, clocks, levels; open: ir, electrical
 
-========================================= ============ ============
-figure                                    t19          t21 (9_eco)
-========================================= ============ ============
-setup at SS (ps)                          +39.8        +9.6
-hold at FF, func (ps)                     -25.2        +1.5
-hold at SS, func (ps)                     -24.1        +26.2
-hold in the scan modes (ps)               -119.4       +1.5 (FF), +26.2 (SS)
-port-register skew SS/TT/FF (ps, bar 50)  70.1/69.1/70.0  41.7/43.3/45.9
-clock-pin slew at TT (ps, bar 60)         passes       41.3
-slew misses at SS                         9 pins       2 pins (the tied outputs)
-port buffers                              scan_in[39]  pass
-IR drop VDD / VSS (%, bar 1.8)            5.04/4.65    5.04/4.65
-router violations                         0            0
-placed cells (sign-off)                   --           47,203
-hold buffers                              5,782        5,445 + 30 in the ECO
-========================================= ============ ============
+========================================= ================= ======================
+figure                                    t19               t21 (9_eco)
+========================================= ================= ======================
+setup at SS (ps)                          +39.8             +9.6
+hold at FF, func (ps)                     -25.2             +1.5
+hold at SS, func (ps)                     -24.1             +26.2
+hold in the scan modes (ps)               -119.4            +1.5 (FF), +26.2 (SS)
+port-register skew SS/TT/FF (ps, bar 50)  70.1/69.1/70.0    41.7/43.3/45.9
+clock-pin slew at TT (ps, bar 60)         passes            41.3
+slew misses at SS                         9 pins            2 pins (the tied outputs)
+port buffers                              scan_in[39]       pass
+IR drop VDD / VSS (%, bar 1.8)            5.04/4.65         5.04/4.65
+router violations                         0                 0
+placed cells (sign-off)                   --                47,203
+hold buffers                              5,782             5,445 + 30 in the ECO
+========================================= ================= ======================
 
 The two tied outputs' drivers were left out by ``repair_design``, whose nets take a constant. The ECO's setup pass now upsizes any buffer that drives a pin over its slew limit (BUFx2 to BUFx3 and BUFx4 here, which a session on t21's ``9_eco`` showed to clear both pins), and the stage was run again on t21 as run e6.
+
+Whole runs t22 and t23
+----------------------
+
+Run t22 is sign-off's whole run on e6's layout (commit 43ed816, 40 minutes on 8 threads). The slew of the tied outputs' drivers fell to 0.317 ns against 0.32, and every check passed except the IR drop, which stays open on its ``tool:`` row. Sign-off reads the pending list when it starts, and the electrical row had been removed from it only after the run began, so t22 ends FAIL on that stale row:
+
+.. code-block:: none
+
+   FAIL  electrical   19 of 20 items passed
+         fail pending/*: nothing fails under the pending row brockville_ecc:electrical: remove the row
+   PASS  slack        54 of 54 items passed
+   PASS  clocks, routing, drc, lvs, levels, ...
+   SIGNOFF FAIL brockville_ecc (not signed off): 27 passed; failed: electrical; open: ir
+
+Run t23 is the same layout again with that row gone.
+
+Run t23 (commit 43ed816, 43 minutes on 8 threads, beside the own checks) ends:
+
+.. code-block:: none
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       18 of 18 items passed
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 5.0381 % (at most 1.8), 35.3 mV at u_channel2 (403.488, 83.704)
+   SIGNOFF OPEN brockville_ecc (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record

@@ -56,3 +56,5 @@ t21,8e5f1dd,brockville_ecc,finish,14.4,0,6.0,0,0,,t19's taps with the test-mode 
 t21e5,461c55e,brockville_ecc,eco,9.6,0,1.5,0,0,,ECO on t21 with the stage of 461c55e less its slew upsizing, after two stopped attempts (remove_buffers: GRT-0703); 4 delay cells made buffers; scan passes 30 cells; 2 slew misses left on the tied outputs
 t21,461c55e,brockville_ecc,signoff,9.6,0,1.5,0,0,,whole run on e5's 9_eco with --record: SIGNOFF FAIL only on the stale pending rows slack clocks levels; open ir (tool) and electrical (tied outputs 0.493 ns); port skew 41.7/43.3/45.9 ps; DRC LVS routing pass; 41 min on 8 threads
 t21e6,461c55e,brockville_ecc,eco,9.6,0,1.5,0,0,,ECO on t21 with slew upsizing: 7 cells resized, 30 added; slew misses 12 to 0; 68 nets routed clean in 1060 s on 7 threads
+t22,43ed816,brockville_ecc,signoff,9.6,0,1.5,0,0,,whole run on e6's 9_eco with --record: SIGNOFF FAIL only on the pending row electrical that it made stale (slew worst 0.317 ns against 0.32); open ir (tool); every other check passes; 40 min on 8 threads
+t23,43ed816,brockville_ecc,signoff,9.6,0,1.5,0,0,,whole run on e6's 9_eco with --record after the stale electrical row went: SIGNOFF OPEN (28 passed; ir open on its tool row); port skew 41.7/43.3/45.9 ps; slew worst 0.317 ns; 43 min on 8 threads beside the own checks

@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not. Both levels are routed to GDS at full size and repaired by the ECO stage on sign-off's own extraction, each with a whole `signoff` run in every mode and corner. The partition's build b20, through its ECO layout, ends **SIGNOFF PASS** in run b22 ([runs/ecc_channel_signoff.rst](runs/ecc_channel_signoff.rst), [runs/eco_trials.rst](runs/eco_trials.rst)). The top's build t21 ([runs/brockville_ecc_backend.rst](runs/brockville_ecc_backend.rst), [runs/brockville_ecc_clock.rst](runs/brockville_ecc_clock.rst)) meets setup and hold in every mode and corner, port-register skew, clock-pin slew, DRC, LVS and routing after its ECO. What stays open at the top is the IR drop: sign-off draws each partition's whole current at one node that none of its supply pins reaches (a `tool:` row), and the project's own check that stands in, with each partition's current at its pins, also misses the top's 1.8% ([runs/brockville_ecc_ir.rst](runs/brockville_ecc_ir.rst)). The flat-timing and flat port-skew checks across the hierarchy were last run on t19. Every miss stands in `signoff/pending` with its figure. The builds were made stage by stage in one checkout, not by one `make signoff` from a clean checkout, and no release run was made. Each figure below names the run that made it (see `runs/runs.csv`) and its commit.
+The design is **not signed off**: the partition is, the top is not. Both levels are routed to GDS at full size and repaired by the ECO stage on sign-off's own extraction, each with a whole `signoff` run in every mode and corner. The partition's build b20, through its ECO layout, ends **SIGNOFF PASS** in run b22 ([runs/ecc_channel_signoff.rst](runs/ecc_channel_signoff.rst), [runs/eco_trials.rst](runs/eco_trials.rst)). The top's build t21, through its ECO layout, ends SIGNOFF OPEN in run t23 ([runs/brockville_ecc_backend.rst](runs/brockville_ecc_backend.rst), [runs/brockville_ecc_clock.rst](runs/brockville_ecc_clock.rst)): 28 checks pass, among them setup and hold in every mode and corner, port-register skew, clock-pin slew, slew, DRC, LVS and routing, and only the IR drop is open. Sign-off draws each partition's whole current at one node that none of its supply pins reaches (a `tool:` row), and the project's own check that stands in, with each partition's current at its pins, also misses the top's 1.8% ([runs/brockville_ecc_ir.rst](runs/brockville_ecc_ir.rst)). Of the project's own checks, flat timing misses by 0.4 ps on one scan input and flat port-register skew by 3 to 5 ps. Every miss stands in `signoff/pending` with its figure. The builds were made stage by stage in one checkout, not by one `make signoff` from a clean checkout, and no release run was made ([doc/release.rst](doc/release.rst)). Each figure below names the run that made it (see `runs/runs.csv`) and its commit.
 
 ### RTL freeze
 
@@ -23,31 +23,31 @@ The RTL was frozen at commit b8f2007 (the files under `rtl/` and `macros/`). Sin
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained egress, power-virus workload: at least 254 GB/s | 256 GB/s | `signoff` bench run `workload`, b22 at c1a455c and t21 at 461c55e |
+| sustained egress, power-virus workload: at least 254 GB/s | 256 GB/s | `signoff` bench run `workload`, b22 at c1a455c and t23 at 43ed816 |
 | head-of-line latency: at most 16 cycles | 12 cycles | same runs |
-| bench, every run passes on RTL | 16 of 16 items at each level | b22, t21 |
-| mutants: 85% of 30 and 70% of 20 in control | partition 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 (4 survivors, see doc/verification.rst) | b22, t21 |
+| bench, every run passes on RTL | 16 of 16 items at each level | b22, t23 |
+| mutants: 85% of 30 and 70% of 20 in control | partition 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 (4 survivors, see doc/verification.rst) | b22, t23 |
 | coverage: 90% of lines and branches, in CI | top 99.5% of lines and 99.4% of branches; partition 100% and 100% | same runs |
 | cells per partition: estimate 26,000, corrected plan 33,900 at synthesis | 33,899 after synthesis, 40,239 placed | b22 |
 | the top's own cells: estimate 15,000, corrected plan 33,900 at synthesis | 34,151 after synthesis, 47,203 placed, of them 5,445 hold buffers from the flow and 30 from the ECO (about 17,500 in t16) | t21 |
 | all levels: estimate 119,000 | 169,529 at synthesis | b20, t21 |
-| setup at SS, whole sign-off (bar 0) | partition +30.4 ps; top +9.6 ps | b22; t21 |
-| hold, whole sign-off, every mode (bar 0) | partition +2.1 ps at FF; top +1.5 ps at FF and +26.2 ps at SS in every mode | b22; t21 |
-| port-register skew within 5% of the period at every corner | partition passes; top 41.7 ps (SS), 43.3 (TT), 45.9 (FF) | b22; t21 |
-| clock-pin slew at TT at most 60 ps | partition 35.6 ps; top 41.3 ps | b22; t21 |
-| slew, capacitance, fanout, port buffers | partition passes; top passes except 2 pins at SS in t21 (the tied `axi_rresp[0]` and `axi_bresp[0]` drivers, 0.493 ns against 0.32), which the ECO run e6 upsized (slew misses 12 to 0 on sign-off's extraction) | b22; t21, e6 at 461c55e |
-| SLVT at most 28% of cells | partition 0.25%, top 1.39% | `make own-checks` on b20 and t19, 58a57f8 |
-| partition utilization 48% | 47.60% final (cells, taps and macros over the core) | b22 |
-| channels at the top at most 12 um | 11.664 um | t19 |
-| global route without overflow; detailed route clean | partition 0 overflow, 0 router violations; top 0 overflow, 0 violations | b22; t21 |
-| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.51% VDD and 0.50% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 5.04% VDD and 4.65% VSS in sign-off's one-node model; with each partition's current at its supply pins (own check `ir-spread`) the partitions' pins read 2.71% and 2.88%, and the top's own cells pass at 1.73% and 1.58% | b22; t21; ir-spread on t19; runs/brockville_ecc_ir.rst |
-| the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top not met: 6.30%/5.81% in sign-off's model, 3.39%/3.60% by the own check with the partitions' current at their pins | b22; t21; maps at 1.25 times in runs/ |
-| DRC and LVS | no marker outside the stock blocks' rules, LVS passes, at both levels | b22; t21 |
-| scan shift through every chain, memory BIST, four-state check, on the final netlists | pass at both levels (40 top chains, 8 per partition) | `make own-checks` on b20 and t19, 58a57f8 |
-| flat timing across the hierarchy, every mode at SS and FF | setup met (+29.8 ps in `func` at SS); hold -25.2 ps at FF in `func`, -114.5 ps in the scan modes (`rst_axi_n`) | same run |
-| port-register skew where the hierarchy hides it (5% of the period) | 79.8 ps (SS), 77.5 (TT), 78.1 (FF) at one log pipeline register of channel 0, of 14,035 | same run |
+| setup at SS, whole sign-off (bar 0) | partition +30.4 ps; top +9.6 ps | b22; t23 |
+| hold, whole sign-off, every mode (bar 0) | partition +2.1 ps at FF; top +1.5 ps at FF and +26.2 ps at SS in every mode | b22; t23 |
+| port-register skew within 5% of the period at every corner | partition passes; top 41.7 ps (SS), 43.3 (TT), 45.9 (FF) | b22; t23 |
+| clock-pin slew at TT at most 60 ps | partition 35.6 ps; top 41.3 ps | b22; t23 |
+| slew, capacitance, fanout, port buffers | partition passes; top passes, worst slew 0.317 ns at SS on a tied output's driver that the ECO upsized (0.493 ns in t21 before it) | b22; t23 |
+| SLVT at most 28% of cells | partition 0.25%, top 1.39% | `make own-checks` on b22 and t21 (ECO e6), 43ed816 |
+| partition utilization 48% | 47.60% final (cells, taps and macros over the core) | same run |
+| channels at the top at most 12 um | 11.664 um | same run |
+| global route without overflow; detailed route clean | partition 0 overflow, 0 router violations; top 0 overflow, 0 violations | b22; t23 |
+| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.51% VDD and 0.50% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 5.04% VDD and 4.65% VSS in sign-off's one-node model; with each partition's current at its supply pins (own check `ir-spread`) the partitions' pins read up to 2.71% and 2.88%, and the top's own cells pass at 1.73% and 1.66% | b22; t23; ir-spread in the own checks above; runs/brockville_ecc_ir.rst |
+| the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top not met: 6.30%/5.81% in sign-off's model, 3.39%/3.60% by the own check with the partitions' current at their pins | b22; t23; maps at 1.25 times in runs/ (top maps from t19, whose drop equals t23's) |
+| DRC and LVS | no marker outside the stock blocks' rules, LVS passes, at both levels | b22; t23 |
+| scan shift through every chain, memory BIST, four-state check, on the final netlists | pass at both levels (40 top chains, 8 per partition) | own checks on b22 and t21 (ECO e6), 43ed816 |
+| flat timing across the hierarchy, every mode at SS and FF | setup met (+12.0 ps in `func` at SS); hold met in every mode and corner but `scan_shift` at FF, -0.4 ps on `scan_in[34]` (was -114.5 ps in t19) | same run |
+| port-register skew where the hierarchy hides it (5% of the period) | 53.0 ps (SS), 53.2 (TT), 55.4 (FF) at one log pipeline register of channel 0, of 14,035 (79.8 ps in t19) | same run |
 | no input port on a clock-gate enable (own check) | passes at both levels | same run |
-| whole sign-off | partition SIGNOFF PASS; top SIGNOFF FAIL in t21 only on three pending rows that it made stale, open on the IR drop and the tied outputs' slew; not signed off | b22; t21 |
+| whole sign-off | partition SIGNOFF PASS; top SIGNOFF OPEN, 28 checks passed and the IR drop open on its `tool:` row; not signed off | b22; t23 at 43ed816 |
 
 The IR figures rest on typical-only memory models and are estimates. The locked power configuration adds 3 mW to each completion macro on top of the memory model's own 5.6 mW, so sign-off draws each macro at 8.6 mW against the specification's 3 mW and each partition at 94.8 mW against the plan's 60 mW; the top's drop is overstated by about the same share. This is listed in `signoff/pending`.
 

@@ -938,7 +938,7 @@ proc axi_branch {axi_net mux_pin start path count {old {}}} {
 }
 
 # Tap drivers sized until each tap's registers meet the top's mean: the
-# taps carry between 7 and 35 loads, and their drivers' delay would
+# taps carry between 16 and 58 loads, and their drivers' delay would
 # otherwise spread the registers by about 100 ps
 set tap_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

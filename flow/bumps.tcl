@@ -2,9 +2,7 @@
 # strap of a bump's net where it runs under the bump's 16 um pad
 
 source $::env(FLOW_DIR)/common.tcl
-
-set bump_pitch 50.0
-set pad_size 16.0
+source $::env(FLOW_DIR)/bump_array.tcl
 
 read_db $out/4_pdn.odb
 set block [ord::get_db_block]
@@ -25,44 +23,34 @@ foreach name {VDD VSS} {
   }
 }
 
-# The array is centred on the die with as many whole pads as fit. Anchored
-# half a pitch from the lower-left corner, it left the north and east edges
-# 43 and 45 um beyond its last row and column, the worst places for the
-# strips' cells. Centred, a row runs through each strip and a column lies
-# 10 um inside each end.
 set half [expr {$pad_size / 2}]
-set columns [expr {int(floor(($width - $pad_size) / $bump_pitch)) + 1}]
-set rows [expr {int(floor(($height - $pad_size) / $bump_pitch)) + 1}]
-set x_first [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
-set y_first [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
+set pads [bump_pads $width $height]
+lassign [lindex $pads 0] - - x_first y_first
+lassign [lindex $pads end] last_column last_row
+set columns [expr {$last_column + 1}]
+set rows [expr {$last_row + 1}]
 
-# VDD where column plus row is odd, which puts a VDD bump in the north-east
-# corner. The other parity read about 0.4 mV more at the worst pin.
 set points [dict create VDD {} VSS {}]
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
-    set x [expr {$x_first + $column * $bump_pitch}]
-    set y [expr {$y_first + $row * $bump_pitch}]
-    set net [expr {($column + $row) % 2 ? "VDD" : "VSS"}]
-    set under 0
-    foreach strap [lsort -unique [dict get $straps $net]] {
-      lassign $strap x_low x_high y_low y_high
-      set centre [expr {($x_low + $x_high) / 2}]
-      set low [expr {max($y - $half, $y_low)}]
-      set high [expr {min($y + $half, $y_high)}]
-      if {$centre < $x - $half || $centre > $x + $half || $high - $low < $half} continue
+foreach pad $pads {
+  lassign $pad - - x y net
+  set under 0
+  foreach strap [lsort -unique [dict get $straps $net]] {
+    lassign $strap x_low x_high y_low y_high
+    set centre [expr {($x_low + $x_high) / 2}]
+    set low [expr {max($y - $half, $y_low)}]
+    set high [expr {min($y + $half, $y_high)}]
+    if {$centre < $x - $half || $centre > $x + $half || $high - $low < $half} continue
 
-      # Points 2 um inside the pad's edge, or the strap's end near the die edge
-      set low [expr {$low + 2.0}]
-      set high [expr {$high - 2.0}]
-      foreach position [list $low [expr {($low + $high) / 2}] $high] {
-        dict lappend points $net [format {["M9", %.3f, %.3f]} $centre $position]
-      }
-      incr under
+    # Points 2 um inside the pad's edge, or the strap's end near the die edge
+    set low [expr {$low + 2.0}]
+    set high [expr {$high - 2.0}]
+    foreach position [list $low [expr {($low + $high) / 2}] $high] {
+      dict lappend points $net [format {["M9", %.3f, %.3f]} $centre $position]
     }
-    if {$under < 2} {
-      error "bump at ($x, $y) covers $under $net straps, fewer than two"
-    }
+    incr under
+  }
+  if {$under < 2} {
+    error "bump at ($x, $y) covers $under $net straps, fewer than two"
   }
 }
 

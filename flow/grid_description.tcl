@@ -4,7 +4,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $level_dir/floorplan.tcl
 
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$out/8_final.odb"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$out/9_eco.odb"}]
 read_db $database
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -237,23 +237,9 @@ puts -nonewline $stream "  \]"
 # Bump array from flow/bumps.tcl, and every feed point of sign-off on a strap
 # of its own net under a pad of that net
 if {[info exists ::env(BUMPS_FILE)]} {
-  set source [open $::env(FLOW_DIR)/bumps.tcl]
-  set text [read $source]
-  close $source
-  if {![regexp -line {^set bump_pitch ([0-9.]+)$} $text -> bump_pitch] ||
-      ![regexp -line {^set pad_size ([0-9.]+)$} $text -> pad_size]} {
-    error "flow/bumps.tcl: no bump_pitch or pad_size"
-  }
-  set width [expr {[$die xMax] / $dbu}]
-  set height [expr {[$die yMax] / $dbu}]
+  source $::env(FLOW_DIR)/bump_array.tcl
   set half [expr {$pad_size / 2}]
-  set pads {}
-  for {set column 0} {($column + 0.5) * $bump_pitch + $half <= $width} {incr column} {
-    for {set row 0} {($row + 0.5) * $bump_pitch + $half <= $height} {incr row} {
-      set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-      lappend pads [list [expr {($column + 0.5) * $bump_pitch}] [expr {($row + 0.5) * $bump_pitch}] $net]
-    }
-  }
+  set pads [lmap pad [bump_pads [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] { lrange $pad 2 4 }]
 
   set m9 [dict create]
   foreach key [dict keys $pieces] {
@@ -318,9 +304,10 @@ if {[info exists ::env(BUMPS_FILE)]} {
 
   puts $stream ","
   puts $stream "  \"bumps\": \{"
-  puts $stream "    \"pitch\": $bump_pitch, \"offset\": [expr {$bump_pitch / 2}], \"pad\": $pad_size,"
-  puts $stream "    \"pattern\": \"checkerboard, VDD where column plus row is even, column 0 and row 0 at the lower-left\","
-  puts $stream "    \"pads\": \[[join [lmap pad $pads { format {[%s, %s, "%s"]} {*}$pad }] {, }]\],"
+  lassign [lindex $pads 0] x_first y_first
+  puts $stream "    \"pitch\": $bump_pitch, \"offset\": \[[number $x_first], [number $y_first]\], \"pad\": $pad_size,"
+  puts $stream "    \"pattern\": \"centred on the die, checkerboard, VDD where column plus row is odd, column 0 and row 0 at the lower-left\","
+  puts $stream "    \"pads\": \[[join [lmap pad $pads { lassign $pad x y net; format {[%s, %s, "%s"]} [number $x] [number $y] $net }] {, }]\],"
   puts $stream "    \"feed_points_file\": \"$::env(BUMPS_FILE)\","
   set lines {}
   dict for {name list} $points {

@@ -65,7 +65,7 @@ handoff-planted:
 	@test -f $(HANDOFF)/manifest.json || { echo "handoff-planted: needs the views of make handoff"; exit 1; }
 	@rm -f $(HANDOFF_LOGS)/planted_missed.txt
 	$(call handoff_planted,record,python3 flow/handoff.py check,no record of a make signoff run)
-	$(call handoff_planted,partition_gds,python3 flow/handoff.py check,ecc_channel/8_final.gds differs from what the sign-off run of ecc_channel read)
+	$(call handoff_planted,partition_gds,python3 flow/handoff.py check,ecc_channel/9_eco.gds differs from what the sign-off run of ecc_channel read)
 	$(call handoff_planted,top_views,python3 flow/handoff.py check,ecc_channel_TT.lib differs from what the sign-off run of brockville_ecc read)
 	$(call handoff_planted,stale,python3 flow/handoff.py check,^handoff: refused: ecc_channel was made at .* before make signoff started)
 	$(call handoff_planted,export,python3 flow/handoff.py check,final.odb is not the database that the sign-off run of brockville_ecc judged)
@@ -74,7 +74,7 @@ handoff-planted:
 	$(call handoff_planted,lef_band,python3 flow/handoff.py views,LEF has M6 at \(0.0$(comma) 60.0$(comma) 10.0$(comma) 61.0\)$(comma) inside the band)
 	$(call handoff_planted,lef_pin,python3 flow/handoff.py views,LEF pin VDD on M6: 18 rectangles)
 	$(call handoff_planted,gds_merge,$$PYTHON_EXE flow/handoff.py gds,the merged ecc_channel cell differs)
-	$(call handoff_planted,feed_point,$(brockville_ecc_ENV) GRID_FILE=$$plant/grid.json BUMPS_FILE=$$plant/handoff/brockville_ecc.bumps.toml openroad -no_init -no_splash -exit -threads $(THREADS) flow/grid_description.tcl,feed point VDD M9 \(27.080$(comma) 19.000\) is not on an M9 strap of VDD)
+	$(call handoff_planted,feed_point,$(brockville_ecc_ENV) GRID_FILE=$$plant/grid.json BUMPS_FILE=$$plant/handoff/brockville_ecc.bumps.toml openroad -no_init -no_splash -exit -threads $(THREADS) flow/grid_description.tcl,feed point VDD M9 \(19.080$(comma) 53.240\) is not on an M9 strap of VDD)
 	@if [ -s $(HANDOFF_LOGS)/planted_missed.txt ]; then \
 	  echo "handoff-planted: missed:" $$(cat $(HANDOFF_LOGS)/planted_missed.txt); exit 1; fi
 	@echo "handoff-planted: every plant failed as it should"

@@ -17,7 +17,10 @@ PARTITION = "ecc_channel"
 MODES = ["func", "scan_shift", "scan_capture"]
 CORNERS = ["SS", "TT", "FF"]
 RAILS = ["VDD", "VSS"]
-MAKE_SIGNOFF_STEPS = ["ecc_channel-views", "brockville_ecc-finish", "signoff-ecc_channel", "signoff-brockville_ecc"]
+MAKE_SIGNOFF_STEPS = ["ecc_channel-views", "brockville_ecc-eco", "signoff-ecc_channel", "signoff-brockville_ecc"]
+# Each level's final layout is the ECO stage's, which its last pass writes
+FINAL = "9_eco"
+FINAL_LOG = "9_4_eco_finish.time"
 
 BUILD = Path(os.environ.get("HANDOFF_BUILD", "build"))
 OUT = BUILD / "handoff"
@@ -127,7 +130,7 @@ def check(arguments):
 
         # Sign-off's netlist and parasitics are written from its copy of the
         # database, which must be the one it judged
-        database = f"build/{level}/8_final.odb"
+        database = f"build/{level}/{FINAL}.odb"
         export = BUILD / "signoff" / level / "layout" / "final.odb"
         if database not in report["inputs"]:
             errors.append(f"the sign-off run of {level} did not read {database}")
@@ -143,7 +146,7 @@ def check(arguments):
     if len(reports) == len(LEVELS):
         top_inputs = reports["brockville_ecc"]["inputs"]
         partition_inputs = reports[PARTITION]["inputs"]
-        shared = f"build/{PARTITION}/8_final.gds"
+        shared = f"build/{PARTITION}/{FINAL}.gds"
         if top_inputs.get(shared) != partition_inputs.get(shared):
             errors.append(f"the top's sign-off run read another {shared} than the partition's run")
         for view in [f"{PARTITION}.lef"] + [f"{PARTITION}_{corner}.lib" for corner in CORNERS]:
@@ -152,7 +155,7 @@ def check(arguments):
 
     # Each database and view was built in this make signoff run
     built = {}
-    logs = {level: f"{level}/logs/8_final.time" for level in LEVELS}
+    logs = {level: f"{level}/logs/{FINAL_LOG}" for level in LEVELS}
     logs.update({f"{PARTITION}.lef": f"{PARTITION}/logs/9_views_lef.time"})
     logs.update({f"{PARTITION}_{corner}.lib": f"{PARTITION}/logs/9_views_{corner}.time" for corner in CORNERS})
     for item, log in logs.items():
@@ -192,9 +195,9 @@ def check(arguments):
             "setup_slack_ns": figures.get("setup_slack_ns"),
             "hold_slack_ns": figures.get("hold_slack_ns"),
             "ir_drop_pct": figures.get("ir_drop_pct"),
-            "database": {"file": f"build/{level}/8_final.odb", "sha256": report["inputs"][f"build/{level}/8_final.odb"],
+            "database": {"file": f"build/{level}/{FINAL}.odb", "sha256": report["inputs"][f"build/{level}/{FINAL}.odb"],
                          "built": built[level]},
-            "gds": {"file": f"build/{level}/8_final.gds", "sha256": report["inputs"][f"build/{level}/8_final.gds"]},
+            "gds": {"file": f"build/{level}/{FINAL}.gds", "sha256": report["inputs"][f"build/{level}/{FINAL}.gds"]},
         }
     record["levels"][PARTITION]["views_built"] = {item: built[item] for item in built if item not in LEVELS}
     if OUT.exists():
@@ -212,8 +215,8 @@ def check(arguments):
 def hand_off_files(record):
     """(name in build/handoff, source, level, what it is)"""
     files = [
-        ("brockville_ecc.gds", "build/brockville_ecc/8_final.gds", "brockville_ecc", "layout, the partitions' layout merged"),
-        (f"{PARTITION}.gds", f"build/{PARTITION}/8_final.gds", PARTITION, "layout"),
+        ("brockville_ecc.gds", f"build/brockville_ecc/{FINAL}.gds", "brockville_ecc", "layout, the partitions' layout merged"),
+        (f"{PARTITION}.gds", f"build/{PARTITION}/{FINAL}.gds", PARTITION, "layout"),
         (f"{PARTITION}.lef", f"build/{PARTITION}/handoff/{PARTITION}.lef", PARTITION, "abstract"),
     ]
     for corner in CORNERS:
@@ -406,7 +409,7 @@ def views(arguments):
 # Manifest
 
 GENERATED = {
-    "{level}_grid.json": ("flow/grid_description.tcl", "build/{level}/8_final.odb"),
+    "{level}_grid.json": ("flow/grid_description.tcl", "build/{level}/" + FINAL + ".odb"),
     "{level}_ir_{rail}.png": ("flow/ir_map.py", "build/signoff/{level}/ir/{rail}.voltage.csv"),
 }
 
@@ -494,19 +497,19 @@ def plant(arguments):
             (root / folder).symlink_to((BUILD / folder).resolve())
 
     if name == "partition_gds":
-        with open(spoil(root, f"{PARTITION}/8_final.gds"), "ab") as stream:
+        with open(spoil(root, f"{PARTITION}/{FINAL}.gds"), "ab") as stream:
             stream.write(b"\0")
     elif name == "top_views":
         with open(spoil(root, f"{PARTITION}/handoff/{PARTITION}_TT.lib"), "a") as stream:
             stream.write("\n")
     elif name == "stale":
-        log = spoil(root, f"{PARTITION}/logs/8_final.time")
+        log = spoil(root, f"{PARTITION}/logs/{FINAL_LOG}")
         before = (BUILD / "signoff_run" / "start").stat().st_mtime - 86400
         os.utime(log, (before, before))
     elif name == "export":
         export = unfold(root, "signoff/brockville_ecc/layout/final.odb")
         export.unlink()
-        export.symlink_to((BUILD / PARTITION / "8_final.odb").resolve())
+        export.symlink_to((BUILD / PARTITION / f"{FINAL}.odb").resolve())
     elif name == "verdict":
         steps = spoil(root, "signoff_run/steps.tsv")
         lines = []

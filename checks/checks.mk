@@ -101,7 +101,7 @@ endif
 	-checks/signoff_step.sh own-checks 4 $(MAKE) own-checks
 	-checks/signoff_step.sh signoff-times 1 sh -c "python3 checks/signoff_times.py > build/signoff_times.txt"
 	@cat build/signoff_times.txt
-	@failed=$$(awk -F '\t' '$$4 != "passed" && $$4 != "SIGNOFF PASS" { print $$1 }' build/signoff_run/steps.tsv); \
+	@failed=$$(awk -F '\t' '$$4 != "passed" && $$4 !~ /^SIGNOFF PASS( |$$)/ { print $$1 }' build/signoff_run/steps.tsv); \
 	steps=$$(wc -l < build/signoff_run/steps.tsv); \
 	if [ -n "$$failed" ] || [ "$$steps" -ne 6 ]; then \
 	  echo "signoff: FAIL:" $$failed "($$steps of 6 steps recorded), see build/signoff_run/"; exit 1; fi

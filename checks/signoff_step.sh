@@ -20,7 +20,11 @@ seconds=$(( $(date +%s) - start ))
 if [ "$1" = signoff ]; then
   outcome=$(grep -E '^SIGNOFF [A-Z]+' "$log" | tail -1)
   outcome=${outcome:-no verdict, exit $status}
-  [ "$outcome" = "SIGNOFF PASS" ] || status=1
+  # The verdict line goes on to name the design and count the checks
+  case "$outcome" in
+    "SIGNOFF PASS" | "SIGNOFF PASS "*) ;;
+    *) status=1 ;;
+  esac
 elif [ "$status" -eq 0 ]; then
   outcome=passed
 else

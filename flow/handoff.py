@@ -106,9 +106,11 @@ def check(arguments):
         reports[level] = report
         if path.stat().st_mtime < start:
             errors.append(f"{path} is older than the make signoff run that started at {stamp(start)}")
+        # The step keeps sign-off's whole verdict line, which names the design after the verdict
         outcome = steps.get(f"signoff-{level}", {}).get("outcome")
-        if outcome is not None and outcome != f"SIGNOFF {report['verdict']}":
-            errors.append(f"make signoff's step signoff-{level} says '{outcome}', its report says {report['verdict']}")
+        verdict = " ".join(outcome.split()[:2]) if outcome is not None else None
+        if verdict is not None and verdict != f"SIGNOFF {report['verdict']}":
+            errors.append(f"make signoff's step signoff-{level} says '{verdict}', its report says {report['verdict']}")
 
         # Every file the run judged must be the one handed off: build files by
         # content, committed files as they stand at the commit
@@ -516,7 +518,9 @@ def plant(arguments):
         for line in steps.read_text().splitlines():
             fields = line.split("\t")
             if fields[0] == "signoff-brockville_ecc":
-                fields[3] = "SIGNOFF OPEN" if fields[3] == "SIGNOFF PASS" else "SIGNOFF PASS"
+                words = fields[3].split(" ")
+                words[1] = "OPEN" if words[1] == "PASS" else "PASS"
+                fields[3] = " ".join(words)
             lines.append("\t".join(fields))
         steps.write_text("\n".join(lines) + "\n")
     elif name in ("lef_band", "lef_pin"):

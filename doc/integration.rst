@@ -3,7 +3,7 @@ Integration notes
 
 Brockville-ECC is delivered as one hard block, ``brockville_ecc``, of 620.352 x 168.48 um. It is placed along the PHY with its south edge toward the four memory controllers of a stack eighth and its north edge toward the fabric, so a chip with eight stacks holds 64 instances. Inside it, four identical hardened partitions ``ecc_channel`` serve one channel each. The ports and registers are specified in :doc:`interface`, the floorplan and budgets behind these notes in :doc:`plan`, the power grid in :doc:`power_grid` and the state of the release in :doc:`release`.
 
-Figures on this page name the run that made them. Where a figure names b16, t13, b18 or t16, it comes from the build before the change of commit 9c23083 (registered ``out_ready``, egress pins spread, the top's clock structure) and has not been remeasured. The current builds are b20 (partition, every sign-off check met) and t19 (top, SIGNOFF OPEN), and no release has been made.
+Figures on this page come from release run r1, the whole ``make signoff`` at commit d60e2cd from a clean checkout, unless another run is named. In r1 the partition is signed off and the top is not (:doc:`release`).
 
 Outline
 -------
@@ -38,7 +38,7 @@ level              edge   pins
                           ``scan_in[8N+7:8N]`` and ``scan_out[8N+7:8N]`` under ``u_channelN``; ``rst_core_n`` and
                           ``clk`` at x = 330.7, in the channel between ``u_channel1`` and ``u_channel2``
 ``brockville_ecc`` north  ``egr_chN_*``, each straight over the partition pin that drives it or is driven by it
-``brockville_ecc`` west   from about y = 74.7 to 93.8 (t13): ``scan_out[39:32]``, ``scan_in[39:32]``, ``scan_en``,
+``brockville_ecc`` west   from y = 74.652 to 93.804: ``scan_out[39:32]``, ``scan_in[39:32]``, ``scan_en``,
                           ``test_mode``, ``rst_axi_n``, ``axi_clk`` and the AXI4-Lite ports
 ``ecc_channel``    south  ``in_pc0_*`` centred at a quarter of the width, ``in_pc1_*`` at three quarters, and between
                           them ``in_ready``, ``in_release``, ``rst_n``, ``clk``, ``cfg_mode``, the counts, the flags,
@@ -49,7 +49,7 @@ level              edge   pins
                           band 1 and ``log_record[44:30]`` in band 2, at 0.144 um
 ================== ====== ==========================================================================================
 
-The channels run from 0 in the west to 3 in the east. The egress spread over each lane's half of the partition comes from commit 9c23083 and is not in run b16, whose egress pins still stand at 0.144 um in two groups (x = 14.3 to 52.6 and 81.3 to 119.6). The partition's abstract gives every partition pin. The top has no abstract yet, and the exact position of every top pin is its labelled pin shape in the top's GDS (all 4,744 ports are labelled).
+The channels run from 0 in the west to 3 in the east. In the partition, ``out_lane0_*`` run from x = 1.548 to 65.388 um and ``out_lane1_*`` from 68.508 to 132.348, the south pins from x = 12.012 to 121.884, and the log pins on the west edge from y = 21.180 to 112.620. The partition's abstract gives every partition pin. The top has no abstract yet, and the exact position of every top pin is its labelled pin shape in the top's GDS (all 4,744 ports are labelled).
 
 Clocks
 ------
@@ -59,22 +59,22 @@ Clocks
 A partition's registers are clocked some time after its ``clk`` pin. ``flow/views.tcl`` measures the mean of that latency over every register, with the partition's own tree and extracted wires, and writes it beside each timing model. A top that places the partition balances its own tree against these figures.
 
 ========= ====================================================
-corner    mean register latency behind the ``clk`` pin (b20, ECO)
+corner    mean register latency behind the ``clk`` pin (r1)
 ========= ====================================================
 SS        219.1 ps
 TT        164.7 ps
 FF        133.7 ps
 ========= ====================================================
 
-In build t21 the top's port registers are clocked on average 447 ps after the ``clk`` pin at SS, 348 ps at TT and 294 ps at FF (sign-off's run t21 on the routed and extracted layout), through the clock structure of Clock distribution in :doc:`plan`, and every port register lies within 46 ps of that mean at each corner. The offset between the rising edges of ``axi_clk`` and ``clk`` at the pins must stay within the 8 ps of hold uncertainty.
+In r1 the top's port registers are clocked on average 447 ps after the ``clk`` pin at SS, 348 ps at TT and 294 ps at FF (sign-off's analysis of the routed and extracted layout), through the clock structure of Clock distribution in :doc:`plan`, and every port register lies within 46 ps of that mean at each corner. The offset between the rising edges of ``axi_clk`` and ``clk`` at the pins must stay within the 8 ps of hold uncertainty.
 
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the block's port registers, with 30 ps of setup and 8 ps of hold uncertainty. The outside share below is what the chip may use, and a negative figure means the block missed its own share. Sign-off's run t21 meets setup and hold on every budget in every mode and corner.
+Every budget counts from the mean clock arrival at the block's port registers, with 30 ps of setup and 8 ps of hold uncertainty. The outside share below is what the chip may use, and a negative figure means the block missed its own share. Sign-off meets setup and hold on every budget in every mode and corner in r1.
 
 =============== ===================== =========== ========== ========== ============================================= ========================================
-interface       ports                 clock       input      output     met at                                        setup, run t21
+interface       ports                 clock       input      output     met at                                        setup, run r1 
 =============== ===================== =========== ========== ========== ============================================= ========================================
 ingress         ``ing_chN_*``         ``clk``     450 ps     450 ps     the top's ingress registers, and the          met
                                                                         ``ready`` and ``release`` registers, in the
@@ -103,14 +103,14 @@ Partition budgets
 A top that places ``ecc_channel`` must meet the partition's side of each boundary path.
 
 ================================================= ================= ================= ==============================
-ports                                             outside           inside            run b18
+ports                                             outside           inside            run r1
 ================================================= ================= ================= ==============================
-every port but the log ports, ``out_ready`` too   500 ps            470 ps            met, but ``out_ready`` -19.6 ps
-                                                                                      at SS (then 600 ps outside)
-``log_valid``, ``log_record``, ``log_ready``      700 ps            270 ps            met
+every port but the log ports, ``out_ready`` too   500 ps            470 ps            met
+``log_valid``, ``log_record``, ``log_ready``      700 ps            270 ps            met, +30.4 ps at SS on the
+                                                                                      output ``log_record[15]``
 ================================================= ================= ================= ==============================
 
-In run b18 ``out_ready`` still went straight to the output FIFO's clock-gate enables with 600 ps outside, and missed. Commit 9c23083 registers it in the partition with the common 500 ps budget.
+Since commit 9c23083 ``out_ready`` lands on a flop in the partition and has the common 500 ps budget (before, it went straight to clock-gate enables with 600 ps outside, and missed).
 
 Resets
 ------
@@ -129,7 +129,7 @@ A core reset sends the release pointers back to tag 0, and the controllers must 
 Power
 -----
 
-The block has no supply pins. It is fed from the chip's bump array through its own M9 straps: 2 um wide, ``VSS`` at x = 3.08 + 8k and ``VDD`` at x = 7.08 + 8k, over the whole height. The bumps must lie at 50 um pitch in a ``VDD`` and ``VSS`` checkerboard aligned to the block, with the first pad centred at (25, 25) um from its lower-left corner and ``VDD`` where column plus row is even, which gives 12 columns and 3 rows over the block. Each pad is taken as 16 um square and covers two M9 straps of its own net, and the IR results hold only for pads of at least this size. This pad size is the specification's assumption.
+The block has no supply pins. It is fed from the chip's bump array through its own M9 straps: 2 um wide, ``VSS`` at x = 3.08 + 8k and ``VDD`` at x = 7.08 + 8k, over the whole height. The bumps must lie at 50 um pitch in a ``VDD`` and ``VSS`` checkerboard centred on the block, 13 columns and 4 rows with the first pad centred at (10.176, 9.240) um from its lower-left corner and ``VDD`` where column plus row is odd. Each pad is taken as 16 um square and covers two M9 straps of its own net, and the IR results hold only for pads of at least this size. This pad size is the specification's assumption. ``brockville_ecc_grid.json`` lists every pad with its net.
 
 Each partition's supply pins are its 18 ``VDD`` and 18 ``VSS`` straps on M6, 0.288 um wide at 5.4 um per net, outside the bands. The top's M7 straps, 0.544 um wide every 8 um per net, drop onto every one of them. :doc:`power_grid` gives every layer and the IR figures.
 
@@ -144,13 +144,13 @@ The block has 40 scan chains on their own pins. With ``test_mode`` high the AXI 
 ============== ============================= ===================== ===========================
 chains         pins                          flops per chain       pins stand
 ============== ============================= ===================== ===========================
-partition N    ``scan_in[8N+7:8N]``,         834 or 835 (b16)      south edge, under
+partition N    ``scan_in[8N+7:8N]``,         834 or 835 (r1)       south edge, under
                ``scan_out[8N+7:8N]``                               ``u_channelN``
-top            ``scan_in[39:32]``,           1,173 or 1,174 (t13)  west edge
+top            ``scan_in[39:32]``,           1,441 or 1,442 (r1)   west edge
                ``scan_out[39:32]``
 ============== ============================= ===================== ===========================
 
-The scan flops (``SDFH``) have only an inverting output, so a chain inverts its data once per flop, and a bit comes out inverted when the chain is odd in length. The chain lengths and flop order of each build are in ``build/LEVEL/reports/scan_chains.txt``. No stuck-at pattern set is delivered. The shift test of :doc:`signoff_checks` (random data through every chain, for the longest chain plus 256 cycles, compared with the inversion of each chain) passed on the final netlists of b16 and t13.
+The scan flops (``SDFH``) have only an inverting output, so a chain inverts its data once per flop, and a bit comes out inverted when the chain is odd in length. The chain lengths and flop order of each build are in ``build/LEVEL/reports/scan_chains.txt``. No stuck-at pattern set is delivered. The shift test of :doc:`signoff_checks` (random data through every chain, for the longest chain plus 256 cycles, compared with the inversion of each chain) passed on the final netlists of r1.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -167,7 +167,7 @@ offset      register               use
 0x001C      ``BIST_FAIL_LOG``      bit K: error-log macro K failed
 =========== ====================== ================================================================
 
-A channel runs only when it is idle, which the controller must arrange: the channel lowers ``ing_chN_ready``, waits 16 cycles, and refuses if a granule arrived in that window, an entry is reserved, or anything is in the read stage or output FIFO. The log runs only when it holds no record. The test takes about 1,300 cycles on the completion macros and 2,600 on the log macros. At the end a channel clears its entries and keeps its release pointer, so the controller continues with the tag after the last one released. On the final netlists of b16 and t13, ``BIST_STATUS`` read 0x2 within 2,580 cycles with no fail bit.
+A channel runs only when it is idle, which the controller must arrange: the channel lowers ``ing_chN_ready``, waits 16 cycles, and refuses if a granule arrived in that window, an entry is reserved, or anything is in the read stage or output FIFO. The log runs only when it holds no record. The test takes about 1,300 cycles on the completion macros and 2,600 on the log macros. At the end a channel clears its entries and keeps its release pointer, so the controller continues with the tag after the last one released. On the final netlists of r1, ``BIST_STATUS`` read 0x2 after 1,297 cycles in the partition and within 2,580 cycles at the top, with no fail bit.
 
 Memory controller
 -----------------
@@ -185,7 +185,7 @@ A granule that is dropped by an input check returns no credit, and the release t
 Hand-off views
 --------------
 
-``make handoff`` collects the views into ``build/handoff/`` from the databases of the last ``make signoff`` run, and refuses a database or view that its level's sign-off run did not judge or that was made before that run started. ``RUN=name`` names the run in the manifest. ``manifest.json`` lists every file with its sha256, the commit and the run, and ``SHA256SUMS`` serves ``sha256sum -c``.
+``make handoff`` collects the views into ``build/handoff/`` from the databases of the last ``make signoff`` run, and refuses a database or view that its level's sign-off run did not judge or that was made before that run started. ``RUN=name`` names the run in the manifest, and ``HANDOFF_COMMIT`` names the commit of the run when the checkout has moved on since. ``manifest.json`` lists every file with its sha256, the commit and the run, and ``SHA256SUMS`` serves ``sha256sum -c``.
 
 =================================== ====================================================================================
 file                                contents and how it is read
@@ -215,15 +215,16 @@ file                                contents and how it is read
 ``LEVEL_ir_VDD.png`` (VSS)          The per-rail IR maps.
 ``record.json``                     The ``make signoff`` run, each level's sign-off report with its verdict, and the
                                     database and GDS that each view came from, with their sha256.
+``files.json``, ``gds_check.txt``   Where each file was copied from, and the result of the GDS comparison.
 =================================== ====================================================================================
 
 Known limits
 ------------
 
-* The partition is signed off (run b22) and the top is not, and the release run has not been made (:doc:`release` lists the open items).
+* The partition is signed off in r1 and the top is not (:doc:`release` lists the open items).
 * The top has no abstract and no timing model of its own, only its GDS, netlist, parasitics and constraints.
 * The memories have typical-only models. Every Liberty figure that passes through a memory, and every power and IR figure, is an estimate.
 * The SDCs need the sign-off command's helper. Without it, the same numbers can be applied against ``-clock clk`` and ``-clock axi_clk``, but the budgets then count from the clock pin and not from the mean arrival at the port registers.
-* In the top's GDS, 119 standard cells carry each shape twice, once from each stream. DRC and LVS passed on it in t16, but the file is larger than it needs to be.
+* In the top's GDS, 123 standard cells carry each shape twice, once from each stream. DRC and LVS passed on it in r1, but the file is larger than it needs to be.
 * No stuck-at scan patterns are delivered.
-* The top's IR drop is open: 5.04% VDD and 4.65% VSS against 1.8% in sign-off's one-node model (t19, t21), 2.71% and 2.87% with each partition's current at its own supply pins (:doc:`power_grid`).
+* The top's IR drop is open: 5.04% VDD and 4.65% VSS against 1.8% in sign-off's one-node model (r1), 2.71% and 2.88% with each partition's current at its own supply pins (:doc:`power_grid`).

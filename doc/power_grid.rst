@@ -3,7 +3,7 @@ Power grid
 
 Brockville-ECC has one supply, ``VDD`` and ``VSS``, fed from the chip's bump array over the whole block. The top, ``brockville_ecc``, carries an M8 and M9 mesh under the bumps and vertical M7 straps over the whole die. Each of the four ``ecc_channel`` partitions brings its own grid up to M6, and its horizontal M6 straps are its supply pins. The top's M7 straps cross those pins and drop onto them with a via array at every crossing, which is the only way current enters a partition.
 
-The figures on this page come from the grid descriptions that ``make handoff`` writes from the final databases (``build/handoff/ecc_channel_grid.json`` from the partition of run b16, ``build/handoff/brockville_ecc_grid.json`` from the top of run t13). Those are the databases that the whole sign-off runs b18 and t16 judged. All positions are in um, measured from the lower-left corner of the level's die.
+The figures on this page come from the grid descriptions that ``make handoff`` writes from the final databases of release run r1 (``build/handoff/ecc_channel_grid.json`` and ``build/handoff/brockville_ecc_grid.json``), the databases that r1's sign-off runs judged. All positions are in um, measured from the lower-left corner of the level's die.
 
 Partition grid
 --------------
@@ -31,7 +31,7 @@ upper       74.90 to 101.90           6
 north       119.54 to 130.34          3
 =========== ========================= =================
 
-M1 and M2 join at every rail. M2 reaches M5 through a stack of single vias with an M3 landing (9,910 stacks on ``VDD`` and 9,928 on ``VSS``), M5 meets the register files' M4 rails with 132 vias per macro and net, and M5 joins M6 at every crossing (882 via arrays per net). Across a band only M5 carries the current, which is why the M5 straps stand twice as dense as the kit's example.
+M1 and M2 join at every rail. M2 reaches M5 through a stack of single vias with an M3 landing (9,910 stacks on ``VDD`` and 10,025 on ``VSS``), M5 meets the register files' M4 rails with 132 vias per macro and net, and M5 joins M6 at every crossing (882 via arrays per net). Across a band only M5 carries the current, which is why the M5 straps stand twice as dense as the kit's example.
 
 The reserved M6 bands
 ---------------------
@@ -66,7 +66,7 @@ One more ``VDD`` strap on M7 stands at x = 617.42, at the east edge of the core,
 Where M7 meets a partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A partition is placed at y = 17.28 with its lower-left corner at x = 45.36, 190.944, 336.528 and 482.112 for ``u_channel0`` to ``u_channel3``. Every M7 strap of a net that passes over a partition crosses all 18 of that net's M6 pins and drops a 4 x 7 via array onto each. At 8 um pitch, 16 or 17 straps of each net pass over a partition, so each partition takes 288 or 306 arrays per net (run t13).
+A partition is placed at y = 17.28 with its lower-left corner at x = 45.36, 190.944, 336.528 and 482.112 for ``u_channel0`` to ``u_channel3``. Every M7 strap of a net that passes over a partition crosses all 18 of that net's M6 pins and drops a 4 x 7 via array onto each. At 8 um pitch, 16 or 17 straps of each net pass over a partition, so each partition takes 288 or 306 arrays per net (r1).
 
 The partition's own sign-off feeds every M6 pin along its whole length, so its drop figure holds only where the level above keeps the pins close to that. A top that places the partition should therefore drop onto every M6 pin of both nets at the same density, with M7 straps of each net no more than 8 um apart, and it must not extend or join the pins on M6, because the heights between the groups are the bands.
 
@@ -88,22 +88,22 @@ level               at 1.25 times the current at the workload's current
 sum                 3.0%                      2.4%
 =================== ========================= ==========================
 
-Sign-off analyses the drop at the power of the workload, which is the power virus itself, so its bars are the right-hand column. Static drop is linear in current, so the drop at 1.25 times the current is the measured drop times 1.25. That column below is computed from the run, not analysed separately. The macro power in both runs is the specification's estimate (3 mW per ``fakeregfile_128x64`` and 2.5 mW per ``fakeram_256x64``), because the memories have typical-only models, so every figure in this table is an estimate. The supply is 0.7 V.
+Sign-off analyses the drop at the power of the workload, which is the power virus itself, so its bars are the right-hand column. Static drop is linear in current, so the drop at 1.25 times the current is the measured drop times 1.25. That column below is computed from the run, not analysed separately. The memories have typical-only models, so every figure in this table is an estimate. Sign-off adds the locked macro power (3 mW per ``fakeregfile_128x64`` and 2.5 mW per ``fakeram_256x64``) to each memory model's own power, so it draws each register file at 8.6 mW against the specification's 3 mW, and the partitions' current is overstated. The supply is 0.7 V.
 
 ============== ====== ==== ================= ========== ============= =========
 level          run    rail drop (1.0 times)  bar        at 1.25 times status
 ============== ====== ==== ================= ========== ============= =========
-ecc_channel    b18    VDD  3.56 mV, 0.509%   0.6%       0.636%        met
-ecc_channel    b18    VSS  3.51 mV, 0.502%   0.6%       0.628%        met
-brockville_ecc t16    VDD  42.17 mV, 6.02%   1.8%       7.53%         open
-brockville_ecc t16    VSS  39.66 mV, 5.67%   1.8%       7.08%         open
+ecc_channel    r1     VDD  3.56 mV, 0.51%    0.6%       0.64%         met
+ecc_channel    r1     VSS  3.51 mV, 0.50%    0.6%       0.63%         met
+brockville_ecc r1     VDD  35.27 mV, 5.04%   1.8%       6.30%         open
+brockville_ecc r1     VSS  32.56 mV, 4.65%   1.8%       5.81%         open
 ============== ====== ==== ================= ========== ============= =========
 
-The partition draws 94.5 mW at the workload in run b18, 68.8 mW of it in the register files. Its worst nodes are the register files' own supply pins and the cells along the lower and upper edges of the macro row.
+The partition draws 94.8 mW at the workload in r1, 68.9 mW of it in the register files. Its worst nodes are the register files' own supply pins and the cells along the lower and upper edges of the macro row.
 
-The top's figure is open (``signoff/pending``, row ``brockville_ecc:ir``). Its worst nodes are exactly the four partition centres. The analysis at the top draws each partition's current at one node in the middle of the partition, and that point lies in the middle band, where the partition has no supply pin, so the whole current of a partition (about 135 mA) enters the top's mesh at one spot. The top's own cells, away from the partitions, read up to about 20 mV (2.9%) in runs t14 and t16, highest in the north-east strip, which is over the bar as well. With each partition's current at its own pins (own check ``ir-spread``, t19 with b21) the partitions' pins read 2.71% on VDD and 2.88% on VSS, and the top's own cells 1.73% and 1.58%.
+The top's figure is open (``signoff/pending``, row ``brockville_ecc:ir``). Its worst nodes are exactly the four partition centres. The analysis at the top draws each partition's current at one node in the middle of the partition, and that point lies in the middle band, where the partition has no supply pin, so the whole current of a partition (about 135 mA) enters the top's mesh at one spot. With each partition's current at its own pins (own check ``ir-spread`` on r1) the partitions' pins read 2.71% on ``VDD`` and 2.88% on ``VSS`` (3.39% and 3.60% at 1.25 times the current), and the top's own cells 1.73% and 1.66%, which meets the bar. In runs t14 and t16, before the bump array was centred, the top's own cells read up to about 20 mV (2.9%) in the north-east strip.
 
-The per-rail maps of both levels are in ``build/handoff/LEVEL_ir_VDD.png`` and ``LEVEL_ir_VSS.png``, drawn by ``flow/ir_map.py`` from sign-off's voltage at every cell's supply pin, from green (no drop) to red (the worst node), grey where the rail has no cell pin. The maps in ``runs/`` are those of runs b17 and t14, which analysed the same databases.
+The per-rail maps of both levels are in ``build/handoff/LEVEL_ir_VDD.png`` and ``LEVEL_ir_VSS.png``, drawn by ``flow/ir_map.py`` from sign-off's voltage at every cell's supply pin, from green (no drop) to red (the worst node), grey where the rail has no cell pin. Every map is drawn at 1.25 times the power-virus current. ``runs/`` holds the maps of r1 and, from before the hot-spot fixes, those of b18 and t16 (:doc:`../runs/release_r1`, :doc:`../runs/brockville_ecc_ir`).
 
 Grid description
 ----------------

@@ -1,26 +1,48 @@
 Release 1.0
 ===========
 
-Release 1.0 will hand over ``brockville_ecc``, with its four ``ecc_channel`` partitions, as the views that ``make handoff`` collects from one whole ``make signoff`` run from a clean checkout (:doc:`integration` lists them). That run has not been made. This page gives the present state, which rests on the last builds of the two levels, b20 and t21, each repaired by the ECO stage, and their whole sign-off runs. The partition is signed off and the top is not, so nothing is released.
+Release 1.0 hands over ``brockville_ecc``, with its four ``ecc_channel`` partitions, as the views that ``make handoff`` collected from release run r1: one ``make signoff`` at commit d60e2cd on a clean checkout with an empty ``build/`` (:doc:`../runs/release_r1`). The partition is signed off in r1. The top is not: its sign-off ends SIGNOFF OPEN on the IR drop, and three of the project's own checks fail. The release therefore goes out from r1's routed databases as the best ones we have, and it is **not signed off**.
 
-Runs
-----
+Verdicts
+--------
 
-=============== =========================== ============ ======== ============================================= ==================
-level           database (flow run)         sign-off run commit   verdict                                       run time
-=============== =========================== ============ ======== ============================================= ==================
-``ecc_channel`` b20 at ed311f3, ECO e3      b22          c1a455c  SIGNOFF PASS                                  about 20 min, 7 threads
-                at c1a455c
-brockville_ecc  t21 at 8e5f1dd, ECO e6      t23          43ed816  SIGNOFF OPEN (ir, on its ``tool:`` row)       43 min, 8 threads
-                at 461c55e
-=============== =========================== ============ ======== ============================================= ==================
+================== ============================== =============================== ==================
+level              sign-off in r1                 open                            run time
+================== ============================== =============================== ==================
+``ecc_channel``    SIGNOFF PASS, 29 checks        nothing                         954 s, 7 threads
+``brockville_ecc`` SIGNOFF OPEN, 29 checks pass   ``ir``, on its ``tool:`` row    2,659 s, 7 threads
+================== ============================== =============================== ==================
 
-The builds were made by ``make`` stage by stage in one checkout, not by one ``make signoff`` from a clean checkout. The partition was built to ``8_final`` with 7 threads before the ECO stage existed in its present form, and the stage then ran on it (:doc:`../runs/eco_trials`, run e3). The top was built on the partition's ECO views from placement on, also with 7 threads, and its ECO stage ran three times before e6 went through. The same layout of the top was signed off three times: run t21 on e5, which left the slew of two tied outputs, then runs t22 and t23 on e6, of which t22 failed only on a pending row that had been removed after it started.
+``signoff run signoff/ecc_channel.toml --release`` on r1's partition, with its own output folder, ended SIGNOFF PASS with 29 checks and the release bars (1,455 s on 4 threads). It was not run at the top, where an item is open and the release bars allow none.
+
+``make signoff`` closed r1 with a summary that also listed the partition's step as failed. That came from ``checks/signoff_step.sh``, which compared sign-off's whole verdict line, and not from sign-off. Commit da54a15 judges the verdict's first two words there and in ``make handoff``.
+
+r1 took 4 h 06 min. It rebuilt both levels from RTL with 7 threads and produced the same partition layout as build b20 after its ECO, and the same top layout as build t21 after ECO e6, byte for byte (:doc:`../runs/release_r1`). Its figures therefore equal those of the earlier sign-off runs b22 and t23 on those layouts.
+
+Main figures
+------------
+
+=========================================== ================================ =====================================
+figure                                      ``ecc_channel``                  ``brockville_ecc``
+=========================================== ================================ =====================================
+setup at SS, worst                          +30.4 ps                         +9.6 ps
+hold, worst of every mode                   +2.1 ps at FF                    +1.5 ps at FF
+port-register skew SS / TT / FF (bar 50)    45.9 / 33.4 / 26.4 ps            41.7 / 43.3 / 45.9 ps
+clock-pin slew at TT (bar 60)               35.6 ps                          41.3 ps
+worst slew at SS (bar 320)                  302 ps                           317 ps
+power at the workload                       94.8 mW                          419.9 mW
+IR drop VDD / VSS (bar 0.6% and 1.8%)       0.51% / 0.50%                    5.04% / 4.65% (sign-off's model)
+the same at 1.25 times the current          0.64% / 0.63%                    6.30% / 5.81%
+placed cells                                40,239                           47,203
+router violations, DRC, LVS                 0, pass, pass                    0, pass, pass
+=========================================== ================================ =====================================
+
+The memories have typical-only models, so every figure on a path through a memory, and every power and IR figure, is an estimate.
 
 Checks beside sign-off
 ----------------------
 
-``make own-checks`` ran on t21's ECO layout with b22 at commit 43ed816, reading run t22's netlist, parasitics and power for the top (the same layout as t23).
+``make signoff`` ran ``make own-checks`` on r1's final netlists, parasitics and power.
 
 =================================== ===================================================================================== ======
 check                               result                                                                                status
@@ -31,29 +53,30 @@ four-state                          no control output unknown after reset, both 
 SLVT, utilization, channels         0.25% and 1.39% SLVT, 47.60%, 11.664 um                                               pass
 no input port on a clock-gate       none at either level                                                                  pass
 enable
-flat timing                         every mode and corner met but hold in ``scan_shift`` at FF, -0.4 ps from              open
+flat timing                         every mode and corner met but hold in ``scan_shift`` at FF, -0.4 ps from              fail
                                     ``scan_in[34]``; setup +12.0 ps in ``func`` at SS
-port-register skew, flat            53.0 ps (SS), 53.2 (TT), 55.4 (FF) at one log pipeline register of channel 0          open
-IR drop with each partition's       partition pins up to 2.71% VDD and 2.88% VSS against 1.8%; the top's own cells 1.73%  open
+port-register skew, flat            53.0 ps (SS), 53.2 (TT), 55.4 (FF) at one log pipeline register of channel 0          fail
+IR drop with each partition's       partition pins up to 2.71% VDD and 2.88% VSS against 1.8%; the top's own cells 1.73%  fail
 current at its pins (ir-spread)     and 1.66%
 =================================== ===================================================================================== ======
 
 Open items
 ----------
 
-Every open item has a row in ``signoff/pending`` with its figure, and ``README.md`` gives the table of targets. In short:
+Every open item has a row in ``signoff/pending`` with its figure, and ``README.md`` gives the table of targets.
 
-* The top's IR drop. Sign-off draws each partition's whole current at one node that no supply pin reaches (a ``tool:`` row, 5.04% VDD and 4.65% VSS); the own check that stands in, with each partition's current at its pins, also fails there (2.71% and 2.88% against 1.8%). The locked power configuration adds 3 mW to each completion macro on top of its model's 5.6 mW, against the specification's 3 mW a macro, so the partitions' current is overstated.
-* Across the hierarchy, hold in ``scan_shift`` at FF misses by 0.4 ps on one scan input, because the flat mean of all port registers, from which the input's budget counts, lies 30 ps before the top's own mean at FF. Sign-off, which counts from the top's mean, meets it by 1.5 ps.
-* Across the hierarchy, one log pipeline register of channel 0 lies 53.0 to 55.4 ps from the mean of all port registers, against 50. The log pipeline registers in the channels are the latest of the top.
+* The top's IR drop. Sign-off draws each partition's whole current at one node that no supply pin reaches (a ``tool:`` row, 5.04% VDD and 4.65% VSS). The own check that stands in, with each partition's current at its pins, fails there too (2.71% and 2.88% against 1.8%), while the top's own cells meet the bar. The locked power configuration adds 3 mW to each completion macro on top of its model's 5.6 mW, against the specification's 3 mW a macro, so the partitions' current is overstated.
+* Across the hierarchy, hold in ``scan_shift`` at FF misses by 0.4 ps on one scan input. Sign-off, which counts the input's budget from the top's own mean clock arrival, meets it by 1.5 ps, and the flat mean of the port registers lies earlier.
+* Across the hierarchy, one log pipeline register of channel 0 lies 53.0 to 55.4 ps from the mean of all 14,035 registers on the partitions' boundary paths, against 50. At SS the egress slices in the north strip (6,392 registers) are clocked about 20 ps before the top's own mean of 447 ps and pull the flat mean to 435 ps, while the log pipeline registers in the west region come as late as 488 ps. The spread is 102 ps, so no shift of the mean alone passes it.
 
 Weaknesses found on the way and not yet mended:
 
-* A partition's detour turns east of its pin whenever that stays on the die, even when the branch comes from the east, so for ``u_channel0`` in t21 the trial detours did not lengthen the branch and it kept its direct feed at +13.8 ps.
+* The top's taps are balanced on the placement's parasitics. After routing the north strip's taps arrive about 20 ps early, and the ECO stage has no pass that rebalances the clock on sign-off's extraction.
+* A partition's detour turns east of its pin whenever that stays on the die, even when the branch comes from the east, so ``u_channel0`` kept its direct feed at +13.8 ps.
 * The flow's hold repair at the tree works on the placement's clock estimate, which in t20 and t21 differed from the routed clock by up to 100 ps between the north and south halves. The ECO stage undoes the resulting delay cells on setup-critical paths, but the flow does not foresee them.
-* The west region's gate clones hang on one tap of 58 loads, so its registers are the latest of the top (``u_error_log.write_pointer[1]`` 41.7 ps after the mean at SS). Sharing taps by load cleared that in t20 but changed the tree so much that the routed halves came 95 ps apart.
+* The west region's gate clones hang on one tap of 58 loads, so its registers are the latest of the top (``u_error_log.write_pointer[1]`` 41.7 ps after the mean at SS).
 
 Not run
 -------
 
-The clean ``make signoff`` and ``make handoff`` of the release, and ``signoff run --release`` at either level. The IR maps of the top were last drawn from run t19, whose drop equals t21's to the 0.1 mV.
+``signoff run --release`` at the top, because its IR item is open. No stuck-at scan patterns were generated.

@@ -150,10 +150,10 @@ own-targets        1 ns on the buffers at ``u_channel2``'s clock pin, flat      
                                                                                      ``u_channel2/out_lane0_data[29]`` +889.5 ps from the mean
 own-targets        ideal clocks, flat                                                not run on final data. Dry run on the top's tree:
                                                                                      "every register has the same clock arrival" at SS, TT, FF
-port-gates         a register bank whose gate takes its enable from a port            ``PORT GATES FAIL``, the port named (``tests/cases/port_gate_plant.v``);
+port-gates         a register bank whose gate takes its enable from a port           ``PORT GATES FAIL``, the port named (``tests/cases/port_gate_plant.v``);
                                                                                      the top's netlist of t13 failed on its eight ingress valids,
                                                                                      ``egr_chN_ready`` and the AXI valids
-ir-spread          one partition strap left out of the current shares; the top's    ``IR SPREAD FAIL: VDD shares of 833 vias add up to 115.12 mA``;
+ir-spread          one partition strap left out of the current shares; the top's     ``IR SPREAD FAIL: VDD shares of 833 vias add up to 115.12 mA``;
                    power file missing                                                ``IR SPREAD FAIL: missing ...``
 ================== ================================================================= =============================================================
 
@@ -162,36 +162,40 @@ The last two plants failed, as every top item does now, on the missing input rat
 Results on final data
 ---------------------
 
-``make own-checks`` ran on the final data of both levels: the partition of run b16 with its whole sign-off run b17, and the top of run t13 with its whole sign-off run t14, at commit 81282a0. It took 19 minutes on 4 threads.
+``make signoff`` ran ``make own-checks`` on the final data of release run r1 (commit d60e2cd), in 23 minutes on 4 threads (:doc:`../runs/release_r1`).
 
 ===================== ================================================================================== ======
 check                 result                                                                             status
 ===================== ================================================================================== ======
-four-state            RTL of both levels: no checked output unknown from cycle 32 to 400                 pass
-scan-shift            40 top chains (32 through the partitions, 834 and 835 flops; 8 top chains) and     pass
-                      the partition's 8 chains shift with the length and parity of the netlists
-mbist-netlist         partition: nothing failed; top: done within 2,580 cycles, ``BIST_STATUS`` 0x2,     pass
-                      no fail bit
+four-state            RTL of both levels: no checked output unknown after reset                          pass
+scan-shift            40 top chains (32 through the partitions, 834 and 835 flops; 8 top chains of       pass
+                      1,441 and 1,442) and the partition's 8 chains shift with the length and parity of
+                      the netlists
+mbist-netlist         partition: done in 1,297 cycles; top: done within 2,580 cycles, ``BIST_STATUS``    pass
+                      0x2, no fail bit
 flat-timing           see below                                                                          fail
-own-targets           SLVT 0.21% of 40,406 partition cells and 0.06% of 54,161 top cells; partition      fail
-                      utilization 47.72%; channels 11.664 um; clock-path slew N/A (no SDC sets a
-                      limit); port-register skew across the hierarchy +138.4 ps (SS), +117.4 (TT) and
-                      +105.0 (FF) from the mean, against 50
+own-targets           SLVT 0.25% of 40,239 partition cells and 1.39% of 47,203 top cells; partition      fail
+                      utilization 47.60%; channels 11.664 um; port-register skew across the hierarchy
+                      +53.0 ps (SS), +53.2 (TT) and +55.4 (FF) from the mean of 14,035 registers,
+                      against 50
+port-gates            no input port reaches a clock-gate enable at either level                          pass
+ir-spread             partitions' pins up to 2.71% on VDD and 2.88% on VSS against 1.8%; the top's own   fail
+                      cells 1.73% and 1.66%
 ===================== ================================================================================== ======
 
-The flat timing reads every net annotated, and its misses are the top's own:
+The flat timing reads every net annotated:
 
 ============ ====== ============ ==========
 mode         corner setup (ps)   hold (ps)
 ============ ====== ============ ==========
-func         SS     -99.7        -24.2
-func         FF     +163.9       -52.4
-scan_shift   SS     +5,962.8     -318.4
-scan_shift   FF     +6,300.1     -197.2
-scan_capture SS     +4,982.2     -313.0
-scan_capture FF     +5,914.0     -202.8
+func         SS     +12.0        +26.2
+func         FF     +190.2       +1.5
+scan_shift   SS     +5,995.3     +26.3
+scan_shift   FF     +6,343.4     -0.4
+scan_capture SS     +5,012.3     +26.2
+scan_capture FF     +5,936.3     +0.9
 ============ ====== ============ ==========
 
-Setup at SS is 16 ps worse than the top's own run (-83.8 ps), because the flat run also times the egress clock gates' enables against the partitions' real clock arrival. The worst port-register pair runs from ``gen_channel[0].u_egress.in_ready`` into the partition's gate clone ``u_channel0/_55481__leaf31``, clocked 165.5 ps apart at SS.
+The one miss runs from ``scan_in[34]`` into ``gen_channel[0].u_counters.count[41]``. Its input delay counts from the mean clock arrival that the constraints find in the flat netlist, which differs from the top's own mean in sign-off, so a path that sign-off meets by 1.5 ps misses here. Which registers make that mean in the flat run was not traced.
 
 The scan and BIST benches took about 4 minutes each at the top. The partition-alone flat trial on run b10 had agreed with sign-off b10 in every ``func`` and ``scan_capture`` figure.

@@ -58,3 +58,5 @@ t21,461c55e,brockville_ecc,signoff,9.6,0,1.5,0,0,,whole run on e5's 9_eco with -
 t21e6,461c55e,brockville_ecc,eco,9.6,0,1.5,0,0,,ECO on t21 with slew upsizing: 7 cells resized, 30 added; slew misses 12 to 0; 68 nets routed clean in 1060 s on 7 threads
 t22,43ed816,brockville_ecc,signoff,9.6,0,1.5,0,0,,whole run on e6's 9_eco with --record: SIGNOFF FAIL only on the pending row electrical that it made stale (slew worst 0.317 ns against 0.32); open ir (tool); every other check passes; 40 min on 8 threads
 t23,43ed816,brockville_ecc,signoff,9.6,0,1.5,0,0,,whole run on e6's 9_eco with --record after the stale electrical row went: SIGNOFF OPEN (28 passed; ir open on its tool row); port skew 41.7/43.3/45.9 ps; slew worst 0.317 ns; 43 min on 8 threads beside the own checks
+r1,d60e2cd,ecc_channel,signoff,30.4,0,2.1,0,0,,release run: make signoff on a clean checkout with 7 threads; 8_final and 9_eco byte for byte those of b20 after e3; RTL to views 4875 s; SIGNOFF PASS (29 checks) in 954 s; --release SIGNOFF PASS (29 checks) in 1455 s on 4 threads
+r1,d60e2cd,brockville_ecc,signoff,9.6,0,1.5,0,0,,release run: 9_eco byte for byte that of t21 after e6; RTL to ECO 4902 s; SIGNOFF OPEN (29 passed; ir open on its tool row) in 2659 s; own checks fail flat-timing (-0.4 ps) and own-targets (flat port skew 53.0/53.2/55.4 ps) and ir-spread (2.71%/2.88%); whole run 4 h 06 min

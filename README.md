@@ -2,13 +2,13 @@
 
 Brockville-ECC is the HBM4 return-path error correction and reorder engine of an AI accelerator, in ASAP7 at 1.0 GHz. It takes raw RS(36,32) codewords from four memory controllers on its south edge, corrects up to two symbol errors in each, merges the memory's on-die severity code into a status, and hands the corrected 32-byte granules to the fabric on its north edge in tag order, two per cycle per channel (256 GB/s for the block). Four identical hardened partitions (`ecc_channel`, one per HBM4 channel of two pseudo-channels) sit in a row under the top (`brockville_ecc`), which holds the pin registers, a 32-bit AXI4-Lite register file, counters, a 256-record error log and memory BIST.
 
-![Routed top brockville_ecc (build t21 after its ECO, e6): the west region, four partitions in a row, the south and north strips; M5, M6 and M7](runs/brockville_ecc_route.png)
+![Routed top brockville_ecc of release run r1 (commit d60e2cd), after its ECO stage: the west region, four partitions in a row, the south and north strips; M5, M6 and M7](runs/brockville_ecc_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst) (ports, registers and every outcome that verification checks). The review of the plan is [doc/design_review.rst](doc/design_review.rst), the protocol models are in [doc/protocol.rst](doc/protocol.rst), the test plan in [doc/verification.rst](doc/verification.rst), and the notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not. Both levels are routed to GDS at full size and repaired by the ECO stage on sign-off's own extraction, each with a whole `signoff` run in every mode and corner. The partition's build b20, through its ECO layout, ends **SIGNOFF PASS** in run b22 ([runs/ecc_channel_signoff.rst](runs/ecc_channel_signoff.rst), [runs/eco_trials.rst](runs/eco_trials.rst)). The top's build t21, through its ECO layout, ends SIGNOFF OPEN in run t23 ([runs/brockville_ecc_backend.rst](runs/brockville_ecc_backend.rst), [runs/brockville_ecc_clock.rst](runs/brockville_ecc_clock.rst)): 28 checks pass, among them setup and hold in every mode and corner, port-register skew, clock-pin slew, slew, DRC, LVS and routing, and only the IR drop is open. Sign-off draws each partition's whole current at one node that none of its supply pins reaches (a `tool:` row), and the project's own check that stands in, with each partition's current at its pins, also misses the top's 1.8% ([runs/brockville_ecc_ir.rst](runs/brockville_ecc_ir.rst)). Of the project's own checks, flat timing misses by 0.4 ps on one scan input and flat port-register skew by 3 to 5 ps. Every miss stands in `signoff/pending` with its figure. The builds were made stage by stage in one checkout, not by one `make signoff` from a clean checkout, and no release run was made ([doc/release.rst](doc/release.rst)). Each figure below names the run that made it (see `runs/runs.csv`) and its commit.
+Release 1.0 is run r1: one `make signoff` at commit d60e2cd on a clean checkout with an empty `build/`, followed by `make handoff` ([doc/release.rst](doc/release.rst), [runs/release_r1.rst](runs/release_r1.rst)). The design is **not signed off**: the partition is, the top is not. Both levels are routed to GDS at full size and repaired by the ECO stage on sign-off's own extraction, and `signoff` ran on each in every mode and corner. The partition ends **SIGNOFF PASS**, also under `signoff run --release`. The top ends SIGNOFF OPEN: 28 checks pass, among them setup and hold in every mode and corner, port-register skew, clock-pin slew, slew, DRC, LVS and routing, and only the IR drop is open. Sign-off draws each partition's whole current at one node that none of its supply pins reaches (a `tool:` row), and the project's own check that stands in, with each partition's current at its pins, also misses the top's 1.8% at those pins ([runs/brockville_ecc_ir.rst](runs/brockville_ecc_ir.rst)). Of the project's own checks, flat timing misses by 0.4 ps on one scan input and flat port-register skew by 3 to 5 ps. Every miss stands in `signoff/pending` with its figure. The release goes out from r1's databases as the best routed ones, with these items open. r1 reproduced the earlier builds b20 and t21 after their ECO byte for byte, so its figures equal those of their sign-off runs b22 and t23. Each figure below names its run (see `runs/runs.csv`) and commit.
 
 ### RTL freeze
 
@@ -23,31 +23,31 @@ The RTL was frozen at commit b8f2007 (the files under `rtl/` and `macros/`). Sin
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained egress, power-virus workload: at least 254 GB/s | 256 GB/s | `signoff` bench run `workload`, b22 at c1a455c and t23 at 43ed816 |
-| head-of-line latency: at most 16 cycles | 12 cycles | same runs |
-| bench, every run passes on RTL | 16 of 16 items at each level | b22, t23 |
-| mutants: 85% of 30 and 70% of 20 in control | partition 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 (4 survivors, see doc/verification.rst) | b22, t23 |
-| coverage: 90% of lines and branches, in CI | top 99.5% of lines and 99.4% of branches; partition 100% and 100% | same runs |
-| cells per partition: estimate 26,000, corrected plan 33,900 at synthesis | 33,899 after synthesis, 40,239 placed | b22 |
-| the top's own cells: estimate 15,000, corrected plan 33,900 at synthesis | 34,151 after synthesis, 47,203 placed, of them 5,445 hold buffers from the flow and 30 from the ECO (about 17,500 in t16) | t21 |
-| all levels: estimate 119,000 | 169,529 at synthesis | b20, t21 |
-| setup at SS, whole sign-off (bar 0) | partition +30.4 ps; top +9.6 ps | b22; t23 |
-| hold, whole sign-off, every mode (bar 0) | partition +2.1 ps at FF; top +1.5 ps at FF and +26.2 ps at SS in every mode | b22; t23 |
-| port-register skew within 5% of the period at every corner | partition passes; top 41.7 ps (SS), 43.3 (TT), 45.9 (FF) | b22; t23 |
-| clock-pin slew at TT at most 60 ps | partition 35.6 ps; top 41.3 ps | b22; t23 |
-| slew, capacitance, fanout, port buffers | partition passes; top passes, worst slew 0.317 ns at SS on a tied output's driver that the ECO upsized (0.493 ns in t21 before it) | b22; t23 |
-| SLVT at most 28% of cells | partition 0.25%, top 1.39% | `make own-checks` on b22 and t21 (ECO e6), 43ed816 |
+| sustained egress, power-virus workload: at least 254 GB/s | 256 GB/s | `signoff` bench run `workload` at both levels in r1, d60e2cd |
+| head-of-line latency: at most 16 cycles | 12 cycles | same run |
+| bench, every run passes on RTL | 16 of 16 items at each level | r1 |
+| mutants: 85% of 30 and 70% of 20 in control | partition 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 (4 survivors, see doc/verification.rst) | r1 |
+| coverage: 90% of lines and branches, in CI | top 99.5% of lines and 99.4% of branches; partition 100% and 100% | same run |
+| cells per partition: estimate 26,000, corrected plan 33,900 at synthesis | 33,899 after synthesis, 40,239 placed | r1 |
+| the top's own cells: estimate 15,000, corrected plan 33,900 at synthesis | 34,151 after synthesis, 47,203 placed, of them 5,445 hold buffers from the flow and 30 from the ECO (about 17,500 in t16) | r1 |
+| all levels: estimate 119,000 | 169,529 at synthesis | r1 |
+| setup at SS, whole sign-off (bar 0) | partition +30.4 ps; top +9.6 ps | r1 at d60e2cd |
+| hold, whole sign-off, every mode (bar 0) | partition +2.1 ps at FF; top +1.5 ps at FF and +26.2 ps at SS in every mode | r1 at d60e2cd |
+| port-register skew within 5% of the period at every corner | partition passes; top 41.7 ps (SS), 43.3 (TT), 45.9 (FF) | r1 |
+| clock-pin slew at TT at most 60 ps | partition 35.6 ps; top 41.3 ps | r1 |
+| slew, capacitance, fanout, port buffers | partition passes; top passes, worst slew 0.317 ns at SS on a tied output's driver that the ECO upsized (0.493 ns before it) | r1 |
+| SLVT at most 28% of cells | partition 0.25%, top 1.39% | own checks of r1, d60e2cd |
 | partition utilization 48% | 47.60% final (cells, taps and macros over the core) | same run |
 | channels at the top at most 12 um | 11.664 um | same run |
-| global route without overflow; detailed route clean | partition 0 overflow, 0 router violations; top 0 overflow, 0 violations | b22; t23 |
-| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.51% VDD and 0.50% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 5.04% VDD and 4.65% VSS in sign-off's one-node model; with each partition's current at its supply pins (own check `ir-spread`) the partitions' pins read up to 2.71% and 2.88%, and the top's own cells pass at 1.73% and 1.66% | b22; t23; ir-spread in the own checks above; runs/brockville_ecc_ir.rst |
-| the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top not met: 6.30%/5.81% in sign-off's model, 3.39%/3.60% by the own check with the partitions' current at their pins | b22; t23; maps at 1.25 times in runs/ (top maps from t19, whose drop equals t23's) |
-| DRC and LVS | no marker outside the stock blocks' rules, LVS passes, at both levels | b22; t23 |
-| scan shift through every chain, memory BIST, four-state check, on the final netlists | pass at both levels (40 top chains, 8 per partition) | own checks on b22 and t21 (ECO e6), 43ed816 |
+| global route without overflow; detailed route clean | partition 0 overflow, 0 router violations; top 0 overflow, 0 violations | r1 |
+| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.51% VDD and 0.50% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 5.04% VDD and 4.65% VSS in sign-off's one-node model; with each partition's current at its supply pins (own check `ir-spread`) the partitions' pins read up to 2.71% and 2.88%, and the top's own cells pass at 1.73% and 1.66% | r1, its own checks; runs/brockville_ecc_ir.rst |
+| the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top not met: 6.30%/5.81% in sign-off's model, 3.39%/3.60% by the own check with the partitions' current at their pins | r1; maps at 1.25 times in runs/release_r1.rst |
+| DRC and LVS | no marker outside the stock blocks' rules, LVS passes, at both levels | r1 |
+| scan shift through every chain, memory BIST, four-state check, on the final netlists | pass at both levels (40 top chains, 8 per partition) | own checks of r1 |
 | flat timing across the hierarchy, every mode at SS and FF | setup met (+12.0 ps in `func` at SS); hold met in every mode and corner but `scan_shift` at FF, -0.4 ps on `scan_in[34]` (was -114.5 ps in t19) | same run |
 | port-register skew where the hierarchy hides it (5% of the period) | 53.0 ps (SS), 53.2 (TT), 55.4 (FF) at one log pipeline register of channel 0, of 14,035 (79.8 ps in t19) | same run |
 | no input port on a clock-gate enable (own check) | passes at both levels | same run |
-| whole sign-off | partition SIGNOFF PASS; top SIGNOFF OPEN, 28 checks passed and the IR drop open on its `tool:` row; not signed off | b22; t23 at 43ed816 |
+| whole sign-off | partition SIGNOFF PASS; top SIGNOFF OPEN, 28 checks passed and the IR drop open on its `tool:` row; not signed off | r1 at d60e2cd |
 
 The IR figures rest on typical-only memory models and are estimates. The locked power configuration adds 3 mW to each completion macro on top of the memory model's own 5.6 mW, so sign-off draws each macro at 8.6 mW against the specification's 3 mW and each partition at 94.8 mW against the plan's 60 mW; the top's drop is overstated by about the same share. This is listed in `signoff/pending`.
 
@@ -66,8 +66,8 @@ It runs the reference model's tests and the check that the committed vectors are
 | `make` | both levels through placement |
 | `make ecc_channel-views`, `make brockville_ecc-eco` | the partition to GDS through the ECO stage with its hand-off views; the top to GDS through the ECO stage |
 | `make own-checks` | the project's own checks beside sign-off (doc/signoff_checks.rst) |
-| `make handoff` | the hand-off views of the last `make signoff` run, with a manifest (doc/integration.rst) |
-| `make signoff` | every level from a clean checkout to GDS through the ECO stage, then `signoff run` at each level and the project's own checks, with the run times in `build/signoff_times.txt` (hours) |
+| `make handoff` | the hand-off views of the last `make signoff` run, with a manifest (doc/integration.rst); `HANDOFF_COMMIT=` names the run's commit when the checkout has moved on |
+| `make signoff` | every level from a clean checkout to GDS through the ECO stage, then `signoff run` at each level and the project's own checks, with the run times in `build/signoff_times.txt` (4 h 06 min on 7 threads in r1) |
 | `make model` | the Murphi models of the credit protocol and the release pipeline (outside CI, about 4 minutes) |
 | `make test` | the landing checks above |
 

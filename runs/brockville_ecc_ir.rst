@@ -85,9 +85,39 @@ The strips' hot spots are cleared with room to spare, and the north strip's wors
 
 Sign-off's own ir check on the centred array (run i1, ``signoff run signoff/brockville_ecc.toml --only ir`` on t13) reads 5.03% (35.2 mV) on VDD at ``u_channel2`` and 4.64% (32.5 mV) on VSS at ``u_channel3``, against 6.02% and 5.67% in t16. Its top cells read 13.1 / 10.7 mV in the north strip and 12.8 / 12.2 mV in the south strip, against 20.5 / 18.9 and 18.2 / 16.2 in t16, higher than ``ir-spread`` because its partition current runs down the column under each partition's centre.
 
-We propose no change to ``flow/brockville_ecc/pdn.tcl``. With M8 and M9 at half their resistance (0.2 ohm a square, a figure for comparison only) the pins read 12.7 mV on VDD and 13.7 mV on VSS, so about 6.4 and 7.3 mV lie in the partitions' M6 straps, M7 and the vias, and the rest in the mesh. M8 straps are at the LEF's 2 um limit, and their densest legal pitch (6 um a rail, 1 um spacing) lowers the mesh by a quarter, which leaves an estimated 15.9 and 16.9 mV. Added straps cannot close the partitions' pins.
+At the time we proposed no change to ``flow/brockville_ecc/pdn.tcl``; the next section measured the split and found the mesh the larger part. With M8 and M9 at half their resistance (0.2 ohm a square, a figure for comparison only) the pins read 12.7 mV on VDD and 13.7 mV on VSS, so about 6.4 and 7.3 mV lie in the partitions' M6 straps, M7 and the vias, and the rest in the mesh. M8 straps are at the LEF's 2 um limit, and their densest legal pitch (6 um a rail, 1 um spacing) lowers the mesh by a quarter, which leaves an estimated 15.9 and 16.9 mV. Added straps cannot close the partitions' pins.
 
 The partition's power is the larger lever. Sign-off counts each register file at Liberty's 5.38 mW plus the specification's 3 mW estimate, 8.6 mW in all, where the plan's budget has 3 mW a macro, so a partition draws 94.5 mW against the 60 mW planned.
+
+Mesh and M7 over the partitions
+-------------------------------
+
+The estimate above put about half of the pins' drop in the partitions' M6, M7 and the vias. We measured it instead. Probe cells of no power on M6 to M9 at every strap crossing, in the same ``ir-spread`` analysis on the top's ``5_place`` of the present grid (power of t23 without the 8.6 mW of cells added after placement, 24% of the top's own), give at the worst ``VSS`` pin:
+
+============================== ========== ============ ================= ============= ========
+grid                           mesh (M9   M7 down to   M7 to M6 vias     partition M6  total
+                               to M8)     the pin
+============================== ========== ============ ================= ============= ========
+present                        15.35 mV   1.7 mV       0.4 mV            2.6 mV        20.08 mV
+V2 (below)                     9.66 mV    0.5 mV       0.26 mV           1.2 mV        11.66 mV
+============================== ========== ============ ================= ============= ========
+
+So three quarters of the drop lies in the M8/M9 mesh. Along M9 it climbs from about 1 mV at a pad to its peak under the other rail's pads, some 50 um from the nearest pad of its own. Four grids were tried, each rebuilt from the top's pdn stage and placed (worst drop at the partitions' pins and at the top's cells, VDD / VSS):
+
+======= ============================================================ =============== =============== ==========
+grid    change against the present one                               pins (%)        top cells (%)   M7 usage
+======= ============================================================ =============== =============== ==========
+V0      none                                                         2.70 / 2.87     1.72 / 1.55     0.96%
+V1      M8 every 6 um a rail (2 um, the LEF's maximum width), M9     1.94 / 2.10     1.17 / 1.06     --
+        3 um wide on the same centres, both at 1 um gaps
+V2      V1, and M7 every 4 um a rail over the whole die              1.48 / 1.68     1.02 / 0.98     1.00%
+V3      V2 with M9 back at 2 um                                      1.90 / 2.00     1.35 / 1.23     --
+V4      V1, and a second M7 strap of each rail 2 um from the first,  1.56 / 1.79     1.06 / 0.98     --
+        over the partitions only
+======= ============================================================ =============== =============== ==========
+
+V4 lays its M7 straps in one instance grid per partition, offset from the instance's edge to fall on the die's 8 um pattern. Such a grid takes the instance's pins over from the core grid, so it must repeat the core's M7 straps as well: with the second set alone, the core's straps over a partition lost their vias to its pins. V2 and V4 pass the check at placement, V4 by 0.1 mV on ``VSS``. Neither reached the end of the flow in a usable state. Built on from placement (runs t24 for V2 and t25 for V4), both brought the registers behind ``clkstruct_0_rep1`` about 300 ps late at FF after global routing (``gen_channel[3].gen_east[1].east[0]`` at 712 and 706 ps, against 408 ps in r1). In t25 the clock structure's root net, from the channel between ``u_channel1`` and ``u_channel2`` to the strips, has its global route guides on M4 (257 um) and M5 (226 um) and none on M6 (r1: 106, 196 and 138 um), and the wire into ``clkstruct_0_rep1`` alone takes about 300 ps. The hold repair after global routing then met about 4,790 violations (r1: 363) and inserted 4,766 buffers in t24, which was stopped there, and 9,307 in t25, whose detailed route left 2 violations. The grids differ from r1 only on M7, M8 and M9, none of which the root net's route used in r1, so the cause lies in how the global router sees the finer mesh, and it was not found. The grid change stays out of the flow until the clock routes as it did.
+
 
 Abstract
 --------

@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-Release 1.0 is run r1: one `make signoff` at commit d60e2cd on a clean checkout with an empty `build/`, followed by `make handoff` ([doc/release.rst](doc/release.rst), [runs/release_r1.rst](runs/release_r1.rst)). The design is **not signed off**: the partition is, the top is not. Both levels are routed to GDS at full size and repaired by the ECO stage on sign-off's own extraction, and `signoff` ran on each in every mode and corner. The partition ends **SIGNOFF PASS**, also under `signoff run --release`. The top ends SIGNOFF OPEN: 28 checks pass, among them setup and hold in every mode and corner, port-register skew, clock-pin slew, slew, DRC, LVS and routing, and only the IR drop is open. Sign-off draws each partition's whole current at one node that none of its supply pins reaches (a `tool:` row), and the project's own check that stands in, with each partition's current at its pins, also misses the top's 1.8% at those pins ([runs/brockville_ecc_ir.rst](runs/brockville_ecc_ir.rst)). Of the project's own checks, flat timing misses by 0.4 ps on one scan input and flat port-register skew by 3 to 5 ps. Every miss stands in `signoff/pending` with its figure. The release goes out from r1's databases as the best routed ones, with these items open. r1 reproduced the earlier builds b20 and t21 after their ECO byte for byte, so its figures equal those of their sign-off runs b22 and t23. Each figure below names its run (see `runs/runs.csv`) and commit.
+Release 1.0 is run r1: one `make signoff` at commit d60e2cd on a clean checkout with an empty `build/`, followed by `make handoff` ([doc/release.rst](doc/release.rst), [runs/release_r1.rst](runs/release_r1.rst)). The design is **not signed off**: the partition is, the top is not. Both levels are routed to GDS at full size and repaired by the ECO stage on sign-off's own extraction, and `signoff` ran on each in every mode and corner. The partition ends **SIGNOFF PASS**, also under `signoff run --release`. The top ends SIGNOFF OPEN: 29 checks pass, among them setup and hold in every mode and corner, port-register skew, clock-pin slew, slew, DRC, LVS and routing, and only the IR drop is open. Sign-off draws each partition's whole current at one node that none of its supply pins reaches (a `tool:` row), and the project's own check that stands in, with each partition's current at its pins, also misses the top's 1.8% at those pins ([runs/brockville_ecc_ir.rst](runs/brockville_ecc_ir.rst)). Of the project's own checks, flat timing misses by 0.4 ps on one scan input and flat port-register skew by 3 to 5 ps. Every miss stands in `signoff/pending` with its figure. The release goes out from r1's databases as the best routed ones, with these items open. r1 reproduced the earlier builds b20 and t21 after their ECO byte for byte, so its figures equal those of their sign-off runs b22 and t23. Each figure below names its run (see `runs/runs.csv`) and commit.
 
 ### RTL freeze
 
@@ -47,7 +47,7 @@ The RTL was frozen at commit b8f2007 (the files under `rtl/` and `macros/`). Sin
 | flat timing across the hierarchy, every mode at SS and FF | setup met (+12.0 ps in `func` at SS); hold met in every mode and corner but `scan_shift` at FF, -0.4 ps on `scan_in[34]` (was -114.5 ps in t19) | same run |
 | port-register skew where the hierarchy hides it (5% of the period) | 53.0 ps (SS), 53.2 (TT), 55.4 (FF) at one log pipeline register of channel 0, of 14,035 (79.8 ps in t19) | same run |
 | no input port on a clock-gate enable (own check) | passes at both levels | same run |
-| whole sign-off | partition SIGNOFF PASS; top SIGNOFF OPEN, 28 checks passed and the IR drop open on its `tool:` row; not signed off | r1 at d60e2cd |
+| whole sign-off | partition SIGNOFF PASS; top SIGNOFF OPEN, 29 checks passed and the IR drop open on its `tool:` row; not signed off | r1 at d60e2cd |
 
 The IR figures rest on typical-only memory models and are estimates. The locked power configuration adds 3 mW to each completion macro on top of the memory model's own 5.6 mW, so sign-off draws each macro at 8.6 mW against the specification's 3 mW and each partition at 94.8 mW against the plan's 60 mW; the top's drop is overstated by about the same share. This is listed in `signoff/pending`.
 

@@ -65,7 +65,7 @@ Open items
 
 Every open item has a row in ``signoff/pending`` with its figure, and ``README.md`` gives the table of targets.
 
-* The top's IR drop. Sign-off draws each partition's whole current at one node that no supply pin reaches (a ``tool:`` row, 5.04% VDD and 4.65% VSS). The own check that stands in, with each partition's current at its pins, fails there too (2.71% and 2.88% against 1.8%), while the top's own cells meet the bar. The locked power configuration adds 3 mW to each completion macro on top of its model's 5.6 mW, against the specification's 3 mW a macro, so the partitions' current is overstated. Three quarters of the stand-in's drop lies in the top's M8/M9 mesh. A finer mesh (M8 every 6 um, M9 3 um wide) with a second M7 strap of each rail over the partitions passes the stand-in at placement (1.56% and 1.79%), but in builds t24 and t25 one branch of the clock structure then came 300 ps late after global routing. The finer mesh alone (t26) routes the clock as before, so the extra M7 straps turn the clock's root net away from M6, in a way not yet found, and the change is not in the flow (:doc:`../runs/brockville_ecc_ir`).
+* The top's IR drop. Sign-off draws each partition's whole current at one node that no supply pin reaches (a ``tool:`` row, 5.04% VDD and 4.65% VSS). The own check that stands in, with each partition's current at its pins, fails there too (2.71% and 2.88% against 1.8%), while the top's own cells meet the bar. The locked power configuration adds 3 mW to each completion macro on top of its model's 5.6 mW, against the specification's 3 mW a macro, so the partitions' current is overstated. Three quarters of the stand-in's drop lies in the top's M8/M9 mesh. A finer mesh (M8 every 6 um, M9 3 um wide) with a second M7 strap of each rail over the partitions passes the stand-in at placement (1.56% and 1.79%), but in builds t24 and t25 one branch of the clock structure then came 300 ps late after global routing. The finer mesh alone (t26) routes the clock as before, so the extra M7 straps turn the clock's root net away from M6, even when cut out of the bands (t27), in a way not yet found, and the change is not in the flow (:doc:`../runs/brockville_ecc_ir`).
 * Across the hierarchy, hold in ``scan_shift`` at FF misses by 0.4 ps on one scan input. Sign-off, which counts the input's budget from the top's own mean clock arrival, meets it by 1.5 ps, and the flat mean of the port registers lies earlier.
 * Across the hierarchy, one log pipeline register of channel 0 lies 53.0 to 55.4 ps from the mean of all 14,035 registers on the partitions' boundary paths, against 50. At SS the egress slices in the north strip (6,392 registers) are clocked about 20 ps before the top's own mean of 447 ps and pull the flat mean to 435 ps, while the log pipeline registers in the west region come as late as 488 ps. The spread is 102 ps, so no shift of the mean alone passes it.
 

@@ -116,7 +116,7 @@ V4      V1, and a second M7 strap of each rail 2 um from the first,  1.56 / 1.79
         over the partitions only
 ======= ============================================================ =============== =============== ==========
 
-V4 lays its M7 straps in one instance grid per partition, offset from the instance's edge to fall on the die's 8 um pattern. Such a grid takes the instance's pins over from the core grid, so it must repeat the core's M7 straps as well: with the second set alone, the core's straps over a partition lost their vias to its pins. V2 and V4 pass the check at placement, V4 by 0.1 mV on ``VSS``. Neither reached the end of the flow in a usable state. Built on from placement (runs t24 for V2 and t25 for V4, and t26 for V1 below), both brought the registers behind ``clkstruct_0_rep1`` about 300 ps late at FF after global routing (``gen_channel[3].gen_east[1].east[0]`` at 712 and 706 ps, against 408 ps in r1). In t25 the clock structure's root net, from the channel between ``u_channel1`` and ``u_channel2`` to the strips, has its global route guides on M4 (257 um) and M5 (226 um) and none on M6 (r1: 106, 196 and 138 um), and the wire into ``clkstruct_0_rep1`` alone takes about 300 ps. The hold repair after global routing then met about 4,790 violations (r1: 363) and inserted 4,766 buffers in t24, which was stopped there, and 9,307 in t25, whose detailed route left 2 violations. The grids differ from r1 only on M7, M8 and M9, none of which the root net's route used in r1, A third build on V1 (the finer M8/M9 alone), taken through the top's global route, routes the root net as r1 does (guides of 106, 196 and 138 um on M4, M5 and M6; 56 ps into ``clkstruct_0_rep1``), so the extra M7 straps of V2 and V4 are what turn the root net away from M6. In r1 that net's M6 run lies in band 2 over ``u_channel1`` (y = 122.55 to 123.12 um, x = 188.1 to 326.0), where no net of r1 has an M7 guide and which the extra straps cross. How they turn the route away was not found. The grid change stays out of the flow until the clock routes as it did with them.
+V4 lays its M7 straps in one instance grid per partition, offset from the instance's edge to fall on the die's 8 um pattern. Such a grid takes the instance's pins over from the core grid, so it must repeat the core's M7 straps as well: with the second set alone, the core's straps over a partition lost their vias to its pins. V2 and V4 pass the check at placement, V4 by 0.1 mV on ``VSS``. Neither reached the end of the flow in a usable state. Built on from placement (runs t24 for V2 and t25 for V4, with t26 for V1 and t27 for V5 below), both brought the registers behind ``clkstruct_0_rep1`` about 300 ps late at FF after global routing (``gen_channel[3].gen_east[1].east[0]`` at 712 and 706 ps, against 408 ps in r1). In t25 the clock structure's root net, from the channel between ``u_channel1`` and ``u_channel2`` to the strips, has its global route guides on M4 (257 um) and M5 (226 um) and none on M6 (r1: 106, 196 and 138 um), and the wire into ``clkstruct_0_rep1`` alone takes about 300 ps. The hold repair after global routing then met about 4,790 violations (r1: 363) and inserted 4,766 buffers in t24, which was stopped there, and 9,307 in t25, whose detailed route left 2 violations. The grids differ from r1 only on M7, M8 and M9, none of which the root net's route used in r1, A third build on V1 (the finer M8/M9 alone), taken through the top's global route, routes the root net as r1 does (guides of 106, 196 and 138 um on M4, M5 and M6; 56 ps into ``clkstruct_0_rep1``), so the extra M7 straps of V2 and V4 are what turn the root net away from M6. In r1 that net's M6 run lies in band 2 over ``u_channel1`` (y = 122.55 to 123.12 um, x = 188.1 to 326.0), where no net of r1 has an M7 guide and which the extra straps cross. A fifth grid, V5, is V4 with its second M7 straps and their M7 to M8 vias cut out of the bands (1,106 shapes removed after pdngen, run t27). It reads 1.58% / 1.80% at the partitions' pins at placement, at the bar on ``VSS``, and its root net still has no M6 guide (249 um on M4, 225 um on M5, 316 ps into ``clkstruct_0_rep1``). So the extra straps turn the route away even where they leave the bands free, and how they do it was not found. Routing the clock structure's nets before the signals, or holding them to their r1 layers, is the next trial. The grid change stays out of the flow until the clock routes as it did with them.
 
 
 Abstract

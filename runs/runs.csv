@@ -63,3 +63,4 @@ r1,d60e2cd,brockville_ecc,signoff,9.6,0,1.5,0,0,,release run: 9_eco byte for byt
 t24,ae408bd,brockville_ecc,grt,,,,0,,,grid V2 (M8 every 6 um; M9 3 um wide; M7 every 4 um a rail) from pdn on r1's placement: ir-spread at placement 1.48%/1.68%; after global route 4793 hold violations (r1: 363) from a clock branch 300 ps late at FF; 4766 hold buffers; stopped in detailed route; not committed
 t25,ae408bd,brockville_ecc,route,,,,0,2,,grid V4 (V2's M8 and M9; second M7 strap of each rail over the partitions only): ir-spread at placement 1.56%/1.79%; the same late clock branch (root net without M6 in its global route); 9307 hold buffers; 2 router violations; not committed
 t26,ae408bd,brockville_ecc,grt,,,,0,,,grid V1 (V2's M8 and M9 without the extra M7 straps) through global route only: the clock root net keeps its M6 guides as in r1 (56 ps into clkstruct_0_rep1); ir-spread at placement 1.94%/2.10%; not committed
+t27,ae408bd,brockville_ecc,grt,,,,0,,,grid V5 (V4 with its second M7 straps cut out of the bands after pdngen) through global route only: ir-spread at placement 1.58%/1.80%; clock root net still without M6 (316 ps into clkstruct_0_rep1); not committed

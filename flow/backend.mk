@@ -33,6 +33,9 @@ build/$(1)/8_final.odb: build/$(1)/stamps/finish.sha build/$(1)/7_route.odb
 	$$(call run,$(1),8_final,$$($(1)_ENV) openroad -no_init -no_splash -exit flow/finish.tcl)
 build/$(1)/8_final.gds build/$(1)/8_final.def build/$(1)/8_final.v: build/$(1)/8_final.odb
 
+# Levels whose ECO first balances their own clock structure on the extraction
+ECO_CLOCK_LEVELS := brockville_ecc
+
 # ECO on sign-off's extraction of the final layout: hold in the scan modes
 # at SS and FF, setup, slew and capacitance at SS, hold in func at SS and
 # FF, one detailed route for all passes, fill and the views. Sign-off
@@ -43,7 +46,9 @@ $(1)_ECO_SCAN = $$(subst .func.sdc,.scan_capture.sdc,$$($(1)_ECO))
 $(1)_EXTRACT = signoff run signoff/$(1).toml --only parasitics -j $(THREADS)
 $(1)_BEFORE = build/$(1)/eco/8_final/parasitics
 $(1)_AFTER = build/$(1)/eco/9_eco/parasitics
-$(1)_ECO_STAGES = 9_1_eco_scan_SS 9_1_eco_scan_FF 9_2_eco_setup 9_3_eco_hold_SS 9_3_eco_hold_FF
+$(1)_ECO_CLOCK = $(filter $(1),$(ECO_CLOCK_LEVELS))
+$(1)_ECO_FIRST = $(if $(filter $(1),$(ECO_CLOCK_LEVELS)),9_0_eco_clock,8_final)
+$(1)_ECO_STAGES = $$(if $$($(1)_ECO_CLOCK),9_0_eco_clock) 9_1_eco_scan_SS 9_1_eco_scan_FF 9_2_eco_setup 9_3_eco_hold_SS 9_3_eco_hold_FF
 
 build/$(1)/9_eco.odb: build/$(1)/stamps/eco.sha build/$(1)/8_final.odb
 	$$(call run,$(1),9_0_extract,$$($(1)_EXTRACT) --out build/$(1)/eco/8_final -D database=build/$(1)/8_final.odb)
@@ -51,7 +56,8 @@ build/$(1)/9_eco.odb: build/$(1)/stamps/eco.sha build/$(1)/8_final.odb
 	$$(call run,$(1),9_0_eco_before_FF,PASS=report SOURCE=8_final CORNER=FF SPEF=$$($(1)_BEFORE)/FF.spef $$($(1)_ECO))
 	$$(call run,$(1),9_0_eco_before_scan_SS,PASS=report SOURCE=8_final CORNER=SS SPEF=$$($(1)_BEFORE)/SS.spef $$($(1)_ECO_SCAN))
 	$$(call run,$(1),9_0_eco_before_scan_FF,PASS=report SOURCE=8_final CORNER=FF SPEF=$$($(1)_BEFORE)/FF.spef $$($(1)_ECO_SCAN))
-	$$(call run,$(1),9_1_eco_scan_SS,PASS=hold STAGE=9_1_eco_scan_SS SOURCE=8_final CORNER=SS ROUTE=0 SPEF=$$($(1)_BEFORE)/SS.spef $$($(1)_ECO_SCAN))
+	$$(if $$($(1)_ECO_CLOCK),$$(call run,$(1),9_0_eco_clock,PASS=clock STAGE=9_0_eco_clock SOURCE=8_final SPEF=$$($(1)_BEFORE)/SS.spef $$($(1)_ECO)))
+	$$(call run,$(1),9_1_eco_scan_SS,PASS=hold STAGE=9_1_eco_scan_SS SOURCE=$$($(1)_ECO_FIRST) CORNER=SS ROUTE=0 SPEF=$$($(1)_BEFORE)/SS.spef $$($(1)_ECO_SCAN))
 	$$(call run,$(1),9_1_eco_scan_FF,PASS=hold STAGE=9_1_eco_scan_FF SOURCE=9_1_eco_scan_SS CORNER=FF ROUTE=0 SPEF=$$($(1)_BEFORE)/FF.spef $$($(1)_ECO_SCAN))
 	$$(call run,$(1),9_2_eco_setup,PASS=setup STAGE=9_2_eco_setup SOURCE=9_1_eco_scan_FF SPEF=$$($(1)_BEFORE)/SS.spef $$($(1)_ECO))
 	$$(call run,$(1),9_3_eco_hold_SS,PASS=hold STAGE=9_3_eco_hold_SS SOURCE=9_2_eco_setup CORNER=SS ROUTE=0 SPEF=$$($(1)_BEFORE)/SS.spef $$($(1)_ECO))

@@ -1,7 +1,8 @@
-# ECO on the final layout, timed on sign-off's own extraction. PASS=setup
-# repairs setup, slew and capacitance at SS, PASS=hold repairs hold in the
-# mode of SDC at CORNER and routes when ROUTE is 1, PASS=finish fills,
-# PASS=report and PASS=summary give figures.
+# ECO on the final layout, timed on sign-off's own extraction. PASS=clock
+# balances a level's own clock structure, PASS=setup repairs setup, slew and
+# capacitance at SS, PASS=hold repairs hold in the mode of SDC at CORNER and
+# routes when ROUTE is 1, PASS=finish fills, PASS=report and PASS=summary
+# give figures.
 
 source $::env(FLOW_DIR)/common.tcl
 source $level_dir/floorplan.tcl
@@ -434,6 +435,17 @@ if {$pass eq "report"} {
   }
   save_stage $stage
 
+} elseif {$pass eq "clock"} {
+  # A level with its own clock structure balances it on the extraction
+  # before any hold repair, in the functional mode
+  open_stage $::env(SOURCE) SS
+  free_test_inputs
+  set stage $::env(STAGE)
+  repair_incrementally $stage {
+    eco_balance_clock
+  }
+  save_stage $stage
+
 } elseif {$pass eq "hold"} {
   # Hold in one mode at one corner a session. The earlier passes' nets have
   # their new guides and no wires yet: the last pass (ROUTE=1) routes them
@@ -442,6 +454,12 @@ if {$pass eq "report"} {
   open_stage $::env(SOURCE) $::env(CORNER)
   if {$::env(SDC) eq "constraints/$design.func.sdc"} {
     free_test_inputs
+  } elseif {[info exists eco_test_input_margin]} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+      if {[get_full_name $port] ni {clk axi_clk test_mode}} { lappend inputs $port }
+    }
+    set_input_delay -min [expr {-$eco_test_input_margin}] {*}[at_mean_arrival clk] $inputs
   }
   set_flow_dont_use
   repair_incrementally $stage {

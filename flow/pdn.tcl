@@ -30,6 +30,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 build_level_grid
 pdngen
+if {[info procs level_grid_after] ne ""} {
+  level_grid_after
+}
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning {*}$grid_check_options

@@ -268,7 +268,7 @@ proc build_tree {tree net level name repeaters_name} {
   if {[llength $tree] == 2} {
     lassign [lindex $tree 1] x y iterms
     build_leaves $net $iterms
-    return [list $net]
+    return [split_heavy_tap $net]
   }
   set taps {}
   foreach child [lrange $tree 1 2] side {0 1} {
@@ -279,6 +279,44 @@ proc build_tree {tree net level name repeaters_name} {
     lappend taps {*}[build_tree $child $child_net [expr {$level + 1}] ${name}_$side repeaters]
   }
   return $taps
+}
+
+# A tap with more loads than one driver serves becomes two, each at the
+# centre of its half of the loads along the longer side, on the same input.
+# In the west region a tap of 58 loads (most of them gate clones) routed
+# 377 um of wire, and its registers came 29 ps late at SS on the extraction
+# while it was at the largest size (run r1).
+set tap_load_limit 32
+
+proc split_heavy_tap {net} {
+  global tap_load_limit structure_nets
+  set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  if {[llength $loads] <= $tap_load_limit} {
+    return [list $net]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points [lmap iterm $loads { lassign [$iterm getAvgXY] found x y; list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set points [lsort -real -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set driver [driver_of $net]
+  set input [[$driver findITerm A] getNet]
+  set copy [new_clock_cell [[$driver getMaster] getName] [$driver getName]_half $input [$driver getLocation]]
+  lappend structure_nets $copy
+  foreach point [lrange $points $half end] {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $copy
+  }
+  foreach inst [list $driver [driver_of $copy]] run [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $run { lindex $point 0 }]] / [llength $run]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $run { lindex $point 1 }]] / [llength $run]}]
+    $inst setLocation {*}[um_location [legal_point $x $y]]
+  }
+  puts "clock structure: tap [$driver getName] of [llength $loads] loads split in two"
+  list $net $copy
 }
 
 # A tap's driver by its loads: its gates and one leaf buffer for each
@@ -510,6 +548,57 @@ proc build_clock_structure {} {
   return {}
 }
 
+# A structure net whose pins lie on both sides of a partition gets one
+# driver for each load, beside the first and on the same input. With one
+# driver, the global router's Steiner point for the root net fell over
+# u_channel1, where M5 and M7 are closed, and its detour changed with every
+# change of the grid above (300 ps late on a finer mesh, runs t24 to t27).
+# A two-pin net has an L-shaped route along the strips and channels.
+proc split_crossing_nets {} {
+  global structure_nets partition_boxes tap_nets
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net $structure_nets {
+    if {$net in $tap_nets} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] < 2} continue
+    set xs {}
+    set ys {}
+    foreach inst [concat [list $driver] [lmap iterm $loads { $iterm getInst }]] {
+      lassign [$inst getLocation] x y
+      lappend xs [expr {$x / double($dbu)}]
+      lappend ys [expr {$y / double($dbu)}]
+    }
+    set low_x [tcl::mathfunc::min {*}$xs]
+    set high_x [tcl::mathfunc::max {*}$xs]
+    set low_y [tcl::mathfunc::min {*}$ys]
+    set high_y [tcl::mathfunc::max {*}$ys]
+    set crossing 0
+    foreach box $partition_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$low_x < $x1 && $high_x > $x0 && $low_y < $y1 && $high_y > $y0} {
+        set crossing 1
+      }
+    }
+    if {!$crossing} continue
+    set input [[$driver findITerm A] getNet]
+    set index 0
+    foreach iterm [lrange $loads 1 end] {
+      incr index
+      set copy [new_clock_cell [[$driver getMaster] getName] [$driver getName]_split$index $input [$driver getLocation]]
+      $iterm disconnect
+      $iterm connect $copy
+      lappend structure_nets $copy
+    }
+    puts "clock structure: [$driver getName] split into [llength $loads] drivers"
+    incr count
+  }
+  return $count
+}
+
 # The structure's nets get double spacing, and repair leaves them. Double
 # width as well left 102 Rect Only markers on them after detailed routing
 # (run t18).
@@ -626,9 +715,16 @@ proc partition_branch {partitions nodes {detour 0.0}} {
     set before [llength $structure_nets]
     lassign $best net from
     # A detour runs along the south strip beside the pin and back, with
-    # repeaters at the structure's spacing
+    # repeaters at the structure's spacing. It turns on the side away from
+    # its node where the die allows: turned toward the node, the way out
+    # lay on the direct path, and u_channel0 stayed 14 to 16 ps late with
+    # detours of 91 and 305 um (builds r1 and t28).
     if {$detour > 0} {
-      set side [expr {[lindex $pin 0] + $detour / 2.0 < $die_width - 2.0 ? 1 : -1}]
+      set side [expr {[lindex $pin 0] >= [lindex $from 0] ? 1 : -1}]
+      set reach [expr {[lindex $pin 0] + $side * $detour / 2.0}]
+      if {$reach < 2.0 || $reach > $die_width - 2.0} {
+        set side [expr {-$side}]
+      }
       set turn [legal_point [expr {[lindex $pin 0] + $side * $detour / 2.0}] [lindex $pin 1]]
       set length [expr {abs([lindex $turn 0] - [lindex $from 0]) + abs([lindex $turn 1] - [lindex $from 1])}]
       set repeaters [expr {max(0, int(ceil($length / $repeater_spacing)) - 1)}]
@@ -832,14 +928,26 @@ proc feed_partitions {} {
   puts [format "clock structure: axi_clk through %d repeaters, %+.1f ps from %.1f at the mux; mux clk from level %d" \
     $count [expr {[pin_arrival $mux_input axi_clk] - $goal}] $goal $best]
   match_test_clock
+  split_crossing_nets
   detailed_placement
   set_clock_ndr
   foreach net $structure_nets {
     set_dont_touch [get_nets [$net getName]]
   }
   detailed_placement
+
+  # The partitions' and the mux's branches load the nodes that feed them,
+  # which left the taps of the other half about 20 ps early (north strip,
+  # run r1), so the taps are balanced once more on the whole structure
+  balance_taps
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+  set latency [block_latency [lindex $::block_libs 0] SS]
+  set target [mean_clock_arrival clk]
+  foreach pin $partition_pins {
+    puts [format "clock structure: %s registers %+.1f ps from the top's mean %.1f after the last balance" \
+      [file dirname $pin] [expr {[pin_arrival $pin] + $latency - $target}] $target]
+  }
   report_structure_skew
 }
 
@@ -1045,4 +1153,126 @@ proc walk {start path distance} {
     set here $corner
   }
   return $here
+}
+
+# Routed-clock balance, the ECO's first pass. On sign-off's extraction the
+# taps of the structure and the partitions' pin drivers step one size at a
+# time toward clk's mean arrival, as the tree step does on its estimate: the
+# north strip's egress registers came about 10 ps early, channel 0's log
+# records in the west region up to 53 ps late, and u_channel0 11 ps late
+# (run r1, flat at SS), which the estimate before routing did not show.
+# Leaf buffers and gate clones stay as they are. Upsizing them loaded the
+# taps, and the larger gates (the DC variants) are slower, so a trial that
+# stepped them drove the late groups from +61 to +131 ps in three rounds.
+set eco_clock_tolerance 4.0
+set eco_clock_rounds 4
+
+# The structure driver above a clock pin: up through leaf buffers and gates
+proc eco_clock_tap {iterm} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[regexp {^(clkstruct|axistruct)} [$driver getName]]} { return $driver }
+    set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# Each tap's registers, and each partition's clock pin under its driver
+proc eco_clock_groups {} {
+  global partition_masters
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] in $partition_masters} {
+      set pin [$inst findITerm clk]
+      set kind partition
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      set pin [$inst findITerm CLK]
+      set kind register
+    } else {
+      continue
+    }
+    if {$pin eq "NULL"} continue
+    set tap [eco_clock_tap $pin]
+    if {$tap ne ""} {
+      dict lappend groups [$tap getName] [list $kind [$inst getName]/[[$pin getMTerm] getName]]
+    }
+  }
+  return $groups
+}
+
+# A register's rising clock arrival, on whichever clock reaches it
+proc eco_clock_arrival {pin} {
+  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  foreach clock {clk axi_clk} {
+    if {[dict exists $times $clock]} {
+      return [list $clock [sta::time_sta_ui [lindex [dict get $times $clock] 1]]]
+    }
+  }
+  return ""
+}
+
+# Each domain's taps aim at that domain's mean before the balance, which
+# stays fixed: early taps that slow down would otherwise carry the mean with
+# them, away from the late taps that are already at the largest size
+proc eco_balance_clock {} {
+  global tap_sizes eco_clock_tolerance eco_clock_rounds block_libs
+  set block [ord::get_db_block]
+  set latency [block_latency [lindex $block_libs 0] SS]
+  set groups [eco_clock_groups]
+  set resized [dict create]
+  sta::worst_slack_cmd max
+  set targets [dict create clk [mean_clock_arrival clk] axi_clk [mean_clock_arrival axi_clk]]
+  for {set round 0} {$round <= $eco_clock_rounds} {incr round} {
+    sta::worst_slack_cmd max
+    set errors {}
+    dict for {driver members} $groups {
+      set times {}
+      foreach member $members {
+        lassign $member kind pin
+        set arrival [eco_clock_arrival $pin]
+        if {$arrival eq ""} continue
+        lassign $arrival clock time
+        lappend times [expr {($kind eq "partition" ? $time + $latency : $time) - [dict get $targets $clock]}]
+      }
+      if {[llength $times]} {
+        lappend errors [list $driver [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+      }
+    }
+    set values [lmap entry $errors { lindex $entry 1 }]
+    puts [format "clock balance: round %d, %d drivers from %+.1f to %+.1f ps about the means %.1f (clk) and %.1f (axi_clk), now %.1f and %.1f" \
+      $round [llength $errors] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [dict get $targets clk] [dict get $targets axi_clk] [mean_clock_arrival clk] [mean_clock_arrival axi_clk]]
+    foreach entry [lrange [lsort -real -decreasing -index 2 [lmap entry $errors { list {*}$entry [expr {abs([lindex $entry 1])}] }]] 0 4] {
+      lassign $entry driver error
+      puts [format "clock balance: %s (%s) %+.1f ps" $driver [[[$block findInst $driver] getMaster] getName] $error]
+    }
+    if {$round == $eco_clock_rounds} break
+    set changed 0
+    foreach entry $errors {
+      lassign $entry driver error
+      if {abs($error) <= $eco_clock_tolerance} continue
+      set inst [$block findInst $driver]
+      set index [lsearch $tap_sizes [[$inst getMaster] getName]]
+      if {$index < 0} continue
+      set step [expr {$error > 0 ? 1 : -1}]
+      set index [expr {$index + $step}]
+      if {$index < 0 || $index >= [llength $tap_sizes]} continue
+      # A driver that overshot stays where it is
+      if {[dict exists $resized $driver] && [dict get $resized $driver] != $step} continue
+      $inst swapMaster [[ord::get_db] findMaster [lindex $tap_sizes $index]]
+      dict set resized $driver $step
+      incr changed
+    }
+    if {!$changed} break
+  }
+  puts "clock balance: [dict size $resized] drivers resized"
 }

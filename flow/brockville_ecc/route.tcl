@@ -96,3 +96,10 @@ proc level_route_obstructions {} {
   global_connect
   puts "crossing buffers: $count"
 }
+
+# Flat timing across the hierarchy counts the test inputs' budgets from the
+# mean clock arrival of both levels' registers, which lay 1.9 ps before the
+# top's own at FF in the scan modes (hold -0.4 ps flat on scan_in[34] in run
+# r1, where the top alone met it by 1.5 ps). The ECO's hold repair in the
+# test modes takes the inputs' minimum delay this much lower.
+set eco_test_input_margin 5

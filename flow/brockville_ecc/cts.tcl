@@ -536,14 +536,15 @@ proc build_clock_structure {} {
     [$inst findITerm $pin] connect $axi_root
   }
   set axi_taps [build_domain $axi_root [list $mux_x $mux_y] $axi_sinks $axi_levels axistruct]
+  global tap_nets
+  set tap_nets [concat $taps $axi_taps]
+  split_crossing_nets
 
   # Until the AXI branch is matched after the tree, the mux takes clk from
   # the node of clk's structure nearest to it at the middle level
   set feed_level [expr {$levels / 2}]
   mux_feed $feed_level
   detailed_placement
-  global tap_nets
-  set tap_nets [concat $taps $axi_taps]
   set_clock_ndr
   return {}
 }
@@ -940,15 +941,43 @@ proc feed_partitions {} {
   # which left the taps of the other half about 20 ps early (north strip,
   # run r1), so the taps are balanced once more on the whole structure
   balance_taps
+  trim_partition_pins
+  report_structure_skew
+}
+
+# After the last tap balance the top's mean has moved, so each partition's
+# pin driver steps one size at a time toward the partition's registers
+# meeting it
+proc trim_partition_pins {} {
+  global partition_pins tap_sizes partition_tolerance
+  set block [ord::get_db_block]
+  set latency [block_latency [lindex $::block_libs 0] SS]
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set target [mean_clock_arrival clk]
+    set changed 0
+    foreach pin $partition_pins {
+      set error [expr {[pin_arrival $pin] + $latency - $target}]
+      puts [format "clock structure: %s registers %+.1f ps from the top's mean %.1f (trim round %d)" \
+        [file dirname $pin] $error $target $round]
+      if {abs($error) <= $partition_tolerance / 2} continue
+      set inst [[ord::get_db_block] findInst [file dirname $pin]]
+      set driver ""
+      foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      set index [lsearch $tap_sizes [[$driver getMaster] getName]]
+      set index [expr {$index + ($error > 0 ? 1 : -1)}]
+      if {$index < 0 || $index >= [llength $tap_sizes]} continue
+      $driver swapMaster [[ord::get_db] findMaster [lindex $tap_sizes $index]]
+      incr changed
+    }
+    if {!$changed} break
+  }
+  detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set latency [block_latency [lindex $::block_libs 0] SS]
-  set target [mean_clock_arrival clk]
-  foreach pin $partition_pins {
-    puts [format "clock structure: %s registers %+.1f ps from the top's mean %.1f after the last balance" \
-      [file dirname $pin] [expr {[pin_arrival $pin] + $latency - $target}] $target]
-  }
-  report_structure_skew
 }
 
 # In the test modes clk reaches the AXI registers through the mux's clk

@@ -589,6 +589,9 @@ proc split_crossing_nets {} {
     set index 0
     foreach iterm [lrange $loads 1 end] {
       incr index
+      while {[$block findInst [$driver getName]_split$index] ne "NULL"} {
+        incr index
+      }
       set copy [new_clock_cell [[$driver getMaster] getName] [$driver getName]_split$index $input [$driver getLocation]]
       $iterm disconnect
       $iterm connect $copy

@@ -74,7 +74,7 @@ handoff-planted:
 	$(call handoff_planted,lef_band,python3 flow/handoff.py views,LEF has M6 at \(0.0$(comma) 60.0$(comma) 10.0$(comma) 61.0\)$(comma) inside the band)
 	$(call handoff_planted,lef_pin,python3 flow/handoff.py views,LEF pin VDD on M6: 18 rectangles)
 	$(call handoff_planted,gds_merge,$$PYTHON_EXE flow/handoff.py gds,the merged ecc_channel cell differs)
-	$(call handoff_planted,feed_point,$(brockville_ecc_ENV) GRID_FILE=$$plant/grid.json BUMPS_FILE=$$plant/handoff/brockville_ecc.bumps.toml openroad -no_init -no_splash -exit -threads $(THREADS) flow/grid_description.tcl,feed point VDD M9 \(19.080$(comma) 53.240\) is not on an M9 strap of VDD)
+	$(call handoff_planted,feed_point,$(brockville_ecc_ENV) GRID_FILE=$$plant/grid.json BUMPS_FILE=$$plant/handoff/brockville_ecc.bumps.toml openroad -no_init -no_splash -exit -threads $(THREADS) flow/grid_description.tcl,feed point VDD M9 \(15.080$(comma) 53.240\) is not on an M9 strap of VDD)
 	@if [ -s $(HANDOFF_LOGS)/planted_missed.txt ]; then \
 	  echo "handoff-planted: missed:" $$(cat $(HANDOFF_LOGS)/planted_missed.txt); exit 1; fi
 	@echo "handoff-planted: every plant failed as it should"

@@ -547,7 +547,7 @@ def plant(arguments):
         layout.write(str(target))
     elif name == "feed_point":
         bumps = spoil(root, "handoff/brockville_ecc.bumps.toml")
-        text = re.sub(r'(\["M9", )([-0-9.]+)', lambda match: f"{match.group(1)}{float(match.group(2)) + 4.0:.3f}",
+        text = re.sub(r'(\["M9", )([-0-9.]+)', lambda match: f"{match.group(1)}{float(match.group(2)) + 3.0:.3f}",
                       bumps.read_text(), count=1)
         bumps.write_text(text)
     print(root)

@@ -15,18 +15,19 @@ set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_margin 0.5
 
-# Each rail has an M7 and an M9 strap every 8 um, so every 16 um bump pad
-# covers two M9 straps of its own net
+# Each rail has an M7 strap every 8 um
 set mesh_pitch 8.0
 set m7_width 0.544
 set mesh_offset 2.0
 
 # Most of the drop at the partitions' pins lay in the M8/M9 mesh, so both
 # layers are packed to 1 um gaps, the deck's spacing of wide parallel wires.
-# M8 is held to the kit's 2 um maximum width and gains straps instead.
+# Both are held to the kit's 2 um maximum width (M8.W.5 and M9.W.5) and gain
+# straps instead: each rail has a strap every 6 um.
 set m8_width 2.0
 set m8_pitch 6.0
-set m9_width 3.0
+set m9_width 2.0
+set m9_pitch 6.0
 
 # Over a partition M7 carries no signal outside the bands, so there each
 # rail has four M7 straps 1 um apart in every 8 um instead of one, and every
@@ -41,7 +42,7 @@ set grid_check_options {-dont_require_terminals}
 
 proc build_level_grid {} {
   global rail_pitch m5_width m5_spacing m5_pitch m5_offset mesh_pitch m7_width mesh_offset
-  global m8_width m8_pitch m9_width m7_extra_offsets
+  global m8_width m8_pitch m9_width m9_pitch m7_extra_offsets
   global m6_width m6_spacing m6_pitch m6_margin partition_bands
 
   define_pdn_grid -name core -voltage_domains CORE
@@ -54,8 +55,8 @@ proc build_level_grid {} {
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $half -pitch $mesh_pitch -offset $mesh_offset
   set half [expr {$m8_pitch / 2 - $m8_width}]
   add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $half -pitch $m8_pitch -offset $mesh_offset
-  set half [expr {$mesh_pitch / 2 - $m9_width}]
-  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $half -pitch $mesh_pitch -offset $mesh_offset
+  set half [expr {$m9_pitch / 2 - $m9_width}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $half -pitch $m9_pitch -offset $mesh_offset
 
   # Cut pitches keep the via arrays within the deck's spacing above M6
   add_pdn_connect -grid core -layers {M1 M2}

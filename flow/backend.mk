@@ -33,8 +33,12 @@ build/$(1)/8_final.odb: build/$(1)/stamps/finish.sha build/$(1)/7_route.odb
 	$$(call run,$(1),8_final,$$($(1)_ENV) openroad -no_init -no_splash -exit flow/finish.tcl)
 build/$(1)/8_final.gds build/$(1)/8_final.def build/$(1)/8_final.v: build/$(1)/8_final.odb
 
-# Levels whose ECO first balances their own clock structure on the extraction
+# Levels whose ECO first balances their own clock structure on the
+# extraction, and repairs hold a second time on the extraction of its first
+# round: the top's first round routes some 760 nets again, which moved hold
+# by up to 2.7 ps at FF (-0.7 ps after it in build t29)
 ECO_CLOCK_LEVELS := brockville_ecc
+ECO_SECOND_LEVELS := brockville_ecc
 
 # ECO on sign-off's extraction of the final layout: hold in the scan modes
 # at SS and FF, setup, slew and capacitance at SS, hold in func at SS and
@@ -48,7 +52,10 @@ $(1)_BEFORE = build/$(1)/eco/8_final/parasitics
 $(1)_AFTER = build/$(1)/eco/9_eco/parasitics
 $(1)_ECO_CLOCK = $(filter $(1),$(ECO_CLOCK_LEVELS))
 $(1)_ECO_FIRST = $(if $(filter $(1),$(ECO_CLOCK_LEVELS)),9_0_eco_clock,8_final)
-$(1)_ECO_STAGES = $$(if $$($(1)_ECO_CLOCK),9_0_eco_clock) 9_1_eco_scan_SS 9_1_eco_scan_FF 9_2_eco_setup 9_3_eco_hold_SS 9_3_eco_hold_FF
+$(1)_ECO_SECOND = $(filter $(1),$(ECO_SECOND_LEVELS))
+$(1)_ROUND1 = build/$(1)/eco/9_eco_round1/parasitics
+$(1)_ECO_STAGES = $$(if $$($(1)_ECO_CLOCK),9_0_eco_clock) 9_1_eco_scan_SS 9_1_eco_scan_FF 9_2_eco_setup 9_3_eco_hold_SS 9_3_eco_hold_FF \
+  $$(if $$($(1)_ECO_SECOND),9_7_eco2_scan_FF 9_7_eco2_hold_FF)
 
 build/$(1)/9_eco.odb: build/$(1)/stamps/eco.sha build/$(1)/8_final.odb
 	$$(call run,$(1),9_0_extract,$$($(1)_EXTRACT) --out build/$(1)/eco/8_final -D database=build/$(1)/8_final.odb)
@@ -63,6 +70,10 @@ build/$(1)/9_eco.odb: build/$(1)/stamps/eco.sha build/$(1)/8_final.odb
 	$$(call run,$(1),9_3_eco_hold_SS,PASS=hold STAGE=9_3_eco_hold_SS SOURCE=9_2_eco_setup CORNER=SS ROUTE=0 SPEF=$$($(1)_BEFORE)/SS.spef $$($(1)_ECO))
 	$$(call run,$(1),9_3_eco_hold_FF,PASS=hold STAGE=9_3_eco_hold_FF SOURCE=9_3_eco_hold_SS CORNER=FF ROUTE=1 SPEF=$$($(1)_BEFORE)/FF.spef $$($(1)_ECO))
 	$$(call run,$(1),9_4_eco_finish,PASS=finish SOURCE=9_3_eco_hold_FF $$($(1)_ECO))
+	$$(if $$($(1)_ECO_SECOND),$$(call run,$(1),9_6_extract_round1,$$($(1)_EXTRACT) --out build/$(1)/eco/9_eco_round1 -D database=build/$(1)/9_eco.odb))
+	$$(if $$($(1)_ECO_SECOND),$$(call run,$(1),9_7_eco2_scan_FF,PASS=hold STAGE=9_7_eco2_scan_FF SOURCE=9_eco CORNER=FF ROUTE=0 SPEF=$$($(1)_ROUND1)/FF.spef $$($(1)_ECO_SCAN)))
+	$$(if $$($(1)_ECO_SECOND),$$(call run,$(1),9_7_eco2_hold_FF,PASS=hold STAGE=9_7_eco2_hold_FF SOURCE=9_7_eco2_scan_FF CORNER=FF ROUTE=1 SPEF=$$($(1)_ROUND1)/FF.spef $$($(1)_ECO)))
+	$$(if $$($(1)_ECO_SECOND),$$(call run,$(1),9_8_eco2_finish,PASS=finish SOURCE=9_7_eco2_hold_FF $$($(1)_ECO)))
 build/$(1)/9_eco.gds build/$(1)/9_eco.def build/$(1)/9_eco.v: build/$(1)/9_eco.odb
 
 build/$(1)/reports/9_eco_summary.txt: build/$(1)/9_eco.odb

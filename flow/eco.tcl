@@ -349,6 +349,20 @@ proc blocked_nets {message} {
   lsort -unique $names
 }
 
+# Signal nets named in a router report's markers
+proc marked_nets {file} {
+  set stream [open $file]
+  set names {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend names $name
+    }
+  }
+  close $stream
+  lsort -unique $names
+}
+
 proc route_detail {stage} {
   global out eco_route_iterations
   set arguments [list -output_drc $out/reports/${stage}_drc.rpt -output_maze $out/logs/${stage}_maze.log \
@@ -359,7 +373,18 @@ proc route_detail {stage} {
     set failed [catch {detailed_route {*}$arguments} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
-      return [drt::detailed_route_num_drvs]
+      set violations [drt::detailed_route_num_drvs]
+      set names [marked_nets $out/reports/${stage}_drc.rpt]
+      if {!$violations || ![llength $names] || $attempt == 3} {
+        return $violations
+      }
+      # A marker that the router's own rounds left stands on a wire that it
+      # keeps repairing in place: the nets named by the markers lose their
+      # wires and are routed again from their guides. One M2 spacing marker
+      # stayed against u_channel0's edge after 24 rounds (build t29).
+      puts "detailed route left $violations markers: [llength $names] nets routed again: [join $names]"
+      destroy_wires $names
+      continue
     }
     set names [blocked_nets [join [lsearch -all -inline [split $log \n] *DRT-1231*] \n]]
     if {![string match *DRT-1231* $message] || ![llength $names]} {
@@ -368,7 +393,7 @@ proc route_detail {stage} {
     puts "detailed route stopped on [llength $names] nets without pin access: [join $names]"
     destroy_wires $names
   }
-  error "detailed route still stopped on pins without access after $attempt attempts"
+  error "detailed route still stopped after $attempt attempts"
 }
 
 proc report_figures {file corner} {
@@ -468,10 +493,10 @@ if {$pass eq "report"} {
   }
   if {$::env(ROUTE)} {
     set unrouted [unrouted_nets]
-    set stream [open $out/reports/9_3_eco_route.txt w]
+    set stream [open $out/reports/${stage}_route.txt w]
     puts $stream "nets_unrouted [llength $unrouted]"
     if {[llength $unrouted]} {
-      set violations [route_detail 9_3_eco_route]
+      set violations [route_detail ${stage}_route]
       puts "detailed route violations: $violations"
       puts $stream "router_violations $violations"
       puts $stream "nets_unrouted_after [llength [unrouted_nets]]"
@@ -561,17 +586,25 @@ if {$pass eq "report"} {
     }
   }
   set passes {}
+  set routes {}
   foreach stage $::env(STAGES) {
     lappend passes $stage [read_figures $out/reports/${stage}_changes.txt]
+    if {[file exists $out/reports/${stage}_route.txt]} {
+      lappend routes $stage [read_figures $out/reports/${stage}_route.txt]
+    }
   }
-  set route [read_figures $out/reports/9_3_eco_route.txt]
+  if {![llength $routes]} {
+    error "no pass of the ECO routed"
+  }
 
   # Router markers before are the flow's last detailed route's. Without
   # an ECO route they stand as they were.
   set markers_before [router_markers $out/reports/7_route_drc.rpt]
   set markers_after $markers_before
-  if {[dict exists $route router_violations]} {
-    set markers_after [dict get $route router_violations]
+  foreach {stage route} $routes {
+    if {[dict exists $route router_violations]} {
+      set markers_after [dict get $route router_violations]
+    }
   }
 
   set rows [list \
@@ -602,7 +635,9 @@ if {$pass eq "report"} {
       [dict get $figures cells_moved] [dict get $figures nets_changed] \
       [expr {[dict get $figures congested] ? "; global route left congestion (GRT-0115)" : ""}]]
   }
-  puts $stream "detailed route: [dict get $route nets_unrouted] nets routed"
+  foreach {stage route} $routes {
+    puts $stream "detailed route in $stage: [dict get $route nets_unrouted] nets routed"
+  }
   close $stream
   puts [exec cat $out/reports/9_eco_summary.txt]
 }

@@ -51,29 +51,33 @@ The rule holds for both levels. Inside a band, the partition has no wire, strap 
 Top grid
 --------
 
-The top repeats the partition's lower grid (M1, M2, M5 and M6 with the same widths and pitches) in its own rows: the south and north strips, the west region and the three channels. Above it, M7, M8 and M9 form a mesh at 8 um per net over the whole die.
+The top repeats the partition's lower grid (M1, M2, M5 and M6 with the same widths and pitches) in its own rows: the south and north strips, the west region and the three channels. Above it, M8 and M9 form a mesh with a strap of each net every 6 um, and M7 has a strap of each net every 8 um over the whole die and three more over each partition.
 
 ===== ========== ====== ===== ================== ============== ==============================================
 layer direction  width  pitch first centre       straps         notes
 ===== ========== ====== ===== ================== ============== ==============================================
 M7    vertical   0.544  8     VSS 3.08, VDD 7.08 78 VSS, 77 VDD  full height, over the partitions and the bands
-M8    horizontal 2.0    8     VSS 3.08, VDD 7.08 21 each        full width
-M9    vertical   2.0    8     VSS 3.08, VDD 7.08 78 VSS, 77 VDD  under the bump pads
+M7    vertical   0.544  8     1, 2 and 3 um east three more of each net over each partition, cut at its bands
+                              of each strap above
+M8    horizontal 2.0    6     VSS 3.08, VDD 6.08 28 VSS, 27 VDD full width
+M9    vertical   2.0    6     VSS 3.08, VDD 6.08 103 each       under the bump pads
 ===== ========== ====== ===== ================== ============== ==============================================
+
+Over a partition each net therefore has four M7 straps 1 um apart in every 8 um, in alternating groups of four (``VSS`` at 3.08 to 6.08 um past each multiple of 8, ``VDD`` at 7.08 to 10.08). Outside its bands a partition leaves M7 to the top, and the top routes no signal on M7 over it, so the straps take no signal tracks. Inside the bands the top routes its buses, so only the straps of the first row cross them. M8 and M9 are held to 2 um, the kit's maximum width for both (rules M8.W.5 and M9.W.5), and packed to the deck's 1 um spacing of wide wires.
 
 One more ``VDD`` strap on M7 stands at x = 617.42, at the east edge of the core, in four short pieces. The via arrays above M6 use a cut pitch of 0.078 um (M6 to M8) and 0.114 um (M8 to M9), so that they stay within the deck's spacing. A full crossing has 4 x 7 cuts from M6 to M7, 26 x 7 from M7 to M8 and 17 x 18 from M8 to M9.
 
 Where M7 meets a partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A partition is placed at y = 17.28 with its lower-left corner at x = 45.36, 190.944, 336.528 and 482.112 for ``u_channel0`` to ``u_channel3``. Every M7 strap of a net that passes over a partition crosses all 18 of that net's M6 pins and drops a 4 x 7 via array onto each. At 8 um pitch, 16 or 17 straps of each net pass over a partition, so each partition takes 288 or 306 arrays per net (r1).
+A partition is placed at y = 17.28 with its lower-left corner at x = 45.36, 190.944, 336.528 and 482.112 for ``u_channel0`` to ``u_channel3``. Every M7 strap of a net that passes over a partition crosses all 18 of that net's M6 pins and drops a 4 x 7 via array onto each. With four straps of each net in every 8 um, 64 to 68 straps of each net pass over a partition, so each partition takes 1,152 to 1,224 arrays per net, four times the 288 or 306 of release 1.0.
 
 The partition's own sign-off feeds every M6 pin along its whole length, so its drop figure holds only where the level above keeps the pins close to that. A top that places the partition should therefore drop onto every M6 pin of both nets at the same density, with M7 straps of each net no more than 8 um apart, and it must not extend or join the pins on M6, because the heights between the groups are the bands.
 
 Bump array and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bumps are at 50 um pitch in a checkerboard, centred on the die with as many whole pads as fit: 13 columns and 4 rows from a first pad at (10.176, 9.240) um, with ``VDD`` where column plus row is odd. The offset puts a row over each strip, which brought the north strip's worst cell from 24.3 to 7.7 mV (:doc:`../runs/brockville_ecc_ir`). Each pad is taken as 16 um square, which is the specification's assumption, and it covers two M9 straps of its own net. Sign-off feeds each rail at three points along each of those straps (``signoff/brockville_ecc.bumps.toml``, written by ``make bumps`` from the top's grid), which makes 156 feed points per net (26 pads of each net). The grid description checks that every feed point lies on an M9 strap of its net under a pad of that net, and that every pad has feed points.
+The bumps are at 50 um pitch in a checkerboard, centred on the die with as many whole pads as fit: 13 columns and 4 rows from a first pad at (10.176, 9.240) um, with ``VDD`` where column plus row is odd. The offset puts a row over each strip, which brought the north strip's worst cell from 24.3 to 7.7 mV (:doc:`../runs/brockville_ecc_ir`). Each pad is taken as 16 um square, which is the specification's assumption, and it covers two or three M9 straps of its own net. Sign-off feeds each rail at three points along each of those straps (``signoff/brockville_ecc.bumps.toml``, written by ``make bumps`` from the top's grid), which makes 210 feed points per net on the 26 pads of each net. The grid description checks that every feed point lies on an M9 strap of its net under a pad of that net, and that every pad has feed points.
 
 IR drop
 -------

@@ -349,13 +349,17 @@ proc blocked_nets {message} {
   lsort -unique $names
 }
 
-# Signal nets named in a router report's markers
+# Signal nets named in a router report's markers, but for those on a
+# non-default rule. After a stop on DRT-1231 the router's next run marked
+# every clock-structure net beside a supply rail on M2 (104 markers against
+# its double spacing, build t29), and routing them all again would change
+# the clock that the ECO is timed on.
 proc marked_nets {file} {
   set stream [open $file]
   set names {}
   foreach {all name} [regexp -all -inline {net:(\S+)} [read $stream]] {
     set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL"} {
       lappend names $name
     }
   }

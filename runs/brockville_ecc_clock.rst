@@ -115,3 +115,26 @@ hold in the scan modes, before the ECO -119.4 ps          -20.6 ps (SS), -43.3 p
 ====================================== ================== ==================
 
 The port register ``u_error_log.write_pointer[1]`` is still the latest of the 4,573, now 41.7 ps after the mean at SS, within the bar. The scan modes' remaining hold misses were mended by the ECO's scan passes with 30 cells. The west region's gate clones still hang on one tap of 58 loads, so its registers are the latest of the top.
+
+Builds t28 and t29: nets across a partition, split taps, balance on the extraction
+---------------------------------------------------------------------------------
+
+The finer grid of the IR work (:doc:`brockville_ecc_ir`) made the root net of the structure lose its M6 route and come 300 ps late. The cause was the root driver's three loads on both sides of ``u_channel1``: the global router's Steiner point fell over the partition, where the top may not use M5 or M7, and its detour depended on the costs of the whole die. Four changes went into ``flow/brockville_ecc/cts.tcl`` (commits 09c9f65, caf1228 and 901b074):
+
+* A structure net whose pins lie on both sides of a partition gets one driver per load, a copy beside the first on the same input, so each branch is a two-pin net with an L-shaped route. The tree is split so as soon as it stands, and once more after the partitions' and the mux's branches are on. In t28 every structure net routed within 18% of its half-perimeter.
+* A tap of more than 32 loads becomes two drivers at the centres of its halves. Two taps were split, the west region's of 58 loads (mostly gate clones) and one of 35 in the south strip.
+* The taps are balanced once more after the partitions' and the mux's branches are on, and each partition's pin driver is then stepped toward the top's mean. The first build of t29 split the root only at the end, which left the partitions 10 to 16 ps off once the taps were balanced again.
+* A partition's detour turns away from the node that feeds it. ``u_channel0`` now takes a 60 um detour from ``clkstruct_root_rep1`` at +8.6 ps, where r1 kept its direct feed at +13.8 ps.
+
+At the tree (placement parasitics, SS) the regions now lie within 4 ps of each other:
+
+================ ======================= =======================
+region           r1                      t29
+================ ======================= =======================
+west region      519.1 (487.7 to 547.1)  468.0 (448.7 to 478.5)
+south strip      516.1 (500.7 to 533.9)  471.6 (459.8 to 497.5)
+north strip      497.3 (486.4 to 506.2)  470.1 (458.5 to 478.7)
+hold buffers     5,086 + 359             3,835 + 1,259
+================ ======================= =======================
+
+The ECO stage now begins with a pass that steps the taps and the partitions' pin drivers through the tap sizes on sign-off's extraction, toward each domain's mean before the pass. In t29 it took the taps' means from -21.8 to +21.7 ps about clk's mean to -12.2 to +23.4 ps, resizing 26 drivers. The late end is ``u_channel0``'s pin driver at ``BUFx24``, the largest size, and a south tap also at ``BUFx24``. A first version that also stepped leaf buffers and gate clones ran away (the late groups went from +61 to +131 ps in three rounds on r1's data), because larger leaves load their taps and the larger gates (``ICGx5p33DC`` and up) are slower than ``ICGx5``.

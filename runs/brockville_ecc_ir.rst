@@ -116,7 +116,24 @@ V4      V1, and a second M7 strap of each rail 2 um from the first,  1.56 / 1.79
         over the partitions only
 ======= ============================================================ =============== =============== ==========
 
-V4 lays its M7 straps in one instance grid per partition, offset from the instance's edge to fall on the die's 8 um pattern. Such a grid takes the instance's pins over from the core grid, so it must repeat the core's M7 straps as well: with the second set alone, the core's straps over a partition lost their vias to its pins. V2 and V4 pass the check at placement, V4 by 0.1 mV on ``VSS``. Neither reached the end of the flow in a usable state. Built on from placement (runs t24 for V2 and t25 for V4, with t26 for V1 and t27 for V5 below), both brought the registers behind ``clkstruct_0_rep1`` about 300 ps late at FF after global routing (``gen_channel[3].gen_east[1].east[0]`` at 712 and 706 ps, against 408 ps in r1). In t25 the clock structure's root net, from the channel between ``u_channel1`` and ``u_channel2`` to the strips, has its global route guides on M4 (257 um) and M5 (226 um) and none on M6 (r1: 106, 196 and 138 um), and the wire into ``clkstruct_0_rep1`` alone takes about 300 ps. The hold repair after global routing then met about 4,790 violations (r1: 363) and inserted 4,766 buffers in t24, which was stopped there, and 9,307 in t25, whose detailed route left 2 violations. The grids differ from r1 only on M7, M8 and M9, none of which the root net's route used in r1, A third build on V1 (the finer M8/M9 alone), taken through the top's global route, routes the root net as r1 does (guides of 106, 196 and 138 um on M4, M5 and M6; 56 ps into ``clkstruct_0_rep1``), so the extra M7 straps of V2 and V4 are what turn the root net away from M6. In r1 that net's M6 run lies in band 2 over ``u_channel1`` (y = 122.55 to 123.12 um, x = 188.1 to 326.0), where no net of r1 has an M7 guide and which the extra straps cross. A fifth grid, V5, is V4 with its second M7 straps and their M7 to M8 vias cut out of the bands (1,106 shapes removed after pdngen, run t27). It reads 1.58% / 1.80% at the partitions' pins at placement, at the bar on ``VSS``, and its root net still has no M6 guide (249 um on M4, 225 um on M5, 316 ps into ``clkstruct_0_rep1``). So the extra straps turn the route away even where they leave the bands free, and how they do it was not found. Routing the clock structure's nets before the signals, or holding them to their r1 layers, is the next trial. The grid change stays out of the flow until the clock routes as it did with them.
+V4 lays its M7 straps in one instance grid per partition, offset from the instance's edge to fall on the die's 8 um pattern. Such a grid takes the instance's pins over from the core grid, so it must repeat the core's M7 straps as well: with the second set alone, the core's straps over a partition lost their vias to its pins. V2 and V4 pass the check at placement, V4 by 0.1 mV on ``VSS``. Neither reached the end of the flow in a usable state. Built on from placement (runs t24 for V2 and t25 for V4, with t26 for V1 and t27 for V5 below), both brought the registers behind ``clkstruct_0_rep1`` about 300 ps late at FF after global routing (``gen_channel[3].gen_east[1].east[0]`` at 712 and 706 ps, against 408 ps in r1). In t25 the clock structure's root net, from the channel between ``u_channel1`` and ``u_channel2`` to the strips, has its global route guides on M4 (257 um) and M5 (226 um) and none on M6 (r1: 106, 196 and 138 um), and the wire into ``clkstruct_0_rep1`` alone takes about 300 ps. The hold repair after global routing then met about 4,790 violations (r1: 363) and inserted 4,766 buffers in t24, which was stopped there, and 9,307 in t25, whose detailed route left 2 violations. The grids differ from r1 only on M7, M8 and M9, none of which the root net's route used in r1, A third build on V1 (the finer M8/M9 alone), taken through the top's global route, routes the root net as r1 does (guides of 106, 196 and 138 um on M4, M5 and M6; 56 ps into ``clkstruct_0_rep1``), so the extra M7 straps of V2 and V4 are what turn the root net away from M6. In r1 that net's M6 run lies in band 2 over ``u_channel1`` (y = 122.55 to 123.12 um, x = 188.1 to 326.0), where no net of r1 has an M7 guide and which the extra straps cross. A fifth grid, V5, is V4 with its second M7 straps and their M7 to M8 vias cut out of the bands (1,106 shapes removed after pdngen, run t27). It reads 1.58% / 1.80% at the partitions' pins at placement, at the bar on ``VSS``, and its root net still has no M6 guide (249 um on M4, 225 um on M5, 316 ps into ``clkstruct_0_rep1``). So the extra straps turn the route away even where they leave the bands free, and how they do it was not found at the time.
+
+The cause lies in the root net, not in the grid. In r1 the root driver at (327, 86) in the channel between ``u_channel1`` and ``u_channel2`` drives three loads: the repeaters toward the south half at (279.9, 15.8), toward the north half at (279.9, 153.2), and the test-mode feed toward the AXI mux at (188.6, 84.4). The router's rectilinear Steiner tree for these four pins has its branch point at (279.9, 86), over ``u_channel1``, where M5 is closed by the partition and M7 by the top's own obstruction, so the maze search has to find a detour, and which detour it finds depends on the costs of the whole die. In r1 it took band 2 on M6, in t27 the north strip and the channel west of ``u_channel1`` (guides down x = 189.8 um from the north strip to the south strip). Channel 2's M5 capacity was not the cause: at y = 50 um it carries at most 6 guides per 0.57 um column in both runs.
+
+The clock structure now gives a net whose pins lie on both sides of a partition one driver per load, each a copy of the driver on the same input, so every such branch is a two-pin net with an L-shaped route along the strips and channels. The tree is split this way as soon as it stands, before the taps are balanced and the partitions are fed, and once more at the end for the branches added later. In t28 (grid V5 with the split) every structure net routes within 18% of its half-perimeter (the root net 155 um of guides for 140 um, on M6), the hold repair after global routing met 624 violations (r1: 363), and the worst of them were scan hops between registers in the west region, as in r1 (-37.7 ps against -28.8 ps).
+
+With the clock settled, the M7 straps over the partitions could go further. Outside the bands M7 carries no signal there, so V6 gives each rail four straps 1 um apart in every 8 um over a partition, cut at the bands like V5:
+
+======= ============================================================ =============== =============== ==========
+grid    change against the present one                               pins (%)        top cells (%)   M7 usage
+======= ============================================================ =============== =============== ==========
+V5      V4 with the second M7 straps cut out of the bands            1.58 / 1.80     --              --
+V6      V1, and three more M7 straps of each rail 1 um apart over    1.40 / 1.59     0.96 / 0.90     --
+        the partitions only, cut out of the bands
+V7      V6 with M9 at 2 um every 6 um a rail, like M8                1.47 / 1.61     1.04 / 0.93     --
+======= ============================================================ =============== =============== ==========
+
+V1 to V6 widened M9 to 3 um. The LEF gives M9 no maximum width, but the deck's rule M9.W.5 states 2 um, as M8.W.5 does for M8, and its check (two shrinks of 1 um each) would only flag a shape over 4 um wide, so a 3 um strap passes the deck while breaking the rule that it states. V7 keeps M9 at 2 um and gives each rail a strap every 6 um instead, which costs 0.07 and 0.02 points. V7 is the flow's grid from commit 01abf79, built in release run r2 with new feed points (``make bumps``: two or three straps under each pad).
 
 
 Abstract

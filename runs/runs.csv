@@ -64,3 +64,4 @@ t24,ae408bd,brockville_ecc,grt,,,,0,,,grid V2 (M8 every 6 um; M9 3 um wide; M7 e
 t25,ae408bd,brockville_ecc,route,,,,0,2,,grid V4 (V2's M8 and M9; second M7 strap of each rail over the partitions only): ir-spread at placement 1.56%/1.79%; the same late clock branch (root net without M6 in its global route); 9307 hold buffers; 2 router violations; not committed
 t26,ae408bd,brockville_ecc,grt,,,,0,,,grid V1 (V2's M8 and M9 without the extra M7 straps) through global route only: the clock root net keeps its M6 guides as in r1 (56 ps into clkstruct_0_rep1); ir-spread at placement 1.94%/2.10%; not committed
 t27,ae408bd,brockville_ecc,grt,,,,0,,,grid V5 (V4 with its second M7 straps cut out of the bands after pdngen) through global route only: ir-spread at placement 1.58%/1.80%; clock root net still without M6 (316 ps into clkstruct_0_rep1); not committed
+t28,5ca4227,brockville_ecc,grt,,,,0,,,grid V5 with the clock structure's nets across a partition split one driver per load (trial change): every structure net routes within 18% of its half-perimeter and the root net keeps M6 (155 um of guides for 140 um); 624 hold violations after global route (r1: 363); not committed as built

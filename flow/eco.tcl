@@ -371,6 +371,7 @@ proc route_detail {stage} {
   global out eco_route_iterations
   set arguments [list -output_drc $out/reports/${stage}_drc.rpt -output_maze $out/logs/${stage}_maze.log \
     -droute_end_iter $eco_route_iterations -verbose 1]
+  set rerouted 0
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     # The error names no pin: the router's log lines do
     utl::teeStringBegin
@@ -379,15 +380,17 @@ proc route_detail {stage} {
     if {!$failed} {
       set violations [drt::detailed_route_num_drvs]
       set names [marked_nets $out/reports/${stage}_drc.rpt]
-      if {!$violations || ![llength $names] || $attempt == 3} {
+      if {!$violations || ![llength $names] || $rerouted || $attempt == 3} {
         return $violations
       }
       # A marker that the router's own rounds left stands on a wire that it
       # keeps repairing in place: the nets named by the markers lose their
-      # wires and are routed again from their guides. One M2 spacing marker
-      # stayed against u_channel0's edge after 24 rounds (build t29).
+      # wires and are routed again from their guides, once. The M2 spacing
+      # marker against u_channel0's edge (build t29) came back on the same
+      # net after that, so a second try would only cost another route.
       puts "detailed route left $violations markers: [llength $names] nets routed again: [join $names]"
       destroy_wires $names
+      set rerouted 1
       continue
     }
     set names [blocked_nets [join [lsearch -all -inline [split $log \n] *DRT-1231*] \n]]

@@ -65,3 +65,5 @@ t25,ae408bd,brockville_ecc,route,,,,0,2,,grid V4 (V2's M8 and M9; second M7 stra
 t26,ae408bd,brockville_ecc,grt,,,,0,,,grid V1 (V2's M8 and M9 without the extra M7 straps) through global route only: the clock root net keeps its M6 guides as in r1 (56 ps into clkstruct_0_rep1); ir-spread at placement 1.94%/2.10%; not committed
 t27,ae408bd,brockville_ecc,grt,,,,0,,,grid V5 (V4 with its second M7 straps cut out of the bands after pdngen) through global route only: ir-spread at placement 1.58%/1.80%; clock root net still without M6 (316 ps into clkstruct_0_rep1); not committed
 t28,5ca4227,brockville_ecc,grt,,,,0,,,grid V5 with the clock structure's nets across a partition split one driver per load (trial change): every structure net routes within 18% of its half-perimeter and the root net keeps M6 (155 um of guides for 140 um); 624 hold violations after global route (r1: 363); not committed as built
+t29,901b074,brockville_ecc,grt,20.1,0,8.1,0,,,grid V6 (M9 3 um; later held to 2 um) with the clock changes of 09c9f65 to 901b074: regions within 4 ps at the tree; 3835 + 1259 hold buffers at the tree and global route; setup +20.1 ps at SS after global route
+t29,901b074,brockville_ecc,eco,9.4,0,-0.7,0,1,,ECO first round on sign-off's extraction: clock pass resized 26 drivers (taps from -21.8/+21.7 to -12.2/+23.4 ps about clk's mean); setup -80.9 to +9.4 ps at SS; hold at FF -11.5 to -0.7 ps (four scan hops); 1 router marker (M2 spacing at u_channel0's edge); the second round stopped on DRT-1231 and then marked 104 clock-structure nets, so it was not kept

@@ -129,9 +129,9 @@ A core reset sends the release pointers back to tag 0, and the controllers must 
 Power
 -----
 
-The block has no supply pins. It is fed from the chip's bump array through its own M9 straps: 2 um wide, ``VSS`` at x = 3.08 + 6k and ``VDD`` at x = 6.08 + 6k, over the whole height. The bumps must lie at 50 um pitch in a ``VDD`` and ``VSS`` checkerboard centred on the block, 13 columns and 4 rows with the first pad centred at (10.176, 9.240) um from its lower-left corner and ``VDD`` where column plus row is odd. Each pad is taken as 16 um square and covers two or three M9 straps of its own net, and the IR results hold only for pads of at least this size. This pad size is the specification's assumption. ``brockville_ecc_grid.json`` lists every pad with its net.
+The block has no supply pins. It is fed from the chip's bump array through its own M9 straps: 2 um wide, ``VSS`` at x = 3.08 + 8k and ``VDD`` at x = 7.08 + 8k, over the whole height. The bumps must lie at 50 um pitch in a ``VDD`` and ``VSS`` checkerboard centred on the block, 13 columns and 4 rows with the first pad centred at (10.176, 9.240) um from its lower-left corner and ``VDD`` where column plus row is odd. Each pad is taken as 16 um square and covers two M9 straps of its own net, and the IR results hold only for pads of at least this size. This pad size is the specification's assumption. ``brockville_ecc_grid.json`` lists every pad with its net.
 
-Each partition's supply pins are its 18 ``VDD`` and 18 ``VSS`` straps on M6, 0.288 um wide at 5.4 um per net, outside the bands. The top's M7 straps, 0.544 um wide, four of each net in every 8 um over a partition, drop onto every one of them. :doc:`power_grid` gives every layer and the IR figures.
+Each partition's supply pins are its 18 ``VDD`` and 18 ``VSS`` straps on M6, 0.288 um wide at 5.4 um per net, outside the bands. The top's M7 straps, 0.544 um wide every 8 um per net, drop onto every one of them. :doc:`power_grid` gives every layer and the IR figures.
 
 Test access
 -----------

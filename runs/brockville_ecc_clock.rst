@@ -117,7 +117,7 @@ hold in the scan modes, before the ECO -119.4 ps          -20.6 ps (SS), -43.3 p
 The port register ``u_error_log.write_pointer[1]`` is still the latest of the 4,573, now 41.7 ps after the mean at SS, within the bar. The scan modes' remaining hold misses were mended by the ECO's scan passes with 30 cells. The west region's gate clones still hang on one tap of 58 loads, so its registers are the latest of the top.
 
 Builds t28 and t29: nets across a partition, split taps, balance on the extraction
----------------------------------------------------------------------------------
+----------------------------------------------------------------------------------
 
 The finer grid of the IR work (:doc:`brockville_ecc_ir`) made the root net of the structure lose its M6 route and come 300 ps late. The cause was the root driver's three loads on both sides of ``u_channel1``: the global router's Steiner point fell over the partition, where the top may not use M5 or M7, and its detour depended on the costs of the whole die. Four changes went into ``flow/brockville_ecc/cts.tcl`` (commits 09c9f65, caf1228 and 901b074):
 
@@ -138,3 +138,5 @@ hold buffers     5,086 + 359             3,835 + 1,259
 ================ ======================= =======================
 
 The ECO stage now begins with a pass that steps the taps and the partitions' pin drivers through the tap sizes on sign-off's extraction, toward each domain's mean before the pass. In t29 it took the taps' means from -21.8 to +21.7 ps about clk's mean to -12.2 to +23.4 ps, resizing 26 drivers. The late end is ``u_channel0``'s pin driver at ``BUFx24``, the largest size, and a south tap also at ``BUFx24``. A first version that also stepped leaf buffers and gate clones ran away (the late groups went from +61 to +131 ps in three rounds on r1's data), because larger leaves load their taps and the larger gates (``ICGx5p33DC`` and up) are slower than ``ICGx5``.
+
+On r2's layout after the ECO's first round (sign-off run r2a) the top's own port registers lie within 23.2 ps of their mean at SS (25.4 at TT, 26.6 at FF), against 41.7, 43.3 and 45.9 ps in r1, and the clock-pin slew is 39.4 ps at TT. Across the hierarchy it went the other way: the own check reads 59.4 ps at SS and 50.9 at TT (47.2 at FF passes), against 53.0, 53.2 and 55.4 in r1, at ``u_channel0/out_lane1_data[88]``. ``u_channel0``'s pin driver was trimmed to +2 ps of the top's mean on the placement estimate, came +18.9 ps on the extraction, and was still +23.4 ps at ``BUFx24``, the largest size, after the ECO's clock pass. Its branch takes a 60 um detour from ``clkstruct_root_rep1`` that routes longer than the estimate, and the partition's own registers spread about 35 ps each way about their mean, so the late partition alone takes the flat check over its bar. The next step is to let the ECO's clock pass shorten a partition's detour, or feed it from an earlier node, when its pin driver is at the largest size; that has not been tried.

@@ -135,6 +135,18 @@ V7      V6 with M9 at 2 um every 6 um a rail, like M8                1.47 / 1.61
 
 V1 to V6 widened M9 to 3 um. The LEF gives M9 no maximum width, but the deck's rule M9.W.5 states 2 um, as M8.W.5 does for M8, and its check (two shrinks of 1 um each) would only flag a shape over 4 um wide, so a 3 um strap passes the deck while breaking the rule that it states. V7 keeps M9 at 2 um and gives each rail a strap every 6 um instead, which costs 0.07 and 0.02 points. V7 is the flow's grid from commit 01abf79, built in release run r2 with new feed points (``make bumps``: two or three straps under each pad).
 
+On r2's layout after the ECO's first round (sign-off run r2a), with that run's own power, the stand-in passes and sign-off's own model reads less than before:
+
+=================================== ================ ================ ================ ================
+analysis                            VDD r1           VSS r1           VDD r2a          VSS r2a
+=================================== ================ ================ ================ ================
+sign-off, one node a partition      5.04%            4.65%            3.45%            3.09%
+``ir-spread``, partitions' pins     2.71%            2.88%            1.48%            1.61%
+``ir-spread``, the top's own cells  1.73%            1.66%            1.08%            1.20%
+=================================== ================ ================ ================ ================
+
+At 1.25 times the current the pins read 1.85% and 2.01%, and with the partition's own 0.64% and 0.63% added 2.49% and 2.64%, under the specification's 3%. Sign-off's model still draws each partition's whole current at one node in its middle band, so ``brockville_ecc:ir`` stays open on its ``tool:`` row, and the stand-in now passes.
+
 
 Abstract
 --------
@@ -155,6 +167,10 @@ ir-spread VDD, centred array            19.0 (2.71%)     23.8 (3.39%)
 ir-spread VSS                           20.1 (2.87%)     25.1 (3.59%)
 b18 VDD (partition)                     3.56 (0.51%)     4.45 (0.64%)
 b18 VSS                                 3.51 (0.50%)     4.39 (0.63%)
+r2a VDD, one node a partition           24.16 (3.45%)    30.20 (4.31%)
+r2a VSS                                 21.61 (3.09%)    27.01 (3.86%)
+r2a ir-spread VDD, grid V7              10.35 (1.48%)    12.93 (1.85%)
+r2a ir-spread VSS                       11.29 (1.61%)    14.11 (2.02%)
 ======================================= ================ ================
 
 .. image:: brockville_ecc_ir_VDD_t16.png
@@ -165,6 +181,14 @@ b18 VSS                                 3.51 (0.50%)     4.39 (0.63%)
 
 .. image:: brockville_ecc_ir_VSS_spread.png
 
+.. image:: brockville_ecc_ir_VDD_r2a.png
+
+.. image:: brockville_ecc_ir_VSS_r2a.png
+
+.. image:: brockville_ecc_ir_VDD_spread_r2a.png
+
+.. image:: brockville_ecc_ir_VSS_spread_r2a.png
+
 .. image:: ecc_channel_ir_VDD_b18.png
 
 .. image:: ecc_channel_ir_VSS_b18.png
@@ -172,7 +196,7 @@ b18 VSS                                 3.51 (0.50%)     4.39 (0.63%)
 Not run and weaknesses
 ----------------------
 
-* The top has not been rebuilt or signed off whole with the new bump array. The bumps file depends only on the grid of ``4_pdn``, which did not change, so t13 stands for it, but runs i1 and ``ir-spread`` reuse t16's power rather than a new power run.
+* The grid comparisons V0 to V7 were made at placement with the power of an earlier run (without the cells added after placement). Only V7 was built whole and signed off (r2a).
 * The partition's shares come from its own run, in which its pins are held at the ideal supply. Under the top's uneven pin voltage the partition would share its current a little differently, which the check leaves out.
 * ``ir-spread`` judges the top's grid up to the partitions' M6 pins. The partition's own 0.51% comes on top, as the plan's split of the budget intends.
 * The feed points are squares of 0.2 um on M9, and each rail is solved with ideal sources there, as in sign-off.

@@ -67,3 +67,6 @@ t27,ae408bd,brockville_ecc,grt,,,,0,,,grid V5 (V4 with its second M7 straps cut 
 t28,5ca4227,brockville_ecc,grt,,,,0,,,grid V5 with the clock structure's nets across a partition split one driver per load (trial change): every structure net routes within 18% of its half-perimeter and the root net keeps M6 (155 um of guides for 140 um); 624 hold violations after global route (r1: 363); not committed as built
 t29,901b074,brockville_ecc,grt,20.1,0,8.1,0,,,grid V6 (M9 3 um; later held to 2 um) with the clock changes of 09c9f65 to 901b074: regions within 4 ps at the tree; 3835 + 1259 hold buffers at the tree and global route; setup +20.1 ps at SS after global route
 t29,901b074,brockville_ecc,eco,9.4,0,-0.7,0,1,,ECO first round on sign-off's extraction: clock pass resized 26 drivers (taps from -21.8/+21.7 to -12.2/+23.4 ps about clk's mean); setup -80.9 to +9.4 ps at SS; hold at FF -11.5 to -0.7 ps (four scan hops); 1 router marker (M2 spacing at u_channel0's edge); the second round stopped on DRT-1231 and then marked 104 clock-structure nets, so it was not kept
+r2,901b074,ecc_channel,signoff,30.4,0,2.1,0,0,,rebuild from an empty build/ in a fresh clone with 7 threads; 8_final and 9_eco byte for byte those of r1; RTL to views 4419 s; SIGNOFF PASS (29 checks) in 1255 s at lower priority beside the top
+r2,29ebd67,brockville_ecc,eco,,,,0,4,,grid V7 and the clock and ECO changes: 3835 + 1259 hold buffers in the flow; 0 router violations after the flow's route (2124 s); ECO first round: clock pass 26 drivers resized, 148 cells added; its detailed route left one M2 marker on _03486_ at u_channel0's west edge and three new routes of that net made it 4
+r2a,7edc0be,brockville_ecc,signoff,4.2,0,-0.66,0,1,,sign-off on r2's first ECO round in a worktree of its own, 2630 s on 8 threads: SIGNOFF FAIL (27 passed; slack: hold -0.66 ps at FF on five scan hops; routing: 1 M2 marker; ir open on its tool row at 3.45%/3.09%); port skew 23.2/25.4/26.6 ps; clock slew 39.4 ps; record passes; own checks: ir-spread passes (1.48%/1.61% pins, 1.08%/1.20% cells), flat timing and flat port skew fail (59.4 ps SS)

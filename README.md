@@ -8,7 +8,9 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-Release 1.0 is run r1: one `make signoff` at commit d60e2cd on a clean checkout with an empty `build/`, followed by `make handoff` ([doc/release.rst](doc/release.rst), [runs/release_r1.rst](runs/release_r1.rst)). The design is **not signed off**: the partition is, the top is not. Both levels are routed to GDS at full size and repaired by the ECO stage on sign-off's own extraction, and `signoff` ran on each in every mode and corner. The partition ends **SIGNOFF PASS**, also under `signoff run --release`. The top ends SIGNOFF OPEN: 29 checks pass, among them setup and hold in every mode and corner, port-register skew, clock-pin slew, slew, DRC, LVS and routing, and only the IR drop is open. Sign-off draws each partition's whole current at one node that none of its supply pins reaches (a `tool:` row), and the project's own check that stands in, with each partition's current at its pins, also misses the top's 1.8% at those pins ([runs/brockville_ecc_ir.rst](runs/brockville_ecc_ir.rst)). Of the project's own checks, flat timing misses by 0.4 ps on one scan input and flat port-register skew by 3 to 5 ps. Every miss stands in `signoff/pending` with its figure. The release goes out from r1's databases as the best routed ones, with these items open. r1 reproduced the earlier builds b20 and t21 after their ECO byte for byte, so its figures equal those of their sign-off runs b22 and t23. Each figure below names its run (see `runs/runs.csv`) and commit.
+Release 1.0 is run r1: one `make signoff` at commit d60e2cd on a clean checkout with an empty `build/`, followed by `make handoff` ([doc/release.rst](doc/release.rst), [runs/release_r1.rst](runs/release_r1.rst)). The design is **not signed off**: the partition is, the top is not. In r1 the partition ends **SIGNOFF PASS**, also under `signoff run --release`, and the top SIGNOFF OPEN with only the IR drop open on its `tool:` row.
+
+Since release 1.0 the top's grid, clock structure and ECO stage have changed, and run r2 rebuilt both levels with them from an empty `build/` ([runs/release_r2.rst](runs/release_r2.rst)). r2 is not a clean run at one commit, because the flow changed four times while it ran, each time ahead of the stages that the change touched. Its partition is byte for byte r1's and again ends SIGNOFF PASS. Its top, signed off after the ECO's first round (sign-off run r2a), ends **SIGNOFF FAIL**: 27 checks pass, among them port-register skew at 23.2/25.4/26.6 ps (41.7/43.3/45.9 in r1), DRC and LVS with the new grid, and the record; hold misses by 0.66 ps on five scan hops at FF, one M2 spacing marker stands at `u_channel0`'s west edge, and the IR drop stays open on its `tool:` row at 3.45%/3.09% (5.04%/4.65% in r1). The ECO's second round, which repairs the hold misses, was still running when this was written. The new grid brings the own check that stands in for the IR drop under its bar (below). Every miss stands in `signoff/pending` with its figure. Each figure below names its run (see `runs/runs.csv`) and commit.
 
 ### RTL freeze
 
@@ -29,25 +31,25 @@ The RTL was frozen at commit b8f2007 (the files under `rtl/` and `macros/`). Sin
 | mutants: 85% of 30 and 70% of 20 in control | partition 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 (4 survivors, see doc/verification.rst) | r1 |
 | coverage: 90% of lines and branches, in CI | top 99.5% of lines and 99.4% of branches; partition 100% and 100% | same run |
 | cells per partition: estimate 26,000, corrected plan 33,900 at synthesis | 33,899 after synthesis, 40,239 placed | r1 |
-| the top's own cells: estimate 15,000, corrected plan 33,900 at synthesis | 34,151 after synthesis, 47,203 placed, of them 5,445 hold buffers from the flow and 30 from the ECO (about 17,500 in t16) | r1 |
+| the top's own cells: estimate 15,000, corrected plan 33,900 at synthesis | 34,151 after synthesis; 46,961 placed in r2a, of them 5,094 hold buffers from the flow and 148 cells from the ECO's first round (r1: 47,203 with 5,445 and 30; about 17,500 in t16) | r2a at 7edc0be; r1 |
 | all levels: estimate 119,000 | 169,529 at synthesis | r1 |
-| setup at SS, whole sign-off (bar 0) | partition +30.4 ps; top +9.6 ps | r1 at d60e2cd |
-| hold, whole sign-off, every mode (bar 0) | partition +2.1 ps at FF; top +1.5 ps at FF and +26.2 ps at SS in every mode | r1 at d60e2cd |
-| port-register skew within 5% of the period at every corner | partition passes; top 41.7 ps (SS), 43.3 (TT), 45.9 (FF) | r1 |
-| clock-pin slew at TT at most 60 ps | partition 35.6 ps; top 41.3 ps | r1 |
-| slew, capacitance, fanout, port buffers | partition passes; top passes, worst slew 0.317 ns at SS on a tied output's driver that the ECO upsized (0.493 ns before it) | r1 |
-| SLVT at most 28% of cells | partition 0.25%, top 1.39% | own checks of r1, d60e2cd |
+| setup at SS, whole sign-off (bar 0) | partition +30.4 ps; top +4.2 ps (r1: +9.6 ps) | partition r1 and r2; top r2a at 7edc0be |
+| hold, whole sign-off, every mode (bar 0) | partition +2.1 ps at FF; top not met after the ECO's first round, -0.66 ps at FF on five scan hops (r1: +1.5 ps) | partition r1 and r2; top r2a |
+| port-register skew within 5% of the period at every corner | partition passes; top 23.2 ps (SS), 25.4 (TT), 26.6 (FF) (r1: 41.7, 43.3, 45.9) | partition r1; top r2a |
+| clock-pin slew at TT at most 60 ps | partition 35.6 ps; top 39.4 ps (r1: 41.3) | partition r1; top r2a |
+| slew, capacitance, fanout, port buffers | partition passes; top passes, worst slew 0.317 ns at SS | partition r1; top r2a |
+| SLVT at most 28% of cells | partition 0.25%, top 0.95% | own checks of r2a |
 | partition utilization 48% | 47.60% final (cells, taps and macros over the core) | same run |
 | channels at the top at most 12 um | 11.664 um | same run |
-| global route without overflow; detailed route clean | partition 0 overflow, 0 router violations; top 0 overflow, 0 violations | r1 |
-| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.51% VDD and 0.50% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 5.04% VDD and 4.65% VSS in sign-off's one-node model; with each partition's current at its supply pins (own check `ir-spread`) the partitions' pins read up to 2.71% and 2.88%, and the top's own cells pass at 1.73% and 1.66% | r1, its own checks; runs/brockville_ecc_ir.rst |
-| the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top not met: 6.30%/5.81% in sign-off's model, 3.39%/3.60% by the own check with the partitions' current at their pins | r1; maps at 1.25 times in runs/release_r1.rst |
-| DRC and LVS | no marker outside the stock blocks' rules, LVS passes, at both levels | r1 |
-| scan shift through every chain, memory BIST, four-state check, on the final netlists | pass at both levels (40 top chains, 8 per partition) | own checks of r1 |
-| flat timing across the hierarchy, every mode at SS and FF | setup met (+12.0 ps in `func` at SS); hold met in every mode and corner but `scan_shift` at FF, -0.4 ps on `scan_in[34]` (was -114.5 ps in t19) | same run |
-| port-register skew where the hierarchy hides it (5% of the period) | 53.0 ps (SS), 53.2 (TT), 55.4 (FF) at one log pipeline register of channel 0, of 14,035 (79.8 ps in t19) | same run |
-| no input port on a clock-gate enable (own check) | passes at both levels | same run |
-| whole sign-off | partition SIGNOFF PASS; top SIGNOFF OPEN, 29 checks passed and the IR drop open on its `tool:` row; not signed off | r1 at d60e2cd |
+| global route without overflow; detailed route clean | partition 0 overflow, 0 router violations; top 0 overflow and 0 violations after the flow's route, but one M2 spacing marker after the ECO's first round at `u_channel0`'s west edge (r1: 0) | partition r1; top r2a |
+| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.51% VDD and 0.50% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 3.45% VDD and 3.09% VSS in sign-off's one-node model (r1: 5.04% and 4.65%); with each partition's current at its supply pins (own check `ir-spread`, which stands in) the partitions' pins pass at 1.48% and 1.61% and the top's own cells at 1.08% and 1.20% (r1: 2.71% and 2.88%, failed) | partition r1; top r2a and its own checks; runs/brockville_ecc_ir.rst |
+| the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top 4.31%/3.86% in sign-off's one-node model, and 1.85%/2.01% at the partitions' pins by the own check, to which the partition's own 0.64%/0.63% adds (2.49%/2.64% against 3%) | partition r1; top r2a; maps at 1.25 times in runs/release_r1.rst (r1) |
+| DRC and LVS | no marker outside the stock blocks' rules, LVS passes, at both levels | partition r1 and r2; top r2a |
+| scan shift through every chain, memory BIST, four-state check, on the final netlists | pass at both levels (40 top chains, 8 per partition) | own checks of r1 and of r2a |
+| flat timing across the hierarchy, every mode at SS and FF | not met on r2a: setup -3.0 ps in `func` at SS, hold -2.0 ps at FF in `func` and `scan_capture` and -6.0 ps in `scan_shift`, because `u_channel0`'s clock pin comes about 20 ps late on the routed clock (r1: setup met, hold -0.4 ps in `scan_shift` at FF) | own checks of r2a; r1 |
+| port-register skew where the hierarchy hides it (5% of the period) | not met on r2a: 59.4 ps (SS) and 50.9 (TT) at a register of `u_channel0`, 47.2 (FF) passes, of 14,035 (r1: 53.0, 53.2, 55.4; t19: 79.8) | own checks of r2a; r1 |
+| no input port on a clock-gate enable (own check) | passes at both levels | own checks of r2a |
+| whole sign-off | partition SIGNOFF PASS (r1 and r2); top SIGNOFF FAIL after the ECO's first round, 27 checks passed, hold and routing failed, IR open on its `tool:` row (r1: SIGNOFF OPEN with only the IR drop open); not signed off | r1 at d60e2cd; r2, r2a at 7edc0be |
 
 The IR figures rest on typical-only memory models and are estimates. The locked power configuration adds 3 mW to each completion macro on top of the memory model's own 5.6 mW, so sign-off draws each macro at 8.6 mW against the specification's 3 mW and each partition at 94.8 mW against the plan's 60 mW; the top's drop is overstated by about the same share. This is listed in `signoff/pending`.
 

@@ -84,4 +84,4 @@ Not run
 After release 1.0
 -----------------
 
-The top's grid, clock structure and ECO stage have changed since, and run r2 rebuilt both levels with the changes (:doc:`../runs/release_r2`). The finer mesh with four M7 straps a rail over the partitions brings the own IR check under its bar (1.48% and 1.61% at the partitions' pins), the clock structure's nets across a partition now route as two-pin nets, and the top's port-register skew falls to 23.2 ps at SS. The top is still not signed off: after the ECO's first round it misses hold by 0.66 ps on five scan hops, one router marker stands at ``u_channel0``'s edge, and across the hierarchy ``u_channel0``'s late clock pin fails flat timing and flat port-register skew. No views have been handed over from r2, so release 1.0 stays the hand-off.
+The top's grid, clock structure and ECO stage have changed since, and run r2 rebuilt both levels with the changes (:doc:`../runs/release_r2`). The finer mesh with four M7 straps a rail over the partitions brings the own IR check under its bar (1.48% and 1.61% at the partitions' pins), the clock structure's nets across a partition now route as two-pin nets, and the top's port-register skew falls to 23.2 ps at SS. The top is still not signed off: after the ECO's first round it misses hold by 0.66 ps on five scan hops, and the second round mends that but misses setup by 4.1 ps on egress registers; one router marker stands at ``u_channel0``'s edge, and across the hierarchy ``u_channel0``'s late clock pin fails flat timing and flat port-register skew. No views have been handed over from r2, so release 1.0 stays the hand-off.

@@ -79,3 +79,20 @@ IR drop, partitions' current at pins partition pins 1.48% VDD and 1.61% VSS, the
 ==================================== =============================================================================================================== ======
 
 The flat misses come from ``u_channel0``, whose clock pin arrives about 20 ps after the top's mean on the routed clock (:doc:`brockville_ecc_clock`).
+
+The ECO's second round
+----------------------
+
+The second round repaired hold at FF on the extraction of the first round (60 buffers in the scan modes, 3 in ``func``) and routed 126 nets. Its detailed route first stopped on DRT-1231 (no pin access) on net ``_03229_``, as in t29; after that net's wires were taken up, the next run left 118 markers, 104 of them M2 spacing between supply rails and clock-structure nets, which carry the double-spacing rule. Commit 29ebd67 leaves the nets with that rule as they are, and the 25 other marked nets were routed again once, which left the count at 118. Against the first round, the summary of the whole stage (``reports/9_eco_summary.txt``, each figure on sign-off's extraction) reads:
+
+==================================== ============ ============== ==============
+figure (top)                         before ECO   after round 1  after round 2
+==================================== ============ ============== ==============
+setup WNS at SS                      -86.5 ps     +4.2 ps        -4.1 ps
+hold WNS at FF, every mode           -25.2 ps     -0.66 ps       +1.8 ps
+slew violations at SS                14           0              0
+cells                                46,813       46,961         47,024
+router markers                       0            1 (r2a)        118
+==================================== ============ ============== ==============
+
+The round traded the hold misses for setup misses: 21 egress data registers of channel 2 (``egr_ch2_lane1_data[146]`` at -4.1 ps) miss setup at SS from ``egr_ch2_ready``. Its hold passes load only the fast corner, and in the scan modes the test inputs carry the 5 ps lower minimum delay that flat timing asked for, so they put buffers on ``egr_chN_ready`` paths that are the top's setup-critical ones in ``func`` at SS. The first round has a setup pass after its scan passes, which mends this; the second has none. A setup pass at SS at the end of the second round, or hold repair with both corners loaded, is the next step.

@@ -96,3 +96,22 @@ router markers                       0            1 (r2a)        118
 ==================================== ============ ============== ==============
 
 The round traded the hold misses for setup misses: 21 egress data registers of channel 2 (``egr_ch2_lane1_data[146]`` at -4.1 ps) miss setup at SS from ``egr_ch2_ready``. Its hold passes load only the fast corner, and in the scan modes the test inputs carry the 5 ps lower minimum delay that flat timing asked for, so they put buffers on ``egr_chN_ready`` paths that are the top's setup-critical ones in ``func`` at SS. The first round has a setup pass after its scan passes, which mends this; the second has none. A setup pass at SS at the end of the second round, or hold repair with both corners loaded, is the next step.
+
+Sign-off after the second round
+-------------------------------
+
+The top's whole sign-off on r2's final layout, with ``--record`` because the change moved the recorded figures (2,420 s on 8 threads):
+
+.. code-block:: none
+
+   FAIL  slack        53 of 54 items passed
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 3.4514 % (at most 1.8), 24.2 mV at u_channel3 (549.072, 83.704) [open: tool: ...]
+         fail drop/VSS: 3.0864 % (at most 1.8), 21.6 mV at u_channel0 (112.32, 83.32) [open: tool: ...]
+   PASS  clocks       18 of 18 items passed
+   FAIL  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/M2: 1 ... _03486_ and inst:u_channel0 at 45.353 26.955 um
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL brockville_ecc (not signed off): 26 passed; failed: routing, slack; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup misses by 4.1 ps at SS, hold is met at +1.8 ps, port-register skew is 23.6, 25.7 and 26.9 ps, and the clock-pin slew 39.4 ps at TT. Of the router's 118 markers sign-off counts one, the M2 marker on ``_03486_``: it holds the double-spacing nets to the LEF's spacing, under which the 104 markers beside the clock structure are none. ``runs/signoff.csv`` holds this run's figures.

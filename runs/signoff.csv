@@ -1,19 +1,19 @@
 name,figure,value
 brockville_ecc,bench_egress_gbps,256
 brockville_ecc,bench_latency_cycles,12
-brockville_ecc,cell_area_um2,7553.01
+brockville_ecc,cell_area_um2,7531.44
 brockville_ecc,core_area_um2,102818
 brockville_ecc,die_area_um2,104517
 brockville_ecc,excepted_endpoints,8
 brockville_ecc,exceptions,10
-brockville_ecc,hold_slack_ns,0.001534
+brockville_ecc,hold_slack_ns,0.001793
 brockville_ecc,max_delays_ns,1
 brockville_ecc,period_ns,1
-brockville_ecc,power_mw,419.868
-brockville_ecc,setup_slack_ns,0.009623
+brockville_ecc,power_mw,419.932
+brockville_ecc,setup_slack_ns,-0.004095
 brockville_ecc,synth_cells,34151
 brockville_ecc,timed_endpoints,97185
-brockville_ecc,wire_length_um,395309
+brockville_ecc,wire_length_um,391092
 ecc_channel,bench_egress_gbps,256
 ecc_channel,bench_latency_cycles,12
 ecc_channel,cell_area_um2,5915.28

@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 Release 1.0 is run r1: one `make signoff` at commit d60e2cd on a clean checkout with an empty `build/`, followed by `make handoff` ([doc/release.rst](doc/release.rst), [runs/release_r1.rst](runs/release_r1.rst)). The design is **not signed off**: the partition is, the top is not. In r1 the partition ends **SIGNOFF PASS**, also under `signoff run --release`, and the top SIGNOFF OPEN with only the IR drop open on its `tool:` row.
 
-Since release 1.0 the top's grid, clock structure and ECO stage have changed, and run r2 rebuilt both levels with them from an empty `build/` ([runs/release_r2.rst](runs/release_r2.rst)). r2 is not a clean run at one commit, because the flow changed four times while it ran, each time ahead of the stages that the change touched. Its partition is byte for byte r1's and again ends SIGNOFF PASS. Its top, signed off after the ECO's first round (sign-off run r2a), ends **SIGNOFF FAIL**: 27 checks pass, among them port-register skew at 23.2/25.4/26.6 ps (41.7/43.3/45.9 in r1), DRC and LVS with the new grid, and the record; hold misses by 0.66 ps on five scan hops at FF, one M2 spacing marker stands at `u_channel0`'s west edge, and the IR drop stays open on its `tool:` row at 3.45%/3.09% (5.04%/4.65% in r1). The ECO's second round then mended hold (+1.8 ps at FF on its own extraction) but put hold buffers on the egress ready paths, so 21 egress registers miss setup by up to 4.1 ps at SS, and its route left 118 markers, 104 of them beside the clock structure's double-spacing nets; its sign-off was running when this was written. The new grid brings the own check that stands in for the IR drop under its bar (below). Every miss stands in `signoff/pending` with its figure. Each figure below names its run (see `runs/runs.csv`) and commit.
+Since release 1.0 the top's grid, clock structure and ECO stage have changed, and run r2 rebuilt both levels with them from an empty `build/` ([runs/release_r2.rst](runs/release_r2.rst)). r2 is not a clean run at one commit, because the flow changed four times while it ran, each time ahead of the stages that the change touched. Its partition is byte for byte r1's and again ends SIGNOFF PASS. Its top, signed off after the ECO's first round (sign-off run r2a), ends **SIGNOFF FAIL**: 27 checks pass, among them port-register skew at 23.2/25.4/26.6 ps (41.7/43.3/45.9 in r1), DRC and LVS with the new grid, and the record; hold misses by 0.66 ps on five scan hops at FF, one M2 spacing marker stands at `u_channel0`'s west edge, and the IR drop stays open on its `tool:` row at 3.45%/3.09% (5.04%/4.65% in r1). The ECO's second round then mended hold but put hold buffers on the egress ready paths, and r2's whole sign-off after it ends **SIGNOFF FAIL** with 26 checks passed: setup misses by 4.1 ps at SS on 21 egress registers, the same router marker stands, and the IR drop is open as before (hold +1.8 ps, port-register skew 23.6/25.7/26.9 ps). The new grid brings the own check that stands in for the IR drop under its bar (below). Every miss stands in `signoff/pending` with its figure. Each figure below names its run (see `runs/runs.csv`) and commit.
 
 ### RTL freeze
 
@@ -33,8 +33,8 @@ The RTL was frozen at commit b8f2007 (the files under `rtl/` and `macros/`). Sin
 | cells per partition: estimate 26,000, corrected plan 33,900 at synthesis | 33,899 after synthesis, 40,239 placed | r1 |
 | the top's own cells: estimate 15,000, corrected plan 33,900 at synthesis | 34,151 after synthesis; 46,961 placed in r2a, of them 5,094 hold buffers from the flow and 148 cells from the ECO's first round (r1: 47,203 with 5,445 and 30; about 17,500 in t16) | r2a at 7edc0be; r1 |
 | all levels: estimate 119,000 | 169,529 at synthesis | r1 |
-| setup at SS, whole sign-off (bar 0) | partition +30.4 ps; top +4.2 ps (r1: +9.6 ps) | partition r1 and r2; top r2a at 7edc0be |
-| hold, whole sign-off, every mode (bar 0) | partition +2.1 ps at FF; top not met after the ECO's first round, -0.66 ps at FF on five scan hops (r1: +1.5 ps) | partition r1 and r2; top r2a |
+| setup at SS, whole sign-off (bar 0) | partition +30.4 ps; top not met after the ECO's second round, -4.1 ps on 21 egress registers (+4.2 ps after the first round in r2a; r1: +9.6 ps) | partition r1 and r2; top r2 and r2a at 7edc0be |
+| hold, whole sign-off, every mode (bar 0) | partition +2.1 ps at FF; top +1.8 ps at FF after the ECO's second round (r2), -0.66 ps on five scan hops after the first (r2a) (r1: +1.5 ps) | partition r1 and r2; top r2 and r2a |
 | port-register skew within 5% of the period at every corner | partition passes; top 23.2 ps (SS), 25.4 (TT), 26.6 (FF) (r1: 41.7, 43.3, 45.9) | partition r1; top r2a |
 | clock-pin slew at TT at most 60 ps | partition 35.6 ps; top 39.4 ps (r1: 41.3) | partition r1; top r2a |
 | slew, capacitance, fanout, port buffers | partition passes; top passes, worst slew 0.317 ns at SS | partition r1; top r2a |
@@ -49,7 +49,7 @@ The RTL was frozen at commit b8f2007 (the files under `rtl/` and `macros/`). Sin
 | flat timing across the hierarchy, every mode at SS and FF | not met on r2a: setup -3.0 ps in `func` at SS, hold -2.0 ps at FF in `func` and `scan_capture` and -6.0 ps in `scan_shift`, because `u_channel0`'s clock pin comes about 20 ps late on the routed clock (r1: setup met, hold -0.4 ps in `scan_shift` at FF) | own checks of r2a; r1 |
 | port-register skew where the hierarchy hides it (5% of the period) | not met on r2a: 59.4 ps (SS) and 50.9 (TT) at a register of `u_channel0`, 47.2 (FF) passes, of 14,035 (r1: 53.0, 53.2, 55.4; t19: 79.8) | own checks of r2a; r1 |
 | no input port on a clock-gate enable (own check) | passes at both levels | own checks of r2a |
-| whole sign-off | partition SIGNOFF PASS (r1 and r2); top SIGNOFF FAIL after the ECO's first round, 27 checks passed, hold and routing failed, IR open on its `tool:` row (r1: SIGNOFF OPEN with only the IR drop open); not signed off | r1 at d60e2cd; r2, r2a at 7edc0be |
+| whole sign-off | partition SIGNOFF PASS (r1 and r2); top SIGNOFF FAIL in r2, 26 checks passed, setup and routing failed, IR open on its `tool:` row, and in r2a (first ECO round) 27 passed with hold and routing failed (r1: SIGNOFF OPEN with only the IR drop open); not signed off | r1 at d60e2cd; r2, r2a at 7edc0be |
 
 The IR figures rest on typical-only memory models and are estimates. The locked power configuration adds 3 mW to each completion macro on top of the memory model's own 5.6 mW, so sign-off draws each macro at 8.6 mW against the specification's 3 mW and each partition at 94.8 mW against the plan's 60 mW; the top's drop is overstated by about the same share. This is listed in `signoff/pending`.
 

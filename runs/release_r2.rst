@@ -14,7 +14,7 @@ top, ECO, second round         7edc0be    the checkout was moved to 7edc0be at 1
 sign-off and own checks        7edc0be    as ``make signoff`` runs them, the top's sign-off with ``--record`` (below)
 ============================== ========== =====================================================================================
 
-The partition is byte for byte that of r1 (``8_final.def`` 68f43160b90ee694ddaabdac7b12c4ad, ``9_eco.def`` a4d48d7738500cd087b9b88d5aa6527d), and its sign-off again ended SIGNOFF PASS with 29 checks and the same figures (1,255 s, beside the top's flow at lower priority).
+The steps took 4,419 s (partition RTL to views), 1,255 s (partition sign-off), 10,959 s (the top from its global route through both ECO rounds, of which the two ECO routes with their retries took 3,935 and 3,142 s) and 2,286 s (the top's sign-off). The partition is byte for byte that of r1 (``8_final.def`` 68f43160b90ee694ddaabdac7b12c4ad, ``9_eco.def`` a4d48d7738500cd087b9b88d5aa6527d), and its sign-off again ended SIGNOFF PASS with 29 checks and the same figures (1,255 s, beside the top's flow at lower priority).
 
 The top's flow
 --------------
@@ -100,7 +100,7 @@ The round traded the hold misses for setup misses: 21 egress data registers of c
 Sign-off after the second round
 -------------------------------
 
-The top's whole sign-off on r2's final layout, with ``--record`` because the change moved the recorded figures (2,420 s on 8 threads):
+The top's whole sign-off on r2's final layout, with ``--record`` because the change moved the recorded figures (2,286 s on 8 threads):
 
 .. code-block:: none
 

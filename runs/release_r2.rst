@@ -115,3 +115,8 @@ The top's whole sign-off on r2's final layout, with ``--record`` because the cha
    SIGNOFF FAIL brockville_ecc (not signed off): 26 passed; failed: routing, slack; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 Setup misses by 4.1 ps at SS, hold is met at +1.8 ps, port-register skew is 23.6, 25.7 and 26.9 ps, and the clock-pin slew 39.4 ps at TT. Of the router's 118 markers sign-off counts one, the M2 marker on ``_03486_``: it holds the double-spacing nets to the LEF's spacing, under which the 104 markers beside the clock structure are none. ``runs/signoff.csv`` holds this run's figures.
+
+Own checks on r2
+----------------
+
+``make own-checks`` after r2's sign-off, as ``make signoff`` runs it: four-state, scan shift (every chain), memory BIST, SLVT, utilization and channels, port gates and ``ir-spread`` (1.48% and 1.61% at the partitions' pins) pass as on r2a. Flat timing fails with setup -9.9 ps in ``func`` at SS and hold -0.5 ps in ``func`` and -3.8 ps in ``scan_shift`` at FF, and flat port-register skew with 59.8 ps at SS and 51.3 at TT (47.4 at FF passes), both again at ``u_channel0``.

@@ -42,12 +42,12 @@ The RTL was frozen at commit b8f2007 (the files under `rtl/` and `macros/`). Sin
 | partition utilization 48% | 47.60% final (cells, taps and macros over the core) | same run |
 | channels at the top at most 12 um | 11.664 um | same run |
 | global route without overflow; detailed route clean | partition 0 overflow, 0 router violations; top 0 overflow and 0 violations after the flow's route, but one M2 spacing marker after the ECO's first round at `u_channel0`'s west edge (r1: 0) | partition r1; top r2a |
-| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.51% VDD and 0.50% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 3.45% VDD and 3.09% VSS in sign-off's one-node model (r1: 5.04% and 4.65%); with each partition's current at its supply pins (own check `ir-spread`, which stands in) the partitions' pins pass at 1.48% and 1.61% and the top's own cells at 1.08% and 1.20% (r1: 2.71% and 2.88%, failed) | partition r1; top r2a and its own checks; runs/brockville_ecc_ir.rst |
+| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.51% VDD and 0.50% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 3.45% VDD and 3.09% VSS in sign-off's one-node model (r1: 5.04% and 4.65%); with each partition's current at its supply pins (own check `ir-spread`, which stands in) the partitions' pins pass at 1.48% and 1.61% and the top's own cells at 1.08% and 1.20% (r1: 2.71% and 2.88%, failed) | partition r1; top r2 and r2a with their own checks; runs/brockville_ecc_ir.rst |
 | the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top 4.31%/3.86% in sign-off's one-node model, and 1.85%/2.01% at the partitions' pins by the own check, to which the partition's own 0.64%/0.63% adds (2.49%/2.64% against 3%) | partition r1; top r2a; maps at 1.25 times in runs/release_r1.rst (r1) |
 | DRC and LVS | no marker outside the stock blocks' rules, LVS passes, at both levels | partition r1 and r2; top r2a |
-| scan shift through every chain, memory BIST, four-state check, on the final netlists | pass at both levels (40 top chains, 8 per partition) | own checks of r1 and of r2a |
-| flat timing across the hierarchy, every mode at SS and FF | not met on r2a: setup -3.0 ps in `func` at SS, hold -2.0 ps at FF in `func` and `scan_capture` and -6.0 ps in `scan_shift`, because `u_channel0`'s clock pin comes about 20 ps late on the routed clock (r1: setup met, hold -0.4 ps in `scan_shift` at FF) | own checks of r2a; r1 |
-| port-register skew where the hierarchy hides it (5% of the period) | not met on r2a: 59.4 ps (SS) and 50.9 (TT) at a register of `u_channel0`, 47.2 (FF) passes, of 14,035 (r1: 53.0, 53.2, 55.4; t19: 79.8) | own checks of r2a; r1 |
+| scan shift through every chain, memory BIST, four-state check, on the final netlists | pass at both levels (40 top chains, 8 per partition) | own checks of r1, r2a and r2 |
+| flat timing across the hierarchy, every mode at SS and FF | not met on r2: setup -9.9 ps in `func` at SS, hold -0.5 ps in `func` and -3.8 ps in `scan_shift` at FF (r2a: -3.0, -2.0, -6.0), because `u_channel0`'s clock pin comes about 20 ps late on the routed clock (r1: setup met, hold -0.4 ps in `scan_shift` at FF) | own checks of r2 and r2a; r1 |
+| port-register skew where the hierarchy hides it (5% of the period) | not met on r2: 59.8 ps (SS) and 51.3 (TT) at a register of `u_channel0`, 47.4 (FF) passes, of 14,035 (r2a 59.4, 50.9, 47.2; r1: 53.0, 53.2, 55.4; t19: 79.8) | own checks of r2 and r2a; r1 |
 | no input port on a clock-gate enable (own check) | passes at both levels | own checks of r2a |
 | whole sign-off | partition SIGNOFF PASS (r1 and r2); top SIGNOFF FAIL in r2, 26 checks passed, setup and routing failed, IR open on its `tool:` row, and in r2a (first ECO round) 27 passed with hold and routing failed (r1: SIGNOFF OPEN with only the IR drop open); not signed off | r1 at d60e2cd; r2, r2a at 7edc0be |
 

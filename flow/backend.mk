@@ -36,7 +36,10 @@ build/$(1)/8_final.gds build/$(1)/8_final.def build/$(1)/8_final.v: build/$(1)/8
 # Levels whose ECO first balances their own clock structure on the
 # extraction, and repairs hold a second time on the extraction of its first
 # round: the top's first round routes some 760 nets again, which moved hold
-# by up to 2.7 ps at FF (-0.7 ps after it in build t29)
+# by up to 2.7 ps at FF (-0.7 ps after it in build t29). The second round
+# repairs setup between its scan and its functional hold pass, as the first
+# does: without that pass its scan hold buffers on egr_chN_ready cost the
+# egress registers 4.1 ps of setup at SS (run r2).
 ECO_CLOCK_LEVELS := brockville_ecc
 ECO_SECOND_LEVELS := brockville_ecc
 
@@ -55,7 +58,7 @@ $(1)_ECO_FIRST = $(if $(filter $(1),$(ECO_CLOCK_LEVELS)),9_0_eco_clock,8_final)
 $(1)_ECO_SECOND = $(filter $(1),$(ECO_SECOND_LEVELS))
 $(1)_ROUND1 = build/$(1)/eco/9_eco_round1/parasitics
 $(1)_ECO_STAGES = $$(if $$($(1)_ECO_CLOCK),9_0_eco_clock) 9_1_eco_scan_SS 9_1_eco_scan_FF 9_2_eco_setup 9_3_eco_hold_SS 9_3_eco_hold_FF \
-  $$(if $$($(1)_ECO_SECOND),9_7_eco2_scan_FF 9_7_eco2_hold_FF)
+  $$(if $$($(1)_ECO_SECOND),9_7_eco2_scan_FF 9_7_eco2_setup 9_7_eco2_hold_FF)
 
 build/$(1)/9_eco.odb: build/$(1)/stamps/eco.sha build/$(1)/8_final.odb
 	$$(call run,$(1),9_0_extract,$$($(1)_EXTRACT) --out build/$(1)/eco/8_final -D database=build/$(1)/8_final.odb)
@@ -72,7 +75,8 @@ build/$(1)/9_eco.odb: build/$(1)/stamps/eco.sha build/$(1)/8_final.odb
 	$$(call run,$(1),9_4_eco_finish,PASS=finish SOURCE=9_3_eco_hold_FF $$($(1)_ECO))
 	$$(if $$($(1)_ECO_SECOND),$$(call run,$(1),9_6_extract_round1,$$($(1)_EXTRACT) --out build/$(1)/eco/9_eco_round1 -D database=build/$(1)/9_eco.odb))
 	$$(if $$($(1)_ECO_SECOND),$$(call run,$(1),9_7_eco2_scan_FF,PASS=hold STAGE=9_7_eco2_scan_FF SOURCE=9_eco CORNER=FF ROUTE=0 SPEF=$$($(1)_ROUND1)/FF.spef $$($(1)_ECO_SCAN)))
-	$$(if $$($(1)_ECO_SECOND),$$(call run,$(1),9_7_eco2_hold_FF,PASS=hold STAGE=9_7_eco2_hold_FF SOURCE=9_7_eco2_scan_FF CORNER=FF ROUTE=1 SPEF=$$($(1)_ROUND1)/FF.spef $$($(1)_ECO)))
+	$$(if $$($(1)_ECO_SECOND),$$(call run,$(1),9_7_eco2_setup,PASS=setup STAGE=9_7_eco2_setup SOURCE=9_7_eco2_scan_FF SPEF=$$($(1)_ROUND1)/SS.spef $$($(1)_ECO)))
+	$$(if $$($(1)_ECO_SECOND),$$(call run,$(1),9_7_eco2_hold_FF,PASS=hold STAGE=9_7_eco2_hold_FF SOURCE=9_7_eco2_setup CORNER=FF ROUTE=1 SPEF=$$($(1)_ROUND1)/FF.spef $$($(1)_ECO)))
 	$$(if $$($(1)_ECO_SECOND),$$(call run,$(1),9_8_eco2_finish,PASS=finish SOURCE=9_7_eco2_hold_FF $$($(1)_ECO)))
 build/$(1)/9_eco.gds build/$(1)/9_eco.def build/$(1)/9_eco.v: build/$(1)/9_eco.odb
 

@@ -95,7 +95,7 @@ cells                                46,813       46,961         47,024
 router markers                       0            1 (r2a)        118
 ==================================== ============ ============== ==============
 
-The round traded the hold misses for setup misses: 21 egress data registers of channel 2 (``egr_ch2_lane1_data[146]`` at -4.1 ps) miss setup at SS from ``egr_ch2_ready``. Its hold passes load only the fast corner, and in the scan modes the test inputs carry the 5 ps lower minimum delay that flat timing asked for, so they put buffers on ``egr_chN_ready`` paths that are the top's setup-critical ones in ``func`` at SS. The first round has a setup pass after its scan passes, which mends this; the second has none. A setup pass at SS at the end of the second round, or hold repair with both corners loaded, is the next step.
+The round traded the hold misses for setup misses: 21 egress data registers of channel 2 (``egr_ch2_lane1_data[146]`` at -4.1 ps) miss setup at SS from ``egr_ch2_ready``. Its hold passes load only the fast corner, and in the scan modes the test inputs carry the 5 ps lower minimum delay that flat timing asked for, so they put buffers on ``egr_chN_ready`` paths that are the top's setup-critical ones in ``func`` at SS. The first round has a setup pass after its scan passes, which mends this; the second has none. A setup pass at SS between the second round's scan and functional hold passes, as the first round has, went into the flow afterwards. Its trial r2b repeated the second round on r2's first round in the r2a worktree: the setup pass met 14 endpoints below its margin and resized cells, and on the extraction of the result setup reads +5.4 ps at SS and hold +1.8 ps at FF in ``func`` and the scan modes, with no slew violation (47,024 cells). The route again left 118 markers, among them the one on ``_03486_``. r2b was not signed off.
 
 Sign-off after the second round
 -------------------------------

@@ -72,3 +72,4 @@ r2,29ebd67,brockville_ecc,eco,,,,0,4,,grid V7 and the clock and ECO changes: 383
 r2a,7edc0be,brockville_ecc,signoff,4.2,0,-0.66,0,1,,sign-off on r2's first ECO round in a worktree of its own, 2630 s on 8 threads: SIGNOFF FAIL (27 passed; slack: hold -0.66 ps at FF on five scan hops; routing: 1 M2 marker; ir open on its tool row at 3.45%/3.09%); port skew 23.2/25.4/26.6 ps; clock slew 39.4 ps; record passes; own checks: ir-spread passes (1.48%/1.61% pins, 1.08%/1.20% cells), flat timing and flat port skew fail (59.4 ps SS)
 r2,7edc0be,brockville_ecc,signoff,-4.1,-34.1,1.8,0,1,,whole sign-off after the ECO's second round with --record, 2286 s on 8 threads: SIGNOFF FAIL (26 passed; slack: setup -4.1 ps at SS on 21 egress registers after the second round's scan hold buffers on egr_chN_ready paths; routing: the M2 marker on _03486_; ir open on its tool row at 3.45%/3.09%); port skew 23.6/25.7/26.9 ps; the router's other 117 markers are double-spacing ones that sign-off does not count
 r2,7edc0be,both,own-checks,-9.9,,-3.8,,,,make own-checks on r2 after its sign-off: four-state, scan shift, MBIST, SLVT/utilization/channels, port gates and ir-spread (1.48%/1.61%) pass; flat timing fails (setup -9.9 ps func SS, hold -0.5 func FF and -3.8 scan_shift FF) and flat port skew fails (59.8/51.3 ps, FF 47.4 passes), from u_channel0's late clock pin
+r2b,7edc0be,brockville_ecc,eco,5.4,0,1.8,0,118,,trial of the ECO's second round with a setup pass at SS between its scan and functional hold passes, on r2's first round in the r2a worktree: 60 scan and 3 functional hold buffers, 14 setup endpoints resized; on the extraction of the result setup +5.4 ps at SS, hold +1.8 ps at FF in every mode, no slew violation; 118 router markers (sign-off counted one of r2's 118); not signed off

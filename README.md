@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 Release 1.0 is run r1: one `make signoff` at commit d60e2cd on a clean checkout with an empty `build/`, followed by `make handoff` ([doc/release.rst](doc/release.rst), [runs/release_r1.rst](runs/release_r1.rst)). The design is **not signed off**: the partition is, the top is not. In r1 the partition ends **SIGNOFF PASS**, also under `signoff run --release`, and the top SIGNOFF OPEN with only the IR drop open on its `tool:` row.
 
-Since release 1.0 the top's grid, clock structure and ECO stage have changed, and run r2 rebuilt both levels with them from an empty `build/` ([runs/release_r2.rst](runs/release_r2.rst)). r2 is not a clean run at one commit, because the flow changed four times while it ran, each time ahead of the stages that the change touched. Its partition is byte for byte r1's and again ends SIGNOFF PASS. Its top, signed off after the ECO's first round (sign-off run r2a), ends **SIGNOFF FAIL**: 27 checks pass, among them port-register skew at 23.2/25.4/26.6 ps (41.7/43.3/45.9 in r1), DRC and LVS with the new grid, and the record; hold misses by 0.66 ps on five scan hops at FF, one M2 spacing marker stands at `u_channel0`'s west edge, and the IR drop stays open on its `tool:` row at 3.45%/3.09% (5.04%/4.65% in r1). The ECO's second round then mended hold but put hold buffers on the egress ready paths, and r2's whole sign-off after it ends **SIGNOFF FAIL** with 26 checks passed: setup misses by 4.1 ps at SS on 21 egress registers, the same router marker stands, and the IR drop is open as before (hold +1.8 ps, port-register skew 23.6/25.7/26.9 ps). The new grid brings the own check that stands in for the IR drop under its bar (below). Every miss stands in `signoff/pending` with its figure. Each figure below names its run (see `runs/runs.csv`) and commit.
+Since release 1.0 the top's grid, clock structure and ECO stage have changed, and run r2 rebuilt both levels with them from an empty `build/` ([runs/release_r2.rst](runs/release_r2.rst)). r2 is not a clean run at one commit, because the flow changed four times while it ran, each time ahead of the stages that the change touched. Its partition is byte for byte r1's and again ends SIGNOFF PASS. Its top, signed off after the ECO's first round (sign-off run r2a), ends **SIGNOFF FAIL**: 27 checks pass, among them port-register skew at 23.2/25.4/26.6 ps (41.7/43.3/45.9 in r1), DRC and LVS with the new grid, and the record; hold misses by 0.66 ps on five scan hops at FF, one M2 spacing marker stands at `u_channel0`'s west edge, and the IR drop stays open on its `tool:` row at 3.45%/3.09% (5.04%/4.65% in r1). The ECO's second round then mended hold but put hold buffers on the egress ready paths, and r2's whole sign-off after it ends **SIGNOFF FAIL** with 26 checks passed: setup misses by 4.1 ps at SS on 21 egress registers, the same router marker stands, and the IR drop is open as before (hold +1.8 ps, port-register skew 23.6/25.7/26.9 ps). The flow's second round now repairs setup between its hold passes; its trial on r2's first round (r2b) reads setup +5.4 ps and hold +1.8 ps on its own extraction and has not been signed off. The new grid brings the own check that stands in for the IR drop under its bar (below). Every miss stands in `signoff/pending` with its figure. Each figure below names its run (see `runs/runs.csv`) and commit.
 
 ### RTL freeze
 

@@ -83,8 +83,9 @@ own-checks-planted:
 
 # Whole sign-off: both levels rebuilt from nothing through the ECO to GDS
 # and the partition's hand-off views, sign-off on each, then the checks
-# above. Every step runs even when one before it failed, and the target
-# fails at the end if any did.
+# above. The partition's sign-off runs beside the top's back end, which only
+# reads the partition's views. Every step runs even when one before it
+# failed, and the target fails at the end if any did.
 # SIGNOFF_KEEP=1 keeps what is built and reruns only what changed.
 SIGNOFF_KEEP ?= 0
 
@@ -95,8 +96,10 @@ endif
 	rm -rf build/signoff_run
 	@mkdir -p build/signoff_run && touch build/signoff_run/start
 	-checks/signoff_step.sh ecc_channel-views $(THREADS) $(MAKE) THREADS=$(THREADS) ecc_channel-views
-	-checks/signoff_step.sh brockville_ecc-eco $(THREADS) $(MAKE) THREADS=$(THREADS) brockville_ecc-eco
-	-checks/signoff_step.sh signoff-ecc_channel $(THREADS) signoff run signoff/ecc_channel.toml -j $(THREADS)
+	-checks/signoff_step.sh signoff-ecc_channel $(THREADS) signoff run signoff/ecc_channel.toml -j $(THREADS) \
+	  > build/signoff_run/signoff-ecc_channel.out 2>&1 & \
+	checks/signoff_step.sh brockville_ecc-eco $(THREADS) $(MAKE) THREADS=$(THREADS) brockville_ecc-eco; \
+	wait
 	-checks/signoff_step.sh signoff-brockville_ecc $(THREADS) signoff run signoff/brockville_ecc.toml -j $(THREADS)
 	-checks/signoff_step.sh own-checks 4 $(MAKE) own-checks
 	-checks/signoff_step.sh signoff-times 1 sh -c "python3 checks/signoff_times.py > build/signoff_times.txt"

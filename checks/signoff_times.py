@@ -4,6 +4,7 @@ import glob
 import os
 import re
 import sys
+import time
 
 RUN = "build/signoff_run"
 LEVELS = ["ecc_channel", "brockville_ecc"]
@@ -49,8 +50,10 @@ def main():
         lines.append(f"{name:<28} {int(seconds):>8} {threads:>8}  {outcome}")
     for name, seconds, status in read_rows("build/checks/own_checks.tsv", 3):
         lines.append(f"{'  ' + name:<28} {int(seconds):>8} {4:>8}  {status}")
-    wall = sum(int(row[1]) for row in steps)
-    lines.append(f"{'steps in all':<28} {wall:>8}")
+    summed = sum(int(row[1]) for row in steps)
+    lines.append(f"{'steps in all, summed':<28} {summed:>8}")
+    # The partition's sign-off runs beside the top's back end
+    lines.append(f"{'wall clock':<28} {int(time.time() - start):>8}")
 
     print("\n".join(lines))
     if unread:

@@ -20,9 +20,13 @@ proc free_test_inputs {} {
 }
 
 # The platform's clock wire is 51 ohm/um. The tree runs on M4 to M6, and M5's
-# own figures are much nearer the truth.
+# own figures are much nearer the truth. A level may set figures of its own.
+if {![info exists clock_wire_rc]} {
+  set clock_wire_rc {-layer M5}
+}
 proc set_clock_wire_rc {} {
-  set_wire_rc -clock -layer M5
+  global clock_wire_rc
+  set_wire_rc -clock {*}$clock_wire_rc
 }
 
 proc report_stage {stage corner} {

@@ -67,6 +67,14 @@ set leaf_cluster_diameter 20.0
 set leaf_count 0
 set clock_ndr clock_structure
 
+# Estimates for the clock's wires. The structure's nets run double-spaced,
+# mostly on M4, where sign-off's extraction gives about 20 ohm and 0.125 fF
+# a micron (run r2). On M5's figures (0.172 fF) the structure was balanced
+# on arrivals some 10% slower than the routed ones, while the partitions'
+# registers follow their pins at a fixed latency, so on the routed clock the
+# partitions came 12 to 19 ps after the top's registers at SS.
+set clock_wire_rc {-resistance 0.020 -capacitance 0.125}
+
 proc new_clock_cell {master name input location} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -718,6 +726,17 @@ proc partition_branch {partitions nodes {detour 0.0}} {
     }
     set before [llength $structure_nets]
     lassign $best net from
+
+    # The branch starts at a copy of the node's driver, fed from the node's
+    # input. Hung on the node's own net, a branch slowed the taps of that
+    # net, and a later split of the net (a load across a partition) took
+    # the branch onto a lightly loaded copy anyway: u_channel2, trimmed to
+    # -7.2 ps on clkstruct_root's net, came 37 ps early after the split.
+    set node_driver [driver_of $net]
+    set net [new_clock_cell [[$node_driver getMaster] getName] clkstruct_[$inst getName]_feed \
+      [[$node_driver findITerm A] getNet] [$node_driver getLocation]]
+    lappend structure_nets $net
+
     # A detour runs along the south strip beside the pin and back, with
     # repeaters at the structure's spacing. It turns on the side away from
     # its node where the die allows: turned toward the node, the way out
@@ -955,6 +974,7 @@ proc trim_partition_pins {} {
   global partition_pins tap_sizes partition_tolerance
   set block [ord::get_db_block]
   set latency [block_latency [lindex $::block_libs 0] SS]
+  set best [dict create]
   for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -964,12 +984,15 @@ proc trim_partition_pins {} {
       set error [expr {[pin_arrival $pin] + $latency - $target}]
       puts [format "clock structure: %s registers %+.1f ps from the top's mean %.1f (trim round %d)" \
         [file dirname $pin] $error $target $round]
-      if {abs($error) <= $partition_tolerance / 2} continue
       set inst [[ord::get_db_block] findInst [file dirname $pin]]
       set driver ""
       foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
       }
+      if {![dict exists $best $pin] || abs($error) < [lindex [dict get $best $pin] 1]} {
+        dict set best $pin [list [[$driver getMaster] getName] [expr {abs($error)}] $driver]
+      }
+      if {abs($error) <= $partition_tolerance / 2} continue
       set index [lsearch $tap_sizes [[$driver getMaster] getName]]
       set index [expr {$index + ($error > 0 ? 1 : -1)}]
       if {$index < 0 || $index >= [llength $tap_sizes]} continue
@@ -977,6 +1000,22 @@ proc trim_partition_pins {} {
       incr changed
     }
     if {!$changed} break
+  }
+
+  # Drivers of partitions on one node move each other's arrivals, so the
+  # steps need not settle: each driver keeps the size of its best round
+  dict for {pin entry} $best {
+    lassign $entry master error driver
+    if {[[$driver getMaster] getName] ne $master} {
+      $driver swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set target [mean_clock_arrival clk]
+  foreach pin $partition_pins {
+    puts [format "clock structure: %s registers %+.1f ps from the top's mean %.1f (trimmed)" \
+      [file dirname $pin] [expr {[pin_arrival $pin] + $latency - $target}] $target]
   }
   detailed_placement
   estimate_parasitics -placement
@@ -1261,6 +1300,9 @@ proc eco_balance_clock {} {
   set latency [block_latency [lindex $block_libs 0] SS]
   set groups [eco_clock_groups]
   set resized [dict create]
+  set last_step [dict create]
+  set held [dict create]
+  set taken_back 0
   sta::worst_slack_cmd max
   set targets [dict create clk [mean_clock_arrival clk] axi_clk [mean_clock_arrival axi_clk]]
   for {set round 0} {$round <= $eco_clock_rounds} {incr round} {
@@ -1287,13 +1329,29 @@ proc eco_balance_clock {} {
       lassign $entry driver error
       puts [format "clock balance: %s (%s) %+.1f ps" $driver [[[$block findInst $driver] getMaster] getName] $error]
     }
-    if {$round == $eco_clock_rounds} break
     set changed 0
     foreach entry $errors {
       lassign $entry driver error
-      if {abs($error) <= $eco_clock_tolerance} continue
       set inst [$block findInst $driver]
-      set index [lsearch $tap_sizes [[$inst getMaster] getName]]
+
+      # A step that left a driver further from the mean is taken back. A
+      # larger driver loads its feed more, and on u_channel0's long feed in
+      # run r2 the step to BUFx24 took its pin from +18.9 to +23.4 ps.
+      if {[dict exists $last_step $driver]} {
+        lassign [dict get $last_step $driver] old_master old_error
+        dict unset last_step $driver
+        if {abs($error) > abs($old_error)} {
+          $inst swapMaster [[ord::get_db] findMaster $old_master]
+          dict set held $driver 1
+          incr taken_back
+          incr changed
+          continue
+        }
+      }
+      if {$round == $eco_clock_rounds || [dict exists $held $driver]} continue
+      if {abs($error) <= $eco_clock_tolerance} continue
+      set master [[$inst getMaster] getName]
+      set index [lsearch $tap_sizes $master]
       if {$index < 0} continue
       set step [expr {$error > 0 ? 1 : -1}]
       set index [expr {$index + $step}]
@@ -1302,9 +1360,10 @@ proc eco_balance_clock {} {
       if {[dict exists $resized $driver] && [dict get $resized $driver] != $step} continue
       $inst swapMaster [[ord::get_db] findMaster [lindex $tap_sizes $index]]
       dict set resized $driver $step
+      dict set last_step $driver [list $master $error]
       incr changed
     }
-    if {!$changed} break
+    if {!$changed || $round == $eco_clock_rounds} break
   }
-  puts "clock balance: [dict size $resized] drivers resized"
+  puts "clock balance: [dict size $resized] drivers resized, $taken_back steps taken back"
 }

@@ -14,8 +14,16 @@ set route_setup_margin 20
 # nearest channel, which an L-shaped route along the strip reaches.
 set crossing_buffers {SIGNAL BUFx12f_ASAP7_75t_R CLOCK BUFx12_ASAP7_75t_L}
 
+# The halos beside a partition's west and east edges (1.08 um, no rows) are
+# closed on M2 and M3. In runs r2 and r2a the router ran a net from the south
+# strip up the gap between the west region and u_channel0, and its M2 jog
+# off that M3 stood 13 nm from the partition's obstruction, a marker that
+# routing the net again did not clear.
+set halo_layers {M2 M3}
+
 proc level_route_obstructions {} {
   global partition_size partition_bands strip die_height west_region partition_channel crossing_buffers
+  global macro_halo halo_layers
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set m7 [[$block getTech] findLayer M7]
@@ -30,6 +38,13 @@ proc level_route_obstructions {} {
       odb::dbObstruction_create $block $m7 [expr {round($x * $dbu)}] [expr {round($low * $dbu)}] \
         [expr {round(($x + $partition_size) * $dbu)}] [expr {round([lindex $band 0] * $dbu)}]
       set low [lindex $band 1]
+    }
+    foreach layer $halo_layers {
+      foreach left [list [expr {$x - $macro_halo}] [expr {$x + $partition_size}]] {
+        odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
+          [expr {round($left * $dbu)}] [expr {round($strip * $dbu)}] \
+          [expr {round(($left + $macro_halo) * $dbu)}] [expr {round($top * $dbu)}]
+      }
     }
   }
 

@@ -1236,7 +1236,7 @@ proc walk {start path distance} {
 # taps, and the larger gates (the DC variants) are slower, so a trial that
 # stepped them drove the late groups from +61 to +131 ps in three rounds.
 set eco_clock_tolerance 4.0
-set eco_clock_rounds 4
+set eco_clock_rounds 6
 
 # The structure driver above a clock pin: up through leaf buffers and gates
 proc eco_clock_tap {iterm} {
@@ -1258,8 +1258,9 @@ proc eco_clock_tap {iterm} {
 # Each tap's registers, and each partition's clock pin under its driver
 proc eco_clock_groups {} {
   global partition_masters
+  set block [ord::get_db_block]
   set groups [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] && [$master getName] in $partition_masters} {
       set pin [$inst findITerm clk]
@@ -1272,6 +1273,17 @@ proc eco_clock_groups {} {
     }
     if {$pin eq "NULL"} continue
     set tap [eco_clock_tap $pin]
+
+    # A partition is moved by the copy at the head of its branch, which
+    # drives the branch's long wire, so that a smaller copy always comes
+    # later. Its pin driver drives only the stub to the pin: in run r3 a
+    # step either way from BUFx8 took u_channel3's registers earlier.
+    if {$kind eq "partition"} {
+      set feed [$block findInst clkstruct_[$inst getName]_feed]
+      if {$feed ne "NULL"} {
+        set tap $feed
+      }
+    }
     if {$tap ne ""} {
       dict lappend groups [$tap getName] [list $kind [$inst getName]/[[$pin getMTerm] getName]]
     }
@@ -1302,6 +1314,8 @@ proc eco_balance_clock {} {
   set resized [dict create]
   set last_step [dict create]
   set held [dict create]
+  set polarity [dict create]
+  set first_sign [dict create]
   set taken_back 0
   sta::worst_slack_cmd max
   set targets [dict create clk [mean_clock_arrival clk] axi_clk [mean_clock_arrival axi_clk]]
@@ -1334,32 +1348,47 @@ proc eco_balance_clock {} {
       lassign $entry driver error
       set inst [$block findInst $driver]
 
-      # A step that left a driver further from the mean is taken back. A
-      # larger driver loads its feed more, and on u_channel0's long feed in
-      # run r2 the step to BUFx24 took its pin from +18.9 to +23.4 ps.
+      # A step that left a driver further from the mean is taken back, and
+      # the driver steps the other way once. A partition's pin driver stands
+      # at the end of a long feed wire, which its input loads, so a larger
+      # one comes later: in run r2 the step of u_channel0's driver to BUFx24
+      # took its pin from +18.9 to +23.4 ps.
       if {[dict exists $last_step $driver]} {
         lassign [dict get $last_step $driver] old_master old_error
         dict unset last_step $driver
         if {abs($error) > abs($old_error)} {
           $inst swapMaster [[ord::get_db] findMaster $old_master]
-          dict set held $driver 1
           incr taken_back
           incr changed
+          if {[dict exists $polarity $driver] || $round == $eco_clock_rounds} {
+            dict set held $driver 1
+            continue
+          }
+          dict set polarity $driver -1
+          set index [expr {[lsearch $tap_sizes $old_master] + ($old_error > 0 ? -1 : 1)}]
+          if {$index < 0 || $index >= [llength $tap_sizes]} {
+            dict set held $driver 1
+            continue
+          }
+          $inst swapMaster [[ord::get_db] findMaster [lindex $tap_sizes $index]]
+          dict set last_step $driver [list $old_master $old_error]
           continue
         }
       }
       if {$round == $eco_clock_rounds || [dict exists $held $driver]} continue
       if {abs($error) <= $eco_clock_tolerance} continue
+
+      # A driver that overshot stays where it is
+      set sign [expr {$error > 0 ? 1 : -1}]
+      if {[dict exists $first_sign $driver] && [dict get $first_sign $driver] != $sign} continue
+      dict set first_sign $driver $sign
       set master [[$inst getMaster] getName]
       set index [lsearch $tap_sizes $master]
       if {$index < 0} continue
-      set step [expr {$error > 0 ? 1 : -1}]
-      set index [expr {$index + $step}]
+      set index [expr {$index + $sign * ([dict exists $polarity $driver] ? -1 : 1)}]
       if {$index < 0 || $index >= [llength $tap_sizes]} continue
-      # A driver that overshot stays where it is
-      if {[dict exists $resized $driver] && [dict get $resized $driver] != $step} continue
       $inst swapMaster [[ord::get_db] findMaster [lindex $tap_sizes $index]]
-      dict set resized $driver $step
+      dict set resized $driver 1
       dict set last_step $driver [list $master $error]
       incr changed
     }

@@ -140,3 +140,38 @@ hold buffers     5,086 + 359             3,835 + 1,259
 The ECO stage now begins with a pass that steps the taps and the partitions' pin drivers through the tap sizes on sign-off's extraction, toward each domain's mean before the pass. In t29 it took the taps' means from -21.8 to +21.7 ps about clk's mean to -12.2 to +23.4 ps, resizing 26 drivers. The late end is ``u_channel0``'s pin driver at ``BUFx24``, the largest size, and a south tap also at ``BUFx24``. A first version that also stepped leaf buffers and gate clones ran away (the late groups went from +61 to +131 ps in three rounds on r1's data), because larger leaves load their taps and the larger gates (``ICGx5p33DC`` and up) are slower than ``ICGx5``.
 
 On r2's layout after the ECO's first round (sign-off run r2a) the top's own port registers lie within 23.2 ps of their mean at SS (25.4 at TT, 26.6 at FF), against 41.7, 43.3 and 45.9 ps in r1, and the clock-pin slew is 39.4 ps at TT. Across the hierarchy it went the other way: the own check reads 59.4 ps at SS and 50.9 at TT (47.2 at FF passes), against 53.0, 53.2 and 55.4 in r1, at ``u_channel0/out_lane1_data[88]``. ``u_channel0``'s pin driver was trimmed to +2 ps of the top's mean on the placement estimate, came +18.9 ps on the extraction, and was still +23.4 ps at ``BUFx24``, the largest size, after the ECO's clock pass. Its branch takes a 60 um detour from ``clkstruct_root_rep1`` that routes longer than the estimate, and the partition's own registers spread about 35 ps each way about their mean, so the late partition alone takes the flat check over its bar. The next step is to let the ECO's clock pass shorten a partition's detour, or feed it from an earlier node, when its pin driver is at the largest size; that has not been tried.
+
+Build t30 and run r3: the partitions' pins on the routed clock
+--------------------------------------------------------------
+
+In r2 ``u_channel0``'s registers came about 20 ps after the top's mean on sign-off's extraction, which failed the own flat checks. We timed r2's database before the ECO (``8_final``) with OpenSTA at SS, once on sign-off's extraction and twice on placement estimates, with the partitions' registers taken at their pin plus the latency of the hand-off views (219.1 ps):
+
+=================== ===================== ============================ ==============
+figure (SS)          estimate, M5 figures  estimate, 20 ohm, 0.125 fF   extraction
+=================== ===================== ============================ ==============
+top registers' mean  471.0 ps              424.9 ps                     428.4 ps
+``u_channel0``       +2.1 ps               +20.6 ps                     +18.9 ps
+``u_channel1``       -2.5 ps               +16.7 ps                     +16.3 ps
+``u_channel2``       -6.5 ps               +15.4 ps                     +13.9 ps
+``u_channel3``       -3.8 ps               +17.8 ps                     +12.4 ps
+=================== ===================== ============================ ==============
+
+So every partition was late on the extraction, not ``u_channel0`` alone; the ECO's clock pass had then taken ``u_channel0`` from +18.9 to +23.4 ps by stepping its pin driver to ``BUFx24``. The tree pass had estimated its clock wires with M5's figures (0.172 fF per um), while sign-off's extraction gives the structure's double-spaced M4 nets about 20 ohm and 0.125 fF per um (``clkstruct_u_channel2_rep1_net``, 60 um: 1,192 ohm and 7.1 fF; ``clkstruct_u_channel3_turn_rep1_net``, 96 um: 2,084 ohm and 12.0 fF). Too slow an estimate puts the top's registers late by an amount that grows with their depth, while the partitions' registers follow their pins at a fixed latency, so the partitions end up late once routed. The top's tree is now built on 20 ohm and 0.125 fF per um.
+
+With the new figures the first tree pass of build t30 (the top of run r3, built ahead of it on r2's placement and partition) showed a second fault. ``u_channel2``'s branch was trimmed to -7.2 ps on ``clkstruct_root``'s net, the final split of that net (a load across a partition) then moved the branch onto a lightly loaded copy of the root driver, and the partition came 37 ps early. A partition's branch now starts at a copy of its node's driver from the outset, so it neither loads the node's taps nor moves at the split. The pin trim also keeps each driver's best size, because drivers on one node move each other's arrivals. The tree pass then ended with the partitions at -5.4, -1.8, -3.1 and -8.8 ps.
+
+On the extraction of t30's routed top the partitions came at -11.8, -3.6, -13.7 and -16.9 ps, against a top mean of 430.7 ps where the estimate had 422.8. The partitions' pins came within 3 ps of the estimate, so the error now lies in the top's leaf nets, which are not double spaced and carry more than 0.125 fF per um. A first ECO clock pass stepped the pin drivers as before, and both a smaller and a larger driver brought ``u_channel3`` earlier (``BUFx8`` -16.9 ps, ``BUFx6f`` -22.7 ps, ``BUFx10`` -20.4 ps): the pin driver drives only the stub to the pin, and its input loads the branch's long wire. The pass now moves a partition by the copy at the head of its branch and takes back a step that left a driver further from the mean, trying the other way once. At the head copy a larger size comes later (``u_channel3``: ``BUFx12f`` -19.5 ps, ``BUFx24`` -12.0 ps), which the pass finds after one step. On t30's data it ends with ``u_channel3`` at -12.0 ps and ``u_channel2`` at -9.3 ps at ``BUFx24``, the largest size, and the other two within 9 ps.
+
+Build t30 also gave the flat checks their first look at the new clock, on the ECO's result with r2's partition (byte for byte r3's):
+
+================================== ================================ ================================
+own check, flat (bar)              r2 (after the ECO)               t30 (after the ECO)
+================================== ================================ ================================
+port-register skew SS / TT / FF    59.8 / 51.3 / 47.4 ps            48.3 / 45.3 / 46.3 ps
+(at most 50 ps)                    (``u_channel0``)                 (top's own registers)
+setup, ``func`` at SS              -9.9 ps                          +2.6 ps
+hold, ``func`` at FF               -0.5 ps                          +1.5 ps
+hold, ``scan_shift`` at FF         -3.8 ps                          -1.3 ps (``egr_ch3_ready``)
+================================== ================================ ================================
+
+Across the hierarchy the four partitions now lie within 8 ps of each other, so their registers no longer stand out from the mean of all 14,035. The last flat miss is the scan-shift hold from ``egr_ch3_ready`` into ``gen_channel[3].u_egress.in_ready``. The flat check counts the input's budget from the mean of both levels' boundary registers, which the early partitions bring to 280.4 ps at FF against the top's own 292.5, while the ECO's test-mode hold repair allows 5 ps for that.

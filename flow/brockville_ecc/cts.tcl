@@ -1276,7 +1276,7 @@ proc eco_clock_groups {} {
 
     # A partition is moved by the copy at the head of its branch, which
     # drives the branch's long wire, so that a smaller copy always comes
-    # later. Its pin driver drives only the stub to the pin: in run r3 a
+    # later. Its pin driver drives only the stub to the pin: in build t30 a
     # step either way from BUFx8 took u_channel3's registers earlier.
     if {$kind eq "partition"} {
       set feed [$block findInst clkstruct_[$inst getName]_feed]

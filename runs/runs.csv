@@ -73,3 +73,10 @@ r2a,7edc0be,brockville_ecc,signoff,4.2,0,-0.66,0,1,,sign-off on r2's first ECO r
 r2,7edc0be,brockville_ecc,signoff,-4.1,-34.1,1.8,0,1,,whole sign-off after the ECO's second round with --record, 2286 s on 8 threads: SIGNOFF FAIL (26 passed; slack: setup -4.1 ps at SS on 21 egress registers after the second round's scan hold buffers on egr_chN_ready paths; routing: the M2 marker on _03486_; ir open on its tool row at 3.45%/3.09%); port skew 23.6/25.7/26.9 ps; the router's other 117 markers are double-spacing ones that sign-off does not count
 r2,7edc0be,both,own-checks,-9.9,,-3.8,,,,make own-checks on r2 after its sign-off: four-state, scan shift, MBIST, SLVT/utilization/channels, port gates and ir-spread (1.48%/1.61%) pass; flat timing fails (setup -9.9 ps func SS, hold -0.5 func FF and -3.8 scan_shift FF) and flat port skew fails (59.8/51.3 ps, FF 47.4 passes), from u_channel0's late clock pin
 r2b,7edc0be,brockville_ecc,eco,5.4,0,1.8,0,118,,trial of the ECO's second round with a setup pass at SS between its scan and functional hold passes, on r2's first round in the r2a worktree: 60 scan and 3 functional hold buffers, 14 setup endpoints resized; on the extraction of the result setup +5.4 ps at SS, hold +1.8 ps at FF in every mode, no slew violation; 118 router markers (sign-off counted one of r2's 118); not signed off
+t30,030cd4e,brockville_ecc,eco,-5.8,-212.8,1.8,0,121,,the top of run r3 built ahead of it on r2's partition and placement (its 8_final and 9_eco are byte for byte r3's): clock tree on 20 ohm and 0.125 fF per um with branch copies (partitions -5.4 to -1.8 ps at the tree); 2991 + 2024 hold buffers; 0 router violations after the flow's route; ECO clock pass on the head copies (d4454b0) left the partitions -12.0 to -3.6 ps on the extraction; the second round's route stopped once on a pin (DRT-1231) and left 121 clock-structure spacing markers
+t30,030cd4e,both,own-checks,2.6,,-1.3,,,,"flat timing and flat port skew only, on t30's ECO result with r2's partition: port skew 48.3/45.3/46.3 ps at SS/TT/FF passes (r2: 59.8/51.3/47.4); flat setup +2.6 ps func SS; hold +1.5 func FF and -1.3 ps scan_shift FF (egr_ch3_ready into u_egress.in_ready) fails"
+t30b,d4454b0,brockville_ecc,eco,-1.6,-2.6,1.8,0,0,,"trial: the ECO's second round on r3's first round with a 15 ps setup margin: 85 cells resized (+15.2 ps on the first round's extraction); route of 159 nets with no marker; on the extraction of the result setup -1.6 ps at SS on three egr_ch3_lane1 registers, hold +2.2 ps func FF and +1.8 ps scan FF; not signed off and not in the flow"
+r3,d4454b0,ecc_channel,signoff,30.4,0,2.1,0,0,,whole make signoff from an empty build/ in a fresh clone (started at 030cd4e; the checkout moved to d4454b0 before any top stage and no partition input differs): byte for byte r1's layout; SIGNOFF PASS with 29 checks in 1015 s beside the top's back end
+r3,d4454b0,brockville_ecc,eco,-5.8,-212.8,1.8,0,121,,whole make signoff: top RTL through both ECO rounds in 10123 s on 7 threads; the same figures as t30 (byte for byte its 9_eco.def); setup -5.8 ps at SS on 21 egr_ch0_lane1 registers after the second round's rerouted setup resizes
+r3,d4454b0,brockville_ecc,signoff,-5.8,-212.8,1.8,0,0,,"whole make signoff: top sign-off 3123 s on 7 threads: SIGNOFF FAIL (27 passed; slack open: setup -5.8 ps at SS on 58 endpoints from egr_chN_ready; ir open on its tool row at 3.45%/3.09%; routing's own items pass and it failed only on its stale pending row, now removed); port skew 16.3/18.4/20.0 ps; clock slew 38.3 ps; worst slew 0.315 ns; the second round's 121 clock-structure markers are not counted"
+r3,d4454b0,both,own-checks,2.6,,-1.3,,,,"make own-checks in make signoff (1695 s, 4 threads): four-state, scan shift, MBIST, SLVT (0.25%/1.28%)/utilization/channels, flat port skew (48.3/45.3/46.3 ps), port gates and ir-spread (1.48%/1.61% pins, 1.11%/1.10% top cells) pass; flat timing fails on hold -1.3 ps scan_shift FF (egr_ch3_ready into u_egress.in_ready); whole run 20095 s wall clock"

@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 Release 1.0 is run r1: one `make signoff` at commit d60e2cd on a clean checkout with an empty `build/`, followed by `make handoff` ([doc/release.rst](doc/release.rst), [runs/release_r1.rst](runs/release_r1.rst)). The design is **not signed off**: the partition is, the top is not. In r1 the partition ends **SIGNOFF PASS**, also under `signoff run --release`, and the top SIGNOFF OPEN with only the IR drop open on its `tool:` row.
 
-Since release 1.0 the top's grid, clock structure and ECO stage have changed, and run r2 rebuilt both levels with them from an empty `build/` ([runs/release_r2.rst](runs/release_r2.rst)). r2 is not a clean run at one commit, because the flow changed four times while it ran, each time ahead of the stages that the change touched. Its partition is byte for byte r1's and again ends SIGNOFF PASS. Its top, signed off after the ECO's first round (sign-off run r2a), ends **SIGNOFF FAIL**: 27 checks pass, among them port-register skew at 23.2/25.4/26.6 ps (41.7/43.3/45.9 in r1), DRC and LVS with the new grid, and the record; hold misses by 0.66 ps on five scan hops at FF, one M2 spacing marker stands at `u_channel0`'s west edge, and the IR drop stays open on its `tool:` row at 3.45%/3.09% (5.04%/4.65% in r1). The ECO's second round then mended hold but put hold buffers on the egress ready paths, and r2's whole sign-off after it ends **SIGNOFF FAIL** with 26 checks passed: setup misses by 4.1 ps at SS on 21 egress registers, the same router marker stands, and the IR drop is open as before (hold +1.8 ps, port-register skew 23.6/25.7/26.9 ps). The flow's second round now repairs setup between its hold passes; its trial on r2's first round (r2b) reads setup +5.4 ps and hold +1.8 ps on its own extraction and has not been signed off. The new grid brings the own check that stands in for the IR drop under its bar (below). Every miss stands in `signoff/pending` with its figure. Each figure below names its run (see `runs/runs.csv`) and commit.
+Since release 1.0 the top's grid, clock structure and ECO stage have changed. The latest whole run is r3 ([runs/release_r3.rst](runs/release_r3.rst)): one `make signoff THREADS=7` in a fresh clone from an empty `build/`, started at commit 030cd4e, whose checkout moved once, to d4454b0, before any stage of the top ran (the move changed no input of a partition stage). Its partition is byte for byte r1's and ends **SIGNOFF PASS** with 29 checks. Its top ends **SIGNOFF FAIL** with 27 checks passed. Setup misses by 5.8 ps at SS on 58 egress endpoints after the ECO's second round, whose resized cells were routed again on slower wires. The IR drop stays open on its `tool:` row at 3.45%/3.09%, with the own stand-in passing. The routing check's own items all pass (r2's M2 marker is gone), and it failed only because `signoff/pending` still listed that marker, whose row is now removed. Hold meets at +1.8 ps and port-register skew reads 16.3/18.4/20.0 ps. Across the hierarchy the partitions now lie within 8 ps of each other on the routed clock, and flat port-register skew passes (48.3/45.3/46.3 ps against 50), while flat timing misses hold by 1.3 ps in `scan_shift` at FF. A trial of the ECO's second round with a 15 ps setup margin (t30b) reads setup -1.6 ps and has not been signed off. The earlier run r2 is recorded in [runs/release_r2.rst](runs/release_r2.rst). Every miss stands in `signoff/pending` with its figure. Each figure below names its run (see `runs/runs.csv`) and commit.
 
 ### RTL freeze
 
@@ -31,25 +31,25 @@ The RTL was frozen at commit b8f2007 (the files under `rtl/` and `macros/`). Sin
 | mutants: 85% of 30 and 70% of 20 in control | partition 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 (4 survivors, see doc/verification.rst) | r1 |
 | coverage: 90% of lines and branches, in CI | top 99.5% of lines and 99.4% of branches; partition 100% and 100% | same run |
 | cells per partition: estimate 26,000, corrected plan 33,900 at synthesis | 33,899 after synthesis, 40,239 placed | r1 |
-| the top's own cells: estimate 15,000, corrected plan 33,900 at synthesis | 34,151 after synthesis; 46,961 placed in r2a, of them 5,094 hold buffers from the flow and 148 cells from the ECO's first round (r1: 47,203 with 5,445 and 30; about 17,500 in t16) | r2a at 7edc0be; r1 |
+| the top's own cells: estimate 15,000, corrected plan 33,900 at synthesis | 34,151 after synthesis; 47,018 placed in r3, of them 5,015 hold buffers from the flow and 289 cells from the ECO's two rounds (r1: 47,203 with 5,445 and 30; about 17,500 in t16) | r3 at d4454b0; r1 |
 | all levels: estimate 119,000 | 169,529 at synthesis | r1 |
-| setup at SS, whole sign-off (bar 0) | partition +30.4 ps; top not met after the ECO's second round, -4.1 ps on 21 egress registers (+4.2 ps after the first round in r2a; r1: +9.6 ps) | partition r1 and r2; top r2 and r2a at 7edc0be |
-| hold, whole sign-off, every mode (bar 0) | partition +2.1 ps at FF; top +1.8 ps at FF after the ECO's second round (r2), -0.66 ps on five scan hops after the first (r2a) (r1: +1.5 ps) | partition r1 and r2; top r2 and r2a |
-| port-register skew within 5% of the period at every corner | partition passes; top 23.2 ps (SS), 25.4 (TT), 26.6 (FF) (r1: 41.7, 43.3, 45.9) | partition r1; top r2a |
-| clock-pin slew at TT at most 60 ps | partition 35.6 ps; top 39.4 ps (r1: 41.3) | partition r1; top r2a |
-| slew, capacitance, fanout, port buffers | partition passes; top passes, worst slew 0.317 ns at SS | partition r1; top r2a |
-| SLVT at most 28% of cells | partition 0.25%, top 0.95% | own checks of r2a |
+| setup at SS, whole sign-off (bar 0) | partition +30.4 ps; top not met after the ECO's second round, -5.8 ps on 58 egress endpoints (r2: -4.1 ps; r1: +9.6 ps); trial t30b with a 15 ps ECO margin -1.6 ps on its own extraction, not signed off | partition r1, r2 and r3; top r3 at d4454b0 |
+| hold, whole sign-off, every mode (bar 0) | partition +2.1 ps at FF; top +1.8 ps at FF (r2: +1.8 ps; r1: +1.5 ps) | partition r1, r2 and r3; top r3 |
+| port-register skew within 5% of the period at every corner | partition passes; top 16.3 ps (SS), 18.4 (TT), 20.0 (FF) (r2a: 23.2, 25.4, 26.6; r1: 41.7, 43.3, 45.9) | partition r3; top r3 |
+| clock-pin slew at TT at most 60 ps | partition 35.6 ps; top 38.3 ps (r1: 41.3) | partition r1; top r3 |
+| slew, capacitance, fanout, port buffers | partition passes; top passes, worst slew 0.315 ns at SS | partition r3; top r3 |
+| SLVT at most 28% of cells | partition 0.25%, top 1.28% | own checks of r3 |
 | partition utilization 48% | 47.60% final (cells, taps and macros over the core) | same run |
 | channels at the top at most 12 um | 11.664 um | same run |
-| global route without overflow; detailed route clean | partition 0 overflow, 0 router violations; top 0 overflow and 0 violations after the flow's route, but one M2 spacing marker after the ECO's first round at `u_channel0`'s west edge (r1: 0) | partition r1; top r2a |
-| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.51% VDD and 0.50% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 3.45% VDD and 3.09% VSS in sign-off's one-node model (r1: 5.04% and 4.65%); with each partition's current at its supply pins (own check `ir-spread`, which stands in) the partitions' pins pass at 1.48% and 1.61% and the top's own cells at 1.08% and 1.20% (r1: 2.71% and 2.88%, failed) | partition r1; top r2 and r2a with their own checks; runs/brockville_ecc_ir.rst |
-| the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top 4.31%/3.86% in sign-off's one-node model, and 1.85%/2.01% at the partitions' pins by the own check, to which the partition's own 0.64%/0.63% adds (2.49%/2.64% against 3%) | partition r1; top r2a; maps at 1.25 times in runs/release_r1.rst (r1) |
-| DRC and LVS | no marker outside the stock blocks' rules, LVS passes, at both levels | partition r1 and r2; top r2a |
-| scan shift through every chain, memory BIST, four-state check, on the final netlists | pass at both levels (40 top chains, 8 per partition) | own checks of r1, r2a and r2 |
-| flat timing across the hierarchy, every mode at SS and FF | not met on r2: setup -9.9 ps in `func` at SS, hold -0.5 ps in `func` and -3.8 ps in `scan_shift` at FF (r2a: -3.0, -2.0, -6.0), because `u_channel0`'s clock pin comes about 20 ps late on the routed clock (r1: setup met, hold -0.4 ps in `scan_shift` at FF) | own checks of r2 and r2a; r1 |
-| port-register skew where the hierarchy hides it (5% of the period) | not met on r2: 59.8 ps (SS) and 51.3 (TT) at a register of `u_channel0`, 47.4 (FF) passes, of 14,035 (r2a 59.4, 50.9, 47.2; r1: 53.0, 53.2, 55.4; t19: 79.8) | own checks of r2 and r2a; r1 |
-| no input port on a clock-gate enable (own check) | passes at both levels | own checks of r2a |
-| whole sign-off | partition SIGNOFF PASS (r1 and r2); top SIGNOFF FAIL in r2, 26 checks passed, setup and routing failed, IR open on its `tool:` row, and in r2a (first ECO round) 27 passed with hold and routing failed (r1: SIGNOFF OPEN with only the IR drop open); not signed off | r1 at d60e2cd; r2, r2a at 7edc0be |
+| global route without overflow; detailed route clean | partition 0 overflow, 0 router violations; top 0 overflow, 0 violations after the flow's route and after the ECO's first round, and sign-off's routing items pass; the second round's route, which stopped once on a pin without access, left 121 spacing markers of the double-spaced clock-structure nets, which sign-off does not count (r2: one M2 marker at `u_channel0`'s west edge) | partition r3; top r3 |
+| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.51% VDD and 0.50% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 3.45% VDD and 3.09% VSS in sign-off's one-node model (r1: 5.04% and 4.65%); with each partition's current at its supply pins (own check `ir-spread`, which stands in) the partitions' pins pass at 1.48% and 1.61% and the top's own cells at 1.11% and 1.10% (r1: 2.71% and 2.88%, failed) | partition r3; top r3 with its own checks; runs/brockville_ecc_ir.rst |
+| the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top 4.31%/3.86% in sign-off's one-node model, and 1.85%/2.01% at the partitions' pins by the own check, to which the partition's own 0.64%/0.63% adds (2.49%/2.64% against 3%) | partition r1 and r3; top r3 (the same figures in r2a); maps at 1.25 times in runs/release_r1.rst (r1) |
+| DRC and LVS | no marker outside the stock blocks' rules, LVS passes, at both levels | r3 |
+| scan shift through every chain, memory BIST, four-state check, on the final netlists | pass at both levels (40 top chains, 8 per partition) | own checks of r3; r1 and r2 |
+| flat timing across the hierarchy, every mode at SS and FF | not met on r3: hold -1.3 ps in `scan_shift` at FF from `egr_ch3_ready` into `u_egress.in_ready`; setup +2.6 ps in `func` at SS, hold +1.5 ps in `func` and +0.6 ps in `scan_capture` at FF (r2: setup -9.9, hold -0.5 and -3.8 ps, from `u_channel0`'s late clock pin) | own checks of r3; r2 |
+| port-register skew where the hierarchy hides it (5% of the period) | 48.3 ps (SS), 45.3 (TT), 46.3 (FF) of 14,035 registers, passes (r2: 59.8, 51.3, 47.4; r1: 53.0, 53.2, 55.4; t19: 79.8) | own checks of r3 |
+| no input port on a clock-gate enable (own check) | passes at both levels | own checks of r3 |
+| whole sign-off | partition SIGNOFF PASS (r1, r2 and r3); top SIGNOFF FAIL in r3, 27 checks passed, setup open on its pending row, IR open on its `tool:` row, and routing failed only on its stale pending row, which is removed now (r2: 26 passed; r1: SIGNOFF OPEN with only the IR drop open); not signed off | r1 at d60e2cd; r3 at d4454b0 |
 
 The IR figures rest on typical-only memory models and are estimates. The locked power configuration adds 3 mW to each completion macro on top of the memory model's own 5.6 mW, so sign-off draws each macro at 8.6 mW against the specification's 3 mW and each partition at 94.8 mW against the plan's 60 mW; the top's drop is overstated by about the same share. This is listed in `signoff/pending`.
 

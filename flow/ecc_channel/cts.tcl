@@ -38,22 +38,15 @@ set gate_clone_master ICGx5_ASAP7_75t_L
 set enable_group_size 8
 set enable_buffer BUFx6f_ASAP7_75t_L
 
-# out_ready pops the output FIFO within 300 ps: its logic, the FIFO's
-# control registers and the clock gates gather north of the macro row
-set gate_enable_ports {out_ready}
+# No port reaches a clock-gate enable in the same cycle (out_ready lands on
+# a flop first), so no port's cone is gathered or rebuilt, and no gate's
+# clones are clocked late
+set gate_enable_ports {}
 set port_cone_depth 10
-
-# Its logic is rebuilt so that out_ready comes last, through these cells
-set late_select_ports {out_ready}
+set late_select_ports {}
 array set late_cells {
   inverter INVx3_ASAP7_75t_L select AO22x2_ASAP7_75t_L
   and AND2x2_ASAP7_75t_L or OR2x2_ASAP7_75t_L
 }
-
-# Useful skew for the output FIFO. Its gates take out_ready, so places 1 and
-# 2, which feed only place 0, are clocked later by a chain of this many
-# buffers. Place 0 holds the egress registers, which must stay within 50 ps
-# of the mean arrival: with one buffer they stood 73 ps after it at SS. It
-# gets its time from out_ready's budget instead (40% of the cycle inside).
 set gate_delay_buffer BUFx2_ASAP7_75t_R
-set gate_delays {u_output_fifo.load[1] 2 u_output_fifo.load[2] 2}
+set gate_delays {}

@@ -54,6 +54,8 @@ module axi_lite_slave (
   logic response_error;
   logic write_taken;
   logic read_taken;
+  logic read_owed;
+  logic read_first;
 
   assign idle = !write_ready && !axi_arready && !request && !axi_bvalid && !axi_rvalid;
   assign can_accept = idle && core_rst_n && !core_ack && !core_busy;
@@ -61,11 +63,13 @@ module axi_lite_slave (
   assign response_error = !core_rst_n || core_error;
   assign write_taken = write_ready && axi_awvalid && axi_wvalid;
   assign read_taken = axi_arready && axi_arvalid;
+  assign read_first = read_owed && axi_arvalid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ready <= 1'b0;
       axi_arready <= 1'b0;
+      read_owed <= 1'b0;
       request <= 1'b0;
       request_write <= 1'b0;
       axi_bvalid <= 1'b0;
@@ -74,9 +78,13 @@ module axi_lite_slave (
       axi_rresp <= RESP_OKAY;
     end else begin
       // Handshakes. A write needs address and data together and goes ahead
-      // of a read that waits with it.
-      write_ready <= can_accept && axi_awvalid && axi_wvalid;
-      axi_arready <= can_accept && !(axi_awvalid && axi_wvalid) && axi_arvalid;
+      // of a read that waits with it, unless the read has already waited
+      // through a write: read_owed is set when a write is taken while a read
+      // waits, and the read then goes next, so a read waits through at most
+      // one write however many follow.
+      write_ready <= can_accept && axi_awvalid && axi_wvalid && !read_first;
+      axi_arready <= can_accept && axi_arvalid && (!(axi_awvalid && axi_wvalid) || read_first);
+      read_owed <= axi_arvalid && (read_owed || write_taken) && !read_taken;
       // The master's reset can drop valid before ours arrives through the
       // synchronizer, so a transfer counts only if valid is still high.
       if (write_taken || read_taken) begin

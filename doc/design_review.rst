@@ -85,7 +85,7 @@ The plan was reviewed against the requirements by reading it through concrete ca
    * - SR-3
      - The idle test at BIST start missed granules in the decoder, in the read stage, and those accepted while the low ready was still on its way to the controller. Their data was lost and their credits never came back.
      - serious
-     - The channel lowers ready, waits 16 cycles, and runs only if nothing arrived, no entry is reserved and the read stage and output FIFO are empty. Otherwise it refuses.
+     - The channel lowers ready, waits 16 cycles, and runs only if no granule passed the input checks in that window, no entry is reserved and the read stage and output FIFO are empty. Otherwise it refuses.
      - bench run bist (start with a granule in the decoder), credit protocol model
    * - SR-4
      - The code did not say which power of x each symbol is. The two natural readings are different codes, so the model and the RTL could agree with each other and still reject real data.
@@ -134,8 +134,8 @@ The plan was reviewed against the requirements by reading it through concrete ca
      - not covered by a run; an integration requirement
    * - CR-7
      - After the fabric's ready returns with the slice full, the pins show one idle cycle before the pairs on their way from the partition arrive.
-     - minor
-     - Accepted and stated in the plan. With ready held high the slice passes one pair per cycle.
+     - minor (as reported)
+     - No change. The case does not occur: the three held pairs leave in the three cycles before the next pair from the partition arrives, so the pins show no idle cycle (:doc:`plan`, Output FIFO). With ready held high the slice passes one pair per cycle.
      - bench run backpressure, workload figure ``egress_gbps``
    * - CR-8
      - The plan gave 500 ps and 470 ps inside the partition, a 620 um die against a 566 um outline, and ``clk`` both at the middle of the south edge and in a channel.

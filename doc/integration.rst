@@ -167,7 +167,7 @@ offset      register               use
 0x001C      ``BIST_FAIL_LOG``      bit K: error-log macro K failed
 =========== ====================== ================================================================
 
-A channel runs only when it is idle, which the controller must arrange: the channel lowers ``ing_chN_ready``, waits 16 cycles, and refuses if a granule arrived in that window, an entry is reserved, or anything is in the read stage or output FIFO. The log runs only when it holds no record. The test takes about 1,300 cycles on the completion macros and 2,600 on the log macros. At the end a channel clears its entries and keeps its release pointer, so the controller continues with the tag after the last one released. On the final netlists of r1, ``BIST_STATUS`` read 0x2 after 1,297 cycles in the partition and within 2,580 cycles at the top, with no fail bit.
+A channel runs only when it is idle. It lowers ``ing_chN_ready``, waits 16 cycles, and refuses if a granule passed the input checks in that window, an entry is reserved, or anything is in the read stage or output FIFO. The block cannot see tags that a controller has issued but not yet returned, so only the system can make a channel idle, and BIST must be started only after the controllers have stopped returning granules. Every start holds ``ing_chN_ready`` low for at least 16 cycles, and a refused channel carries on unchanged only because the controller holds its granules while ready is low. The log runs only when it holds no record. The test takes about 1,300 cycles on the completion macros and 2,600 on the log macros. At the end a channel clears its entries and keeps its release pointer, so the controller continues with the tag after the last one released. On the final netlists of r1, ``BIST_STATUS`` read 0x2 after 1,297 cycles in the partition and within 2,580 cycles at the top, with no fail bit.
 
 Memory controller
 -----------------
@@ -177,6 +177,7 @@ The rules are given in Tags and credits and in Input checks in :doc:`interface`.
 - start after reset with 128 credits and issue tags in order from 0, wrapping from 127 to 0, only while it holds a credit
 - send even tags on pseudo-channel 0 and odd tags on pseudo-channel 1
 - present a granule only in a cycle in which ``ing_chN_ready`` is high at the pin
+- have stopped returning granules before memory BIST is started, because every start holds ``ing_chN_ready`` low for at least 16 cycles, also on a channel that refuses
 - take back one credit per count on ``ing_chN_release``, in tag order, and reuse a tag no earlier than the cycle after its count appears
 - encode with symbol j as the coefficient of x^(35-j), as in the example codeword
 

@@ -84,7 +84,7 @@ Tags and credits
 
 Each channel has a completion buffer of ``ENTRIES`` = 128 entries, and each entry is one credit. After a core reset the controller holds all 128 credits and issues tags in order 0, 1, 2 and so on, wrapping from 127 to 0, and it may issue a tag only while it holds a credit for it. Even tags must be sent on pseudo-channel 0 and odd tags on pseudo-channel 1. Within these rules the two pseudo-channels may return their granules in any order and at any rate up to one per cycle each. Granules leave the block in tag order, which is the order in which the controller issued them.
 
-Each release of a granule returns its credit on ``ing_chN_release``. The count appears at the pins 2 cycles after the entry is read out of the buffer, and the controller may reuse the tag in the cycle after it sees the count. Credits are returned in tag order, so the controller always knows which tags it may issue next.
+Each release of a granule returns its credit on ``ing_chN_release``. The count appears at the pins 2 cycles after the release check, in the cycle before the granule can first reach the egress pins (cycle 11 for the oldest outstanding granule presented in cycle 0). The controller may reuse the tag in the cycle after it sees the count. Credits are returned in tag order, so the controller always knows which tags it may issue next.
 
 Input checks
 ~~~~~~~~~~~~
@@ -119,7 +119,7 @@ port                                 dir   width description
 ``egr_chN_ready``                    in    1     the fabric takes the pair in this cycle
 ==================================== ===== ===== ===============================================================
 
-A pair is transferred in each cycle in which ``egr_chN_lane0_valid`` and ``egr_chN_ready`` are both high. Lane 0 always holds the older granule, ``egr_chN_lane1_valid`` is high only together with ``egr_chN_lane0_valid``, and the lane-1 granule is the next tag after the lane-0 granule. The outputs hold their values while the fabric holds ``egr_chN_ready`` low. Poisoned granules are released in order like any other, and their data is the data as received. With ``egr_chN_ready`` held high and both pseudo-channels returning a granule in every cycle, the channel releases a full pair in every cycle.
+A pair is transferred in each cycle in which ``egr_chN_lane0_valid`` and ``egr_chN_ready`` are both high. Lane 0 always holds the older granule, ``egr_chN_lane1_valid`` is high only together with ``egr_chN_lane0_valid``, and the lane-1 granule is the next tag after the lane-0 granule. Once ``egr_chN_lane0_valid`` is high, the outputs hold until the pair is taken. Valid may rise while ready is low. Poisoned granules are released in order like any other, with the data that the mode table in `Severity and mode`_ gives. With ``egr_chN_ready`` held high and both pseudo-channels returning a granule in every cycle, the channel releases a full pair in every cycle.
 
 Latency
 ~~~~~~~
@@ -131,7 +131,7 @@ AXI4-Lite port
 
 The register file is an AXI4-Lite slave with a 16-bit address and 32-bit data, on ``axi_clk`` (500 MHz, divided from ``clk`` outside the block, with rising edges aligned to rising edges of ``clk``). It has the ports ``axi_awaddr``, ``axi_awvalid``, ``axi_awready``, ``axi_wdata``, ``axi_wstrb``, ``axi_wvalid``, ``axi_wready``, ``axi_bresp``, ``axi_bvalid``, ``axi_bready``, ``axi_araddr``, ``axi_arvalid``, ``axi_arready``, ``axi_rdata``, ``axi_rresp``, ``axi_rvalid`` and ``axi_rready``, with the widths of AXI4-Lite. The protection signals are not used and have no ports. ``axi_rdata`` is defined only while ``axi_rvalid`` is high, and may change at any other time.
 
-The slave serves one transaction at a time. It takes a write's address and data together, when both ``axi_awvalid`` and ``axi_wvalid`` are high. When a read and a write are both waiting, the write is served first, so a read issued in the same cycle as a write to the same register returns the new value. Byte strobes select the bytes that a write changes, and address bits [1:0] are ignored. An access to an address that is not in the map, and a write to a read-only register, return SLVERR and change nothing. Reads of such addresses return 0.
+The slave serves one transaction at a time. It takes a write's address and data together, when both ``axi_awvalid`` and ``axi_wvalid`` are high. When a read and a write are both waiting, the write goes first, unless the read has already waited through a write, in which case the read goes next. A read therefore waits through at most one write, and a read issued in the same cycle as a write to the same register returns the new value. Byte strobes select the bytes that a write changes, and address bits [1:0] are ignored. An access to an address that is not in the map, and a write to a read-only or RC register, return SLVERR and change nothing. Reads of such addresses return 0.
 
 Every access becomes exactly one request in the core domain, one core cycle long, at either phase of ``axi_clk``. The core's answer stays in a register until the next request, and the response follows once the core has acted. An access therefore takes a few ``axi_clk`` cycles, and its effect in the core domain happens exactly once.
 
@@ -164,7 +164,7 @@ offset      name                    access contents
 0x0114+32N  ``PROTOCOL_ERRORS``     RO     channel N: granules dropped by the input checks, from the snapshot
 =========== ======================= ====== ===========================================================================
 
-RC means that a read has an effect, described below. In ``PROTOCOL_STATUS`` a flag that is raised in the same core cycle as a write that clears it stays set. A granule is counted when it leaves the decoder, except that ``PROTOCOL_ERRORS`` counts at the input check.
+Bits that the table does not list read 0, and writes to them are ignored. RC means that a read has an effect, described below. In ``PROTOCOL_STATUS`` a flag that is raised in the same core cycle as a write that clears it stays set. A granule is counted when it leaves the decoder, except that ``PROTOCOL_ERRORS`` counts at the input check.
 
 Counters
 ~~~~~~~~
@@ -178,9 +178,9 @@ The log keeps up to 256 records, oldest first, of granules whose status is not c
 
 A read of ``LOG_DATA0`` takes the oldest record out of the log into a holding register and returns its low word, and reads of ``LOG_DATA1`` to ``LOG_DATA3`` return the rest of it. When the log is empty, the read returns a record of all zeros, whose valid bit is 0. The log's memory has a single port, and the read uses it in the core cycle after its request. A record that would have been written in that cycle waits one cycle and is not lost.
 
-====== =============== ========================================================================
+====== =============== ===========================================================================================================================================================================================
 bits   field           contents
-====== =============== ========================================================================
+====== =============== ===========================================================================================================================================================================================
 7:0    value1          error value of the second error (0 unless the verdict is 2)
 15:8   value0          error value of the first error (0 unless the verdict is 1 or 2)
 21:16  position1       symbol index of the second error (0 unless the verdict is 2)
@@ -193,18 +193,20 @@ bits   field           contents
 44     pseudo-channel  0 or 1
 46:45  channel         0 to 3
 47     valid           1 in every stored record
-95:48  timestamp       core cycles since the end of the last core reset, when the record was written
+95:48  timestamp       core cycles when the record was written, counted from 0 when the core reset ends inside the block, a few cycles after ``rst_core_n`` rises (the exact origin is free), and wrapping at 2^48
 127:96 (zero)
-====== =============== ========================================================================
+====== =============== ===========================================================================================================================================================================================
 
-An error value is the value that was XORed into the symbol to correct it.
+In every mode the record carries the decoder's verdict, positions and error values, whether or not the data was corrected.
 
 Memory BIST
 ~~~~~~~~~~~
 
 Writing 1 to ``BIST_CONTROL`` bit 0 starts memory BIST on every completion macro and both log macros. A start while ``BIST_STATUS.busy`` is high has no effect. Each channel and the log decide on their own whether they can run.
 
-A channel first holds ``ing_chN_ready`` low and waits 16 cycles, so that every granule sent before the controller saw ready fall has arrived. It then runs only if no granule passed the input checks in that window, no entry is reserved, and nothing is in the read stage or the output FIFO. Otherwise it refuses: ``BIST_STATUS`` sets the channel's refused bit, ``ing_chN_ready`` rises again, and traffic continues unchanged. A running channel holds ``ing_chN_ready`` low for the whole test, and a granule that arrives anyway is dropped as not ready. At the end it clears every entry's reserved and valid bits and raises ``ing_chN_ready``. The release pointer is kept, so the controller continues with the tag that follows the last one released.
+BIST must be started only after the controllers have stopped returning granules. The block cannot see tags that a controller has issued but not yet returned, so only the system can make a channel idle. Every start holds ``ing_chN_ready`` low for at least 16 cycles, and a refused channel carries on unchanged only because the controller holds its granules while ready is low. A granule presented in that time is dropped as not ready (`Input checks`_), and the channel then stalls at its tag until a core reset.
+
+A channel first holds ``ing_chN_ready`` low and waits 16 cycles, so that every granule sent before the controller saw ready fall has arrived. It then runs only if no granule passed the input checks in that window, no entry is reserved, and nothing is in the read stage or the output FIFO. Otherwise it refuses: ``BIST_STATUS`` sets the channel's refused bit and ``ing_chN_ready`` rises again. A running channel holds ``ing_chN_ready`` low for the whole test, and a granule that arrives anyway is dropped as not ready. At the end it clears every entry's reserved and valid bits and raises ``ing_chN_ready``. The release pointer is kept, so the controller continues with the tag that follows the last one released.
 
 The log runs only when it holds no record, else it refuses and sets ``BIST_STATUS`` bit 6. While it runs, records are dropped and counted.
 
@@ -215,12 +217,12 @@ Resets
 
 ``rst_core_n`` resets the core domain and ``rst_axi_n`` the AXI domain. Both are asynchronous and active low at the pins, and each passes through a two-flop synchronizer in its own clock domain. Every register behind them is reset synchronously. Each must be held low for at least 32 core cycles (16 ``axi_clk`` cycles for ``rst_axi_n``), which covers the synchronizers and the reset pipeline registers of the top and the partitions. The two may be asserted in any order and may overlap. What a shorter reset leaves behind is not specified.
 
-====================== ==========================================================================================================
-while                  the ports do this
-====================== ==========================================================================================================
-core reset             ``ing_chN_ready`` low, ``ing_chN_release`` zero, every ``egr_chN_laneL_valid`` low, and the AXI slave accepts nothing
-AXI reset              the AXI slave accepts nothing, and ``axi_bvalid`` and ``axi_rvalid`` are low
-====================== ==========================================================================================================
+=================================================================================== ==========================================================================================================
+while                                                                               the ports do this
+=================================================================================== ==========================================================================================================
+core reset (from 8 cycles after ``rst_core_n`` falls until ``ing_chN_ready`` rises) ``ing_chN_ready`` low, ``ing_chN_release`` zero, every ``egr_chN_laneL_valid`` low, and the AXI slave accepts nothing
+AXI reset                                                                           the AXI slave accepts nothing, and ``axi_bvalid`` and ``axi_rvalid`` are low
+=================================================================================== ==========================================================================================================
 
 A core reset alone clears every completion buffer and pipeline, the release pointers (back to tag 0), the egress and ingress registers, the counters, the log and every register in the map. The controllers must be reset with it, since they restart at tag 0 with all credits. An AXI transaction that is waiting for the core when the core reset arrives completes with SLVERR (read data 0) and has no effect. The slave's ready signals are registered, so an address handshake can still complete in the first ``axi_clk`` cycle after the core reset reaches the west region's reset pipeline register, one core cycle after the synchronizer, and that transaction also ends with SLVERR. ``ing_chN_ready`` rises within 8 cycles after ``rst_core_n`` rises, and a granule can be presented in the first cycle in which it is high.
 

@@ -68,7 +68,7 @@ The partition's output FIFO has three places, and each place holds one pair (one
 
 In ``func``, no input port may reach a clock-gate enable in the same cycle, because a gate's enable is checked against the gate's own clock, which comes earlier than its registers' clock, so a port path into an enable spends its budget twice. (Before this rule the enables of the FIFO missed setup by 19.6 ps at SS from ``out_ready`` in run b18, and those of the egress slices by 83.8 ps from ``egr_chN_ready`` in run t16.) (``scan_en`` drives every gate's test enable, which only the test modes use, at 10 ns.) The partition therefore registers ``out_ready`` and pops the FIFO head one cycle after the top raised it. The handshake between the partition and the top's egress slice has a ready latency of one cycle: a pair moves in cycle t when the FIFO head is valid in cycle t and the slice's ready was high in cycle t-1.
 
-The egress slice of each channel holds three pairs: a main entry that drives the pins and two skid entries. A pair may still arrive in the cycle after the slice lowers its ready, so ready stays high only while the pairs held after this cycle, plus one that may arrive next cycle, plus one more, fit in three places. In the steady state with the fabric ready, the main entry holds one pair, one arrives in every cycle and ready stays high, so the slice passes one pair per cycle. When the fabric's ready falls, the slice takes at most two more pairs, which is the loop from its ready through the partition's register to the FIFO's pop. On the pin side the handshake is the ordinary one, and the pin's ready selects the main entry's next data. The clock gates of the slice open on the slice's own flops only (the main entry's gate while it holds a pair or while a pair may arrive), so neither the pin nor the partition's valid reaches a gate. After the fabric's ready returns from a stall with the slice full, the pins show one idle cycle before the pairs on their way from the partition arrive, which is the price of the registered ready.
+The egress slice of each channel holds three pairs: a main entry that drives the pins and two skid entries. A pair may still arrive in the cycle after the slice lowers its ready, so ready stays high only while the pairs held after this cycle, plus one that may arrive next cycle, plus one more, fit in three places. In the steady state with the fabric ready, the main entry holds one pair, one arrives in every cycle and ready stays high, so the slice passes one pair per cycle. When the fabric's ready falls, the slice takes at most two more pairs, which is the loop from its ready through the partition's register to the FIFO's pop. On the pin side the handshake is the ordinary one, and the pin's ready selects the main entry's next data. The clock gates of the slice open on the slice's own flops only (the main entry's gate while it holds a pair or while a pair may arrive), so neither the pin nor the partition's valid reaches a gate. After the fabric's ready returns from a stall with the slice full, the pins show no idle cycle, because the three held pairs leave in the three cycles before the next pair from the partition arrives.
 
 The ingress payload registers at the top and the partition's input registers are clocked in every cycle. Their only enable would be the valid that arrives with the data at a port, and the valid flop beside them tells the logic behind whether the payload is a granule. The AXI slave's request registers open their gates on its registered ready, and the valid inputs select their data.
 
@@ -230,7 +230,7 @@ Test
 
 The design has full scan, with 8 chains per partition and 8 at the top, each on its own top pins. The flops are swapped to ``SDFHx*`` after synthesis and stitched in placement order. These scan flops have only an inverting output, so each chain inverts along its length and the shift test allows for it. The clock gates are ``ICGx*`` cells with SE tied to ``scan_en``.
 
-Memory BIST runs March C- at speed on every completion macro and both log macros, and is started by an AXI write. It may only run with the channel idle, and the interlock is given in Memory BIST in :doc:`interface`. A channel lowers its ready and waits 16 cycles, several times what a granule sent in the last cycle of a high ready needs to reach the input check. It runs only if nothing arrived in that window, no entry is reserved, and the read stage and output FIFO are empty, and it refuses otherwise. At the end it clears the reserved and valid bits but keeps ``head``, because the controller's tag sequence carries on from the last tag released.
+Memory BIST runs March C- at speed on every completion macro and both log macros, and is started by an AXI write. It may only run with the channel idle, and the interlock is given in Memory BIST in :doc:`interface`. A channel lowers its ready and waits 16 cycles, several times what a granule sent in the last cycle of a high ready needs to reach the input check. It runs only if no granule passed the input checks in that window, no entry is reserved, and the read stage and output FIFO are empty, and it refuses otherwise. At the end it clears the reserved and valid bits but keeps ``head``, because the controller's tag sequence carries on from the last tag released.
 
 Workload and figures
 --------------------

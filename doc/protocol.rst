@@ -266,7 +266,7 @@ Decisions
 
 The rules as first written left the points below open. The models take the
 choice given here. Where :doc:`interface` now states the rule, it agrees with
-the model.
+the model unless the item says otherwise.
 
 #. The controller's credit gates the issue of a tag, in order. Ready gates the
    transfer of each returned granule, and returns come back in any order, on
@@ -280,10 +280,13 @@ the model.
    FIFO in cycle *s* + 9 or later. The 16-cycle wait in Memory BIST of
    :doc:`interface` meets this. Legal granules that arrive in *s* or *s* + 1
    count as arrivals in the window and refuse the start.
-#. The model refuses the start on any arrival in the window, as
-   :doc:`interface` states. A by-hand run that counts only granules that passed
-   the input check also found no error (1,106,688 states), so either rule is
-   safe. A dropped granule is never written.
+#. The model refuses the start on any arrival in the window. This is stricter
+   than the rule in :doc:`interface`, under which the start is refused only if
+   a granule passed the input checks in the window. A granule sent while ready
+   is low is dropped there and does not refuse the start. A by-hand run that
+   counts only granules that passed the input check also found no error
+   (1,106,688 states), so either rule is safe. A dropped granule is never
+   written.
 #. A BIST start while a run or its drain window is in progress is ignored.
 #. Core reset aborts a BIST run and leaves the bank contents unknown.
 #. The model keeps its protocol error flag across a core reset, although the

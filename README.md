@@ -14,7 +14,13 @@ Since release 1.0 the top's grid, clock structure and ECO stage have changed. Th
 
 ### RTL freeze
 
-The RTL was frozen at commit b8f2007 (the files under `rtl/` and `macros/`). Since then one change went in with a sign-off report as its reason: in runs b18 and t16 the clock-gate enables fed by `out_ready` and `egr_chN_ready` missed setup by 19.6 and 83.8 ps, so no input port now reaches a clock-gate enable (`out_ready` is registered in the partition, the egress slice holds three pairs and its gates open on flops only, and the ingress payloads are clocked every cycle), commit 9c23083. The outlines, which the locked limits hold as goals, are:
+The RTL was frozen at commit b8f2007 (the files under `rtl/` and `macros/`). Since then three changes went in:
+
+- Commit 9c23083, with a sign-off report as its reason. In runs b18 and t16 the clock-gate enables fed by `out_ready` and `egr_chN_ready` missed setup by 19.6 and 83.8 ps, so no input port now reaches a clock-gate enable (`out_ready` is registered in the partition, the egress slice holds three pairs, and the ingress payloads are clocked every cycle).
+- Commit ce80aeb, in `rtl/top/egress_slice.sv`, to keep the partition's `out_lane0_valid` off the slice's clock-gate enables across the partition's boundary budget (design review, CR-2). The slice prepares its next state from flops for both values of the pin's ready, so the late `egr_chN_ready` only selects between the two, and its clock gates open on its own flops only.
+- Commit dfc835e, in `rtl/top/axi_lite_slave.sv`, so that a stream of writes cannot hold off a read. A read that has waited through a write goes before the next write, so a read waits through at most one write.
+
+The outlines, which the locked limits hold as goals, are:
 
 | level | die (um) | area (um2) |
 |---|---|---|
@@ -45,7 +51,7 @@ The RTL was frozen at commit b8f2007 (the files under `rtl/` and `macros/`). Sin
 | static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.51% VDD and 0.50% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 3.45% VDD and 3.09% VSS in sign-off's one-node model (r1: 5.04% and 4.65%); with each partition's current at its supply pins (own check `ir-spread`, which stands in) the partitions' pins pass at 1.48% and 1.61% and the top's own cells at 1.11% and 1.10% (r1: 2.71% and 2.88%, failed) | partition r3; top r3 with its own checks; runs/brockville_ecc_ir.rst |
 | the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top 4.31%/3.86% in sign-off's one-node model, and 1.85%/2.01% at the partitions' pins by the own check, to which the partition's own 0.64%/0.63% adds (2.49%/2.64% against 3%) | partition r1 and r3; top r3 (the same figures in r2a); maps at 1.25 times in runs/release_r1.rst (r1) |
 | DRC and LVS | no marker outside the stock blocks' rules, LVS passes, at both levels | r3 |
-| scan shift through every chain, memory BIST, four-state check, on the final netlists | pass at both levels (40 top chains, 8 per partition) | own checks of r3; r1 and r2 |
+| scan shift through every chain and memory BIST on the final netlists, four-state check on the RTL | pass at both levels (40 top chains, 8 per partition) | own checks of r3; r1 and r2 |
 | flat timing across the hierarchy, every mode at SS and FF | not met on r3: hold -1.3 ps in `scan_shift` at FF from `egr_ch3_ready` into `u_egress.in_ready`; setup +2.6 ps in `func` at SS, hold +1.5 ps in `func` and +0.6 ps in `scan_capture` at FF (r2: setup -9.9, hold -0.5 and -3.8 ps, from `u_channel0`'s late clock pin) | own checks of r3; r2 |
 | port-register skew where the hierarchy hides it (5% of the period) | 48.3 ps (SS), 45.3 (TT), 46.3 (FF) of 14,035 registers, passes (r2: 59.8, 51.3, 47.4; r1: 53.0, 53.2, 55.4; t19: 79.8) | own checks of r3 |
 | no input port on a clock-gate enable (own check) | passes at both levels | own checks of r3 |

@@ -2216,6 +2216,145 @@ module brockville_ecc_tb;
     note_write_response(write_id, address, data, 4'hF, axi_bresp);
   endtask
 
+  // Writes to MODE back to back against reads of read_address, driven at the
+  // pins because axi_write and axi_read leave a gap between accesses. A write's
+  // valids rise in the cycle after the previous write's response, and a
+  // further read keeps ARVALID high from the cycle after the previous read's
+  // address handshake. A read may wait through one write at most, and through
+  // exactly one if a write was offered when its ARVALID rose. The last write
+  // puts back the MODE value found at the start.
+  task automatic race_reads_with_writes(input logic [15:0] read_address, input int reads, input int writes);
+    logic [31:0] value [$];
+    logic [31:0] restore;
+    logic [31:0] latest;
+    logic [31:0] expected;
+    int  write_id;
+    int  writes_started;
+    int  writes_taken;
+    int  writes_answered;
+    int  reads_taken;
+    int  reads_answered;
+    int  waited_through;
+    int  read_start;
+    int  axi_cycle;
+    int  quiet;
+    bit  write_offered;
+    bit  start_write;
+    bit  start_read;
+    bit  drop_write;
+    bit  drop_read;
+
+    read_register(ADDR_MODE, restore);
+    latest = restore;
+    for (int i = 0; i < writes; i++) value.push_back((i == writes - 1) ? restore : {24'h0, 8'($urandom)});
+    writes_started = 0;
+    writes_taken = 0;
+    writes_answered = 0;
+    reads_taken = 0;
+    reads_answered = 0;
+    waited_through = 0;
+    read_start = 0;
+    write_offered = 1'b0;
+    start_write = writes > 0;
+    start_read = reads > 0;
+    drop_write = 1'b0;
+    drop_read = 1'b0;
+    quiet = 0;
+
+    for (axi_cycle = 0; writes_answered < writes || reads_answered < reads; axi_cycle++) begin
+      axi_drive_point();
+
+      // Offers of this cycle
+      axi_bready = 1'b1;
+      axi_rready = 1'b1;
+      if (drop_write) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        drop_write = 1'b0;
+      end
+      if (drop_read) begin
+        axi_arvalid = 1'b0;
+        drop_read = 1'b0;
+      end
+      if (start_write) begin
+        axi_awaddr = ADDR_MODE;
+        axi_wdata = value[writes_started];
+        axi_wstrb = 4'hF;
+        axi_awvalid = 1'b1;
+        axi_wvalid = 1'b1;
+        write_id = note_write_start(ADDR_MODE, value[writes_started], 4'hF);
+        writes_started++;
+        start_write = 1'b0;
+      end
+      if (start_read) begin
+        axi_araddr = read_address;
+        axi_arvalid = 1'b1;
+        write_offered = axi_awvalid;
+        waited_through = 0;
+        read_start = axi_cycle;
+        start_read = 1'b0;
+      end
+
+      axi_sample_point();
+      quiet++;
+
+      // Write address and data
+      if (axi_awvalid && axi_awready === 1'b1) begin
+        note_write_handshake(write_id);
+        latest = value[writes_taken];
+        writes_taken++;
+        if (axi_arvalid) waited_through++;
+        drop_write = 1'b1;
+        quiet = 0;
+      end
+
+      // Read address
+      if (axi_arvalid && axi_arready === 1'b1) begin
+        if (waited_through > 1)
+          fail($sformatf("read %0d of %h taken after %0d write handshakes and %0d axi_clk cycles, more than one write",
+                         reads_taken, read_address, waited_through, axi_cycle - read_start));
+        else if (write_offered && waited_through == 0)
+          fail($sformatf("read %0d of %h taken before the write offered with it", reads_taken, read_address));
+        expected = (read_address == ADDR_ID) ? ID_VALUE : latest;
+        reads_taken++;
+        if (reads_taken < reads) start_read = 1'b1;
+        else drop_read = 1'b1;
+        quiet = 0;
+      end
+
+      // Responses
+      if (axi_bvalid === 1'b1) begin
+        if (axi_bresp !== RESP_OKAY) fail($sformatf("write %0d of %h to MODE: response %b", writes_answered, value[writes_answered], axi_bresp));
+        note_write_response(write_id, ADDR_MODE, value[writes_answered], 4'hF, axi_bresp);
+        writes_answered++;
+        if (writes_started < writes) start_write = 1'b1;
+        quiet = 0;
+      end
+      if (axi_rvalid === 1'b1) begin
+        if (axi_rresp !== RESP_OKAY || axi_rdata !== expected)
+          fail($sformatf("read %0d of %h: response %b, data %h, expected OKAY and %h", reads_answered, read_address,
+                         axi_rresp, axi_rdata, expected));
+        reads_answered++;
+        quiet = 0;
+      end
+
+      if (quiet > AXI_TIMEOUT) begin
+        fail($sformatf("no AXI handshake for %0d cycles with %0d of %0d writes and %0d of %0d reads answered",
+                       AXI_TIMEOUT, writes_answered, writes, reads_answered, reads));
+        break;
+      end
+    end
+    axi_drive_point();
+    axi_quiet_master();
+    expect_register(ADDR_MODE, restore);
+  endtask
+
+  // One read of ID among 100 writes, then 16 reads of MODE among 40 writes
+  task automatic check_arbitration();
+    race_reads_with_writes(ADDR_ID, 1, 100);
+    race_reads_with_writes(ADDR_MODE, 16, 40);
+  endtask
+
   task automatic test_axi_regs();
     logic [15:0] unmapped [14] = '{16'h000C, 16'h0028, 16'h002C, 16'h0040, 16'h0044, 16'h00FC, 16'h0118,
                                    16'h011C, 16'h0178, 16'h0180, 16'h0200, 16'h1000, 16'h8000, 16'hFFFC};
@@ -2290,6 +2429,9 @@ module brockville_ecc_tb;
     join
     if (data !== ID_VALUE || response[0] !== RESP_OKAY || response[1] !== RESP_OKAY) fail("write and read of different registers issued together failed");
 
+    // reads among writes that arrive back to back
+    check_arbitration();
+
     // address and data in different cycles
     write_split(ADDR_MODE, 32'h0000_0027, 1'b1, 3);
     expect_register(ADDR_MODE, 32'h0000_0027);
@@ -2303,6 +2445,14 @@ module brockville_ecc_tb;
       expect_register(ADDR_BIST_CONTROL, 32'h0);
     end
     response_delay_max = 0;
+    final_checks();
+  endtask
+
+  task automatic test_axi_arbiter();
+    cycle_budget = 8000;
+    for (int c = 0; c < 4; c++) set_random_profile(c, ERRORS_UPTO_TWO, SEVERITY_ANY);
+    wait_cycles(100);
+    check_arbitration();
     final_checks();
   endtask
 
@@ -2620,6 +2770,7 @@ module brockville_ecc_tb;
       "reset_axi":    test_reset_axi();
       "reset_both":   test_reset_both();
       "axi_regs":     test_axi_regs();
+      "axi_arbiter":  test_axi_arbiter();
       "counters":     test_counters();
       "log":          test_log();
       "bist":         test_bist();

@@ -16,6 +16,7 @@ runs=(
   "+test=reset_axi"
   "+test=reset_both"
   "+test=axi_regs"
+  "+test=axi_arbiter"
   "+test=counters"
   "+test=log"
   "+test=bist"
@@ -36,7 +37,7 @@ fi
 
 # The bench's main process becomes one C++ function of about 17 MB, and no
 # output split can cut a coroutine. Unoptimized it builds in about a minute
-# and the 12 runs take some 16 s; at Verilator's default -Os it took half an
+# and the 13 runs take some 25 s; at Verilator's default -Os it took half an
 # hour to build.
 if ! verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
        -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \

@@ -90,8 +90,14 @@ reset_both      Both resets from a random state of traffic and AXI activity, in 
                 overlap, then every register at its reset value and traffic from tag 0.
 axi_regs        ID, ``MODE`` with byte strobes, address bits [1:0] ignored, SLVERR with data 0 for     AXI4-Lite port, Register map
                 unmapped addresses and read-only registers, ``BIST_CONTROL`` reading 0, a write and a
-                read issued together, address and data offered in different cycles, slow response
-                ready.
+                read issued together, reads among back-to-back writes (as in ``axi_arbiter``),
+                address and data offered in different cycles, slow response ready.
+axi_arbiter     Under random traffic, a read of ``ID`` whose ``axi_arvalid`` rises with the first of   AXI4-Lite port
+                100 writes to ``MODE`` sent back to back (each write's valids rise in the cycle after
+                the previous write's response), then 16 back-to-back reads of ``MODE`` among 40 such
+                writes. A read may wait through one write handshake at most, and through exactly one
+                if a write was offered with it, and must return the documented or the last written
+                value.
 counters        Snapshots of all six counters under random errors, severities and modes, with          Counters, Error log (``LOG_DROPPED``)
                 traffic in every cycle, even cycles only and odd cycles only so that counted events
                 meet both phases of ``axi_clk``; snapshots of the four channels in consecutive
@@ -154,6 +160,8 @@ bist           pass    11,580       11,401           11
 backpressure   pass    3,606        16,590           52
 ============== ======= ============ ================ ===================
 
+``tests/run_bench.sh`` also runs ``axi_arbiter``, a thirteenth run. Sign-off takes its runs from ``design.json``, which holds twelve, so the same check also runs inside ``axi_regs``. At commit 3c6b64f all thirteen runs pass in ``tests/run_bench.sh``, and the sign-off run ``fair_test`` (``--only lock,design,bench,coverage,mutants``) passes with lines at 99.5% and branches at 99.4%.
+
 The workload gives these figures:
 
 ======================== ========== =====================
@@ -165,7 +173,7 @@ figure                   measured   specification
 
 Before commit f9ded57 the runs also passed for seeds 1 to 8, 100 to 107, 200 to 205 and 300 to 305, each given both as ``+seed`` and as Verilator's own seed, and with a 2.5 ns period. Since then the ``bist``, ``log`` and ``reset_axi`` runs have been repeated for seeds 2, 3 and 7 only, and pass.
 
-The checks were seen to fail on three faulty copies of the design, in which the top was wrapped by a shell that changes only its outputs, and on hand-made copies of the RTL outside the repository for the checks added at commit e470eb7:
+The checks were seen to fail on three faulty copies of the design, in which the top was wrapped by a shell that changes only its outputs, and on hand-made copies of the RTL outside the repository for the checks added at commits e470eb7 and 3c6b64f:
 
 ==================================================== ============================================================
 fault                                                runs that failed
@@ -178,6 +186,10 @@ a count of 1 on ``ing_ch3_release`` raised to 2      nine, with a credit returne
 egress slice's count of skid entries off by two      workload, ``channel 0: 1061 cycles without a full pair under
                                                      the workload``
 range check of pseudo-channel 1 removed              protocol, ``channel 0 tag 73: status 00, expected 10``
+the AXI slave before commit dfc835e                  axi_arbiter and axi_regs, ``read 0 of 0000 taken after 100
+                                                     write handshakes and 601 axi_clk cycles, more than one write``
+``read_owed`` not cleared when its read is taken     axi_arbiter, ``read 1 of 0004 taken before the write offered
+                                                     with it``
 ==================================================== ============================================================
 
 Mutants and coverage
@@ -198,6 +210,7 @@ level              commit  run                all modules control logic
 ``brockville_ecc`` 9c23083 ``ci_before_top``  27 of 30    17 of 20
 ``ecc_channel``    af422f2 ``ch_mut``         30 of 30    20 of 20
 ``brockville_ecc`` af422f2 ``top_mut``        28 of 30    18 of 20
+``brockville_ecc`` 3c6b64f ``fair_test``      28 of 30    18 of 20
 ================== ======= ================== =========== =============
 
 The bars are 85% and 70%. At commit 31d76ff the runs left eight survivors, and five of them are now caught by checks added to the ``bist``, ``log`` and ``reset_axi`` runs. The mutants runs show each new check failing on its mutant:
@@ -226,9 +239,9 @@ top 102 ``range_error[1]`` of ``u_channel0`` stuck at 0                         
 
 The first halves channel 0's rate with egress ready held high, which the workload printed as a lower ``egress_gbps`` without failing. The second needs an out-of-range tag alone on pseudo-channel 1, which the protocol run used to send only with the wrong parity.
 
-Four survivors remain at the top, in run ``top_mut``. None of them changes a port or register in a way that :doc:`interface` specifies, and the interface now says so for the first, second and fourth:
+Four survivors remain at the top, the same in runs ``top_mut`` and ``fair_test``. The draw of ``fair_test`` holds no mutant of the read-after-write rule (``read_owed``, ``read_first``) in the AXI slave. None of them changes a port or register in a way that :doc:`interface` specifies, and the interface now says so for the first, second and fourth:
 
 * ``register_file.sv`` line 108, ``!mode_write`` stuck at 1 in ``complete`` (mutant 16). A ``MODE`` write is then answered when its request is taken, without waiting for the new mode to pass the pipeline stages to the partitions. The mode register still loads at the request, and the answer still has to cross to ``axi_clk`` and its response register, so the new mode reaches every partition before a granule presented in the first cycle of ``axi_bvalid``. We measured this on the ``errors`` run with the mutant applied by hand to a copy of the RTL outside the repository and a probe on ``part_cfg_mode``: over 12 ``MODE`` writes the least margin fell from 2.5 to 1.5 cycles, and the run passed. That measurement was made before the AXI slave changed in commit 9c23083 and has not been repeated. Only the response latency changes, which Mode changes in :doc:`interface` leaves free.
 * ``reset_pipeline.sv`` line 12, the reset register of channel 0's east pipeline stage stuck inactive (mutant 22). Every input of that stage comes from a register cleared by the same core reset, so one cycle after those registers reset the stage holds their reset values, and it stays equal to a reset stage from then on. A core reset lasts at least 32 cycles, so the difference could only show with a reset shorter than the interface allows, and Resets in :doc:`interface` leaves that outcome unspecified. This was read from the RTL, not proved: the sign-off tool did not try survivors for unused differences because the design is too large.
-* ``axi_lite_slave.sv`` line 134, ``write_ready`` stuck at 1 as the load enable of ``request_data`` and ``request_strobe`` (mutant 105). The register's next state already holds its value in every cycle without a write handshake, so the open enable only reloads the same value and no output can differ. This too was read from the RTL and not proved, for the same reason.
-* ``axi_lite_slave.sv`` line 140, ``!request_write`` stuck at 1 in the load of ``axi_rdata`` (mutant 107). ``axi_rdata`` then also loads when a write is answered, so it changes while ``axi_rvalid`` is low. Every read answer loads it again before ``axi_rvalid`` rises, and the AXI4-Lite port in :doc:`interface` now states that ``axi_rdata`` is defined only while ``axi_rvalid`` is high.
+* ``axi_lite_slave.sv`` line 141, ``write_ready`` stuck at 1 as the load enable of ``request_data`` and ``request_strobe`` (mutant 105). The register's next state already holds its value in every cycle without a write handshake, so the open enable only reloads the same value and no output can differ. This too was read from the RTL and not proved, for the same reason.
+* ``axi_lite_slave.sv`` line 148, ``!request_write`` stuck at 1 in the load of ``axi_rdata`` (mutant 107). ``axi_rdata`` then also loads when a write is answered, so it changes while ``axi_rvalid`` is low. Every read answer loads it again before ``axi_rvalid`` rises, and the AXI4-Lite port in :doc:`interface` now states that ``axi_rdata`` is defined only while ``axi_rvalid`` is high.

@@ -87,3 +87,5 @@ After release 1.0
 The top's grid, clock structure and ECO stage have changed since, and run r2 rebuilt both levels with the changes (:doc:`../runs/release_r2`). The finer mesh with four M7 straps a rail over the partitions brings the own IR check under its bar (1.48% and 1.61% at the partitions' pins), the clock structure's nets across a partition now route as two-pin nets, and the top's port-register skew falls to 23.2 ps at SS. The top is still not signed off: after the ECO's first round it misses hold by 0.66 ps on five scan hops, and the second round mends that but misses setup by 4.1 ps on egress registers; one router marker stands at ``u_channel0``'s edge, and across the hierarchy ``u_channel0``'s late clock pin fails flat timing and flat port-register skew. No views have been handed over from r2, so release 1.0 stays the hand-off.
 
 Run r3 (:doc:`../runs/release_r3`) rebuilt both levels once more with the top's clock tree built on the extraction's wire figures, partition branches that start at copies of their node's driver, the partition halos closed on M2 and M3, and an ECO clock pass that moves a partition by the head of its branch. The partitions now lie within 8 ps of each other on the routed clock, the flat port-register skew passes, the router marker is gone and the top's hold meets, but setup misses by 5.8 ps at SS on egress registers after the ECO's second round. The top is not signed off, so release 1.0 stays the hand-off.
+
+Run r4 (:doc:`../runs/release_r4`) rebuilt both levels with the AXI4-Lite slave's rule that a read waits through at most one write, and with a partition clock tree that no longer clocks the output FIFO's places 1 and 2 late. Release 1.0 holds the earlier slave, in which a read can wait for as long as back-to-back writes keep arriving. In r4 the partition passes sign-off again, and the top meets setup (+4.6 ps) and hold (+1.3 ps) in every mode at every corner. Its IR item stays open on its ``tool:`` row, and across the hierarchy flat timing misses hold by 0.3 ps in ``scan_capture`` at FF and the flat port-register skew misses at SS (56.9 ps). No views have been handed over from r4, so release 1.0 stays the hand-off.

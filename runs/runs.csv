@@ -80,3 +80,8 @@ r3,d4454b0,ecc_channel,signoff,30.4,0,2.1,0,0,,whole make signoff from an empty 
 r3,d4454b0,brockville_ecc,eco,-5.8,-212.8,1.8,0,121,,whole make signoff: top RTL through both ECO rounds in 10123 s on 7 threads; the same figures as t30 (byte for byte its 9_eco.def); setup -5.8 ps at SS on 21 egr_ch0_lane1 registers after the second round's rerouted setup resizes
 r3,d4454b0,brockville_ecc,signoff,-5.8,-212.8,1.8,0,0,,"whole make signoff: top sign-off 3123 s on 7 threads: SIGNOFF FAIL (27 passed; slack open: setup -5.8 ps at SS on 58 endpoints from egr_chN_ready; ir open on its tool row at 3.45%/3.09%; routing's own items pass and it failed only on its stale pending row, now removed); port skew 16.3/18.4/20.0 ps; clock slew 38.3 ps; worst slew 0.315 ns; the second round's 121 clock-structure markers are not counted"
 r3,d4454b0,both,own-checks,2.6,,-1.3,,,,"make own-checks in make signoff (1695 s, 4 threads): four-state, scan shift, MBIST, SLVT (0.25%/1.28%)/utilization/channels, flat port skew (48.3/45.3/46.3 ps), port gates and ir-spread (1.48%/1.61% pins, 1.11%/1.10% top cells) pass; flat timing fails on hold -1.3 ps scan_shift FF (egr_ch3_ready into u_egress.in_ready); whole run 20095 s wall clock"
+r4,dfc835e,ecc_channel,signoff,25.1,0,5.5,0,0,,whole make signoff THREADS=12 from an empty build/ in a fresh clone on a new machine: no useful-skew chains on the output FIFO; RTL to views 3594 s; the ECO changed nothing; SIGNOFF PASS with 29 checks in 846 s beside the top's back end; port skew 34.7/31.4/29.4 ps; 39855 placed cells
+r4,574d07a,brockville_ecc,eco,4.6,0,1.3,0,106,,whole make signoff: top RTL through both ECO rounds in 7660 s on 12 threads (checkout moved from dfc835e to 574d07a during the top's global-route hold repair; no flow input differs); first round 1056 test-mode hold buffers; second round's route stopped once on a pin without access and left 105 clock-structure spacing markers and one M2 short marker in the router's report
+r4,574d07a,brockville_ecc,signoff,4.6,0,1.3,0,0,,"top sign-off 1779 s: SIGNOFF FAIL (28 passed; slack failed only on the stale pending row for setup/func/SS, every timing item passes; ir open on its tool row at 3.44%/3.08%); port skew 21.9/23.1/23.5 ps; clock slew 40.3 ps; worst slew 0.318 ns; 46638 placed cells; 418.8 mW"
+r4b,01b0d22,brockville_ecc,signoff,4.6,0,1.3,0,0,,"top sign-off again on r4's build after the stale pending row was removed (signoff run -j 8 --out build/signoff/brockville_ecc_r4b, 2241 s beside the own checks): SIGNOFF OPEN, 29 passed, only ir open on its tool row (3.44%/3.08%); every timing item passes"
+r4,574d07a,both,own-checks,4.9,,-0.3,,,,"make own-checks in make signoff (1459 s, 4 threads): four-state, scan shift, MBIST, SLVT (0.30%/1.42%)/utilization (47.44%)/channels, port gates and ir-spread (1.47%/1.61% pins, 1.10%/1.21% top cells) pass; flat timing fails on hold -0.3 ps scan_capture FF (scan_in[23] into u_channel2); flat port skew fails at SS, 56.9 ps at the clock-gate clone _51646__leaf3 (TT 41.6, FF 35.3 pass)"

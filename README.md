@@ -2,7 +2,7 @@
 
 Brockville-ECC is the HBM4 return-path error correction and reorder engine of an AI accelerator, in ASAP7 at 1.0 GHz. It takes raw RS(36,32) codewords from four memory controllers on its south edge, corrects up to two symbol errors in each, merges the memory's on-die severity code into a status, and hands the corrected 32-byte granules to the fabric on its north edge in tag order, two per cycle per channel (256 GB/s for the block). Four identical hardened partitions (`ecc_channel`, one per HBM4 channel of two pseudo-channels) sit in a row under the top (`brockville_ecc`), which holds the pin registers, a 32-bit AXI4-Lite register file, counters, a 256-record error log and memory BIST.
 
-![Routed top brockville_ecc of release run r1 (commit d60e2cd), after its ECO stage: the west region, four partitions in a row, the south and north strips; M5, M6 and M7](runs/brockville_ecc_route.png)
+![Routed top brockville_ecc of run r4 (commits dfc835e to 574d07a), after its ECO stage: the west region, four partitions in a row, the south and north strips; M5, M6 and M7](runs/brockville_ecc_route_r4.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst) (ports, registers and every outcome that verification checks). The review of the plan is [doc/design_review.rst](doc/design_review.rst), the protocol models are in [doc/protocol.rst](doc/protocol.rst), the test plan in [doc/verification.rst](doc/verification.rst), and the notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 Release 1.0 is run r1: one `make signoff` at commit d60e2cd on a clean checkout with an empty `build/`, followed by `make handoff` ([doc/release.rst](doc/release.rst), [runs/release_r1.rst](runs/release_r1.rst)). The design is **not signed off**: the partition is, the top is not. In r1 the partition ends **SIGNOFF PASS**, also under `signoff run --release`, and the top SIGNOFF OPEN with only the IR drop open on its `tool:` row.
 
-Since release 1.0 the top's grid, clock structure and ECO stage have changed. The latest whole run is r3 ([runs/release_r3.rst](runs/release_r3.rst)): one `make signoff THREADS=7` in a fresh clone from an empty `build/`, started at commit 030cd4e, whose checkout moved once, to d4454b0, before any stage of the top ran (the move changed no input of a partition stage). Its partition is byte for byte r1's and ends **SIGNOFF PASS** with 29 checks. Its top ends **SIGNOFF FAIL** with 27 checks passed. Setup misses by 5.8 ps at SS on 58 egress endpoints after the ECO's second round, whose resized cells were routed again on slower wires. The IR drop stays open on its `tool:` row at 3.45%/3.09%, with the own stand-in passing. The routing check's own items all pass (r2's M2 marker is gone), and it failed only because `signoff/pending` still listed that marker, whose row is now removed. Hold meets at +1.8 ps and port-register skew reads 16.3/18.4/20.0 ps. Across the hierarchy the partitions now lie within 8 ps of each other on the routed clock, and flat port-register skew passes (48.3/45.3/46.3 ps against 50), while flat timing misses hold by 1.3 ps in `scan_shift` at FF. A trial of the ECO's second round with a 15 ps setup margin (t30b) reads setup -1.6 ps and has not been signed off. The earlier run r2 is recorded in [runs/release_r2.rst](runs/release_r2.rst). Every miss stands in `signoff/pending` with its figure. Each figure below names its run (see `runs/runs.csv`) and commit.
+Since release 1.0 the top's grid, clock structure and ECO stage have changed, and the AXI4-Lite slave no longer lets back-to-back writes hold off a read (release 1.0 holds the earlier slave). The latest whole run is r4 ([runs/release_r4.rst](runs/release_r4.rst)): one `make signoff THREADS=12` in a fresh clone from an empty `build/`, started at commit dfc835e, whose checkout moved once, to 574d07a, during the top's back end (the move changed the testbench, `signoff/pending` and documents, and no flow input). Its partition ends **SIGNOFF PASS** with 29 checks. Its top meets every timing item, setup +4.6 ps at SS and hold +1.3 ps at FF, and ends **SIGNOFF OPEN** (29 checks passed) in its sign-off at 01b0d22, with only the IR drop open on its `tool:` row (3.44%/3.08%) and the own stand-in passing. In `make signoff` the top's sign-off failed only on a stale row of `signoff/pending` that waived setup at SS; the row is removed and the top's sign-off was run again at 01b0d22 on the same build. Across the hierarchy, flat timing misses hold by 0.3 ps in `scan_capture` at FF and the flat port-register skew misses at SS (56.9 ps against 50), both listed in `signoff/pending`. The design is therefore **not signed off**. The earlier runs r2 and r3 are recorded in [runs/release_r2.rst](runs/release_r2.rst) and [runs/release_r3.rst](runs/release_r3.rst). Each figure below names its run (see `runs/runs.csv`) and commit.
 
 ### RTL freeze
 
@@ -31,31 +31,31 @@ The outlines, which the locked limits hold as goals, are:
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained egress, power-virus workload: at least 254 GB/s | 256 GB/s | `signoff` bench run `workload` at both levels in r1, d60e2cd |
+| sustained egress, power-virus workload: at least 254 GB/s | 256 GB/s | `signoff` bench run `workload` at both levels in r4, partition at dfc835e and top at 574d07a (r1 the same) |
 | head-of-line latency: at most 16 cycles | 12 cycles | same run |
-| bench, every run passes on RTL | 16 of 16 items at each level | r1 |
-| mutants: 85% of 30 and 70% of 20 in control | partition 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 (4 survivors, see doc/verification.rst) | r1 |
-| coverage: 90% of lines and branches, in CI | top 99.5% of lines and 99.4% of branches; partition 100% and 100% | same run |
-| cells per partition: estimate 26,000, corrected plan 33,900 at synthesis | 33,899 after synthesis, 40,239 placed | r1 |
-| the top's own cells: estimate 15,000, corrected plan 33,900 at synthesis | 34,151 after synthesis; 47,018 placed in r3, of them 5,015 hold buffers from the flow and 289 cells from the ECO's two rounds (r1: 47,203 with 5,445 and 30; about 17,500 in t16) | r3 at d4454b0; r1 |
+| bench, every run passes on RTL | 16 of 16 items at the top, 15 of 15 in the partition | r4 |
+| mutants: 85% of 30 and 70% of 20 in control | partition 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 (4 survivors, see doc/verification.rst) | r4; r1 the same |
+| coverage: 90% of lines and branches, in CI | top 99.5% of lines and 99.4% of branches; partition 100% and 100% | r4 |
+| cells per partition: estimate 26,000, corrected plan 33,900 at synthesis | 33,899 after synthesis, 39,855 placed (r1: 40,239) | r4 at dfc835e |
+| the top's own cells: estimate 15,000, corrected plan 33,900 at synthesis | 34,547 after synthesis; 46,638 placed, of them 3,606 hold buffers from the flow and 1,071 cells from the ECO's two rounds (r3: 34,151 and 47,018 with 5,015 and 289; about 17,500 in t16) | r4 at 574d07a; r3 |
 | all levels: estimate 119,000 | 169,529 at synthesis | r1 |
-| setup at SS, whole sign-off (bar 0) | partition +30.4 ps; top not met after the ECO's second round, -5.8 ps on 58 egress endpoints (r2: -4.1 ps; r1: +9.6 ps); trial t30b with a 15 ps ECO margin -1.6 ps on its own extraction, not signed off | partition r1, r2 and r3; top r3 at d4454b0 |
-| hold, whole sign-off, every mode (bar 0) | partition +2.1 ps at FF; top +1.8 ps at FF (r2: +1.8 ps; r1: +1.5 ps) | partition r1, r2 and r3; top r3 |
-| port-register skew within 5% of the period at every corner | partition passes; top 16.3 ps (SS), 18.4 (TT), 20.0 (FF) (r2a: 23.2, 25.4, 26.6; r1: 41.7, 43.3, 45.9) | partition r3; top r3 |
-| clock-pin slew at TT at most 60 ps | partition 35.6 ps; top 38.3 ps (r1: 41.3) | partition r1; top r3 |
-| slew, capacitance, fanout, port buffers | partition passes; top passes, worst slew 0.315 ns at SS | partition r3; top r3 |
-| SLVT at most 28% of cells | partition 0.25%, top 1.28% | own checks of r3 |
-| partition utilization 48% | 47.60% final (cells, taps and macros over the core) | same run |
+| setup at SS, whole sign-off (bar 0) | partition +25.1 ps; top +4.6 ps (r3: -5.8 ps on 58 egress endpoints; r1: +9.6 ps) | r4: partition at dfc835e, top at 574d07a and 01b0d22 |
+| hold, whole sign-off, every mode (bar 0) | partition +5.5 ps at FF (r3: +2.1); top +1.3 ps at FF (r3: +1.8 ps) | r4 |
+| port-register skew within 5% of the period at every corner | partition 34.7 ps (SS), 31.4 (TT), 29.4 (FF); top 21.9, 23.1, 23.5 (r3: 16.3, 18.4, 20.0; r1: 41.7, 43.3, 45.9) | r4 |
+| clock-pin slew at TT at most 60 ps | partition 37.1 ps (r1: 35.6); top 40.3 ps (r3: 38.3) | r4 |
+| slew, capacitance, fanout, port buffers | both levels pass; worst slew 0.304 ns in the partition and 0.318 ns at the top, at SS | r4 |
+| SLVT at most 28% of cells | partition 0.30%, top 1.42% | own checks of r4 |
+| partition utilization 48% | 47.44% final (cells, taps and macros over the core) | same run |
 | channels at the top at most 12 um | 11.664 um | same run |
-| global route without overflow; detailed route clean | partition 0 overflow, 0 router violations; top 0 overflow, 0 violations after the flow's route and after the ECO's first round, and sign-off's routing items pass; the second round's route, which stopped once on a pin without access, left 121 spacing markers of the double-spaced clock-structure nets, which sign-off does not count (r2: one M2 marker at `u_channel0`'s west edge) | partition r3; top r3 |
-| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.51% VDD and 0.50% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 3.45% VDD and 3.09% VSS in sign-off's one-node model (r1: 5.04% and 4.65%); with each partition's current at its supply pins (own check `ir-spread`, which stands in) the partitions' pins pass at 1.48% and 1.61% and the top's own cells at 1.11% and 1.10% (r1: 2.71% and 2.88%, failed) | partition r3; top r3 with its own checks; runs/brockville_ecc_ir.rst |
-| the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top 4.31%/3.86% in sign-off's one-node model, and 1.85%/2.01% at the partitions' pins by the own check, to which the partition's own 0.64%/0.63% adds (2.49%/2.64% against 3%) | partition r1 and r3; top r3 (the same figures in r2a); maps at 1.25 times in runs/release_r1.rst (r1) |
-| DRC and LVS | no marker outside the stock blocks' rules, LVS passes, at both levels | r3 |
-| scan shift through every chain and memory BIST on the final netlists, four-state check on the RTL | pass at both levels (40 top chains, 8 per partition) | own checks of r3; r1 and r2 |
-| flat timing across the hierarchy, every mode at SS and FF | not met on r3: hold -1.3 ps in `scan_shift` at FF from `egr_ch3_ready` into `u_egress.in_ready`; setup +2.6 ps in `func` at SS, hold +1.5 ps in `func` and +0.6 ps in `scan_capture` at FF (r2: setup -9.9, hold -0.5 and -3.8 ps, from `u_channel0`'s late clock pin) | own checks of r3; r2 |
-| port-register skew where the hierarchy hides it (5% of the period) | 48.3 ps (SS), 45.3 (TT), 46.3 (FF) of 14,035 registers, passes (r2: 59.8, 51.3, 47.4; r1: 53.0, 53.2, 55.4; t19: 79.8) | own checks of r3 |
-| no input port on a clock-gate enable (own check) | passes at both levels | own checks of r3 |
-| whole sign-off | partition SIGNOFF PASS (r1, r2 and r3); top SIGNOFF FAIL in r3, 27 checks passed, setup open on its pending row, IR open on its `tool:` row, and routing failed only on its stale pending row, which is removed now (r2: 26 passed; r1: SIGNOFF OPEN with only the IR drop open); not signed off | r1 at d60e2cd; r3 at d4454b0 |
+| global route without overflow; detailed route clean | partition 0 overflow, 0 router violations; top 0 overflow, 0 violations after the flow's route and after the ECO's first round, and sign-off's routing items pass; the second round's route, which stopped once on a pin without access, left 105 spacing markers of the double-spaced clock-structure nets and one M2 short marker in the router's own report, none of which sign-off's routing, LVS or DRC checks finds (r3: 121) | r4 |
+| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.509% VDD and 0.501% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 3.44% VDD and 3.08% VSS in sign-off's one-node model (r1: 5.04% and 4.65%); with each partition's current at its supply pins (own check `ir-spread`, which stands in) the partitions' pins pass at 1.47% and 1.61% and the top's own cells at 1.10% and 1.21% (r1: 2.71% and 2.88%, failed) | r4 with its own checks; runs/brockville_ecc_ir.rst |
+| the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top 4.30%/3.85% in sign-off's one-node model, and 1.84%/2.01% at the partitions' pins by the own check, to which the partition's own 0.64%/0.63% adds (2.48%/2.64% against 3%) | r4; maps at 1.25 times in runs/release_r1.rst (r1) |
+| DRC and LVS | no marker outside the stock blocks' rules, LVS passes, at both levels | r4 |
+| scan shift through every chain and memory BIST on the final netlists, four-state check on the RTL | pass at both levels (40 top chains, 8 per partition) | own checks of r4; r1 to r3 |
+| flat timing across the hierarchy, every mode at SS and FF | not met on r4: hold -0.3 ps in `scan_capture` at FF from `scan_in[23]` into `u_channel2`'s scan flop `u_decoder_pc1.key_scaled_s1[7]`; setup +4.9 ps in `func` at SS, hold +0.7 ps in `func` and +2.9 ps in `scan_shift` at FF (r3: hold -1.3 ps in `scan_shift` at FF from `egr_ch3_ready`) | own checks of r4; r3 |
+| port-register skew where the hierarchy hides it (5% of the period) | not met on r4 at SS: the top's clock-gate clone `_51646__leaf3`, enabled from `u_channel2`'s log output, arrives 56.9 ps before the mean of 14,033 registers; 41.6 ps (TT) and 35.3 (FF) pass (r3: 48.3, 45.3, 46.3, passed) | own checks of r4; r3 |
+| no input port on a clock-gate enable (own check) | passes at both levels | own checks of r4 |
+| whole sign-off | partition SIGNOFF PASS (r1 to r4); top SIGNOFF OPEN in r4, 29 checks passed, with only the IR drop open on its `tool:` row (in `make signoff`: SIGNOFF FAIL on the stale setup row, since removed; r3: SIGNOFF FAIL with setup -5.8 ps; r1: SIGNOFF OPEN with only the IR drop open); not signed off | r4: partition at dfc835e, top at 01b0d22 (r4b) |
 
 The IR figures rest on typical-only memory models and are estimates. The locked power configuration adds 3 mW to each completion macro on top of the memory model's own 5.6 mW, so sign-off draws each macro at 8.6 mW against the specification's 3 mW and each partition at 94.8 mW against the plan's 60 mW; the top's drop is overstated by about the same share. This is listed in `signoff/pending`.
 

@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 Release 1.0 is run r1: one `make signoff` at commit d60e2cd on a clean checkout with an empty `build/`, followed by `make handoff` ([doc/release.rst](doc/release.rst), [runs/release_r1.rst](runs/release_r1.rst)). The design is **not signed off**: the partition is, the top is not. In r1 the partition ends **SIGNOFF PASS**, also under `signoff run --release`, and the top SIGNOFF OPEN with only the IR drop open on its `tool:` row.
 
-Since release 1.0 the top's grid, clock structure and ECO stage have changed, and the AXI4-Lite slave no longer lets back-to-back writes hold off a read (release 1.0 holds the earlier slave). The latest whole run is r4 ([runs/release_r4.rst](runs/release_r4.rst)): one `make signoff THREADS=12` in a fresh clone from an empty `build/`, started at commit dfc835e, whose checkout moved once, to 574d07a, during the top's back end (the move changed the testbench, `signoff/pending` and documents, and no flow input). Its partition ends **SIGNOFF PASS** with 29 checks. Its top meets every timing item, setup +4.6 ps at SS and hold +1.3 ps at FF, and ends **SIGNOFF OPEN** (29 checks passed) in its sign-off at 01b0d22, with only the IR drop open on its `tool:` row (3.44%/3.08%) and the own stand-in passing. In `make signoff` the top's sign-off failed only on a stale row of `signoff/pending` that waived setup at SS; the row is removed and the top's sign-off was run again at 01b0d22 on the same build. Across the hierarchy, flat timing misses hold by 0.3 ps in `scan_capture` at FF and the flat port-register skew misses at SS (56.9 ps against 50), both listed in `signoff/pending`. The design is therefore **not signed off**. The earlier runs r2 and r3 are recorded in [runs/release_r2.rst](runs/release_r2.rst) and [runs/release_r3.rst](runs/release_r3.rst). Each figure below names its run (see `runs/runs.csv`) and commit.
+Since release 1.0 the top's grid, clock structure and ECO stage have changed, and the AXI4-Lite slave no longer lets back-to-back writes hold off a read (release 1.0 holds the earlier slave). The latest whole run is r4 ([runs/release_r4.rst](runs/release_r4.rst)): one `make signoff THREADS=12` in a fresh clone from an empty `build/`, started at commit dfc835e, whose checkout moved once, to 574d07a, during the top's back end (the move changed the testbench, `signoff/pending` and documents, and no flow input). Its partition ends **SIGNOFF PASS** with 29 checks. Its top meets every timing item, setup +4.6 ps at SS and hold +1.3 ps at FF, and ends **SIGNOFF OPEN** (29 checks passed) in its sign-off at 01b0d22, with only the IR drop open on its `tool:` row (3.44%/3.08%) and the project's own stand-in check (`ir-spread`) passing. In `make signoff` the top's sign-off failed only on a stale row of `signoff/pending` that waived setup at SS; the row is removed and the top's sign-off was run again at 01b0d22 on the same build. Across the hierarchy, flat timing misses hold by 0.3 ps in `scan_capture` at FF and the flat port-register skew misses at SS (56.9 ps against 50), both listed in `signoff/pending`. The design is therefore **not signed off**. The earlier runs r2 and r3 are recorded in [runs/release_r2.rst](runs/release_r2.rst) and [runs/release_r3.rst](runs/release_r3.rst). Each figure below names its run (see `runs/runs.csv`) and commit.
 
 ### RTL freeze
 
@@ -57,7 +57,7 @@ The outlines, which the locked limits hold as goals, are:
 | no input port on a clock-gate enable (own check) | passes at both levels | own checks of r4 |
 | whole sign-off | partition SIGNOFF PASS (r1 to r4); top SIGNOFF OPEN in r4, 29 checks passed, with only the IR drop open on its `tool:` row (in `make signoff`: SIGNOFF FAIL on the stale setup row, since removed; r3: SIGNOFF FAIL with setup -5.8 ps; r1: SIGNOFF OPEN with only the IR drop open); not signed off | r4: partition at dfc835e, top at 01b0d22 (r4b) |
 
-The IR figures rest on typical-only memory models and are estimates. The locked power configuration adds 3 mW to each completion macro on top of the memory model's own 5.6 mW, so sign-off draws each macro at 8.6 mW against the specification's 3 mW and each partition at 94.8 mW against the plan's 60 mW; the top's drop is overstated by about the same share. This is listed in `signoff/pending`.
+The IR figures rest on typical-only memory models and are estimates. The locked power configuration adds 3 mW to each completion macro on top of the memory model's own 5.6 mW, so sign-off draws each macro at 8.6 mW against the specification's 3 mW and each partition at about 95 mW (94.6 mW in r4) against the plan's 60 mW; the top's drop is overstated by about the same share. This is listed in `signoff/pending`.
 
 ## Building and testing
 

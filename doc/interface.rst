@@ -217,12 +217,12 @@ Resets
 
 ``rst_core_n`` resets the core domain and ``rst_axi_n`` the AXI domain. Both are asynchronous and active low at the pins, and each passes through a two-flop synchronizer in its own clock domain. Every register behind them is reset synchronously. Each must be held low for at least 32 core cycles (16 ``axi_clk`` cycles for ``rst_axi_n``), which covers the synchronizers and the reset pipeline registers of the top and the partitions. The two may be asserted in any order and may overlap. What a shorter reset leaves behind is not specified.
 
-=================================================================================== ==========================================================================================================
-while                                                                               the ports do this
-=================================================================================== ==========================================================================================================
-core reset (from 8 cycles after ``rst_core_n`` falls until ``ing_chN_ready`` rises) ``ing_chN_ready`` low, ``ing_chN_release`` zero, every ``egr_chN_laneL_valid`` low, and the AXI slave accepts nothing
-AXI reset                                                                           the AXI slave accepts nothing, and ``axi_bvalid`` and ``axi_rvalid`` are low
-=================================================================================== ==========================================================================================================
+==================================================================== ==========================================================================================================
+while                                                                the ports do this
+==================================================================== ==========================================================================================================
+core reset (from 8 cycles after ``rst_core_n`` falls until it rises) ``ing_chN_ready`` low, ``ing_chN_release`` zero, every ``egr_chN_laneL_valid`` low, and the AXI slave accepts nothing
+AXI reset                                                            the AXI slave accepts nothing, and ``axi_bvalid`` and ``axi_rvalid`` are low
+==================================================================== ==========================================================================================================
 
 A core reset alone clears every completion buffer and pipeline, the release pointers (back to tag 0), the egress and ingress registers, the counters, the log and every register in the map. The controllers must be reset with it, since they restart at tag 0 with all credits. An AXI transaction that is waiting for the core when the core reset arrives completes with SLVERR (read data 0) and has no effect. The slave's ready signals are registered, so an address handshake can still complete in the first ``axi_clk`` cycle after the core reset reaches the west region's reset pipeline register, one core cycle after the synchronizer, and that transaction also ends with SLVERR. ``ing_chN_ready`` rises within 8 cycles after ``rst_core_n`` rises, and a granule can be presented in the first cycle in which it is high.
 

@@ -368,6 +368,62 @@ proc build_leaves {net iterms} {
   }
 }
 
+# Clock gates at the end of a partition's output paths. A tap whose loads
+# are mostly clock gates is balanced to the registers behind them, so it
+# runs a gate delay ahead of a tap of leaf buffers. A gate clone on it whose
+# enable comes from a partition output in the same cycle then has its clock
+# pin a gate delay before the port registers' mean: _51646__leaf3, enabled by
+# u_channel2's log output, came 53 ps early at SS across the hierarchy (run
+# r4). Such a clone takes its clock through a leaf buffer of its own, as the
+# registers beside it do.
+set gate_lead_buffer BUFx12_ASAP7_75t_L
+set gate_lead_depth 12
+
+# Whether a net is driven, through logic only, from a partition's output
+proc partition_driven {net depth} {
+  global partition_masters
+  if {$depth == 0 || $net eq "NULL"} { return 0 }
+  set driver [driver_of $net]
+  if {$driver eq ""} { return 0 }
+  set master [$driver getMaster]
+  if {[$master isBlock]} { return [expr {[$master getName] in $partition_masters}] }
+  if {[$master isSequential] || [string match ICG* [$master getName]]} { return 0 }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [partition_driven [$iterm getNet] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc lead_boundary_gates {} {
+  global tap_nets gate_lead_buffer gate_lead_depth
+  set count 0
+  foreach net $tap_nets {
+    set gates {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [$iterm getInst]
+      } else {
+        incr buffers
+      }
+    }
+    if {[llength $gates] <= $buffers} continue
+    foreach gate $gates {
+      if {![partition_driven [[$gate findITerm ENA] getNet] $gate_lead_depth]} continue
+      set clock_pin [$gate findITerm CLK]
+      $clock_pin disconnect
+      set lead [new_clock_cell $gate_lead_buffer clkbuf_gate_[$gate getName] $net [$gate getLocation]]
+      $clock_pin connect $lead
+      puts "clock structure: gate [$gate getName] on a leaf buffer of its own below [[driver_of $net] getName]"
+      incr count
+    }
+  }
+  return $count
+}
+
 # One domain's structure: its sinks into 2^levels taps below a root driver
 # fed from input at a point; returns the tap nets
 proc build_domain {input point sinks levels name} {
@@ -546,6 +602,7 @@ proc build_clock_structure {} {
   set axi_taps [build_domain $axi_root [list $mux_x $mux_y] $axi_sinks $axi_levels axistruct]
   global tap_nets
   set tap_nets [concat $taps $axi_taps]
+  lead_boundary_gates
   split_crossing_nets
 
   # Until the AXI branch is matched after the tree, the mux takes clk from
@@ -1136,7 +1193,12 @@ proc register_taps {} {
       set first [$iterm getInst]
       set output [output_of $first]
       if {$output eq "" || [$output getNet] eq "NULL"} continue
-      foreach load [[$output getNet] getITerms] {
+      set loads [[$output getNet] getITerms]
+      if {[string match clkbuf_gate_* [$first getName]]} {
+        set gate_output [output_of [[lindex [lmap load $loads { if {![$load isInputSignal]} continue; set load }] 0] getInst]]
+        set loads [[$gate_output getNet] getITerms]
+      }
+      foreach load $loads {
         set inst [$load getInst]
         if {[$load isInputSignal] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
           dict lappend taps [$tap getName] [$inst getName]/CLK

@@ -143,7 +143,7 @@ proc port_skew {corner} {
 
   set inputs {in_pc* cfg_mode* rst_n out_ready log_ready mbist_start}
   set outputs {in_ready in_release* out_lane* log_valid log_record* cnt_* protocol_flags* mbist_busy mbist_refused mbist_fail*}
-  set arrivals [dict create]
+  set registers [dict create]
   foreach instance $partitions {
     foreach {direction patterns} [list in $inputs out $outputs] {
       set pins [get_pins [lmap pattern $patterns { string cat $instance/ $pattern }]]
@@ -159,8 +159,8 @@ proc port_skew {corner} {
         set to [[$end pin] instance]
         set capture [sta::time_sta_ui [$end target_clk_delay]]
         set launch [expr {$capture + [sta::time_sta_ui [$end clk_skew]]}]
-        dict set arrivals [get_full_name $from] $launch
-        dict set arrivals [get_full_name $to] $capture
+        dict set registers [get_full_name $from] $from
+        dict set registers [get_full_name $to] $to
         incr count
         set skew [expr {$capture - $launch}]
         if {abs($skew) >= abs($worst)} {
@@ -173,7 +173,36 @@ proc port_skew {corner} {
   }
 
   # Every register on these paths against their mean, as sign-off judges the
-  # port registers of one level
+  # port registers of one level. Each register takes one arrival, midway
+  # between early and late as the SDC's mean_clock_arrival takes it. A
+  # path's own figures would give a capturing register its early arrival and
+  # a launching one its late arrival less the common path's credit, which
+  # moved a register by up to 18 ps with its role (run r4 at SS).
+  # An ideal clock reaches every register at once, though the arrivals
+  # stored at the clock pins still carry the tree's delays
+  sta::worst_slack_cmd max
+  set ideal [expr {![get_property [get_clocks clk] is_propagated]}]
+  set arrivals [dict create]
+  dict for {name instance} $registers {
+    if {$ideal} {
+      dict set arrivals $name 0.0
+      continue
+    }
+    set clock_pin ""
+    foreach pin [get_pins -of_objects $instance -filter "is_clock == 1"] {
+      if {[get_property $pin direction] eq "input"} {
+        set clock_pin $pin
+      }
+    }
+    if {$clock_pin eq ""} {
+      refuse "no clock pin on $name"
+    }
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin [get_full_name $clock_pin]] vertices] 0] rise]
+    if {![dict exists $times clk]} {
+      refuse "no rising clk arrival at [get_full_name $clock_pin]"
+    }
+    dict set arrivals $name [sta::time_sta_ui [lindex [dict get $times clk] 1]]
+  }
   set count [dict size $arrivals]
   if {!$count} {
     puts "SKEW REGISTERS $corner 0 - - - -"

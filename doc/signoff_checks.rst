@@ -99,7 +99,7 @@ clock-path slew  each level     slew at every pin that a clock reaches, in every
 
 The 3 points of the utilization allow for the tree, hold and repair cells, whose area the outline estimate in :doc:`plan` can only guess. The specification gives 48% and no band.
 
-Sign-off holds the registers on each level's port paths within 50 ps of their mean clock arrival (5% of the period, the larger of its two ASAP7 figures). Across the boundary, the top's registers and the partition's registers at the two ends of one path are timed by different trees, and neither level's run sees the pair. The port skew item applies the same rule to them, flat (``checks/port_skew.tcl``). It uses the worst path to every endpoint through a partition's functional ports (``in_pc*``, ``cfg_mode``, ``rst_n``, ``out_ready``, ``log_ready`` and ``mbist_start`` in, the rest out), with derates and uncertainty removed so that it compares nominal arrivals. It also reports the worst launch-to-capture skew of a single path. It fails when every register has the same arrival, which is what ideal clocks give.
+Sign-off holds the registers on each level's port paths within 50 ps of their mean clock arrival (5% of the period, the larger of its two ASAP7 figures). Across the boundary, the top's registers and the partition's registers at the two ends of one path are timed by different trees, and neither level's run sees the pair. The port skew item applies the same rule to them, flat (``checks/port_skew.tcl``). It uses the worst path to every endpoint through a partition's functional ports (``in_pc*``, ``cfg_mode``, ``rst_n``, ``out_ready``, ``log_ready`` and ``mbist_start`` in, the rest out), with derates and uncertainty removed. Each register then takes one clock arrival, midway between its early and late arrival, which is how the SDC's ``mean_clock_arrival`` measures the mean that the port budgets count from. A path's own figures would give a capturing register its early arrival and a launching register its late arrival, less the credit for the common part of the tree, and in run r4 at SS that moved a register by up to 18 ps with its role. The check also reports the worst launch-to-capture skew of a single path. It fails when every register has the same arrival, which is what ideal clocks give.
 
 No SDC of either level sets ``set_max_transition -clock_path`` now, so the clock-path slew item reports N/A and names the reason. Once one does, ``checks/clock_slew.tcl`` reads that level flat (the top with its partitions), in each mode whose SDC sets the limit and at each corner, and takes the worst slew over every leaf pin of the clock network (tree buffers and inverters, clock gates, muxes and registers' clock pins).
 

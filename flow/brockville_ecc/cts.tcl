@@ -374,9 +374,12 @@ proc build_leaves {net iterms} {
 # enable comes from a partition output in the same cycle then has its clock
 # pin a gate delay before the port registers' mean: _51646__leaf3, enabled by
 # u_channel2's log output, came 53 ps early at SS across the hierarchy (run
-# r4). Such a clone takes its clock through a leaf buffer of its own, as the
-# registers beside it do.
-set gate_lead_buffer BUFx12_ASAP7_75t_L
+# r4). Such a clone takes the tap through a buffer of its own, which puts
+# its clock pin near the leaf level of the registers beside it. Any buffer
+# here costs 25 to 38 ps at SS whatever its size; BUFx6f (28 ps on r4's
+# placement) keeps the clone's own registers within 33 ps of the mean, where
+# BUFx12 took them to 44.
+set gate_lead_buffer BUFx6f_ASAP7_75t_L
 set gate_lead_depth 12
 
 # Whether a net is driven, through logic only, from a partition's output
@@ -417,7 +420,7 @@ proc lead_boundary_gates {} {
       $clock_pin disconnect
       set lead [new_clock_cell $gate_lead_buffer clkbuf_gate_[$gate getName] $net [$gate getLocation]]
       $clock_pin connect $lead
-      puts "clock structure: gate [$gate getName] on a leaf buffer of its own below [[driver_of $net] getName]"
+      puts "clock structure: gate [$gate getName] on a buffer of its own below [[driver_of $net] getName]"
       incr count
     }
   }

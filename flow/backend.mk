@@ -43,6 +43,12 @@ build/$(1)/8_final.gds build/$(1)/8_final.def build/$(1)/8_final.v: build/$(1)/8
 ECO_CLOCK_LEVELS := brockville_ecc
 ECO_SECOND_LEVELS := brockville_ecc
 
+# Levels whose ECO takes a third round on the extraction of its second, for
+# hold alone, routing only the nets that it changes: the second round's route
+# of run r5 took a scan hop from log_holding[81] to -7.9 ps at FF. A round
+# that finds nothing to repair routes nothing.
+ECO_THIRD_LEVELS := brockville_ecc
+
 # ECO on sign-off's extraction of the final layout: hold in the scan modes
 # at SS and FF, setup, slew and capacitance at SS, hold in func at SS and
 # FF, one detailed route for all passes, fill and the views. Sign-off
@@ -57,8 +63,11 @@ $(1)_ECO_CLOCK = $(filter $(1),$(ECO_CLOCK_LEVELS))
 $(1)_ECO_FIRST = $(if $(filter $(1),$(ECO_CLOCK_LEVELS)),9_0_eco_clock,8_final)
 $(1)_ECO_SECOND = $(filter $(1),$(ECO_SECOND_LEVELS))
 $(1)_ROUND1 = build/$(1)/eco/9_eco_round1/parasitics
+$(1)_ECO_THIRD = $(filter $(1),$(ECO_THIRD_LEVELS))
+$(1)_ROUND2 = build/$(1)/eco/9_eco_round2/parasitics
 $(1)_ECO_STAGES = $$(if $$($(1)_ECO_CLOCK),9_0_eco_clock) 9_1_eco_scan_SS 9_1_eco_scan_FF 9_2_eco_setup 9_3_eco_hold_SS 9_3_eco_hold_FF \
-  $$(if $$($(1)_ECO_SECOND),9_7_eco2_scan_FF 9_7_eco2_setup 9_7_eco2_hold_FF)
+  $$(if $$($(1)_ECO_SECOND),9_7_eco2_scan_FF 9_7_eco2_setup 9_7_eco2_hold_FF) \
+  $$(if $$($(1)_ECO_THIRD),9_9_eco3_scan_FF 9_9_eco3_hold_FF)
 
 build/$(1)/9_eco.odb: build/$(1)/stamps/eco.sha build/$(1)/8_final.odb
 	$$(call run,$(1),9_0_extract,$$($(1)_EXTRACT) --out build/$(1)/eco/8_final -D database=build/$(1)/8_final.odb)
@@ -78,6 +87,10 @@ build/$(1)/9_eco.odb: build/$(1)/stamps/eco.sha build/$(1)/8_final.odb
 	$$(if $$($(1)_ECO_SECOND),$$(call run,$(1),9_7_eco2_setup,PASS=setup STAGE=9_7_eco2_setup SOURCE=9_7_eco2_scan_FF SPEF=$$($(1)_ROUND1)/SS.spef $$($(1)_ECO)))
 	$$(if $$($(1)_ECO_SECOND),$$(call run,$(1),9_7_eco2_hold_FF,PASS=hold STAGE=9_7_eco2_hold_FF SOURCE=9_7_eco2_setup CORNER=FF ROUTE=1 SPEF=$$($(1)_ROUND1)/FF.spef $$($(1)_ECO)))
 	$$(if $$($(1)_ECO_SECOND),$$(call run,$(1),9_8_eco2_finish,PASS=finish SOURCE=9_7_eco2_hold_FF $$($(1)_ECO)))
+	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_8_extract_round2,$$($(1)_EXTRACT) --out build/$(1)/eco/9_eco_round2 -D database=build/$(1)/9_eco.odb))
+	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_scan_FF,PASS=hold STAGE=9_9_eco3_scan_FF SOURCE=9_eco CORNER=FF ROUTE=0 SPEF=$$($(1)_ROUND2)/FF.spef $$($(1)_ECO_SCAN)))
+	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_hold_FF,PASS=hold STAGE=9_9_eco3_hold_FF SOURCE=9_9_eco3_scan_FF CORNER=FF ROUTE=1 REROUTE_MARKED=0 SPEF=$$($(1)_ROUND2)/FF.spef $$($(1)_ECO)))
+	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_finish,PASS=finish SOURCE=9_9_eco3_hold_FF $$($(1)_ECO)))
 build/$(1)/9_eco.gds build/$(1)/9_eco.def build/$(1)/9_eco.v: build/$(1)/9_eco.odb
 
 build/$(1)/reports/9_eco_summary.txt: build/$(1)/9_eco.odb

@@ -367,8 +367,14 @@ proc marked_nets {file} {
   lsort -unique $names
 }
 
+# REROUTE_MARKED=0 routes only the pass's own nets. In run r5 the second
+# round's 61 marked nets came back from their guides with the same 79
+# markers, and their new wires took a scan hop to -7.9 ps of hold at FF, so
+# the third round, which follows, leaves the markers alone.
+set reroute_marked [expr {![info exists ::env(REROUTE_MARKED)] || $::env(REROUTE_MARKED)}]
+
 proc route_detail {stage} {
-  global out eco_route_iterations
+  global out eco_route_iterations reroute_marked
   set arguments [list -output_drc $out/reports/${stage}_drc.rpt -output_maze $out/logs/${stage}_maze.log \
     -droute_end_iter $eco_route_iterations -verbose 1]
   set rerouted 0
@@ -380,7 +386,7 @@ proc route_detail {stage} {
     if {!$failed} {
       set violations [drt::detailed_route_num_drvs]
       set names [marked_nets $out/reports/${stage}_drc.rpt]
-      if {!$violations || ![llength $names] || $rerouted || $attempt == 3} {
+      if {!$violations || ![llength $names] || $rerouted || !$reroute_marked || $attempt == 3} {
         return $violations
       }
       # A marker that the router's own rounds left stands on a wire that it

@@ -46,7 +46,8 @@ ECO_SECOND_LEVELS := brockville_ecc
 # Levels whose ECO takes a third round on the extraction of its second, for
 # hold alone, routing only the nets that it changes: the second round's route
 # of run r5 took a scan hop from log_holding[81] to -7.9 ps at FF. A round
-# that finds nothing to repair routes nothing.
+# that finds nothing to repair routes nothing. Setup is then mended on the
+# extraction of that route by Vt swaps alone, which need no routing.
 ECO_THIRD_LEVELS := brockville_ecc
 
 # ECO on sign-off's extraction of the final layout: hold in the scan modes
@@ -65,9 +66,10 @@ $(1)_ECO_SECOND = $(filter $(1),$(ECO_SECOND_LEVELS))
 $(1)_ROUND1 = build/$(1)/eco/9_eco_round1/parasitics
 $(1)_ECO_THIRD = $(filter $(1),$(ECO_THIRD_LEVELS))
 $(1)_ROUND2 = build/$(1)/eco/9_eco_round2/parasitics
+$(1)_ROUND3 = build/$(1)/eco/9_eco_round3/parasitics
 $(1)_ECO_STAGES = $$(if $$($(1)_ECO_CLOCK),9_0_eco_clock) 9_1_eco_scan_SS 9_1_eco_scan_FF 9_2_eco_setup 9_3_eco_hold_SS 9_3_eco_hold_FF \
   $$(if $$($(1)_ECO_SECOND),9_7_eco2_scan_FF 9_7_eco2_setup 9_7_eco2_hold_FF) \
-  $$(if $$($(1)_ECO_THIRD),9_9_eco3_scan_FF 9_9_eco3_hold_FF)
+  $$(if $$($(1)_ECO_THIRD),9_9_eco3_scan_FF 9_9_eco3_hold_FF 9_9_eco3_vt)
 
 build/$(1)/9_eco.odb: build/$(1)/stamps/eco.sha build/$(1)/8_final.odb
 	$$(call run,$(1),9_0_extract,$$($(1)_EXTRACT) --out build/$(1)/eco/8_final -D database=build/$(1)/8_final.odb)
@@ -91,6 +93,9 @@ build/$(1)/9_eco.odb: build/$(1)/stamps/eco.sha build/$(1)/8_final.odb
 	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_scan_FF,PASS=hold STAGE=9_9_eco3_scan_FF SOURCE=9_eco CORNER=FF ROUTE=0 SPEF=$$($(1)_ROUND2)/FF.spef $$($(1)_ECO_SCAN)))
 	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_hold_FF,PASS=hold STAGE=9_9_eco3_hold_FF SOURCE=9_9_eco3_scan_FF CORNER=FF ROUTE=1 REROUTE_MARKED=0 SPEF=$$($(1)_ROUND2)/FF.spef $$($(1)_ECO)))
 	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_finish,PASS=finish SOURCE=9_9_eco3_hold_FF $$($(1)_ECO)))
+	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_extract_round3,$$($(1)_EXTRACT) --out build/$(1)/eco/9_eco_round3 -D database=build/$(1)/9_eco.odb))
+	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_vt,PASS=vt STAGE=9_9_eco3_vt SOURCE=9_eco SPEF=$$($(1)_ROUND3)/SS.spef $$($(1)_ECO)))
+	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_vt_finish,PASS=finish SOURCE=9_9_eco3_vt $$($(1)_ECO)))
 build/$(1)/9_eco.gds build/$(1)/9_eco.def build/$(1)/9_eco.v: build/$(1)/9_eco.odb
 
 build/$(1)/reports/9_eco_summary.txt: build/$(1)/9_eco.odb

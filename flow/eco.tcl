@@ -484,6 +484,39 @@ if {$pass eq "report"} {
   }
   save_stage $stage
 
+} elseif {$pass eq "vt"} {
+  # Setup by Vt swaps alone, on the routed layout. A swap between flavours
+  # keeps the cell's outline and pins, so no wire changes and nothing is
+  # routed again. In run r5 the third round's route, which cleared the
+  # second round's markers in channel 0's egress slice, left
+  # egr_ch0_lane1_data[46] at -0.2 ps at SS.
+  open_stage $::env(SOURCE) SS
+  free_test_inputs
+  set stage $::env(STAGE)
+  set before [snapshot]
+  set_flow_dont_use 1
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap -verbose
+  set_flow_dont_use
+  dict for {name entry} [lindex $before 0] {
+    set inst [[ord::get_db_block] findInst $name]
+    set old [lindex $entry 0]
+    set new [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_\w+$} $old {}] ne [regsub {_ASAP7_75t_\w+$} $new {}] || [lrange $entry 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      error "$name changed from $old to $new or moved, which a Vt swap must not do"
+    }
+  }
+  set stream [open $out/reports/${stage}_changes.txt w]
+  puts $stream "cells_before [count_cells]"
+  puts $stream "cells_after [count_cells]"
+  dict for {kind count} [changed_cells $before] {
+    puts $stream "cells_$kind $count"
+  }
+  puts $stream "nets_changed 0"
+  puts $stream "wires_destroyed 0"
+  puts $stream "congested 0"
+  close $stream
+  save_stage $stage
+
 } elseif {$pass eq "hold"} {
   # Hold in one mode at one corner a session. The earlier passes' nets have
   # their new guides and no wires yet: the last pass (ROUTE=1) routes them

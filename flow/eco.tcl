@@ -494,9 +494,17 @@ if {$pass eq "report"} {
   free_test_inputs
   set stage $::env(STAGE)
   set before [snapshot]
+
+  # The global router must listen while cells are swapped, or it crashes on
+  # the swap's callback. Its new guides are not used: no wire is destroyed.
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  set_global_routing_layer_adjustment $upper_layers 0.0
+  global_route -start_incremental
   set_flow_dont_use 1
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap -verbose
   set_flow_dont_use
+  global_route -end_incremental -allow_congestion
   dict for {name entry} [lindex $before 0] {
     set inst [[ord::get_db_block] findInst $name]
     set old [lindex $entry 0]

@@ -95,6 +95,7 @@ build/$(1)/9_eco.odb: build/$(1)/stamps/eco.sha build/$(1)/8_final.odb
 	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_finish,PASS=finish SOURCE=9_9_eco3_hold_FF $$($(1)_ECO)))
 	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_extract_round3,$$($(1)_EXTRACT) --out build/$(1)/eco/9_eco_round3 -D database=build/$(1)/9_eco.odb))
 	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_vt,PASS=vt STAGE=9_9_eco3_vt SOURCE=9_eco SPEF=$$($(1)_ROUND3)/SS.spef $$($(1)_ECO)))
+	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_vt_apply,PASS=vt_apply STAGE=9_9_eco3_vt SOURCE=9_eco $$($(1)_ECO)))
 	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_vt_finish,PASS=finish SOURCE=9_9_eco3_vt $$($(1)_ECO)))
 build/$(1)/9_eco.gds build/$(1)/9_eco.def build/$(1)/9_eco.v: build/$(1)/9_eco.odb
 

@@ -452,6 +452,17 @@ proc router_markers {file} {
   return $count
 }
 
+# The global router must listen while cells are swapped, or it crashes on
+# the swap's callback (GlobalRouter::addDirtyNet, signal 11). Its new guides
+# are never used.
+proc vt_listen {} {
+  global signal_layers clock_layers layer_adjustment upper_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  set_global_routing_layer_adjustment $upper_layers 0.0
+  global_route -start_incremental
+}
+
 if {$pass eq "report"} {
   set when [expr {$::env(SOURCE) eq "9_eco" ? "after" : "before"}]
   set mode [expr {$::env(SDC) eq "constraints/$design.func.sdc" ? "" : "scan_"}]
@@ -486,25 +497,21 @@ if {$pass eq "report"} {
 
 } elseif {$pass eq "vt"} {
   # Setup by Vt swaps alone, on the routed layout. A swap between flavours
-  # keeps the cell's outline and pins, so no wire changes and nothing is
-  # routed again. In run r5 the third round's route, which cleared the
-  # second round's markers in channel 0's egress slice, left
-  # egr_ch0_lane1_data[46] at -0.2 ps at SS.
+  # keeps the cell's outline and pins, so no wire needs to change. In run r5
+  # the third round's route, which cleared the second round's markers in
+  # channel 0's egress slice, left egr_ch0_lane1_data[46] at -0.2 ps at SS.
+  # The resizer drops the wires of every cell that it swaps (134 nets for
+  # 37 swaps in r5), so this session only chooses the swaps, and PASS=vt_apply
+  # makes them on the untouched layout.
   open_stage $::env(SOURCE) SS
   free_test_inputs
   set stage $::env(STAGE)
   set before [snapshot]
-
-  # The global router must listen while cells are swapped, or it crashes on
-  # the swap's callback. Its new guides are not used: no wire is destroyed.
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-  set_global_routing_layer_adjustment $upper_layers 0.0
-  global_route -start_incremental
+  vt_listen
   set_flow_dont_use 1
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap -verbose
   set_flow_dont_use
-  global_route -end_incremental -allow_congestion
+  set swaps {}
   dict for {name entry} [lindex $before 0] {
     set inst [[ord::get_db_block] findInst $name]
     set old [lindex $entry 0]
@@ -512,7 +519,13 @@ if {$pass eq "report"} {
     if {[regsub {_ASAP7_75t_\w+$} $old {}] ne [regsub {_ASAP7_75t_\w+$} $new {}] || [lrange $entry 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
       error "$name changed from $old to $new or moved, which a Vt swap must not do"
     }
+    if {$old ne $new} {
+      lappend swaps "$name $new"
+    }
   }
+  set stream [open $out/reports/${stage}_swaps.txt w]
+  puts -nonewline $stream [join [lmap swap $swaps { string cat $swap \n }] ""]
+  close $stream
   set stream [open $out/reports/${stage}_changes.txt w]
   puts $stream "cells_before [count_cells]"
   puts $stream "cells_after [count_cells]"
@@ -523,6 +536,26 @@ if {$pass eq "report"} {
   puts $stream "wires_destroyed 0"
   puts $stream "congested 0"
   close $stream
+  puts "Vt swaps chosen: [llength $swaps]"
+
+} elseif {$pass eq "vt_apply"} {
+  load_stage $::env(SOURCE) SS
+  set stage $::env(STAGE)
+  vt_listen
+  set block [ord::get_db_block]
+  set stream [open $out/reports/${stage}_swaps.txt]
+  set count 0
+  while {[gets $stream line] >= 0} {
+    lassign $line name master
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    incr count
+  }
+  close $stream
+  set unrouted [unrouted_nets]
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] nets lost their wires, among them [lrange $unrouted 0 9]"
+  }
+  puts "Vt swaps made: $count, every net keeps its wire"
   save_stage $stage
 
 } elseif {$pass eq "hold"} {

@@ -47,7 +47,9 @@ ECO_SECOND_LEVELS := brockville_ecc
 # hold alone, routing only the nets that it changes: the second round's route
 # of run r5 took a scan hop from log_holding[81] to -7.9 ps at FF. A round
 # that finds nothing to repair routes nothing. Setup is then mended on the
-# extraction of that route by Vt swaps alone, which need no routing.
+# extraction of that route by Vt swaps alone, which need no routing, and a
+# last hold pass in the scan mode gives the scan inputs their own margin
+# (eco_scan_input_margin), which the earlier rounds of r5 did not have.
 ECO_THIRD_LEVELS := brockville_ecc
 
 # ECO on sign-off's extraction of the final layout: hold in the scan modes
@@ -69,7 +71,7 @@ $(1)_ROUND2 = build/$(1)/eco/9_eco_round2/parasitics
 $(1)_ROUND3 = build/$(1)/eco/9_eco_round3/parasitics
 $(1)_ECO_STAGES = $$(if $$($(1)_ECO_CLOCK),9_0_eco_clock) 9_1_eco_scan_SS 9_1_eco_scan_FF 9_2_eco_setup 9_3_eco_hold_SS 9_3_eco_hold_FF \
   $$(if $$($(1)_ECO_SECOND),9_7_eco2_scan_FF 9_7_eco2_setup 9_7_eco2_hold_FF) \
-  $$(if $$($(1)_ECO_THIRD),9_9_eco3_scan_FF 9_9_eco3_hold_FF 9_9_eco3_vt)
+  $$(if $$($(1)_ECO_THIRD),9_9_eco3_scan_FF 9_9_eco3_hold_FF 9_9_eco3_vt 9_9_eco3_scan_inputs)
 
 build/$(1)/9_eco.odb: build/$(1)/stamps/eco.sha build/$(1)/8_final.odb
 	$$(call run,$(1),9_0_extract,$$($(1)_EXTRACT) --out build/$(1)/eco/8_final -D database=build/$(1)/8_final.odb)
@@ -96,7 +98,8 @@ build/$(1)/9_eco.odb: build/$(1)/stamps/eco.sha build/$(1)/8_final.odb
 	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_extract_round3,$$($(1)_EXTRACT) --out build/$(1)/eco/9_eco_round3 -D database=build/$(1)/9_eco.odb))
 	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_vt,PASS=vt STAGE=9_9_eco3_vt SOURCE=9_eco SPEF=$$($(1)_ROUND3)/SS.spef $$($(1)_ECO)))
 	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_vt_apply,PASS=vt_apply STAGE=9_9_eco3_vt SOURCE=9_eco $$($(1)_ECO)))
-	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_vt_finish,PASS=finish SOURCE=9_9_eco3_vt $$($(1)_ECO)))
+	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_scan_inputs,PASS=hold STAGE=9_9_eco3_scan_inputs SOURCE=9_9_eco3_vt CORNER=FF ROUTE=1 REROUTE_MARKED=0 SPEF=$$($(1)_ROUND3)/FF.spef $$($(1)_ECO_SCAN)))
+	$$(if $$($(1)_ECO_THIRD),$$(call run,$(1),9_9_eco3_vt_finish,PASS=finish SOURCE=9_9_eco3_scan_inputs $$($(1)_ECO)))
 build/$(1)/9_eco.gds build/$(1)/9_eco.def build/$(1)/9_eco.v: build/$(1)/9_eco.odb
 
 build/$(1)/reports/9_eco_summary.txt: build/$(1)/9_eco.odb

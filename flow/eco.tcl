@@ -568,10 +568,20 @@ if {$pass eq "report"} {
     free_test_inputs
   } elseif {[info exists eco_test_input_margin]} {
     set inputs {}
+    set scan_inputs {}
     foreach port [all_inputs -no_clocks] {
-      if {[get_full_name $port] ni {clk axi_clk test_mode}} { lappend inputs $port }
+      set name [get_full_name $port]
+      if {$name in {clk axi_clk test_mode}} continue
+      if {[info exists eco_scan_input_margin] && [string match scan_in* $name]} {
+        lappend scan_inputs $port
+      } else {
+        lappend inputs $port
+      }
     }
     set_input_delay -min [expr {-$eco_test_input_margin}] {*}[at_mean_arrival clk] $inputs
+    if {[llength $scan_inputs]} {
+      set_input_delay -min [expr {-$eco_scan_input_margin}] {*}[at_mean_arrival clk] $scan_inputs
+    }
   }
   set_flow_dont_use
   repair_incrementally $stage {

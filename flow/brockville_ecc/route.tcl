@@ -118,3 +118,9 @@ proc level_route_obstructions {} {
 # r1, where the top alone met it by 1.5 ps). The ECO's hold repair in the
 # test modes takes the inputs' minimum delay this much lower.
 set eco_test_input_margin 5
+
+# The scan inputs take 10 ps, because those of the partitions' chains meet a
+# partition's scan flop clocked some 40 ps after that mean: flat timing read
+# -1.4 ps of hold at FF on scan_in[23] into u_channel2 in run r5, where the
+# top alone met it with its 5 ps
+set eco_scan_input_margin 10

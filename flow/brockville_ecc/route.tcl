@@ -119,8 +119,9 @@ proc level_route_obstructions {} {
 # test modes takes the inputs' minimum delay this much lower.
 set eco_test_input_margin 5
 
-# The scan inputs take 10 ps, because those of the partitions' chains meet a
-# partition's scan flop clocked some 40 ps after that mean: flat timing read
-# -1.4 ps of hold at FF on scan_in[23] into u_channel2 in run r5, where the
-# top alone met it with its 5 ps
-set eco_scan_input_margin 10
+# The scan inputs take 16 ps. Those of the partitions' chains end at a
+# partition's pin, whose hold arc in the partition's timing model is about
+# 6 ps kinder than the flat path, and the flat mean lay 7 ps before the top's
+# at FF: flat timing read -1.4 ps on scan_in[23] into u_channel2 in run r5,
+# where the top alone read +12.7 ps
+set eco_scan_input_margin 16

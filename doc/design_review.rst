@@ -125,8 +125,8 @@ The plan was reviewed against the requirements by reading it through concrete ca
    * - CR-5
      - Sizing a tap's driver moves its gated and ungated registers together, so it cannot remove the difference between a gate clone (up to 24 registers) and a leaf buffer (up to 20).
      - moderate
-     - Open. The spread inside a tap is measured and listed with the port-register skew.
-     - CTS log (arrivals by region at SS), sign-off clocks item
+     - Open for the registers. The spread inside a tap is measured and listed with the port-register skew. A gate clone at the end of a partition's port path that stands on a tap of mostly gates takes the tap through a buffer of its own, so that its clock pin is not a gate delay ahead of the registers of the same paths (plan, Clock distribution).
+     - CTS log (arrivals by region at SS, gates on a buffer of their own), sign-off clocks item, own check ``port_skew`` (run r5)
    * - CR-6
      - ``axi_clk`` and ``clk`` share no path, so an offset between their edges at the pins comes straight off the hold margin of the crossings at FF, and nothing bounds it.
      - moderate

@@ -3,7 +3,7 @@ Integration notes
 
 Brockville-ECC is delivered as one hard block, ``brockville_ecc``, of 620.352 x 168.48 um. It is placed along the PHY with its south edge toward the four memory controllers of a stack eighth and its north edge toward the fabric, so a chip with eight stacks holds 64 instances. Inside it, four identical hardened partitions ``ecc_channel`` serve one channel each. The ports and registers are specified in :doc:`interface`, the floorplan and budgets behind these notes in :doc:`plan`, the power grid in :doc:`power_grid` and the state of the release in :doc:`release`.
 
-Figures on this page come from release run r1, the whole ``make signoff`` at commit d60e2cd from a clean checkout, unless another run is named. In r1 the partition is signed off and the top is not (:doc:`release`).
+Figures on this page come from release run r5, whose views release 1.1 hands over, unless another run is named. In r5 the partition is signed off and the top is not (:doc:`release`).
 
 Outline
 -------
@@ -59,27 +59,27 @@ Clocks
 A partition's registers are clocked some time after its ``clk`` pin. ``flow/views.tcl`` measures the mean of that latency over every register, with the partition's own tree and extracted wires, and writes it beside each timing model. A top that places the partition balances its own tree against these figures.
 
 ========= ====================================================
-corner    mean register latency behind the ``clk`` pin (r1)
+corner    mean register latency behind the ``clk`` pin (r5)
 ========= ====================================================
-SS        219.1 ps
-TT        164.7 ps
-FF        133.7 ps
+SS        206.4 ps
+TT        155.5 ps
+FF        126.4 ps
 ========= ====================================================
 
-In r1 the top's port registers are clocked on average 447 ps after the ``clk`` pin at SS, 348 ps at TT and 294 ps at FF (sign-off's analysis of the routed and extracted layout), through the clock structure of Clock distribution in :doc:`plan`, and every port register lies within 46 ps of that mean at each corner. The offset between the rising edges of ``axi_clk`` and ``clk`` at the pins must stay within the 8 ps of hold uncertainty.
+In r5 the top's port registers are clocked on average 415 ps after the ``clk`` pin at SS, 327 ps at TT and 278 ps at FF (sign-off's analysis of the routed and extracted layout), through the clock structure of Clock distribution in :doc:`plan`, and every port register lies within 24 ps of that mean at each corner. The offset between the rising edges of ``axi_clk`` and ``clk`` at the pins must stay within the 8 ps of hold uncertainty.
 
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the block's port registers, with 30 ps of setup and 8 ps of hold uncertainty. The outside share below is what the chip may use, and a negative figure means the block missed its own share. Sign-off meets setup and hold on every budget in every mode and corner in r1.
+Every budget counts from the mean clock arrival at the block's port registers, with 30 ps of setup and 8 ps of hold uncertainty. The outside share below is what the chip may use, and a negative figure means the block missed its own share. Sign-off meets setup and hold on every budget in every mode and corner in r5.
 
 =============== ===================== =========== ========== ========== ============================================= ========================================
-interface       ports                 clock       input      output     met at                                        setup, run r1 
+interface       ports                 clock       input      output     met at                                        setup, run r5 
 =============== ===================== =========== ========== ========== ============================================= ========================================
 ingress         ``ing_chN_*``         ``clk``     450 ps     450 ps     the top's ingress registers, and the          met
                                                                         ``ready`` and ``release`` registers, in the
                                                                         south strip under each partition
-egress          ``egr_chN_*``         ``clk``     500 ps     500 ps     the egress slices in the north strip over     met, +9.6 ps at SS from ``egr_ch1_ready``
+egress          ``egr_chN_*``         ``clk``     500 ps     500 ps     the egress slices in the north strip over     met, +8.8 ps at SS from ``egr_ch1_ready``
                                                                         each partition                                into the slice's data selects
 AXI4-Lite       ``axi_*``             ``axi_clk`` 1,100 ps   1,100 ps   the AXI slave in the west region              met
 scan            ``scan_*``            ``clk``     30%        30%        the first and last flop of each chain         met
@@ -103,11 +103,11 @@ Partition budgets
 A top that places ``ecc_channel`` must meet the partition's side of each boundary path.
 
 ================================================= ================= ================= ==============================
-ports                                             outside           inside            run r1
+ports                                             outside           inside            run r5
 ================================================= ================= ================= ==============================
 every port but the log ports, ``out_ready`` too   500 ps            470 ps            met
-``log_valid``, ``log_record``, ``log_ready``      700 ps            270 ps            met, +30.4 ps at SS on the
-                                                                                      output ``log_record[15]``
+``log_valid``, ``log_record``, ``log_ready``      700 ps            270 ps            met, +25.1 ps at SS on the
+                                                                                      output ``log_record[19]``
 ================================================= ================= ================= ==============================
 
 Since commit 9c23083 ``out_ready`` lands on a flop in the partition and has the common 500 ps budget (before, it went straight to clock-gate enables with 600 ps outside, and missed).
@@ -144,13 +144,13 @@ The block has 40 scan chains on their own pins. With ``test_mode`` high the AXI 
 ============== ============================= ===================== ===========================
 chains         pins                          flops per chain       pins stand
 ============== ============================= ===================== ===========================
-partition N    ``scan_in[8N+7:8N]``,         834 or 835 (r1)       south edge, under
+partition N    ``scan_in[8N+7:8N]``,         834 or 835 (r5)       south edge, under
                ``scan_out[8N+7:8N]``                               ``u_channelN``
-top            ``scan_in[39:32]``,           1,441 or 1,442 (r1)   west edge
+top            ``scan_in[39:32]``,           1,441 or 1,442 (r5)   west edge
                ``scan_out[39:32]``
 ============== ============================= ===================== ===========================
 
-The scan flops (``SDFH``) have only an inverting output, so a chain inverts its data once per flop, and a bit comes out inverted when the chain is odd in length. The chain lengths and flop order of each build are in ``build/LEVEL/reports/scan_chains.txt``. No stuck-at pattern set is delivered. The shift test of :doc:`signoff_checks` (random data through every chain, for the longest chain plus 256 cycles, compared with the inversion of each chain) passed on the final netlists of r1.
+The scan flops (``SDFH``) have only an inverting output, so a chain inverts its data once per flop, and a bit comes out inverted when the chain is odd in length. The chain lengths and flop order of each build are in ``build/LEVEL/reports/scan_chains.txt``. No stuck-at pattern set is delivered. The shift test of :doc:`signoff_checks` (random data through every chain, for the longest chain plus 256 cycles, compared with the inversion of each chain) passed on the final netlists of r5.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -167,7 +167,7 @@ offset      register               use
 0x001C      ``BIST_FAIL_LOG``      bit K: error-log macro K failed
 =========== ====================== ================================================================
 
-A channel runs only when it is idle. It lowers ``ing_chN_ready``, waits 16 cycles, and refuses if a granule passed the input checks in that window, an entry is reserved, or anything is in the read stage or output FIFO. The block cannot see tags that a controller has issued but not yet returned, so only the system can make a channel idle, and BIST must be started only after the controllers have stopped returning granules. Every start holds ``ing_chN_ready`` low for at least 16 cycles, and a refused channel carries on unchanged only because the controller holds its granules while ready is low. The log runs only when it holds no record. The test takes about 1,300 cycles on the completion macros and 2,600 on the log macros. At the end a channel clears its entries and keeps its release pointer, so the controller continues with the tag after the last one released. On the final netlists of r1, ``BIST_STATUS`` read 0x2 after 1,297 cycles in the partition and within 2,580 cycles at the top, with no fail bit.
+A channel runs only when it is idle. It lowers ``ing_chN_ready``, waits 16 cycles, and refuses if a granule passed the input checks in that window, an entry is reserved, or anything is in the read stage or output FIFO. The block cannot see tags that a controller has issued but not yet returned, so only the system can make a channel idle, and BIST must be started only after the controllers have stopped returning granules. Every start holds ``ing_chN_ready`` low for at least 16 cycles, and a refused channel carries on unchanged only because the controller holds its granules while ready is low. The log runs only when it holds no record. The test takes about 1,300 cycles on the completion macros and 2,600 on the log macros. At the end a channel clears its entries and keeps its release pointer, so the controller continues with the tag after the last one released. On the final netlists of r5, ``BIST_STATUS`` read 0x2 after 1,297 cycles in the partition and within 2,580 cycles at the top, with no fail bit.
 
 Memory controller
 -----------------
@@ -222,10 +222,10 @@ file                                contents and how it is read
 Known limits
 ------------
 
-* The partition is signed off in r1 and the top is not (:doc:`release` lists the open items).
+* The partition is signed off in r5 and the top is not (:doc:`release` lists the open items).
 * The top has no abstract and no timing model of its own, only its GDS, netlist, parasitics and constraints.
 * The memories have typical-only models. Every Liberty figure that passes through a memory, and every power and IR figure, is an estimate.
 * The SDCs need the sign-off command's helper. Without it, the same numbers can be applied against ``-clock clk`` and ``-clock axi_clk``, but the budgets then count from the clock pin and not from the mean arrival at the port registers.
-* In the top's GDS, 123 standard cells carry each shape twice, once from each stream. DRC and LVS passed on it in r1, but the file is larger than it needs to be.
+* In the top's GDS, 122 standard cells carry each shape twice, once from each stream. DRC and LVS passed on it in r5, but the file is larger than it needs to be.
 * No stuck-at scan patterns are delivered.
-* The top's IR drop is open: 5.04% VDD and 4.65% VSS against 1.8% in sign-off's one-node model (r1), 2.71% and 2.88% with each partition's current at its own supply pins (:doc:`power_grid`).
+* The top's IR drop is open in sign-off: 3.44% VDD and 3.08% VSS against 1.8% in its one-node model of each partition's current (r5). With each partition's current at its own supply pins, the project's own check reads 1.47% and 1.61% at the partitions' pins and passes (:doc:`power_grid`).

@@ -185,7 +185,7 @@ The top's clock runs over a die 620 um wide whose registers lie in four places: 
 * Clones at the end of a port path. A tap whose loads are mostly gate clones is sized for the registers behind them, so it runs about a gate delay (some 40 ps at SS) ahead of a tap of leaf buffers. A clone on such a tap whose enable comes from a partition's output in the same cycle is itself a port register, and it takes the tap through a buffer of its own (``BUFx6f``, about 28 ps at SS), so that its clock pin lies near the leaf level of the other registers of those paths. In run r4 the log-record clone ``_51646__leaf3`` hung directly on such a tap and came 53 ps before the mean of the port registers at SS. The registers behind such a clone sit behind two drivers below the tap, and a larger buffer would take them too late: ``BUFx12`` costs 38 ps there and would put them up to 44 ps after the mean on r4's placement, against 33 ps with ``BUFx6f``.
 * Tap drivers are sized (from ``BUFx2`` to ``BUFx24``) toward each tap's registers lying within 6 ps of the mean, because the taps carry between 16 and 32 loads. A tap with more loads becomes two drivers on the same input, each at the centre of its half of the loads (the west region's tap of 58 loads, mostly gate clones, routed 377 um of wire and came 29 ps late on the extraction of r1). No tap serves a run longer than 40 um of its region, and the AXI domain has at least four taps. The taps are balanced once the tree stands and again once the partitions' and the mux's branches are on, because those branches load the nodes that feed them.
 * Nets across a partition. A net of the structure whose pins lie on both sides of a partition gets one driver per load, each a copy of the driver beside it on the same input. With several loads, the global router's Steiner point can fall over a partition, where M5 and M7 are closed to the top, and its detour then changes with any change of the grid (300 ps late in builds t24 to t27). A two-pin net has an L-shaped route along the strips and channels.
-* Partitions. A partition's registers are clocked its own latency after its clock pin (219 ps at SS, 165 ps at TT and 134 ps at FF, from its hand-off views). Each pin therefore has a driver of its own under the pin, fed from the node of the structure whose arrival is earlier by that latency. The branch starts at a copy of the node's driver on the node's input, so it neither loads the node's taps nor moves when the node's net is split later. Because the partition's own tree is made of the same kind of buffers and wires, the difference holds at every corner. The structure's drivers lie up to 130 ps apart in arrival, so a partition that no driver serves within 10 ps is fed from the nearest early driver through a detour along the south strip, which turns away from that driver. The detour has the structure's makeup, wire with a ``BUFx16f`` every 100 um, and its length is found in up to three trials (in build t21, 74 um for ``u_channel3``). Repeaters added on the direct branch only made it faster. After the last tap balance each partition's pin driver is stepped through the tap sizes toward the top's mean and keeps the size of its best step, and the ECO stage does the same for the taps and the pin drivers on sign-off's extraction. The tree is built on 20 ohm and 0.125 fF per um of clock wire, the figures of sign-off's extraction for the structure's double-spaced M4 nets. Because the partitions' latency is fixed, a wire estimate that is too slow puts the partitions late on the routed clock (12 to 19 ps in run r2, built on M5's 0.172 fF per um).
+* Partitions. A partition's registers are clocked its own latency after its clock pin (206 ps at SS, 156 ps at TT and 126 ps at FF in r5, from its hand-off views). Each pin therefore has a driver of its own under the pin, fed from the node of the structure whose arrival is earlier by that latency. The branch starts at a copy of the node's driver on the node's input, so it neither loads the node's taps nor moves when the node's net is split later. Because the partition's own tree is made of the same kind of buffers and wires, the difference holds at every corner. The structure's drivers lie up to 130 ps apart in arrival, so a partition that no driver serves within 10 ps is fed from the nearest early driver through a detour along the south strip, which turns away from that driver. The detour has the structure's makeup, wire with a ``BUFx16f`` every 100 um, and its length is found in up to three trials (in build t21, 74 um for ``u_channel3``). Repeaters added on the direct branch only made it faster. After the last tap balance each partition's pin driver is stepped through the tap sizes toward the top's mean and keeps the size of its best step, and the ECO stage does the same for the taps and the pin drivers on sign-off's extraction. The tree is built on 20 ohm and 0.125 fF per um of clock wire, the figures of sign-off's extraction for the structure's double-spaced M4 nets. Because the partitions' latency is fixed, a wire estimate that is too slow puts the partitions late on the routed clock (12 to 19 ps in run r2, built on M5's 0.172 fF per um).
 * AXI domain. The AXI registers lie behind the test-mode clock mux. Below the mux they have a tap of their own with leaf buffers like every other tap. In ``func``, ``axi_clk`` reaches the mux through repeaters of the structure's makeup (``BUFx16f`` every 100 um, on a path up and down the west region), as many as bring it to the arrival at which the AXI registers meet the ``clk`` registers. In the test modes the mux takes ``clk`` from the driver of the structure that brings the AXI registers' mean nearest the ``clk`` mean, measured with ``test_mode`` held at 1. The driver is picked from six that a line through the first choice ranks best. Choosing by the level's arrival alone left out the feed branch and the mux's gate, and the AXI registers came 160 ps late in the scan modes (build t19, hold -119 ps from ``rst_axi_n``); in build t21 they are 3.5 ps early, at placement.
 
 The structure's figures follow from its makeup. Every register sits behind twelve drivers: the pin driver, two repeaters and the root on the trunk, a repeater and a node on each of the first three levels, the nodes of levels four and five (the tap), and its gate clone or leaf buffer (a clone at the end of a port path adds its own buffer). At about 40 ps a stage at SS, 31 at TT and 26 at FF, with the wires of 50 to 100 um between them, that gives these arrivals (build t19, placement parasitics after hold repair):

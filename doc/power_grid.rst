@@ -3,7 +3,7 @@ Power grid
 
 Brockville-ECC has one supply, ``VDD`` and ``VSS``, fed from the chip's bump array over the whole block. The top, ``brockville_ecc``, carries an M8 and M9 mesh under the bumps and vertical M7 straps over the whole die. Each of the four ``ecc_channel`` partitions brings its own grid up to M6, and its horizontal M6 straps are its supply pins. The top's M7 straps cross those pins and drop onto them with a via array at every crossing, which is the only way current enters a partition.
 
-The partition's figures on this page come from the grid description that ``make handoff`` writes from the final database of release run r1 (``build/handoff/ecc_channel_grid.json``), and the top's from the same script run on the top's grid stage (``flow/grid_description.tcl`` with ``DATABASE=build/brockville_ecc/4_pdn.odb`` at commit 01abf79). All positions are in um, measured from the lower-left corner of the level's die.
+The partition's figures on this page come from the grid description that ``make handoff`` writes from the final database of release run r5 (``build/handoff/ecc_channel_grid.json``), and the top's from the same script run on the top's grid stage (``flow/grid_description.tcl`` with ``DATABASE=build/brockville_ecc/4_pdn.odb`` at commit 01abf79). All positions are in um, measured from the lower-left corner of the level's die.
 
 Partition grid
 --------------
@@ -64,7 +64,7 @@ M9    vertical   2.0   6     VSS 3.08, VDD 6.08          103 each           unde
 
 Over a partition each net therefore has four M7 straps 1 um apart in every 8 um, in alternating groups of four (``VSS`` at 3.08 to 6.08 um past each multiple of 8, ``VDD`` at 7.08 to 10.08). Outside its bands a partition leaves M7 to the top, and the top routes no signal on M7 over it, so the straps take no signal tracks. Inside the bands the top routes its buses, so only the straps of the first row cross them. M8 and M9 are held to 2 um, the kit's maximum width for both (rules M8.W.5 and M9.W.5), and packed to the deck's 1 um spacing of wide wires.
 
-Release 1.0 (run r1) was built on the earlier grid, with one M7 strap of each net every 8 um everywhere and M8 and M9 straps of 2 um every 8 um, and its hand-off views and :doc:`integration` describe that grid. :doc:`../runs/brockville_ecc_ir` gives the steps between the two (grids V0 to V7).
+Release 1.1 (run r5) is built on this grid. Release 1.0 (run r1) was built on the earlier grid, with one M7 strap of each net every 8 um everywhere and M8 and M9 straps of 2 um every 8 um. :doc:`../runs/brockville_ecc_ir` gives the steps between the two (grids V0 to V7).
 
 One more ``VDD`` strap on M7 stands at x = 617.42, at the east edge of the core, in four short pieces. The via arrays above M6 use a cut pitch of 0.078 um (M6 to M8) and 0.114 um (M8 to M9), so that they stay within the deck's spacing. A full crossing has 4 x 7 cuts from M6 to M7, 26 x 7 from M7 to M8 and 17 x 18 from M8 to M9.
 
@@ -104,13 +104,17 @@ brockville_ecc r1     VDD  35.27 mV, 5.04%   1.8%       6.30%         open
 brockville_ecc r1     VSS  32.56 mV, 4.65%   1.8%       5.81%         open
 brockville_ecc r2a    VDD  24.16 mV, 3.45%   1.8%       4.31%         open
 brockville_ecc r2a    VSS  21.60 mV, 3.09%   1.8%       3.86%         open
+ecc_channel    r5     VDD  3.56 mV, 0.51%    0.6%       0.64%         met
+ecc_channel    r5     VSS  3.51 mV, 0.50%    0.6%       0.63%         met
+brockville_ecc r5     VDD  24.10 mV, 3.44%   1.8%       4.30%         open
+brockville_ecc r5     VSS  21.56 mV, 3.08%   1.8%       3.85%         open
 ============== ====== ==== ================= ========== ============= =========
 
-The partition draws 94.8 mW at the workload in r1, 68.9 mW of it in the register files. Its worst nodes are the register files' own supply pins and the cells along the lower and upper edges of the macro row.
+The partition draws 94.6 mW at the workload in r5 (94.8 mW in r1), 68.9 mW of it in the register files. Its worst nodes are the register files' own supply pins and the cells along the lower and upper edges of the macro row.
 
-The top's figure is open (``signoff/pending``, row ``brockville_ecc:ir``). Its worst nodes are exactly the four partition centres. The analysis at the top draws each partition's current at one node in the middle of the partition, and that point lies in the middle band, where the partition has no supply pin, so the whole current of a partition (about 135 mA) enters the top's mesh at one spot. With each partition's current at its own pins (own check ``ir-spread``) the partitions' pins read 2.71% on ``VDD`` and 2.88% on ``VSS`` in r1, and 1.48% and 1.61% on the present grid (r2a, 1.85% and 2.01% at 1.25 times the current), which meets the bar; the top's own cells read 1.08% and 1.20% in r2a (1.73% and 1.66% in r1). In runs t14 and t16, before the bump array was centred, the top's own cells read up to about 20 mV (2.9%) in the north-east strip.
+The top's figure is open (``signoff/pending``, row ``brockville_ecc:ir``). Its worst nodes are exactly the four partition centres. The analysis at the top draws each partition's current at one node in the middle of the partition, and that point lies in the middle band, where the partition has no supply pin, so the whole current of a partition (about 135 mA) enters the top's mesh at one spot. With each partition's current at its own pins (own check ``ir-spread``) the partitions' pins read 2.71% on ``VDD`` and 2.88% on ``VSS`` in r1, and 1.47% and 1.61% on the present grid in r5 (1.84% and 2.01% at 1.25 times the current), which meets the bar; the top's own cells read 1.11% and 1.23% in r5 (1.73% and 1.66% in r1). In runs t14 and t16, before the bump array was centred, the top's own cells read up to about 20 mV (2.9%) in the north-east strip.
 
-The per-rail maps of both levels are in ``build/handoff/LEVEL_ir_VDD.png`` and ``LEVEL_ir_VSS.png``, drawn by ``flow/ir_map.py`` from sign-off's voltage at every cell's supply pin, from green (no drop) to red (the worst node), grey where the rail has no cell pin. Every map is drawn at 1.25 times the power-virus current. ``runs/`` holds the maps of r1, those of r2a on the present grid (sign-off's model and ``ir-spread``), and, from before the hot-spot fixes, those of b18 and t16 (:doc:`../runs/release_r1`, :doc:`../runs/brockville_ecc_ir`).
+The per-rail maps of both levels are in ``build/handoff/LEVEL_ir_VDD.png`` and ``LEVEL_ir_VSS.png``, drawn by ``flow/ir_map.py`` from sign-off's voltage at every cell's supply pin, from green (no drop) to red (the worst node), grey where the rail has no cell pin. Every map is drawn at 1.25 times the power-virus current. ``runs/`` holds the maps of r5, the release run on the present grid, those of r1 and of r2a (sign-off's model and ``ir-spread``), and, from before the hot-spot fixes, those of b18 and t16 (:doc:`../runs/release_r5`, :doc:`../runs/release_r1`, :doc:`../runs/brockville_ecc_ir`).
 
 Grid description
 ----------------

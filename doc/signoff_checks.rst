@@ -157,45 +157,41 @@ ir-spread          one partition strap left out of the current shares; the top's
                    power file missing                                                ``IR SPREAD FAIL: missing ...``
 ================== ================================================================= =============================================================
 
-The last two plants failed, as every top item does now, on the missing input rather than on the planted fault, so ``own-checks-planted`` lists them as missed. Both were seen failing for their own reason on the dry-run data of the top's clock tree before its hold pass, where the first put 1 ns on ``u_channel2/clkbuf_0_clk`` and ``u_channel2/delaybuf_0_``, the two buffers at the partition's clock pin. With ``CHECK_STAGE_brockville_ecc=5_place``, the other plants ran as listed in under 4 minutes.
+The two port-skew plants need the top's final data. On run r4's, with the check as it stands, both failed for their own reason: 1 ns on ``u_channel2/clkbuf_0_clk`` and ``u_channel2/delaybuf_0_``, the two buffers at the partition's clock pin, read +924.1 ps at ``u_channel2/out_lane0_valid``, and ideal clocks read that every register has the same clock arrival. With ``CHECK_STAGE_brockville_ecc=5_place``, the other plants ran as listed in under 4 minutes.
 
 Results on final data
 ---------------------
 
-``make signoff`` ran ``make own-checks`` on the final data of release run r1 (commit d60e2cd), in 23 minutes on 4 threads (:doc:`../runs/release_r1`).
+``make own-checks`` ran on the final data of release run r5 (the top at commit a0e4cfb), in 21 minutes on 4 threads, and every check passed (:doc:`../runs/release_r5`).
 
-===================== ================================================================================== ======
-check                 result                                                                             status
-===================== ================================================================================== ======
-four-state            RTL of both levels: no checked output unknown after reset                          pass
-scan-shift            40 top chains (32 through the partitions, 834 and 835 flops; 8 top chains of       pass
-                      1,441 and 1,442) and the partition's 8 chains shift with the length and parity of
-                      the netlists
-mbist-netlist         partition: done in 1,297 cycles; top: done within 2,580 cycles, ``BIST_STATUS``    pass
-                      0x2, no fail bit
-flat-timing           see below                                                                          fail
-own-targets           SLVT 0.25% of 40,239 partition cells and 1.39% of 47,203 top cells; partition      fail
-                      utilization 47.60%; channels 11.664 um; port-register skew across the hierarchy
-                      +53.0 ps (SS), +53.2 (TT) and +55.4 (FF) from the mean of 14,035 registers,
-                      against 50
-port-gates            no input port reaches a clock-gate enable at either level                          pass
-ir-spread             partitions' pins up to 2.71% on VDD and 2.88% on VSS against 1.8%; the top's own   fail
-                      cells 1.73% and 1.66%
-===================== ================================================================================== ======
+==================================== ====================================================================================== ======
+check                                result                                                                                 status
+==================================== ====================================================================================== ======
+four-state                           no control output unknown after reset, both levels                                     pass
+scan shift                           every chain of both levels (40 at the top, 8 in the partition)                         pass
+memory BIST on the final netlists    partition done in 1,297 cycles, top within 2,580, ``BIST_STATUS`` 0x2 with no fail bit pass
+flat timing                          every mode met; setup +12.6 ps in ``func`` at SS, hold +2.1 ps in ``func`` and         pass
+                                     ``scan_capture`` at FF and +2.7 ps in ``scan_shift`` at FF
+SLVT, utilization, channels          0.30% and 1.50% SLVT, 47.44%, 11.664 um                                                pass
+port-register skew, flat             -43.3 ps (SS) at ``u_channel3``'s ``mbist_fail[4]``, +38.2 (TT) and +40.8 (FF) at      pass
+                                     log-record registers of channel 2, about means of 412.3, 322.3 and 272.0 ps over
+                                     14,033 registers
+no input port on a gate enable       none at either level                                                                   pass
+IR drop, partitions' current at pins partition pins 1.47% VDD and 1.61% VSS, the top's own cells 1.11% and 1.23%,           pass
+                                     against 1.8%
+==================================== ====================================================================================== ======
 
 The flat timing reads every net annotated:
 
 ============ ====== ============ ==========
 mode         corner setup (ps)   hold (ps)
 ============ ====== ============ ==========
-func         SS     +12.0        +26.2
-func         FF     +190.2       +1.5
-scan_shift   SS     +5,995.3     +26.3
-scan_shift   FF     +6,343.4     -0.4
-scan_capture SS     +5,012.3     +26.2
-scan_capture FF     +5,936.3     +0.9
+func         SS     +12.6        +22.5
+func         FF     +186.1       +2.1
+scan_shift   SS     +6,011.5     +20.6
+scan_shift   FF     +6,366.7     +2.7
+scan_capture SS     +5,241.0     +23.4
+scan_capture FF     +6,072.7     +2.1
 ============ ====== ============ ==========
 
-The one miss runs from ``scan_in[34]`` into ``gen_channel[0].u_counters.count[41]``. Its input delay counts from the mean clock arrival that the constraints find in the flat netlist, which differs from the top's own mean in sign-off, so a path that sign-off meets by 1.5 ps misses here. Which registers make that mean in the flat run was not traced.
-
-The scan and BIST benches took about 4 minutes each at the top. The partition-alone flat trial on run b10 had agreed with sign-off b10 in every ``func`` and ``scan_capture`` figure.
+The worst hold at FF lies inside the top's egress slice (``gen_channel[3].u_egress.skid_payload[109]`` to ``skid_payload[641]``), where sign-off reads the same +2.1 ps. The scan inputs into the partitions' chains, which the flat budget counts from the mean of both levels' boundary registers, meet with more, because the top's ECO gives them 16 ps of hold margin.

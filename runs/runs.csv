@@ -85,3 +85,11 @@ r4,574d07a,brockville_ecc,eco,4.6,0,1.3,0,106,,whole make signoff: top RTL throu
 r4,574d07a,brockville_ecc,signoff,4.6,0,1.3,0,0,,"top sign-off 1779 s: SIGNOFF FAIL (28 passed; slack failed only on the stale pending row for setup/func/SS, every timing item passes; ir open on its tool row at 3.44%/3.08%); port skew 21.9/23.1/23.5 ps; clock slew 40.3 ps; worst slew 0.318 ns; 46638 placed cells; 418.8 mW"
 r4b,01b0d22,brockville_ecc,signoff,4.6,0,1.3,0,0,,"top sign-off again on r4's build after the stale pending row was removed (signoff run -j 8 --out build/signoff/brockville_ecc_r4b, 2241 s beside the own checks): SIGNOFF OPEN, 29 passed, only ir open on its tool row (3.44%/3.08%); every timing item passes"
 r4,574d07a,both,own-checks,4.9,,-0.3,,,,"make own-checks in make signoff (1459 s, 4 threads): four-state, scan shift, MBIST, SLVT (0.30%/1.42%)/utilization (47.44%)/channels, port gates and ir-spread (1.47%/1.61% pins, 1.10%/1.21% top cells) pass; flat timing fails on hold -0.3 ps scan_capture FF (scan_in[23] into u_channel2); flat port skew fails at SS, 56.9 ps at the clock-gate clone _51646__leaf3 (TT 41.6, FF 35.3 pass)"
+r5,85ff33d,ecc_channel,signoff,25.1,0,5.5,0,0,,"whole make signoff THREADS=12 from an empty build/ in a fresh clone: RTL to views 2170 s (detailed route 1288 s), layout byte for byte r4's; SIGNOFF PASS with 29 checks in 545 s beside the top's back end; also SIGNOFF PASS under --release (3 threads, own output folder)"
+r5,5f54afc,brockville_ecc,eco,4.6,0,-7.9,0,79,,top RTL through the ECO's second round in 6299 s (checkout at 5f54afc from the top's tree stage on): eight log-record gate clones on gate-sized taps take a BUFx6f of their own; second round's route stopped once on a pin without access and kept 79 markers (28 shorts) after routing their 61 nets again; hold -7.9 ps at FF on log_holding[81] to count[62]/SI
+r5,5f54afc,brockville_ecc,signoff,4.6,0,-7.9,0,0,,"top sign-off of the second round (1835 s): SIGNOFF FAIL, slack 51 of 54 (hold -7.9 ps at FF in every mode), ir open on its tool row; LVS, DRC and routing pass"
+r5,7c67c0f,brockville_ecc,eco,5.7,0,2.1,0,0,,"third round by hand on r5's build: 3 hold buffers and a route of 5 nets that cleared all 79 markers (setup then -0.2 ps at SS), then 37 Vt swaps chosen in one session and made without routing in another"
+r5,7c67c0f,brockville_ecc,signoff,5.7,0,2.1,0,0,,"top sign-off after the Vt swaps (1556 s): SIGNOFF OPEN, 29 passed, only ir open; own checks (1203 s) fail only on flat hold -1.4 ps at FF on scan_in[23] into u_channel2 (top alone +12.7 ps)"
+r5,0acd0e0,brockville_ecc,eco,8.8,0,2.1,0,0,,third round's last pass: scan inputs take 16 ps of hold margin in the test modes; 8 hold buffers and a route of 16 nets (81 markers to 0); 47128 placed cells
+r5,a0e4cfb,brockville_ecc,signoff,8.8,0,2.1,0,0,,"final top sign-off (1609 s): SIGNOFF OPEN, 29 passed, only ir open on its tool row (3.44%/3.08%); port skew 21.6/22.7/23.1 ps; clock slew 38.4 ps; 419.0 mW; make handoff HANDOFF_COMMIT=a0e4cfb RUN=r5 gives release 1.1"
+r5,a0e4cfb,both,own-checks,12.6,,2.1,,,,"make own-checks on the final layout (1234 s, 4 threads): every check passes; flat timing setup +12.6 ps func SS, hold +2.1 ps FF; flat port skew -43.3/+38.2/+40.8 ps (corrected check, one arrival a register); ir-spread 1.47%/1.61% pins, 1.11%/1.23% top cells; SLVT 0.30%/1.50%"

@@ -2,15 +2,13 @@
 
 Brockville-ECC is the HBM4 return-path error correction and reorder engine of an AI accelerator, in ASAP7 at 1.0 GHz. It takes raw RS(36,32) codewords from four memory controllers on its south edge, corrects up to two symbol errors in each, merges the memory's on-die severity code into a status, and hands the corrected 32-byte granules to the fabric on its north edge in tag order, two per cycle per channel (256 GB/s for the block). Four identical hardened partitions (`ecc_channel`, one per HBM4 channel of two pseudo-channels) sit in a row under the top (`brockville_ecc`), which holds the pin registers, a 32-bit AXI4-Lite register file, counters, a 256-record error log and memory BIST.
 
-![Routed top brockville_ecc of run r4 (commits dfc835e to 574d07a), after its ECO stage: the west region, four partitions in a row, the south and north strips; M5, M6 and M7](runs/brockville_ecc_route_r4.png)
+![Routed top brockville_ecc of run r5, after its ECO stage: the west region, four partitions in a row, the south and north strips; M5, M6 and M7](runs/brockville_ecc_route_r5.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst) (ports, registers and every outcome that verification checks). The review of the plan is [doc/design_review.rst](doc/design_review.rst), the protocol models are in [doc/protocol.rst](doc/protocol.rst), the test plan in [doc/verification.rst](doc/verification.rst), and the notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0 is run r1: one `make signoff` at commit d60e2cd on a clean checkout with an empty `build/`, followed by `make handoff` ([doc/release.rst](doc/release.rst), [runs/release_r1.rst](runs/release_r1.rst)). The design is **not signed off**: the partition is, the top is not. In r1 the partition ends **SIGNOFF PASS**, also under `signoff run --release`, and the top SIGNOFF OPEN with only the IR drop open on its `tool:` row.
-
-Since release 1.0 the top's grid, clock structure and ECO stage have changed, and the AXI4-Lite slave no longer lets back-to-back writes hold off a read (release 1.0 holds the earlier slave). The latest whole run is r4 ([runs/release_r4.rst](runs/release_r4.rst)): one `make signoff THREADS=12` in a fresh clone from an empty `build/`, started at commit dfc835e, whose checkout moved once, to 574d07a, during the top's back end (the move changed the testbench, `signoff/pending` and documents, and no flow input). Its partition ends **SIGNOFF PASS** with 29 checks. Its top meets every timing item, setup +4.6 ps at SS and hold +1.3 ps at FF, and ends **SIGNOFF OPEN** (29 checks passed) in its sign-off at 01b0d22, with only the IR drop open on its `tool:` row (3.44%/3.08%) and the project's own stand-in check (`ir-spread`) passing. In `make signoff` the top's sign-off failed only on a stale row of `signoff/pending` that waived setup at SS; the row is removed and the top's sign-off was run again at 01b0d22 on the same build. Across the hierarchy, flat timing misses hold by 0.3 ps in `scan_capture` at FF and the flat port-register skew misses at SS (56.9 ps against 50), both listed in `signoff/pending`. The design is therefore **not signed off**. The earlier runs r2 and r3 are recorded in [runs/release_r2.rst](runs/release_r2.rst) and [runs/release_r3.rst](runs/release_r3.rst). Each figure below names its run (see `runs/runs.csv`) and commit.
+Release 1.1 is run r5 ([doc/release.rst](doc/release.rst), [runs/release_r5.rst](runs/release_r5.rst)): a whole `make signoff THREADS=12` in a fresh clone from an empty `build/`, started at commit 85ff33d, whose top then took a third ECO round on its routed database, a new sign-off and the project's own checks, followed by `make handoff`. The checkout moved under the run, each time before the stage that reads the moved files, and the partition's inputs are the same at every one of those commits; the record lists them. The partition ends **SIGNOFF PASS** with 29 checks, also under `signoff run --release`. The top meets every timing item, setup +8.8 ps at SS and hold +2.1 ps at FF, and ends **SIGNOFF OPEN** (29 checks passed) with only the IR drop open on its `tool:` row (3.44%/3.08%), while the project's stand-in check (`ir-spread`) passes. Across the hierarchy the flat port-register skew passes at every corner (43.8, 37.9 and 40.4 ps against 50) and flat timing meets every mode at SS and FF (worst hold +2.1 ps at FF; r4: -0.3 ps). The design is therefore **not signed off**. Release 1.0 (run r1) held the AXI4-Lite slave in which back-to-back writes hold off a read. The runs r1 to r4 are recorded in `runs/`, and each figure below names its run (see `runs/runs.csv`) and commit.
 
 ### RTL freeze
 
@@ -31,33 +29,33 @@ The outlines, which the locked limits hold as goals, are:
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained egress, power-virus workload: at least 254 GB/s | 256 GB/s | `signoff` bench run `workload` at both levels in r4, partition at dfc835e and top at 574d07a (r1 the same) |
+| sustained egress, power-virus workload: at least 254 GB/s | 256 GB/s | `signoff` bench run `workload` at both levels in r5, partition at 85ff33d and top at a0e4cfb (r1 and r4 the same) |
 | head-of-line latency: at most 16 cycles | 12 cycles | same run |
-| bench, every run passes on RTL | 16 of 16 items at the top, 15 of 15 in the partition | r4 |
-| mutants: 85% of 30 and 70% of 20 in control | partition 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 (4 survivors, see doc/verification.rst) | r4; r1 the same |
-| coverage: 90% of lines and branches, in CI | top 99.5% of lines and 99.4% of branches; partition 100% and 100% | r4 |
-| cells per partition: estimate 26,000, corrected plan 33,900 at synthesis | 33,899 after synthesis, 39,855 placed (r1: 40,239) | r4 at dfc835e |
-| the top's own cells: estimate 15,000, corrected plan 33,900 at synthesis | 34,547 after synthesis; 46,638 placed, of them 3,606 hold buffers from the flow and 1,071 cells from the ECO's two rounds (r3: 34,151 and 47,018 with 5,015 and 289; about 17,500 in t16) | r4 at 574d07a; r3 |
+| bench, every run passes on RTL | 16 of 16 items at the top, 15 of 15 in the partition | r5 |
+| mutants: 85% of 30 and 70% of 20 in control | partition 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 (4 survivors, see doc/verification.rst) | r5; r1 and r4 the same |
+| coverage: 90% of lines and branches, in CI | top 99.5% of lines and 99.4% of branches; partition 100% and 100% | r5 |
+| cells per partition: estimate 26,000, corrected plan 33,900 at synthesis | 33,899 after synthesis, 39,855 placed (r1: 40,239) | r5 at 85ff33d (r4 the same layout) |
+| the top's own cells: estimate 15,000, corrected plan 33,900 at synthesis | 34,547 after synthesis; 47,128 placed, of them 3,501 hold buffers from the flow and 1,656 cells from the ECO's three rounds (r4: 46,638 with 3,606 and 1,071; about 17,500 in t16) | r5 at a0e4cfb; r4 |
 | all levels: estimate 119,000 | 169,529 at synthesis | r1 |
-| setup at SS, whole sign-off (bar 0) | partition +25.1 ps; top +4.6 ps (r3: -5.8 ps on 58 egress endpoints; r1: +9.6 ps) | r4: partition at dfc835e, top at 574d07a and 01b0d22 |
-| hold, whole sign-off, every mode (bar 0) | partition +5.5 ps at FF (r3: +2.1); top +1.3 ps at FF (r3: +1.8 ps) | r4 |
-| port-register skew within 5% of the period at every corner | partition 34.7 ps (SS), 31.4 (TT), 29.4 (FF); top 21.9, 23.1, 23.5 (r3: 16.3, 18.4, 20.0; r1: 41.7, 43.3, 45.9) | r4 |
-| clock-pin slew at TT at most 60 ps | partition 37.1 ps (r1: 35.6); top 40.3 ps (r3: 38.3) | r4 |
-| slew, capacitance, fanout, port buffers | both levels pass; worst slew 0.304 ns in the partition and 0.318 ns at the top, at SS | r4 |
-| SLVT at most 28% of cells | partition 0.30%, top 1.42% | own checks of r4 |
+| setup at SS, whole sign-off (bar 0) | partition +25.1 ps; top +8.8 ps (r4: +4.6 ps; r3: -5.8 ps on 58 egress endpoints) | r5: partition at 85ff33d, top at a0e4cfb |
+| hold, whole sign-off, every mode (bar 0) | partition +5.5 ps at FF; top +2.1 ps at FF (r4: +1.3 ps) | r5 |
+| port-register skew within 5% of the period at every corner | partition 34.7 ps (SS), 31.4 (TT), 29.4 (FF); top 21.6, 22.7, 23.1 (r4: 21.9, 23.1, 23.5; r1: 41.7, 43.3, 45.9) | r5 |
+| clock-pin slew at TT at most 60 ps | partition 37.1 ps; top 38.4 ps (r4: 40.3) | r5 |
+| slew, capacitance, fanout, port buffers | both levels pass; worst slew 0.304 ns in the partition and 0.318 ns at the top, at SS | r5 |
+| SLVT at most 28% of cells | partition 0.30%, top 1.50% | own checks of r5 |
 | partition utilization 48% | 47.44% final (cells, taps and macros over the core) | same run |
 | channels at the top at most 12 um | 11.664 um | same run |
-| global route without overflow; detailed route clean | partition 0 overflow, 0 router violations; top 0 overflow, 0 violations after the flow's route and after the ECO's first round, and sign-off's routing items pass; the second round's route, which stopped once on a pin without access, left 105 spacing markers of the double-spaced clock-structure nets and one M2 short marker in the router's own report, none of which sign-off's routing, LVS or DRC checks finds (r3: 121) | r4 |
-| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.509% VDD and 0.501% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 3.44% VDD and 3.08% VSS in sign-off's one-node model (r1: 5.04% and 4.65%); with each partition's current at its supply pins (own check `ir-spread`, which stands in) the partitions' pins pass at 1.47% and 1.61% and the top's own cells at 1.10% and 1.21% (r1: 2.71% and 2.88%, failed) | r4 with its own checks; runs/brockville_ecc_ir.rst |
-| the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top 4.30%/3.85% in sign-off's one-node model, and 1.84%/2.01% at the partitions' pins by the own check, to which the partition's own 0.64%/0.63% adds (2.48%/2.64% against 3%) | r4; maps at 1.25 times in runs/release_r1.rst (r1) |
-| DRC and LVS | no marker outside the stock blocks' rules, LVS passes, at both levels | r4 |
-| scan shift through every chain and memory BIST on the final netlists, four-state check on the RTL | pass at both levels (40 top chains, 8 per partition) | own checks of r4; r1 to r3 |
-| flat timing across the hierarchy, every mode at SS and FF | not met on r4: hold -0.3 ps in `scan_capture` at FF from `scan_in[23]` into `u_channel2`'s scan flop `u_decoder_pc1.key_scaled_s1[7]`; setup +4.9 ps in `func` at SS, hold +0.7 ps in `func` and +2.9 ps in `scan_shift` at FF (r3: hold -1.3 ps in `scan_shift` at FF from `egr_ch3_ready`) | own checks of r4; r3 |
-| port-register skew where the hierarchy hides it (5% of the period) | not met on r4 at SS: the top's clock-gate clone `_51646__leaf3`, enabled from `u_channel2`'s log output, arrives 56.9 ps before the mean of 14,033 registers; 41.6 ps (TT) and 35.3 (FF) pass (r3: 48.3, 45.3, 46.3, passed) | own checks of r4; r3 |
-| no input port on a clock-gate enable (own check) | passes at both levels | own checks of r4 |
-| whole sign-off | partition SIGNOFF PASS (r1 to r4); top SIGNOFF OPEN in r4, 29 checks passed, with only the IR drop open on its `tool:` row (in `make signoff`: SIGNOFF FAIL on the stale setup row, since removed; r3: SIGNOFF FAIL with setup -5.8 ps; r1: SIGNOFF OPEN with only the IR drop open); not signed off | r4: partition at dfc835e, top at 01b0d22 (r4b) |
+| global route without overflow; detailed route clean | partition 0 overflow, 0 router violations; top 0 overflow, 0 markers after the flow's route, after the ECO's first round and after its third round, and sign-off's routing items pass; the second round's route left 79 markers (34 spacing markers of the double-spaced clock nets, 28 shorts, end-of-line markers) that routing their nets again did not clear, and which the third round's route cleared (r4: 106 after the second round) | r5 |
+| static IR drop, at the workload's current: 0.6% in the partition, 1.8% at the top | partition 0.509% VDD and 0.501% VSS (0.64% and 0.63% at 1.25 times the current, against 0.75%); top 3.44% VDD and 3.08% VSS in sign-off's one-node model (r1: 5.04% and 4.65%); with each partition's current at its supply pins (own check `ir-spread`, which stands in) the partitions' pins pass at 1.47% and 1.61% and the top's own cells at 1.11% and 1.23% (r1: 2.71% and 2.88%, failed) | r5 with its own checks; runs/brockville_ecc_ir.rst |
+| the specification's IR bar: 3% per rail at 1.25 times the power-virus current | partition 0.64%/0.63%; top 4.30%/3.85% in sign-off's one-node model, and 1.84%/2.01% at the partitions' pins by the own check, to which the partition's own 0.64%/0.63% adds (2.48%/2.64% against 3%) | r5; maps at 1.25 times in runs/release_r5.rst |
+| DRC and LVS | no marker outside the stock blocks' rules, LVS passes, at both levels | r5 |
+| scan shift through every chain and memory BIST on the final netlists, four-state check on the RTL | pass at both levels (40 top chains, 8 per partition) | own checks of r5; r1 to r4 |
+| flat timing across the hierarchy, every mode at SS and FF | met in every mode: setup +12.6 ps in `func` at SS, hold +2.1 ps at FF in `func` and `scan_capture` (inside the top's egress slice) and +2.7 ps in `scan_shift`; the scan inputs into the partitions' chains, which r4 missed by 0.3 ps, now carry 16 ps of hold margin in the top's ECO | own checks of r5; r4 |
+| port-register skew where the hierarchy hides it (5% of the period) | met: -43.3 ps (SS) at `u_channel3`'s `mbist_fail[4]`, +38.2 (TT) and +40.8 (FF) at log-record registers of channel 2, over 14,033 registers (r4, with the corrected check: -53.0 at SS at the gate clone `_51646__leaf3`, failed) | own checks of r5; r4 |
+| no input port on a clock-gate enable (own check) | passes at both levels | own checks of r5 |
+| whole sign-off | partition SIGNOFF PASS (r1 to r5); top SIGNOFF OPEN in r5, 29 checks passed, with only the IR drop open on its `tool:` row (r4 the same after its stale setup row went; r3: SIGNOFF FAIL with setup -5.8 ps); not signed off | r5: partition at 85ff33d, top at a0e4cfb |
 
-The IR figures rest on typical-only memory models and are estimates. The locked power configuration adds 3 mW to each completion macro on top of the memory model's own 5.6 mW, so sign-off draws each macro at 8.6 mW against the specification's 3 mW and each partition at about 95 mW (94.6 mW in r4) against the plan's 60 mW; the top's drop is overstated by about the same share. This is listed in `signoff/pending`.
+The IR figures rest on typical-only memory models and are estimates. The locked power configuration adds 3 mW to each completion macro on top of the memory model's own 5.6 mW, so sign-off draws each macro at 8.6 mW against the specification's 3 mW and each partition at about 95 mW (94.6 mW in r5) against the plan's 60 mW; the top's drop is overstated by about the same share. This is listed in `signoff/pending`.
 
 ## Building and testing
 

@@ -23,7 +23,7 @@ Main figures
 =========================================== ================================ =====================================
 figure                                      ``ecc_channel``                  ``brockville_ecc``
 =========================================== ================================ =====================================
-setup at SS, worst                          +25.1 ps                         +5.7 ps
+setup at SS, worst                          +25.1 ps                         +8.8 ps
 hold, worst of every mode                   +5.5 ps at FF                    +2.1 ps at FF
 port-register skew SS / TT / FF (bar 50)    34.7 / 31.4 / 29.4 ps            21.6 / 22.7 / 23.1 ps
 clock-pin slew at TT (bar 60)               37.1 ps                          38.4 ps
@@ -31,7 +31,7 @@ worst slew at SS (bar 320)                  304 ps                           318
 power at the workload                       94.6 mW                          419.0 mW
 IR drop VDD / VSS (bar 0.6% and 1.8%)       0.51% / 0.50%                    3.44% / 3.08% (sign-off's model)
 the same at 1.25 times the current          0.64% / 0.63%                    4.30% / 3.85%
-placed cells                                39,855                           47,120
+placed cells                                39,855                           47,128
 router violations, DRC, LVS                 0, pass, pass                    0, pass, pass
 =========================================== ================================ =====================================
 

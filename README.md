@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-Release 1.1 is run r5 ([doc/release.rst](doc/release.rst), [runs/release_r5.rst](runs/release_r5.rst)): a whole `make signoff THREADS=12` in a fresh clone from an empty `build/`, started at commit 85ff33d, whose top then took a third ECO round on its routed database, a new sign-off and the project's own checks, followed by `make handoff`. The checkout moved under the run, each time before the stage that reads the moved files, and the partition's inputs are the same at every one of those commits; the record lists them. The partition ends **SIGNOFF PASS** with 29 checks, also under `signoff run --release`. The top meets every timing item, setup +8.8 ps at SS and hold +2.1 ps at FF, and ends **SIGNOFF OPEN** (29 checks passed) with only the IR drop open on its `tool:` row (3.44%/3.08%), while the project's stand-in check (`ir-spread`) passes. Across the hierarchy the flat port-register skew passes at every corner (43.8, 37.9 and 40.4 ps against 50) and flat timing meets every mode at SS and FF (worst hold +2.1 ps at FF; r4: -0.3 ps). The design is therefore **not signed off**. Release 1.0 (run r1) held the AXI4-Lite slave in which back-to-back writes hold off a read. The runs r1 to r4 are recorded in `runs/`, and each figure below names its run (see `runs/runs.csv`) and commit.
+Release 1.1 is run r5 ([doc/release.rst](doc/release.rst), [runs/release_r5.rst](runs/release_r5.rst)): a whole `make signoff THREADS=12` in a fresh clone from an empty `build/`, started at commit 85ff33d, whose top then took a third ECO round on its routed database, a new sign-off and the project's own checks, followed by `make handoff`. The checkout moved under the run, each time before the stage that reads the moved files, and the partition's inputs are the same at every one of those commits; the record lists them. The partition ends **SIGNOFF PASS** with 29 checks, also under `signoff run --release`. The top meets every timing item, setup +8.8 ps at SS and hold +2.1 ps at FF, and ends **SIGNOFF OPEN** (29 checks passed) with only the IR drop open on its `tool:` row (3.44%/3.08%), while the project's stand-in check (`ir-spread`) passes. Across the hierarchy the flat port-register skew passes at every corner and flat timing meets every mode at SS and FF (worst hold +2.1 ps at FF; r4: -0.3 ps). The design is therefore **not signed off**. Release 1.0 (run r1) held the AXI4-Lite slave in which back-to-back writes hold off a read. The runs r1 to r4 are recorded in `runs/`, and each figure below names its run (see `runs/runs.csv`) and commit.
 
 ### RTL freeze
 
